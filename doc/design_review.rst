@@ -1,0 +1,76 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had no part in it and were given only the requirements and the plan. Each finding below was shown with a concrete failing case. The table keeps the case, its severity, the fix that went into the specification, and the test or run that covers it. Bench runs are named by their ``+test`` argument in ``designs/civet_drp.json``. Model runs are the targets of ``make model`` and the performance model ``model/perf.py``.
+
+A second reading of the plan added DR10 to DR12. Their status is given after the table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR1
+     - Eight fixed queues of eight per lane, with a beat accepted only when all its target queues have room: uniform hashing puts two codes of one beat on one bank, one full queue stops all lanes, and two cycle models gave 6.1 codes per cycle with one allocator iteration and under 7.0 with two.
+     - high
+     - One shared 64-entry pool per lane (free list, a linked list per bank, next pointer in the entry), and two allocator iterations in two cycles.
+     - ``model/perf.py`` at 7.2 or more; bench ``workload`` at 7.0 or more
+   * - DR2
+     - Two new codes for one set in consecutive cycles: the second one, in the compare stage, does not see the way that the first is taking in the allocation stage, takes the same way, and its later write replaces the first entry.
+     - high
+     - The allocation in flight counts toward fullness and leaves the free-way mask from the cycle it is allocated.
+     - bench ``tables``; slice pipeline model
+   * - DR3
+     - Registered boundaries deliver a stop two or more cycles late: a one-cycle drop of ``m_rec_ready`` left a record nowhere to go, and a forced window write stalled a bank with codes still on their way to it.
+     - high
+     - Credits at every boundary, receive FIFOs at least as deep as the round trip, and no stage after the lookup issue ever stalls.
+     - bench ``stalls`` and ``random``; FIFO overflow assertions in the RTL
+   * - DR4
+     - The pending-insert window takes up to two entries a cycle and frees one only in an idle bank cycle; at the start of a chunk, when every code is new, it overflows and a lost entry gives a second local code to the next repeat.
+     - high
+     - A bank issues a lookup only when the window has room for it and for every lookup already issued in either bank, and otherwise writes one of its entries. Twelve entries.
+     - window-full assertion in the RTL; bench ``tables`` (all-new chunk); slice pipeline model
+   * - DR5
+     - A one-beat chunk after idle: registered "empty" flags still describe the idle cycles, the epoch advances before the beat's codes reach the compare stage, and the old chunk's partitions hand out local code 0 again.
+     - high
+     - The chunk ends when the count of kept codes accepted equals the count of records returned, and the epoch advance is acknowledged by every slice before the next beat is accepted.
+     - bench ``chunks``; message model
+   * - DR6
+     - A reset asserted while ``s_axis_tvalid`` and ``s_axis_tready`` are both 1: the registered ready stays 1 to the next edge, the source retires the beat, and the block has been cleared.
+     - medium
+     - Handshake outputs are cleared by the reset synchronizer one cycle before the logic behind them (see DR11 for the final form).
+     - bench ``reset_core``, ``reset_cfg``, ``reset_both``
+   * - DR7
+     - The kit's ``fakeram_256x64`` model ORs each write into the old word and ``fakeregfile_64x64`` has no model with its own pins, so the table clear leaves entries unknown and a reused way merges two entries.
+     - medium
+     - Own simulation models of both macros with a plain write; the RTL never reads a macro output after a cycle in which it was not read.
+     - bench ``epoch`` (clear and lookup right after it); every bench run uses the own models
+   * - DR8
+     - The first latency table left out two boundary registers, and one allocator iteration came to about 960 ps at RVT, over the 909 ps period.
+     - medium
+     - Thirteen cycles counted register by register, each allocator iteration in its own cycle.
+     - bench ``latency`` at 15 cycles or fewer; placed timing of ``drp_switch`` at the slow corner
+   * - DR9
+     - At 7.4 codes per cycle and a barrier of about 16 cycles, chunks shorter than about 1,800 codes give under 7.0, and the plan named no chunk length.
+     - medium
+     - The sustained figure is defined on 2,048-beat chunks with barriers counted, and the specification gives the figures for shorter chunks.
+     - ``model/perf.py`` over chunk lengths; bench ``workload``
+   * - DR10
+     - Records of chunk 1 wait in a lane FIFO while chunk 2 starts, because the chunk ended when records came back from the slices. A later-chunk record on another lane is delivered first, and a code of chunk 2 with local code 1 follows chunk 1's records on one lane as if in one chunk. No port marks a chunk end.
+     - high
+     - The chunk ends only when every record of it has been accepted at ``m_rec``, and the new output ``m_rec_chunk_done`` pulses before any record of the next chunk.
+     - bench ``chunks`` and ``stalls`` (chunk assignment checked by the pulse alone); message model
+   * - DR11
+     - An asynchronous reset assertion drops ``m_rec_valid`` and ``s_axis_tready`` at any point of the cycle, inside the other side's setup window, and ``cfg_rst_n`` alone changes register outputs that feed running ``core_clk`` logic.
+     - medium
+     - Both resets are synchronized for assertion and release. The synchronizer clears the handshake output registers one cycle before it resets the logic behind them. No flop has an asynchronous reset.
+     - bench ``reset_core``, ``reset_cfg``, ``reset_both``; sign-off crossings check on the reset synchronizers
+   * - DR12
+     - A chunk of 1,024 distinct codes each repeated 16 times loads the busiest bank with about 2,288 lookups and 143 inserts, which bounds the chunk at about 6.7 codes per cycle, while a model that draws a bank for every distinct code reports 7.2.
+     - medium
+     - One workload generator for the model and the bench, in which every occurrence draws its bank uniformly. The specification states the adversarial figure as outside the sustained workload.
+     - ``model/perf.py`` (both workloads); bench ``workload``

@@ -1,0 +1,243 @@
+Civet-DRP plan
+==============
+
+Civet-DRP is the dictionary-remapping partitioner of a data-lake ingest accelerator. It takes eight 32-bit global codes per cycle on AXI4-Stream, hashes each to one of 128 partitions, gives it a dense local code within its partition and chunk, and returns an 80-bit record for it on one of eight record lanes. It is built in ASAP7 at 1.1 GHz (909 ps) in three levels. What is seen at the ports and registers is in the interface note. This note is the specification of how it is built.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - module
+     - instances
+     - SRAMs
+     - planned cells
+   * - top
+     - ``civet_drp``
+     - 1
+     - none of its own
+     - 10,000 plus record FIFOs
+   * - front end
+     - ``drp_switch``
+     - ``u_switch``
+     - 8 x ``fakeregfile_64x64``
+     - 22,000
+   * - slice
+     - ``drp_slice``
+     - ``u_slice0`` to ``u_slice3``
+     - 8 x ``fakeram_256x64``
+     - 20,000
+
+The sizing parameter is ``WAYS``, the ways per bank, which the architects accept from 2 to 6. Each slice has ``2 x WAYS`` SRAMs, so the 40 SRAMs of the block fix ``WAYS = 4``. A table then holds 8,192 entries per chunk.
+
+Pipeline
+--------
+
+Cycle 0 is the edge that accepts the beat. Without contention a code passes these registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - level
+     - work
+   * - 0
+     - top
+     - beat captured, kept lanes and beat number formed, sent to the front end
+   * - 1
+     - front end
+     - input FIFO, bypassed when empty
+   * - 2
+     - front end
+     - hash of each lane's code, destination bank chosen
+   * - 3
+     - front end
+     - write into the lane's pool, request raised
+   * - 4
+     - front end
+     - allocator, first request-grant-accept iteration
+   * - 5
+     - front end
+     - allocator, second iteration, pool read address registered
+   * - 6
+     - front end
+     - pool read, crossbar, output register
+   * - 7
+     - slice
+     - bank input FIFO, bypassed when empty
+   * - 8
+     - slice
+     - set index hashed, SRAM address registered (lookup issued)
+   * - 9
+     - slice
+     - all ways read, tag, window and in-flight compare, hit vector registered
+   * - 10
+     - slice
+     - allocation loop, record formed
+   * - 11
+     - slice
+     - slice output register
+   * - 12
+     - top
+     - record lane FIFO, bypassed when empty
+   * - 13
+     - top
+     - record output register, ``m_rec_valid`` high
+
+That is 13 cycles against the limit of 15. One allocator iteration, with its two round-robin arbiters and the pool read address, needs about 960 ps at RVT, so each iteration has its own cycle.
+
+Front end
+---------
+
+Each input lane has a ``fakeregfile_64x64`` whose 64 entries form one shared pool. A free list and one linked list per destination bank keep the queues in it. Each queue keeps a spare tail slot, so an enqueue is a single write. A pool entry holds the code (32 bits), the beat number (24 bits) and the next pointer (6 bits). The lane bits of the row index come from the crossbar input that wins. A beat leaves the input FIFO when every kept lane has a free entry.
+
+An 8 x 8 round-robin allocator with two request-grant-accept iterations, one per cycle, gives each bank at most one lane and each lane at most one bank per cycle. It grants a bank only against a credit from that bank's input FIFO in the slice. Its pointers move only on accepted grants, so no queue starves.
+
+Slice
+-----
+
+Each slice owns 32 partitions in two banks. Each bank has four ``fakeram_256x64``, one way each, indexed by the set. An entry is valid when its valid bit is set and its epoch equals the slice's current chunk epoch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - entry bits
+     - field
+   * - 31:0
+     - code
+   * - 36:32
+     - partition within the slice
+   * - 48:37
+     - local code
+   * - 56:49
+     - chunk epoch
+   * - 57
+     - valid
+   * - 63:58
+     - zero
+
+A lookup reads every way of its set. The hit vector combines the ways with the pending-insert window and with the allocation in flight in cycle 10. A miss with a free way takes the next local code of its partition. The 32 counters of 12 bits are shared by both banks. When both banks allocate for one partition in a cycle, bank 0 takes the count and bank 1 the count plus one. The counter loop closes in one cycle, because the next codes must see the new count.
+
+A new entry waits in the pending-insert window (12 entries, each tagged with its bank, set and way) and is written in a cycle when its bank issues no lookup. It holds its way from the cycle it is allocated, so the free-way choice and the fullness count include the window and the allocation in flight. A window entry stays visible until every lookup that read its set before the write has passed the compare.
+
+No stage after the lookup issue stalls. A bank issues a lookup only when it holds a record credit and the window has room for that lookup and for every lookup already issued in either bank. Otherwise it skips the slot, and one of its window entries is written in it. The window therefore cannot overflow.
+
+Flow control
+------------
+
+Every partition boundary is registered on both sides, with the top's wire in between. A stop therefore arrives at least two cycles late, and each boundary uses credits. The sender's counter starts at the receiver's FIFO depth, drops by one per transfer and rises by one per credit pulse. The FIFO must be at least as deep as the round trip from a credit spent to the same credit usable again, or the boundary cannot carry one transfer per cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - boundary
+     - unit
+     - depth
+   * - top input stage to front end
+     - beat
+     - 4
+   * - front end to each slice bank
+     - code
+     - 6
+   * - slice bank to top record lane
+     - record
+     - 8
+
+The record credit is spent at the lookup issue, since no later stage stalls. Its round trip includes the slice's four pipeline cycles, which is why that FIFO is the deepest.
+
+Chunks
+------
+
+TLAST ends a chunk. After the TLAST beat the top holds ``s_axis_tready`` low and compares the kept codes accepted in the chunk with the records accepted at ``m_rec``. When they are equal it pulses ``m_rec_chunk_done`` and ``ctl_epoch_advance``. Each slice steps its 8-bit epoch, clears its counters, drops the old window entries and answers with ``ctl_done``. The top accepts the next beat only after all four answers. So a code of the next chunk can never meet an old epoch or an old count.
+
+After a reset, and when the epoch wraps to zero, each slice writes all 256 sets of every way to zero before it answers. That takes 256 cycles with the input held off, once every 256 chunks.
+
+A chunk barrier costs the drain of the pipeline (about 13 cycles after the last beat), the record lanes, and the epoch handshake of about 6 cycles. At 2,048 beats per chunk that is about 1% of the time.
+
+Clocks
+------
+
+``core_clk`` runs at 909 ps. ``cfg_clk`` runs at 1,818 ps, divided by two from ``core_clk`` outside the block with rising edges aligned. The SDC declares it as a clock generated from the ``core_clk`` port, divided by two, on the ``cfg_clk`` port, so transfers between the two are timed by STA and need no synchronizer. A one-cycle event of the core domain is made sticky or counted in the core domain, because ``cfg_clk`` can miss it.
+
+In shift mode both clock ports carry 100 MHz in phase and ``scan_en`` is 1.
+
+Clock gates are ``ICGx1_ASAP7_75t_R`` cells behind the ``drp_clock_gate`` wrapper, with the test enable on ``scan_en``. They gate FIFO storage and window entries, which load rarely.
+
+Resets
+------
+
+Each reset port passes through a synchronizer of its own clock that synchronizes assertion as well as release. Its third flop clears the handshake output registers of the domain, and its fourth resets the logic behind them one cycle later. Every functional flop has a synchronous reset or none, so that every flop but the synchronizers can become an ASAP7 scan flop (``SDFH*``, which has no asynchronous reset). The partitions receive the core reset as a registered signal from the top and register it again on entry.
+
+We chose synchronous assertion because an asynchronous one changes the handshake outputs at any point of the cycle, inside the receiver's setup window, and the functional flops need a clock edge to reset anyway.
+
+Scan
+----
+
+Each level stitches its own chains, one clock domain per chain and at most 300 flops per chain, and the top connects them to its ports. The chain counts are 16 per slice, 24 in the front end and 24 for the top's own flops, 112 in all. The reset synchronizers are not scanned.
+
+Floorplan
+---------
+
+Partition sizes follow from the SRAM areas in their LEFs, the planned cell areas and the utilization targets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - SRAM area
+     - planned cell area
+     - utilization
+     - core
+   * - slice
+     - 8 x 702.2 = 5,618 um2
+     - 2,400 um2
+     - 52%
+     - 165 x 94 um
+   * - front end
+     - 8 x 234.1 = 1,873 um2
+     - 2,650 um2
+     - 46%
+     - 240 x 41 um
+
+The slice's SRAMs stand in one row along its far edge from the front end, mirrored in pairs so that each pair's pins face a shared channel. The logic band faces the front end. Codes enter on the front-end edge in its west part and records leave on that edge in its east part. The south slices are the same master mirrored in X.
+
+The front end's eight pools sit in the middle of its length, so that the crossbar outputs for the north slices (north edge) and the south slices (south edge) lie within about 100 um of them. Lane inputs enter from the west. Its pins for a slice lie opposite that slice's input pins.
+
+The top places the two north slices, the front end with the register block and chunk sequencer east of it, and the two south slices, with plain channels of at most 12 um between partitions and strips along the die edges for top logic. The stream enters on the west edge, the record lanes leave on the east edge (lanes 0 to 3 in the north half, 4 to 7 in the south half), and AXI4-Lite sits on the north edge near the north-east corner.
+
+Partitions route on M1 to M6 and the top on M1 to M7. M7 is vertical, so nothing at the top crosses a partition from east to west. East-west top wiring uses the two channels, and north-south top wiring uses M7 over the partitions. The chip's DMA fabric takes every third M7 track over the whole outline, which the top blocks by script for signals and supplies alike.
+
+Power
+-----
+
+Partitions have M1 and M2 rails, M5 and M6 straps, and macro grids over their SRAMs. Their supply pins are their M6 straps. The top adds single-track M7 straps on unreserved tracks, joined to the partitions' M6 by V6, and its supply pins are those M7 straps.
+
+The 3% static IR limit is split as 1.5% for the top, to the partition pins, and 1.5% inside each partition, because the drops add. IR runs take 3 mW for each ``fakeram_256x64`` and 2 mW for each ``fakeregfile_64x64``, accessed every cycle.
+
+Timing budgets
+--------------
+
+Sign-off runs at SS 0.63 V 100 C with 5% OCV on cells and nets, and hold also at FF. The SRAMs have typical-only Liberty views, so sign-off derates them by 10%, and every figure that rests on them is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - A0
+     - B0
+   * - setup uncertainty
+     - 27 ps
+     - 27 ps
+   * - hold uncertainty
+     - 5 ps
+     - 10 ps
+   * - max transition, data
+     - 160 ps
+     - 110 ps
+   * - max transition, clock
+     - 80 ps
+     - 80 ps
+
+At the top ports the stream and its ready take 410 ps of the period outside the block, the record lanes and their ready 360 ps, and AXI4-Lite 900 ps of ``cfg_clk``. Every partition port is driven by a flop and captured by a flop. A partition output is budgeted as its clock-to-output path plus a buffer, and a partition input as its setup path. The rest of the period belongs to the top's wire between them.
