@@ -168,7 +168,7 @@ Clock gates are ``ICGx1_ASAP7_75t_R`` cells behind the ``drp_clock_gate`` wrappe
 Resets
 ------
 
-Each reset port passes through a synchronizer of its own clock that synchronizes assertion as well as release. Its third flop clears the handshake output registers of the domain, and its fourth resets the logic behind them one cycle later. Every functional flop has a synchronous reset or none, so that every flop but the synchronizers can become an ASAP7 scan flop (``SDFH*``, which has no asynchronous reset). The partitions receive the core reset as a registered signal from the top and register it again on entry.
+Each reset port passes through a synchronizer of its own clock that synchronizes assertion as well as release. Its third flop clears the handshake output registers of the domain, and its fourth resets the logic behind them one cycle later. So the handshake outputs are low from the fourth rising edge after the reset port falls, and the logic is reset from the fifth. Every functional flop has a synchronous reset or none, so that every flop but the synchronizers can become an ASAP7 scan flop (``SDFH*``, which has no asynchronous reset). The partitions receive the core reset as a registered signal from the top and register it again on entry.
 
 We chose synchronous assertion because an asynchronous one changes the handshake outputs at any point of the cycle, inside the receiver's setup window, and the functional flops need a clock edge to reset anyway.
 

@@ -15,7 +15,7 @@ module drp_reset_sync (
     meta_n <= rst_n;
     sync_n <= meta_n;
     port_rst_q <= ~sync_n;
-    logic_rst_q <= port_rst_q | ~sync_n;
+    logic_rst_q <= port_rst_q;
   end
 
   assign port_rst = port_rst_q;
