@@ -53,11 +53,12 @@ package drp_pkg;
 
   // Row j of the hash matrix gives hash bit j as the parity of (code & HASH_ROW[j]).
   // The low 16 columns are unit lower triangular, so dense codes from zero spread evenly.
-  localparam logic [CODE_W-1:0] HASH_ROW [16] = '{
-    32'h1d500001, 32'h64860003, 32'hfc340007, 32'h7e63000e,
-    32'h46940019, 32'hdbb00020, 32'hbdd8006b, 32'h2b7200c2,
-    32'h8fe10100, 32'hdea903bb, 32'h3b1307e6, 32'hfa700dc6,
-    32'h4e4c1b2f, 32'h4dbd3ced, 32'hccb76032, 32'h998dd1c1
+  // Rows are listed from 15 down to 0.
+  localparam logic [15:0][CODE_W-1:0] HASH_ROW = {
+    32'h998dd1c1, 32'hccb76032, 32'h4dbd3ced, 32'h4e4c1b2f,
+    32'hfa700dc6, 32'h3b1307e6, 32'hdea903bb, 32'h8fe10100,
+    32'h2b7200c2, 32'hbdd8006b, 32'hdbb00020, 32'h46940019,
+    32'h7e63000e, 32'hfc340007, 32'h64860003, 32'h1d500001
   };
 
   function automatic logic [15:0] drp_hash(input logic [CODE_W-1:0] code);
