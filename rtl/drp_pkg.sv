@@ -51,10 +51,10 @@ package drp_pkg;
   localparam int ENTRY_EPOCH_LSB = 49;
   localparam int ENTRY_VALID_BIT = 57;
 
-  // Row j of the hash matrix gives hash bit j as the parity of (code & HASH_ROW[j]).
+  // Row j of the hash matrix, in bits 32j+31:32j, gives hash bit j as the parity of (code & row).
   // The low 16 columns are unit lower triangular, so dense codes from zero spread evenly.
   // Rows are listed from 15 down to 0.
-  localparam logic [15:0][CODE_W-1:0] HASH_ROW = {
+  localparam logic [16*CODE_W-1:0] HASH_ROWS = {
     32'h998dd1c1, 32'hccb76032, 32'h4dbd3ced, 32'h4e4c1b2f,
     32'hfa700dc6, 32'h3b1307e6, 32'hdea903bb, 32'h8fe10100,
     32'h2b7200c2, 32'hbdd8006b, 32'hdbb00020, 32'h46940019,
@@ -64,7 +64,7 @@ package drp_pkg;
   function automatic logic [15:0] drp_hash(input logic [CODE_W-1:0] code);
     logic [15:0] hash;
     for (int row = 0; row < 16; row++) begin
-      hash[row] = ^(code & HASH_ROW[row]);
+      hash[row] = ^(code & HASH_ROWS[CODE_W*row +: CODE_W]);
     end
     return hash;
   endfunction

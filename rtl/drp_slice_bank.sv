@@ -143,14 +143,19 @@ module drp_slice_bank
   logic               repeat_in_flight;
   logic               set_full;
   logic [LOCAL_W-1:0] hit_local;
+  logic [WAYS-1:0][LOCAL_W-1:0] way_local;   // local code of the hitting way, else zero
+
+  for (genvar w = 0; w < WAYS; w++) begin : g_compare
+    assign way_live[w] = sram_rdata[w][ENTRY_VALID_BIT]
+                         && sram_rdata[w][ENTRY_EPOCH_LSB +: EPOCH_W] == epoch;
+    assign way_hit[w] = way_live[w] && sram_rdata[w][CODE_W-1:0] == lookup_code;
+    assign way_local[w] = {LOCAL_W{way_hit[w]}} & sram_rdata[w][ENTRY_LOCAL_LSB +: LOCAL_W];
+  end
 
   always_comb begin
     hit_local = {LOCAL_W{window_hit}} & window_local;
     for (int w = 0; w < WAYS; w++) begin
-      way_live[w] = sram_rdata[w][ENTRY_VALID_BIT]
-                    && sram_rdata[w][ENTRY_EPOCH_LSB +: EPOCH_W] == epoch;
-      way_hit[w] = way_live[w] && sram_rdata[w][CODE_W-1:0] == lookup_code;
-      hit_local = hit_local | ({LOCAL_W{way_hit[w]}} & sram_rdata[w][ENTRY_LOCAL_LSB +: LOCAL_W]);
+      hit_local = hit_local | way_local[w];
     end
   end
 

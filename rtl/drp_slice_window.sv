@@ -95,22 +95,25 @@ module drp_slice_window
   assign load = ({WINDOW{insert[0]}} & slot_low) | load_bank1;
 
   // WRITE SELECT
+  logic [WINDOW-1:0] selected;
+
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      write_select[b] = '0;
+      selected = '0;
       for (int i = WINDOW - 1; i >= 0; i--) begin
         if (valid[i] && entry_bank[i] == b[0]) begin
-          write_select[b] = WINDOW'(1) << i;
+          selected = WINDOW'(1) << i;
         end
       end
-      write_ready[b] = |write_select[b];
+      write_select[b] = selected;
+      write_ready[b] = |selected;
       write_set[b] = '0;
       write_way[b] = '0;
       write_code[b] = '0;
       write_part[b] = '0;
       write_local[b] = '0;
       for (int i = 0; i < WINDOW; i++) begin
-        if (write_select[b][i]) begin
+        if (selected[i]) begin
           write_set[b] = write_set[b] | entry_set[i];
           write_way[b] = write_way[b] | entry_way[i];
           write_code[b] = write_code[b] | entry_code[i];

@@ -96,11 +96,9 @@ module drp_switch_alloc
   logic [QUEUES-1:0][LANES-1:0] grant_two;
   logic [LANES-1:0][QUEUES-1:0] offer_two;
 
-  always_comb begin
-    for (int bank = 0; bank < QUEUES; bank++) begin
-      for (int lane = 0; lane < LANES; lane++) begin
-        request_two[bank][lane] = queued_two[lane][bank] & credit_two[bank] & ~held_lane[lane] & ~held_bank[bank];
-      end
+  for (genvar bank = 0; bank < QUEUES; bank++) begin : g_request_two
+    for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+      assign request_two[bank][lane] = queued_two[lane][bank] & credit_two[bank] & ~held_lane[lane] & ~held_bank[bank];
     end
   end
 
@@ -109,11 +107,9 @@ module drp_switch_alloc
   logic [QUEUES-1:0][LANES-1:0] grant_one;
   logic [LANES-1:0][QUEUES-1:0] offer_one;
 
-  always_comb begin
-    for (int bank = 0; bank < QUEUES; bank++) begin
-      for (int lane = 0; lane < LANES; lane++) begin
-        request_one[bank][lane] = queued_one[lane][bank] & credit_one[bank];
-      end
+  for (genvar bank = 0; bank < QUEUES; bank++) begin : g_request_one
+    for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+      assign request_one[bank][lane] = queued_one[lane][bank] & credit_one[bank];
     end
   end
 
@@ -132,12 +128,10 @@ module drp_switch_alloc
     );
   end
 
-  always_comb begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      for (int bank = 0; bank < QUEUES; bank++) begin
-        offer_one[lane][bank] = grant_one[bank][lane];
-        offer_two[lane][bank] = grant_two[bank][lane];
-      end
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_offer
+    for (genvar bank = 0; bank < QUEUES; bank++) begin : g_bank
+      assign offer_one[lane][bank] = grant_one[bank][lane];
+      assign offer_two[lane][bank] = grant_two[bank][lane];
     end
   end
 
@@ -160,11 +154,9 @@ module drp_switch_alloc
   always_comb begin
     matched_one = '0;
     matched_two = '0;
-    for (int bank = 0; bank < QUEUES; bank++) begin
-      for (int lane = 0; lane < LANES; lane++) begin
-        matched_one[bank] = matched_one[bank] | match_one[lane][bank];
-        matched_two[bank] = matched_two[bank] | match_two[lane][bank];
-      end
+    for (int lane = 0; lane < LANES; lane++) begin
+      matched_one = matched_one | match_one[lane];
+      matched_two = matched_two | match_two[lane];
     end
   end
 

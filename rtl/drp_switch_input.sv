@@ -112,11 +112,9 @@ module drp_switch_input
   logic [LANES-1:0][15:0] head_hash;
   logic [LANES-1:0][2:0]  head_bank;
 
-  always_comb begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      head_hash[lane] = drp_hash(head_beat[CODE_W*lane +: CODE_W]);
-      head_bank[lane] = {head_hash[lane][6:5], head_hash[lane][7]};
-    end
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_hash
+    assign head_hash[lane] = drp_hash(head_beat[CODE_W*lane +: CODE_W]);
+    assign head_bank[lane] = {head_hash[lane][6:5], head_hash[lane][7]};
   end
 
   always_ff @(posedge clk) begin

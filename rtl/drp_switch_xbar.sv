@@ -16,6 +16,7 @@ module drp_switch_xbar
   logic [QUEUES-1:0][LANES-1:0] source;
   logic [QUEUES-1:0]            source_valid;
   logic [QUEUES-1:0]            bank_read;
+  logic [QUEUES-1:0][LANES-1:0] bank_select;           // read_select by bank
 
   always_comb begin
     bank_read = '0;
@@ -24,17 +25,19 @@ module drp_switch_xbar
     end
   end
 
+  for (genvar bank = 0; bank < QUEUES; bank++) begin : g_bank
+    for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+      assign bank_select[bank][lane] = read_select[lane][bank];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       source <= '0;
       source_valid <= '0;
     end else begin
-      for (int bank = 0; bank < QUEUES; bank++) begin
-        for (int lane = 0; lane < LANES; lane++) begin
-          source[bank][lane] <= read_select[lane][bank];
-        end
-        source_valid[bank] <= bank_read[bank];
-      end
+      source <= bank_select;
+      source_valid <= bank_read;
     end
   end
 
@@ -44,14 +47,16 @@ module drp_switch_xbar
   logic [QUEUES-1:0][CODE_W-1:0] select_code;
   logic [QUEUES-1:0][BEAT_W-1:0] select_beat;
   logic [QUEUES-1:0][2:0]        select_lane;
+  logic [LANES-1:0]              bank_source;
 
   always_comb begin
     for (int bank = 0; bank < QUEUES; bank++) begin
+      bank_source = source[bank];
       select_code[bank] = '0;
       select_beat[bank] = '0;
       select_lane[bank] = '0;
       for (int lane = 0; lane < LANES; lane++) begin
-        if (source[bank][lane]) begin
+        if (bank_source[lane]) begin
           select_code[bank] = select_code[bank] | read_code[lane];
           select_beat[bank] = select_beat[bank] | read_beat[lane];
           select_lane[bank] = select_lane[bank] | 3'(lane);

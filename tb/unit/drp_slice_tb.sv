@@ -86,7 +86,7 @@ module drp_slice_tb;
     target = {set[7:0], bank[0], SLICE_INDEX[1:0], part[4:0]};
     code = {salt[15:0], 16'h0000};
     for (int j = 0; j < 16; j++) begin
-      if ((^(code & HASH_ROW[j])) != target[j]) begin
+      if ((^(code & HASH_ROWS[CODE_W*j +: CODE_W])) != target[j]) begin
         code[j] = 1'b1;
       end
     end
