@@ -24,3 +24,22 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and chains are stitched after global placement"
+
+# Partition budgets: every boundary port is a flop on each side with the top wire
+# between, and each side keeps 300 ps of the 909 ps period (the plan, Timing budgets).
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.582]
+output_ns = [0.0, 0.582]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+# In shift mode the scan ports take half of the 10 ns period.
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 0.582]
+output_ns = [0.0, 0.582]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
