@@ -53,7 +53,17 @@
     "seconds": 30,
     "plusargs": [
       "+test=workload +seed=1",
-      "+test=latency +seed=2"
+      "+test=latency +seed=2",
+      "+test=stalls +seed=3",
+      "+test=chunks +seed=4",
+      "+test=tables +seed=5",
+      "+test=epoch +seed=6",
+      "+test=registers +seed=7",
+      "+test=reset_core +seed=8",
+      "+test=reset_cfg +seed=9",
+      "+test=reset_both +seed=10",
+      "+test=random +seed=11",
+      "+test=random +seed=12 +phases=24"
     ],
     "instance": "dut.u_switch"
   },

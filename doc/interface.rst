@@ -319,10 +319,10 @@ Each reset is synchronized to its own clock for assertion and release. Its synch
      - effect
    * - ``core_rst_n``
      - 8 ``core_clk`` cycles
-     - Handshake outputs low from the fourth rising ``core_clk`` edge after the fall, the logic behind them reset from the fifth. Records and codes in flight are lost, counters, error flags and the epoch go to zero. After release the tables are cleared (about 260 cycles) before ``s_axis_tready`` rises. CONTROL keeps its value.
+     - Handshake outputs cleared at the fourth rising ``core_clk`` edge after the fall (they read low at the fifth and later), the logic behind them reset at the fifth. Records and codes in flight are lost, counters, error flags and the epoch go to zero. After release the tables are cleared (about 260 cycles) before ``s_axis_tready`` rises. CONTROL keeps its value.
    * - ``cfg_rst_n``
      - 8 ``cfg_clk`` cycles
-     - AXI4-Lite outputs low from the fourth rising ``cfg_clk`` edge after the fall, interface state and CONTROL (ENABLE back to 1) reset from the fifth. An outstanding transaction gets no response. The stream path runs on.
+     - AXI4-Lite outputs cleared at the fourth rising ``cfg_clk`` edge after the fall (they read low at the fifth and later), interface state and CONTROL (ENABLE back to 1) reset at the fifth. An outstanding transaction gets no response. The stream path runs on.
 
 Transfers that complete before the handshake outputs go low are taken normally and then lost with the rest of the state. A register read while only the core domain is in reset returns the counters' reset value, zero. The first transfer after a reset may come in the first cycle that its ready is high.
 

@@ -143,6 +143,7 @@ module civet_drp
 
   drp_top_sequencer u_sequencer (
     .core_clk           (core_clk),
+    .port_rst           (core_port_rst),
     .logic_rst          (core_rst),
     .last_taken         (last_taken),
     .beat_taken         (beat_taken),

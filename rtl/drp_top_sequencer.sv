@@ -3,6 +3,7 @@ module drp_top_sequencer
   import drp_pkg::*;
 (
   input  logic                      core_clk,
+  input  logic                      port_rst,
   input  logic                      logic_rst,
 
   // input stage
@@ -123,15 +124,21 @@ module drp_top_sequencer
   assign barrier = (state == DRAIN);
 
   // CHUNK END
+  // chunk_done is a port handshake, so it follows the earlier port reset.
+  always_ff @(posedge core_clk) begin
+    if (port_rst) begin
+      chunk_done <= 1'b0;
+    end else begin
+      chunk_done <= chunk_end;
+    end
+  end
 
   always_ff @(posedge core_clk) begin
     if (logic_rst) begin
-      chunk_done <= 1'b0;
       ctl_epoch_advance <= '0;
       epoch <= '0;
       in_chunk <= 1'b0;
     end else begin
-      chunk_done <= chunk_end;
       ctl_epoch_advance <= {SLICES{chunk_end}};
       epoch <= epoch + 8'(chunk_end);
       in_chunk <= (in_chunk | beat_taken) & ~chunk_end;
