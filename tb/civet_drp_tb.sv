@@ -1694,7 +1694,7 @@ module civet_drp_tb;
     // new codes of one set in one beat
     source.new_chunk();
     for (int round = 0; round < 8; round++) begin
-      lane = $urandom_range(7);
+      lane = round;
       set = $urandom_range(255);
       data = '0;
       for (int index = 0; index < LANES; index++) begin
