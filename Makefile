@@ -1,0 +1,110 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DEFAULT_GOAL := help
+
+FLOW_HOME ?= /opt/orfs/flow
+BUILD := $(CURDIR)/build
+THREADS = 4
+
+# Flops are mapped to DFFHQN so that each has a scan twin (SDFH). The
+# platform sets DONT_USE_CELLS itself, so the list goes on the command line.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+# One ORFS run of a level: $(1) level, $(2) targets
+orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+	WORK_HOME=$(BUILD)/$(1) \
+	NUM_CORES=$(THREADS) \
+	DONT_USE_CELLS='$(DONT_USE)' \
+	$(2)
+
+results = $(BUILD)/$(1)/results/asap7/$(1)/base
+
+# Checks of a placed level and reports of a stage: $(1) level, $(2) database or stage
+place_checks = $(call orfs,$(1),run RUN_SCRIPT=$(CURDIR)/flow/lib/place_checks.tcl \
+		RUN_LOG_NAME_STEM=3_9_place_checks PLACED_ODB=$(2)) && \
+	python3 scripts/check_floorplan.py $(1) $(call results,$(1))/$(2)
+stage_report = $(call orfs,$(1),run RUN_SCRIPT=$(CURDIR)/flow/lib/stage_report.tcl \
+		RUN_LOG_NAME_STEM=$(2)_report REPORT_STAGE=$(2)) && \
+	cat $(BUILD)/$(1)/reports/asap7/$(1)/base/$(2)_summary.txt
+
+.PHONY: help
+help:
+	@echo "per level (slice, switch): <level>-synth -floorplan -place -cts -route -gds"
+	@echo "                           <level>-check -report -cts-report -clean"
+	@echo "early     signoff --early on both placed levels"
+	@echo "ci-place  drp_slice through global placement, with its checks"
+
+# ==== drp_slice ==============================================================
+
+.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-route slice-gds
+.PHONY: slice-check slice-report slice-cts-report slice-clean
+slice-synth:
+	$(call orfs,drp_slice,synth)
+slice-floorplan:
+	$(call orfs,drp_slice,floorplan)
+slice-place:
+	$(call orfs,drp_slice,place)
+slice-cts:
+	$(call orfs,drp_slice,cts)
+slice-route:
+	$(call orfs,drp_slice,route)
+slice-gds:
+	$(call orfs,drp_slice,finish)
+slice-check: slice-place
+	$(call place_checks,drp_slice,3_place.odb)
+slice-report: slice-place
+	$(call stage_report,drp_slice,3_place)
+slice-cts-report: slice-cts
+	$(call stage_report,drp_slice,4_cts)
+slice-clean:
+	rm -rf $(BUILD)/drp_slice/{logs,objects,reports,results}
+
+# ==== drp_switch =============================================================
+
+.PHONY: switch-synth switch-floorplan switch-place switch-cts switch-route switch-gds
+.PHONY: switch-check switch-report switch-cts-report switch-clean
+switch-synth:
+	$(call orfs,drp_switch,synth)
+switch-floorplan:
+	$(call orfs,drp_switch,floorplan)
+switch-place:
+	$(call orfs,drp_switch,place)
+switch-cts:
+	$(call orfs,drp_switch,cts)
+switch-route:
+	$(call orfs,drp_switch,route)
+switch-gds:
+	$(call orfs,drp_switch,finish)
+switch-check: switch-place
+	$(call place_checks,drp_switch,3_place.odb)
+switch-report: switch-place
+	$(call stage_report,drp_switch,3_place)
+switch-cts-report: switch-cts
+	$(call stage_report,drp_switch,4_cts)
+switch-clean:
+	rm -rf $(BUILD)/drp_switch/{logs,objects,reports,results}
+
+# ==== early sign-off checks ==================================================
+
+# Each level is judged on the newest of its placed database, its globally
+# placed database and its synthesized netlist, and both levels are judged even
+# when the first fails. A level with none of them fails.
+early_input = $$(ls -t $(addprefix $(call results,$(1))/,3_place.odb 3_3_place_gp.odb 1_2_yosys.v) \
+	2>/dev/null | head -n 1)
+
+.PHONY: early
+early:
+	status=0; \
+	for level in drp_slice drp_switch; do \
+		input=$(call early_input,$$level); \
+		signoff run signoff/$$level.toml --early $${input:-$(BUILD)/$$level/nothing-built} || status=1; \
+	done; \
+	exit $$status
+
+# ==== CI: drp_slice through global placement =================================
+
+.PHONY: ci-place
+ci-place:
+	$(call orfs,drp_slice,$(call results,drp_slice)/3_3_place_gp.odb)
+	$(call place_checks,drp_slice,3_3_place_gp.odb)

@@ -1,0 +1,13 @@
+level,run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,date,commit
+drp_slice,drp_slice_place_1,place,49.4,0.0,-,-,-,2349,2026-12-25,uncommitted
+drp_switch,drp_switch_place_1,place,-73.8,-186673.3,-,-,-,4170,2026-12-25,uncommitted
+drp_slice,drp_slice_place_2,place,1.6,0.0,-,-,-,2331,2026-12-25,uncommitted
+drp_switch,drp_switch_place_2,place,0.1,0.0,-,-,-,4128,2026-12-25,uncommitted
+drp_slice,drp_slice_cts_1,cts,-15.6,-56.5,-2.7,-,-,2740,2026-12-25,uncommitted
+drp_switch,drp_switch_cts_1,cts,-109.6,-238587.0,-17.5,-,-,4652,2026-12-25,uncommitted
+drp_slice,drp_slice_ci_place_1,global place,-,-,-,-,-,2334,2026-12-25,uncommitted
+drp_slice,drp_slice_place_3,place,4.1,0.0,-7.0,-,-,2341,2026-12-25,uncommitted
+drp_switch,drp_switch_place_3,place,0.1,0.0,-6.8,-,-,4187,2026-12-25,uncommitted
+drp_slice,drp_slice_cts_2,cts,-29.6,-132.7,-7.4,-,-,2655,2026-12-25,uncommitted
+drp_switch,drp_switch_cts_2,cts,-71.6,-126335.6,-32.0,-,-,4516,2026-12-25,uncommitted
+drp_switch,drp_switch_place_4,place,-0.1,-0.1,-6.6,-,-,4180,2026-12-25,uncommitted
