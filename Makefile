@@ -108,3 +108,30 @@ early:
 ci-place:
 	$(call orfs,drp_slice,$(call results,drp_slice)/3_3_place_gp.odb)
 	$(call place_checks,drp_slice,3_3_place_gp.odb)
+
+# ==== models, top level and sign-off =========================================
+
+include model/model.mk
+include flow/civet_drp/civet_drp.mk
+-include flow/signoff.mk
+
+# ==== CI =====================================================================
+# CI judges the slice on its globally placed database and the other levels on
+# their synthesized netlists.
+
+.PHONY: ci early-slice early-switch early-top fourstate
+ci:
+	python3 scripts/ci.py
+
+early-slice:
+	signoff run signoff/drp_slice.toml --early $(call results,drp_slice)/3_3_place_gp.odb \
+		--out $(BUILD)/ci/early_drp_slice
+early-switch:
+	signoff run signoff/drp_switch.toml --early $(call results,drp_switch)/1_2_yosys.v \
+		--out $(BUILD)/ci/early_drp_switch
+early-top:
+	signoff run signoff/civet_drp.toml --early $(call results,civet_drp)/1_2_yosys.v \
+		--out $(BUILD)/ci/early_civet_drp
+
+fourstate:
+	bash scripts/fourstate.sh

@@ -25,7 +25,8 @@ STAGES = [
         ("early drp_slice", "make early-slice"),
         ("early drp_switch", "make early-switch"),
         ("early civet_drp", "make early-top"),
-        ("floorplan drp_slice", "python3 scripts/check_floorplan.py drp_slice"),
+        ("four-state", "bash scripts/fourstate.sh"),
+        ("reference model", "python3 model/drp_ref.py --selftest"),
     ],
 ]
 
