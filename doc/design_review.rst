@@ -74,3 +74,10 @@ A second reading of the plan added DR10 to DR12. Their status is given after the
      - medium
      - One workload generator for the model and the bench, in which every occurrence draws its bank uniformly. The specification states the adversarial figure as outside the sustained workload.
      - ``model/perf.py`` (both workloads); bench ``workload``
+
+Status of DR10 to DR12
+----------------------
+
+- DR10 was fixed as proposed. The chunk sequencer counts records at the ``m_rec`` handshakes, and ``m_rec_chunk_done`` is a new port of the top. The bench checks chunk membership by the pulse alone.
+- DR11 was fixed as proposed. The reset synchronizer now clears the handshake outputs at the fourth edge after a reset falls and the logic at the fifth. The bench found ``m_rec_chunk_done`` still following the later logic reset, and it now follows the port reset with the other handshake outputs.
+- DR12 was fixed as proposed. ``model/drp_workload.py`` and the bench's ``workload`` run draw the bank of every occurrence, and the interface note states the adversarial figure.

@@ -134,18 +134,71 @@ Every partition boundary is registered on both sides, with the top's wire in bet
 
    * - boundary
      - unit
+     - round trip
      - depth
    * - top input stage to front end
      - beat
+     - 4 edges
      - 4
    * - front end to each slice bank
      - code
+     - 6 edges
      - 6
    * - slice bank to top record lane
      - record
+     - 8 edges
      - 8
 
-The record credit is spent at the lookup issue, since no later stage stalls. Its round trip includes the slice's four pipeline cycles, which is why that FIFO is the deepest.
+Each round trip is counted from the edge where a credit is spent to the edge where the same credit can be spent again. For beats: the top's input register (credit spent), the front end's input register, the FIFO pop with its credit flop, the top's credit input register, and a send in the same cycle through a hold register. For codes: the allocator's match, the pool read address, the front end's output register, the slice's input register, the slice's credit flop and the front end's credit input register. For records: the lookup issue (credit spent, since no later stage stalls), cycles 9 to 11, the top's input register, the output register with its credit flop, and the slice's credit input register, which can be spent in the cycle it is captured. Every depth equals its round trip, so any register added in one of these loops costs throughput.
+
+Partition interfaces
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - signals
+     - from
+     - to
+     - use
+   * - ``beat_valid``, ``beat_code[255:0]``, ``beat_keep[7:0]``, ``beat_index[23:0]``
+     - top
+     - front end
+     - a beat with at least one kept lane, and its beat number
+   * - ``beat_credit``
+     - front end
+     - top
+     - one input FIFO entry freed
+   * - ``xbar_valid[g]``, ``xbar_code``, ``xbar_row``
+     - front end
+     - slice
+     - one code for global bank ``g`` with its row index
+   * - ``xbar_credit[g]``
+     - slice
+     - front end
+     - one bank input FIFO entry freed
+   * - ``rec_valid[b]``, ``rec_data``
+     - slice
+     - top
+     - one record of bank ``b``
+   * - ``rec_credit[b]``
+     - top
+     - slice
+     - one record lane FIFO entry freed
+   * - ``ctl_epoch_advance``
+     - top
+     - slice
+     - step the epoch, clear the counters, drop the window
+   * - ``ctl_done``
+     - slice
+     - top
+     - the advance or the table clear has finished
+   * - ``core_rst``
+     - top
+     - partitions
+     - synchronous reset from the top's synchronizer, registered again on entry
+
+The top sends ``ctl_epoch_advance`` only when every record of the chunk has been delivered, so a slice never sees an advance during its table clear or with codes in its pipeline. The slices do not guard against that case.
 
 Chunks
 ------
@@ -155,6 +208,15 @@ TLAST ends a chunk. After the TLAST beat the top holds ``s_axis_tready`` low and
 After a reset, and when the epoch wraps to zero, each slice writes all 256 sets of every way to zero before it answers. That takes 256 cycles with the input held off, once every 256 chunks.
 
 A chunk barrier costs the drain of the pipeline (about 13 cycles after the last beat), the record lanes, and the epoch handshake of about 6 cycles. At 2,048 beats per chunk that is about 1% of the time.
+
+Performance
+-----------
+
+The ceiling set by the single-port table SRAMs is 8 / (1 + 1/16) = 7.53 codes per cycle, because every new code costs its bank one write cycle. On the specified workload the busiest of the eight banks gets about 2,090 of the 16,384 codes of a 2,048-beat chunk, and the barrier costs about 20 cycles, which puts the reachable rate near 7.24.
+
+The performance model (``model/perf.py``, figures in ``runs/perf_model.rst``) counts every register, credit, barrier and clear. It reached 7.19 codes per cycle on average over six seeds only with a beat credit loop one edge shorter than its first form and one rule beyond the plan: a bank that holds five or more of its own window entries writes the oldest instead of issuing. With the plan's window rule alone it stopped near 6.7, because every forced skip of one bank then also held up the other. The RTL does not have that rule. Its window reserves the last free slot for the two banks in turn, and the testbench measures 7.153 codes per cycle on the same workload. The model and the RTL therefore differ in the window policy, and the planned 7.2 is not shown by either.
+
+Chunks shorter than 2,048 beats give less: 7.08 at 1,024 beats, 6.80 at 512 and 6.44 at 256 in the model. A chunk of 1,024 distinct codes each repeated 16 times gives about 6.7, because every occurrence of a code goes to one bank, and that input is outside the specified workload.
 
 Clocks
 ------
@@ -200,6 +262,8 @@ Partition sizes follow from the SRAM areas in their LEFs, the planned cell areas
      - 2,650 um2
      - 46%
      - 240 x 41 um
+
+The first placements gave 14,721 cells (2,331 um2) in the slice and 30,422 cells in the front end, where the input FIFO, the 64-bit free maps and the allocator's queue counts came to 4,458 flops. We corrected the front end's outline to 317.6 x 41.0 um at 46.4% and the slice's to 166.4 x 94.5 um at 50.6%. The slice stays under its planned size because its window and counters are smaller than estimated. WAYS stays 4.
 
 The slice's SRAMs stand in one row along its far edge from the front end, mirrored in pairs so that each pair's pins face a shared channel. The logic band faces the front end. Codes enter on the front-end edge in its west part and records leave on that edge in its east part. The south slices are the same master mirrored in X.
 
