@@ -28,17 +28,29 @@ stage_report = $(call orfs,$(1),run RUN_SCRIPT=$(CURDIR)/flow/lib/stage_report.t
 		RUN_LOG_NAME_STEM=$(2)_report REPORT_STAGE=$(2)) && \
 	cat $(BUILD)/$(1)/reports/asap7/$(1)/base/$(2)_summary.txt
 
+# Hand-off views of a routed level for the top, one corner per session: $(1) level, $(2) corner
+VIEWS := $(BUILD)/views
+views = $(call orfs,$(1),run RUN_SCRIPT=$(CURDIR)/flow/lib/views.tcl \
+		RUN_LOG_NAME_STEM=7_views_$(2) VIEW_CORNER=$(2) VIEW_DIR=$(VIEWS))
+all_views = $(call views,$(1),slow) && $(call views,$(1),typical) && $(call views,$(1),fast)
+
+# Picture of a routed level: $(1) level
+picture = openroad -python -exit -no_splash scripts/layout_picture.py \
+	$(call results,$(1))/6_final.odb runs/$(1)_route.png
+
 .PHONY: help
 help:
-	@echo "per level (slice, switch): <level>-synth -floorplan -place -cts -route -gds"
-	@echo "                           <level>-check -report -cts-report -clean"
+	@echo "per level (slice, switch): <level>-synth -floorplan -place -cts -route -gds -views"
+	@echo "                           <level>-check -report -cts-report -grt-report -final-report"
+	@echo "                           <level>-picture -clean"
 	@echo "early     signoff --early on both placed levels"
 	@echo "ci-place  drp_slice through global placement, with its checks"
 
 # ==== drp_slice ==============================================================
 
-.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-route slice-gds
-.PHONY: slice-check slice-report slice-cts-report slice-clean
+.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-route slice-gds slice-views
+.PHONY: slice-check slice-report slice-cts-report slice-grt-report slice-final-report
+.PHONY: slice-picture slice-clean
 slice-synth:
 	$(call orfs,drp_slice,synth)
 slice-floorplan:
@@ -57,13 +69,24 @@ slice-report: slice-place
 	$(call stage_report,drp_slice,3_place)
 slice-cts-report: slice-cts
 	$(call stage_report,drp_slice,4_cts)
+slice-grt-report: slice-cts
+	$(call orfs,drp_slice,$(call results,drp_slice)/5_1_grt.odb)
+	$(call stage_report,drp_slice,5_1_grt)
+slice-final-report: slice-gds
+	$(call stage_report,drp_slice,6_final)
+slice-views: slice-gds
+	$(call all_views,drp_slice)
+slice-picture: slice-gds
+	$(call picture,drp_slice)
 slice-clean:
 	rm -rf $(BUILD)/drp_slice/{logs,objects,reports,results}
+	rm -f $(addprefix $(VIEWS)/drp_slice,.lef .v $(foreach corner,slow typical fast,_$(corner).lib _$(corner).spef))
 
 # ==== drp_switch =============================================================
 
-.PHONY: switch-synth switch-floorplan switch-place switch-cts switch-route switch-gds
-.PHONY: switch-check switch-report switch-cts-report switch-clean
+.PHONY: switch-synth switch-floorplan switch-place switch-cts switch-route switch-gds switch-views
+.PHONY: switch-check switch-report switch-cts-report switch-grt-report switch-final-report
+.PHONY: switch-picture switch-clean
 switch-synth:
 	$(call orfs,drp_switch,synth)
 switch-floorplan:
@@ -82,8 +105,18 @@ switch-report: switch-place
 	$(call stage_report,drp_switch,3_place)
 switch-cts-report: switch-cts
 	$(call stage_report,drp_switch,4_cts)
+switch-grt-report: switch-cts
+	$(call orfs,drp_switch,$(call results,drp_switch)/5_1_grt.odb)
+	$(call stage_report,drp_switch,5_1_grt)
+switch-final-report: switch-gds
+	$(call stage_report,drp_switch,6_final)
+switch-views: switch-gds
+	$(call all_views,drp_switch)
+switch-picture: switch-gds
+	$(call picture,drp_switch)
 switch-clean:
 	rm -rf $(BUILD)/drp_switch/{logs,objects,reports,results}
+	rm -f $(addprefix $(VIEWS)/drp_switch,.lef .v $(foreach corner,slow typical fast,_$(corner).lib _$(corner).spef))
 
 # ==== early sign-off checks ==================================================
 
@@ -119,9 +152,19 @@ include flow/civet_drp/civet_drp.mk
 # CI judges the slice on its globally placed database and the other levels on
 # their synthesized netlists.
 
-.PHONY: ci early-slice early-switch early-top fourstate
+.PHONY: ci top-synth-ci early-slice early-switch early-top fourstate
 ci:
 	python3 scripts/ci.py
+
+# The top synthesized with its partitions as black boxes, so that CI needs no
+# partition views.
+top-synth-ci: $(TOP_PORTS)
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+		DESIGN_CONFIG=$(CURDIR)/flow/civet_drp/config.mk WORK_HOME=$(BUILD)/ci/civet_drp \
+		NUM_CORES=$(THREADS) DONT_USE_CELLS='$(DONT_USE)' \
+		SYNTH_BLACKBOXES='drp_slice drp_switch' ADDITIONAL_LIBS= ADDITIONAL_LEFS= \
+		SLOW_LIB_FILES='$$(WC_NLDM_LIB_FILES)' FAST_LIB_FILES='$$(BC_NLDM_LIB_FILES)' \
+		$(BUILD)/ci/civet_drp/results/asap7/civet_drp/base/1_2_yosys.v
 
 early-slice:
 	signoff run signoff/drp_slice.toml --early $(call results,drp_slice)/3_3_place_gp.odb \
@@ -130,7 +173,7 @@ early-switch:
 	signoff run signoff/drp_switch.toml --early $(call results,drp_switch)/1_2_yosys.v \
 		--out $(BUILD)/ci/early_drp_switch
 early-top:
-	signoff run signoff/civet_drp.toml --early $(call results,civet_drp)/1_2_yosys.v \
+	signoff run signoff/civet_drp.toml --early $(BUILD)/ci/civet_drp/results/asap7/civet_drp/base/1_2_yosys.v \
 		--out $(BUILD)/ci/early_civet_drp
 
 fourstate:

@@ -92,7 +92,7 @@ Ports
      - scan shift enable and clock-gate test enable, 0 in operation
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 112 each
+     - 120 each
      -
      - one bit per scan chain
 

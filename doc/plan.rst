@@ -237,7 +237,7 @@ We chose synchronous assertion because an asynchronous one changes the handshake
 Scan
 ----
 
-Each level stitches its own chains, one clock domain per chain and at most 300 flops per chain, and the top connects them to its ports. The chain counts are 16 per slice, 24 in the front end and 24 for the top's own flops, 112 in all. The reset synchronizers are not scanned.
+Each level stitches its own chains, one clock domain per chain and at most 300 flops per chain, and the top connects them to its ports. The chain counts are 16 per slice, 24 in the front end and 32 for the top's own flops, 120 in all. The top has about 7,760 flops of its own, 5,120 of them in the record FIFOs, so 32 chains hold at most 243 flops each. The reset synchronizers are not scanned.
 
 Floorplan
 ---------

@@ -33,7 +33,7 @@ package drp_pkg;
   // SCAN CHAINS PER LEVEL
   localparam int SLICE_CHAINS = 16;
   localparam int SWITCH_CHAINS = 24;
-  localparam int TOP_CHAINS = 24;
+  localparam int TOP_CHAINS = 32;
   localparam int ALL_CHAINS = TOP_CHAINS + SWITCH_CHAINS + SLICES * SLICE_CHAINS;
 
   // RECORD FIELDS

@@ -18,7 +18,7 @@ STAGES = [
         ("bench drp_slice", "signoff run signoff/drp_slice.toml --only lock,design,bench --out build/ci/bench_drp_slice -j 2"),
         ("place drp_slice", "make ci-place THREADS=4"),
         ("synth drp_switch", "make switch-synth THREADS=2"),
-        ("synth civet_drp", "make top-synth THREADS=1"),
+        ("synth civet_drp", "make top-synth-ci THREADS=1"),
     ],
     [
         ("mutants civet_drp", "signoff run signoff/civet_drp.toml --only mutants --out build/ci/mutants_civet_drp -j 8"),

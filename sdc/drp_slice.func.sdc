@@ -54,6 +54,7 @@ set_output_delay {*}$core_clock -max 582 [get_ports scan_out*]
 set_output_delay {*}$core_clock -min 0 [get_ports scan_out*]
 
 # scan_en is held by case analysis in this mode. The implementation flow frees it, so that the scan
-# paths get hold repair, and then times it with the budget of the other scan ports.
+# paths get hold repair. The top passes it from its port with no outside delay, so the boundary budget
+# covers the top wire with a wide margin.
 set_input_delay {*}$core_clock -max 582 [get_ports scan_en]
 set_input_delay {*}$core_clock -min 0 [get_ports scan_en]

@@ -35,6 +35,52 @@ sdc = ["sdc/civet_drp.func.sdc"]
 name = "shift"
 sdc = ["sdc/civet_drp.shift.sdc"]
 
+# PORTS
+# Scan ports have no budget in the specification. In functional mode scan_en is
+# held at 0 and the chain ends are ordinary flops with half a period outside; in
+# shift mode every port has 4 ns of the 10 ns period outside.
+[[timing.port]]
+name = "scan_en"
+modes = ["func"]
+input_ns = [0.0, 0.0]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "s_axis_*"
+modes = ["shift"]
+input_ns = [0.0, 0.410]
+output_ns = [0.0, 0.410]
+
+[[timing.port]]
+name = "m_rec_*"
+modes = ["shift"]
+input_ns = [0.0, 0.360]
+output_ns = [0.0, 0.360]
+
+[[timing.port]]
+name = "s_axil_*"
+modes = ["shift"]
+input_ns = [0.0, 0.900]
+output_ns = [0.0, 0.900]
+
+# Every input is driven by a BUFx4 of the neighbouring block and every output
+# sees a buffer input and about 20 um of wire.
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

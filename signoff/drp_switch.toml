@@ -25,6 +25,14 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and chains are stitched after global placement"
 
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
 # Partition budgets: every boundary port is a flop on each side with the top wire
 # between, and each side keeps 300 ps of the 909 ps period (the plan, Timing budgets).
 [[timing.port]]

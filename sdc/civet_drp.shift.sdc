@@ -1,0 +1,90 @@
+# CLOCKS
+# Both clock ports carry the same 100 MHz shift clock in phase.
+create_clock -name core_clk -period 10000 [get_ports core_clk]
+create_generated_clock -name cfg_clk -source [get_ports core_clk] -divide_by 1 [get_ports cfg_clk]
+
+set_clock_uncertainty -setup 27 [all_clocks]
+set_clock_uncertainty -hold 5 [all_clocks]
+
+# MODE
+# Shift mode holds scan_en high, which opens every clock gate and puts the flops on their scan inputs.
+set_case_analysis 1 [get_ports scan_en]
+
+# VARIATION
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# The SRAMs have only a typical view, so they are derated by 10 percent. They exist here only when the
+# partitions are read as netlists (flat timing), and not behind their abstracts.
+foreach sram_name {fakeram_256x64 fakeregfile_64x64} {
+  set sram_cells [get_lib_cells -quiet */$sram_name]
+  if {[llength $sram_cells]} {
+    set_timing_derate -early -cell_delay 0.90 $sram_cells
+    set_timing_derate -late -cell_delay 1.10 $sram_cells
+  }
+}
+
+# LIMITS
+set_max_transition 160 [current_design]
+set_max_transition -clock_path 80 [all_clocks]
+
+# DRIVERS AND LOADS
+# Every input, clocks included, is taken as driven by a BUFx4 of the neighbouring block. Every output sees
+# 4 fF, which is a buffer input (about 0.6 fF) and about 20 um of wire at 0.17 fF/um in that block.
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set core_clock [at_mean_arrival core_clk]
+set cfg_clock [at_mean_arrival cfg_clk]
+
+# SCAN
+# The tester side of each chain is given 40 percent of the shift period on both ends.
+set_input_delay {*}$core_clock -max 4000 [get_ports scan_in*]
+set_input_delay {*}$core_clock -min 0 [get_ports scan_in*]
+set_output_delay {*}$core_clock -max 4000 [get_ports scan_out*]
+set_output_delay {*}$core_clock -min 0 [get_ports scan_out*]
+
+# scan_en is held by case analysis in this mode. It keeps the budget of the other scan ports, as in the
+# functional constraints, where the implementation flow frees it.
+set_input_delay {*}$core_clock -max 4000 [get_ports scan_en]
+set_input_delay {*}$core_clock -min 0 [get_ports scan_en]
+
+# FUNCTIONAL PORTS
+# The functional inputs still reach the D pins of the scan flops. They keep their functional budgets, which
+# the shift period meets with a wide margin.
+set stream_in [get_ports {s_axis_tdata* s_axis_tkeep* s_axis_tlast s_axis_tvalid}]
+set_input_delay {*}$core_clock -max 410 $stream_in
+set_input_delay {*}$core_clock -min 0 $stream_in
+set_output_delay {*}$core_clock -max 410 [get_ports s_axis_tready]
+set_output_delay {*}$core_clock -min 0 [get_ports s_axis_tready]
+
+set record_out [get_ports {m_rec_data* m_rec_valid* m_rec_chunk_done}]
+set_output_delay {*}$core_clock -max 360 $record_out
+set_output_delay {*}$core_clock -min 0 $record_out
+set_input_delay {*}$core_clock -max 360 [get_ports m_rec_ready*]
+set_input_delay {*}$core_clock -min 0 [get_ports m_rec_ready*]
+
+set axil_in [get_ports {s_axil_awaddr* s_axil_awvalid s_axil_wdata* s_axil_wstrb* s_axil_wvalid
+  s_axil_bready s_axil_araddr* s_axil_arvalid s_axil_rready}]
+set axil_out [get_ports {s_axil_awready s_axil_wready s_axil_bresp* s_axil_bvalid
+  s_axil_arready s_axil_rdata* s_axil_rresp* s_axil_rvalid}]
+set_input_delay {*}$cfg_clock -max 900 $axil_in
+set_input_delay {*}$cfg_clock -min 0 $axil_in
+set_output_delay {*}$cfg_clock -max 900 $axil_out
+set_output_delay {*}$cfg_clock -min 0 $axil_out
+
+# RESETS
+# The reset ports have no timing relation to either clock, and each reaches only the first flop of its
+# two-flop synchronizer. The bound is the functional one, because the synchronizers are not scanned.
+set_max_delay -ignore_clock_latency 909 -from [get_ports {core_rst_n cfg_rst_n}]
+
+# An asynchronous edge has no hold requirement, because the synchronizer resolves either outcome.
+set_false_path -hold -from [get_ports {core_rst_n cfg_rst_n}]
+
+# A zero input delay on each reset port only anchors the bound above for the timer's own checks, which
+# count a port with no input delay as unconstrained. The bound replaces the setup check.
+set_input_delay {*}$core_clock 0 [get_ports core_rst_n]
+set_input_delay {*}$cfg_clock 0 [get_ports cfg_rst_n]
