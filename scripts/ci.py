@@ -21,7 +21,7 @@ STAGES = [
         ("synth civet_drp", "make top-synth-ci THREADS=1"),
     ],
     [
-        ("mutants civet_drp", "signoff run signoff/civet_drp.toml --only mutants --out build/ci/mutants_civet_drp -j 8"),
+        ("coverage and mutants civet_drp", "signoff run signoff/civet_drp.toml --only coverage,mutants --out build/ci/mutants_civet_drp -j 8"),
         ("early drp_slice", "make early-slice"),
         ("early drp_switch", "make early-switch"),
         ("early civet_drp", "make early-top"),
