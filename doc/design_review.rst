@@ -81,3 +81,34 @@ Status of DR10 to DR12
 - DR10 was fixed as proposed. The chunk sequencer counts records at the ``m_rec`` handshakes, and ``m_rec_chunk_done`` is a new port of the top. The bench checks chunk membership by the pulse alone.
 - DR11 was fixed as proposed. The reset synchronizer now clears the handshake outputs at the fourth edge after a reset falls and the logic at the fifth. The bench found ``m_rec_chunk_done`` still following the later logic reset, and it now follows the port reset with the other handshake outputs.
 - DR12 was fixed as proposed. ``model/drp_workload.py`` and the bench's ``workload`` run draw the bank of every occurrence, and the interface note states the adversarial figure.
+
+Results of the covering tests
+-----------------------------
+
+The bench runs were read from the sign-off bench check on the RTL, the model runs from ``make model`` and ``model/perf.py``, and the timing from the placement and clock tree runs recorded in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - id
+     - result
+   * - DR1
+     - Bench ``workload`` passed at 7.153 codes per cycle. The performance model missed its 7.2: 7.19 on average over six seeds, and only with a rule that the RTL does not have (see the plan, Performance).
+   * - DR2
+     - Passed: bench ``tables``, and the slice pipeline model, which stops on a planted copy of the fault.
+   * - DR3
+     - Passed: bench ``stalls`` and both ``random`` runs, with the FIFO overflow assertions on.
+   * - DR4
+     - Passed: the window assertions in every bench run, bench ``tables`` and the slice pipeline model.
+   * - DR5
+     - Passed: bench ``chunks`` and the message model, which stops on a planted copy of the fault.
+   * - DR6
+     - Passed: bench ``reset_core``, ``reset_cfg`` and ``reset_both``.
+   * - DR7
+     - Passed: bench ``epoch``.
+   * - DR8
+     - Passed: bench ``latency`` at 13 cycles, and ``drp_switch`` met setup at the slow corner after placement and after its clock tree.
+   * - DR9
+     - Passed: the performance model over chunk lengths, and bench ``workload``.
+   * - DR10 to DR12
+     - Passed: the runs named in the table.
