@@ -85,6 +85,7 @@ set_max_delay -ignore_clock_latency 909 -from [get_ports {core_rst_n cfg_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n cfg_rst_n}]
 
 # A zero input delay on each reset port only anchors the bound above for the timer's own checks, which
-# count a port with no input delay as unconstrained. The bound replaces the setup check.
-set_input_delay {*}$core_clock 0 [get_ports core_rst_n]
-set_input_delay {*}$cfg_clock 0 [get_ports cfg_rst_n]
+# count a port with no input delay as unconstrained. The bound replaces the setup check. It is set against
+# the clock alone, not the mean arrival, so the tree's latency does not enter the bounded path.
+set_input_delay -clock core_clk 0 [get_ports core_rst_n]
+set_input_delay -clock cfg_clk 0 [get_ports cfg_rst_n]

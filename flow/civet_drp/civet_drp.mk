@@ -44,3 +44,9 @@ top-early:
 
 top-clean:
 	rm -rf $(BUILD)/civet_drp/{logs,objects,reports,results}
+
+.PHONY: top-route top-gds
+top-route:
+	$(call orfs,civet_drp,route VIEW_DIR=$(TOP_VIEWS))
+top-gds:
+	$(call orfs,civet_drp,finish VIEW_DIR=$(TOP_VIEWS))

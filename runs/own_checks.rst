@@ -1,0 +1,113 @@
+Own sign-off checks on bad inputs
+=================================
+
+The project's own checks cover what the sign-off command does not measure:
+the clock slew limit on the clock tree, the targets of the specification that
+have no figure in sign-off, flat timing of the whole design, and a scan shift
+through every chain. Each was run once on an input that it must reject, and
+once more with an input file missing. ``make signoff`` runs all of them after
+the sign-off command, through the targets in ``flow/signoff.mk``.
+
+Only the slice had a routed database, and only late in these runs. The bad
+inputs were therefore made from the partitions at the clock tree stage and
+from the top at global placement (a trial run without a clock tree), with
+parasitics estimated from placement by the platform's wire resistance and
+capacitance. Those figures are estimates and sign nothing off. The flat timing
+run on the trial top shows only that the check reads, links, annotates and
+times the whole design.
+
+Bad inputs
+----------
+
+Each bad input is in ``tests/cases``. The databases were made from the
+current ones by the scripts named there and left in ``build/checks/cases``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 50
+
+   * - check
+     - bad input
+     - line printed
+   * - ``scan_shift.sh``
+     - ``scan_shift_stuck_enable.v``: two chains of three scan flops with a
+       clock gate and clock buffers of different depth, and one flop of the
+       second chain with its scan enable tied low
+     - ``SHIFT chain 1: 36 of 64 bits wrong, the output matches no shift of
+       the input``, then ``SCAN SHIFT FAIL: scan_pair``. With the enable
+       connected, both chains pass.
+   * - ``targets.py``
+     - the switch's placed database with every cell swapped to its SLVT
+       twin (``targets_all_slvt.tcl``)
+     - ``SLVT share 100.0% <= 35% FAIL 30422 of 30422 cells``, then
+       ``TARGETS FAIL: drp_switch: SLVT share``
+   * - ``targets.py``
+     - the trial top with a VDD strap on a reserved M7 track and
+       ``u_slice1`` moved 20 um east (``targets_top_m7_wire.tcl``)
+     - ``widest channel 31.99 um <= 12 um FAIL``, ``M7 tracks taken 1 0
+       FAIL ... wires on x 0.592 (VDD)``, then ``TARGETS FAIL: civet_drp:
+       widest channel, M7 tracks taken, longest scan chain``
+   * - ``clock_slew.tcl``
+     - the slice's clock tree with every clock buffer swapped to BUFx2
+       (``clock_slew_weak_tree.tcl``)
+     - ``func SS: 150.2 ps at clkbuf_1_0_0_core_clk_regs/Y, over 80 ps``,
+       then ``CLOCK SLEW FAIL: drp_slice, 3454 pins over the limit``
+   * - ``clock_slew.tcl``
+     - the slice's database with the parasitics of another design
+     - ``CLOCK SLEW FAIL: shift SS: 97 drivers on clock nets have no parasitics in
+       .../6_final.spef``, from every session
+   * - ``flat_timing.tcl``
+     - the trial top, whose clock has no tree yet, with the partitions at
+       the clock tree stage
+     - ``func SS setup -7812.5 ps TNS -29415150.6 ps
+       u_core_reset.meta_n$_DFF_P_/D``, then ``FLAT TIMING FAIL: 8 negative
+       slacks or sessions without a result``
+
+With a missing database or netlist every check stops before it measures
+anything, for example ``TARGETS FAIL: drp_slice: database
+build/checks/cases/none.odb is missing`` and ``SCAN SHIFT FAIL: missing
+netlist build/checks/cases/none.v``. A session of ``clock_slew.tcl`` or
+``flat_timing.tcl`` that ends without its result line counts as a failure.
+
+Current databases
+-----------------
+
+The routed slice was checked with the flow's own extracted parasitics, and
+the switch at the clock tree stage with placement estimates.
+
+==================  ======================  ======================
+figure              drp_slice (routed)      drp_switch (clock tree)
+==================  ======================  ======================
+SLVT share          21.3%                   18.6%
+hold buffer area    3.17%                   3.80%
+utilization         52.3%                   48.8% (fails 46 +- 1)
+longest scan chain  180                     189
+scan shift          pass, 16 chains         pass, 24 chains
+clock slew, SS      94.9 ps (fails 80)      164.4 ps (estimate)
+==================  ======================  ======================
+
+The hold buffers are the flow's ``holdN`` instances, nearly all BUFx2. The
+switch gained 2.4 points of utilization from the clock tree and its hold
+buffers, so it is already outside the window.
+
+On the routed slice every pin over the limit is an SRAM clock pin, for
+example::
+
+    func SS: 94.9 ps at g_bank[0].u_bank/g_way[3].u_sram/u_ram/clk, over 80 ps
+    CLOCK SLEW FAIL: drp_slice, 36 pins over the limit or sessions without a result
+
+Six of the eight SRAM clock pins are over 80 ps in every mode and corner, and
+the flops' clock pins are all within it. The worst estimate of the switch is
+at leaf buffer inputs. That estimate uses the platform's clock wire
+resistance of 51 ohm/um, which is well above that of the upper layers, so it
+overstates the slew.
+
+The scan shift of the top ran on the trial top with the partitions' clock
+tree netlists inside it. All 112 chains shifted correctly through the
+partitions, in 3 minutes with the build. The trial top's own chains run to
+328 flops, over the limit of 300, which ``targets.py`` reports. Flat timing
+there is dominated by a clock network delay of about 7 ns, because the trial
+has no clock tree.
+
+Not run: any check on a routed switch or top, since neither existed, and
+``make signoff`` itself, which rebuilds every level and takes hours.

@@ -1,0 +1,137 @@
+#!/bin/bash
+# Run from a shell, this file restarts itself in sta with its arguments in the environment \
+exec env FLAT_TIMING_ARGUMENTS="$*" sta -no_splash -exit -threads ${THREADS:-3} "$0"
+
+source [file join [file dirname [info script]] common.tcl]
+
+set check "FLAT TIMING"
+set usage "flat_timing.tcl \[--LEVEL-netlist FILE\] \[--LEVEL-spef FILE, %s for the corner\] \[--out DIR\]"
+set defaults {out ""}
+foreach level $levels {
+  lassign [final_layout $level] - netlist spef
+  dict set defaults $level-netlist $netlist
+  dict set defaults $level-spef $spef
+}
+set options [check_arguments $check FLAT_TIMING_ARGUMENTS $usage $defaults 0]
+set out [file normalize [expr { [dict get $options out] ne "" ? [dict get $options out] \
+                                  : [project_path build/checks/flat_timing] }]]
+file mkdir $out
+
+# ONE MODE AT ONE CORNER
+if { [info exists ::env(FLAT_TIMING_SESSION)] } {
+  lassign $::env(FLAT_TIMING_SESSION) mode corner
+  suppress_msg 1212
+  foreach lib [kit_libs $corner] {
+    read_liberty [mended_lib $check [require_file $check $lib "Liberty file"] $out]
+  }
+  foreach macro {fakeram_256x64 fakeregfile_64x64} {
+    read_liberty [require_file $check $kit_dir/lib/NLDM/$macro.lib "view of $macro"]
+  }
+  foreach level $levels {
+    read_verilog [dict get $options $level-netlist]
+  }
+  link_design civet_drp
+
+  # Each partition's parasitics go under every instance of it.
+  read_parasitics [format [dict get $options civet_drp-spef] $corner]
+  foreach level {drp_switch drp_slice} {
+    set copies [get_cells -quiet -filter "ref_name == $level" *]
+    if { ![llength $copies] } {
+      check_fail $check "$mode $corner: the top holds no $level"
+    }
+    foreach copy $copies {
+      read_parasitics [format [dict get $options $level-spef] $corner] -path [get_full_name $copy]
+    }
+  }
+  apply_mode $check [project_path sdc/civet_drp.$mode.sdc]
+
+  # A net left without parasitics would time optimistically. Drivers of no
+  # load (unused outputs, dummy clock loads) need none.
+  report_parasitic_annotation -report_unannotated > $out/${mode}_${corner}_annotation.rpt
+  set stream [open $out/${mode}_${corner}_annotation.rpt]
+  set annotation [read $stream]
+  close $stream
+  if { ![regexp {Found \d+ unannotated drivers\.\s*(.*?)(Found|$)} $annotation -> listed] } {
+    check_fail $check "$mode $corner: no parasitic annotation report"
+  }
+  set unannotated 0
+  foreach name [split [string trim $listed] \n] {
+    set name [string trim $name]
+    set driver [sta::find_pin $name]
+    set net [expr { $driver eq "NULL" ? [sta::find_net $name] : [get_nets -quiet -of_objects $driver] }]
+    if { $net ne "NULL" && $net ne ""
+         && [llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] > 1 } {
+      incr unannotated
+      if { $unannotated <= 10 } {
+        puts "no parasitics: $name"
+      }
+    }
+  }
+  puts "ANNOTATION $unannotated"
+
+  report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 1 > $out/${mode}_${corner}_setup.rpt
+  report_checks -path_delay min -group_path_count 3 -fields {slew cap fanout} -digits 1 > $out/${mode}_${corner}_hold.rpt
+  foreach {side name} {max setup min hold} {
+    set worst [sta::time_sta_ui [sta::worst_slack_cmd $side]]
+    set total [sta::time_sta_ui [sta::total_negative_slack_cmd $side]]
+    set path [lindex [find_timing_paths -path_delay $side -group_path_count 1] 0]
+    set endpoint [expr { $path eq "" ? "none" : [get_full_name [get_property $path endpoint]] }]
+    puts [format "SLACK %s %.1f %.1f %s" $name $worst $total $endpoint]
+  }
+  exit 0
+}
+
+# INPUTS
+foreach level $levels {
+  require_file $check [dict get $options $level-netlist] "netlist of $level"
+  foreach corner {SS FF} {
+    set file [format [dict get $options $level-spef] $corner]
+    require_file $check $file "parasitics of $level at $corner"
+  }
+}
+
+# SESSIONS
+set threads [expr { [info exists ::env(THREADS)] ? $::env(THREADS) : 3 }]
+set failures 0
+set table {}
+foreach mode {func shift} {
+  require_file $check [project_path sdc/civet_drp.$mode.sdc] "constraints"
+  foreach corner {SS FF} {
+    set log $out/${mode}_$corner.log
+    set ::env(FLAT_TIMING_SESSION) [list $mode $corner]
+    catch { exec sta -no_splash -exit -threads $threads [info script] > $log 2>@1 }
+    set stream [open $log]
+    set text [read $stream]
+    close $stream
+    set results [regexp -all -inline -line {^SLACK (\S+) (\S+) (\S+) (\S+)$} $text]
+    if { [llength $results] != 10 || ![regexp -line {^ANNOTATION (\d+)$} $text -> unannotated] } {
+      puts "$mode $corner: the session ended without a result, see $log"
+      foreach line [lrange [split [string trim $text] \n] end-5 end] {
+        puts "  $line"
+      }
+      incr failures
+      continue
+    }
+    if { $unannotated > 0 } {
+      puts "$mode $corner: $unannotated drivers have no parasitics"
+      incr failures
+    }
+    foreach {- name worst total endpoint} $results {
+      lappend table [format "%-6s %-3s %-6s %9.1f ps  TNS %10.1f ps  %s" $mode $corner $name $worst $total $endpoint]
+      if { $worst < 0 } {
+        incr failures
+      }
+    }
+  }
+}
+unset ::env(FLAT_TIMING_SESSION)
+
+puts "flat timing of civet_drp with every partition inside:"
+foreach row $table {
+  puts "  $row"
+}
+if { $failures } {
+  puts "$check FAIL: $failures negative slacks or sessions without a result, reports in $out"
+  exit 1
+}
+puts "$check PASS"

@@ -1,0 +1,323 @@
+#!/usr/bin/env python3
+import argparse
+import bisect
+import os
+import re
+import sys
+from pathlib import Path
+
+try:
+    import odb
+except ImportError:
+    os.execvp("openroad", ["openroad", "-python", "-exit", "-no_splash", *sys.argv])
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+import scan_chains  # noqa: E402
+
+ROOT = Path(__file__).resolve().parent.parent.parent
+LEVELS = ("drp_slice", "drp_switch", "civet_drp")
+PARTITIONS = ("drp_slice", "drp_switch")
+
+SLVT_SHARE_LIMIT = 35.0
+HOLD_AREA_LIMIT = 10.0
+UTILIZATION = {"drp_slice": 52.0, "drp_switch": 46.0}
+UTILIZATION_TOLERANCE = 1.0
+CHANNEL_LIMIT_UM = 12.0
+RESERVED_LAYER = "M7"
+RESERVED_EVERY = 3
+CHAIN_LIMIT = 300
+
+PHYSICAL_ONLY = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+HOLD_NAME = re.compile(r"(^|/)hold\d+$")
+DELAY_CELL = re.compile(r"^HB\d")
+
+
+class Failed(Exception):
+    pass
+
+
+def final_layout(level):
+    """The final database and netlist that sign-off exported, unless the flow's own is newer."""
+    signoff = ROOT / "build" / "signoff" / level / "layout"
+    flow = ROOT / "build" / level / "results" / "asap7" / level / "base"
+    exported = signoff / "final.odb"
+    if exported.exists() and (not (flow / "6_final.odb").exists()
+                              or exported.stat().st_mtime >= (flow / "6_final.odb").stat().st_mtime):
+        return exported, signoff / "final.v"
+    return flow / "6_final.odb", flow / "6_final.v"
+
+
+class Report:
+    def __init__(self, level):
+        self.level = level
+        self.rows = []
+        self.failures = []
+
+    def figure(self, name, measured, limit, passed, detail=""):
+        self.rows.append((name, measured, limit, "ok" if passed else "FAIL", detail))
+        if not passed:
+            self.failures.append(name)
+
+    def show(self):
+        print(f"targets of {self.level}:")
+        print(f"  {'target':24} {'measured':>12} {'limit':>14}")
+        for name, measured, limit, verdict, detail in self.rows:
+            print(f"  {name:24} {measured:>12} {limit:>14}  {verdict}  {detail}".rstrip())
+
+
+# CELLS
+
+def standard_cells(block):
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if master.isBlock() or PHYSICAL_ONLY.match(master.getName()):
+            continue
+        yield inst
+
+
+def area_um2(master, dbu):
+    return master.getWidth() * master.getHeight() / dbu ** 2
+
+
+def check_vt(report, block):
+    cells = list(standard_cells(block))
+    if not cells:
+        raise Failed("the database holds no standard cell")
+    slvt = sum(1 for inst in cells if inst.getMaster().getName().endswith("_SL"))
+    share = 100.0 * slvt / len(cells)
+    report.figure("SLVT share", f"{share:.1f}%", f"<= {SLVT_SHARE_LIMIT:.0f}%", share <= SLVT_SHARE_LIMIT,
+                  f"{slvt} of {len(cells)} cells")
+
+
+# Hold repair names its buffers holdN, whatever master it picks. Delay cells
+# (HB*) are counted too, under any name, because nothing else inserts them.
+def check_hold_buffers(report, block):
+    dbu = block.getDbUnitsPerMicron()
+    cell_area = 0.0
+    hold_area = 0.0
+    by_name = 0
+    by_master = 0
+    masters = {}
+    for inst in standard_cells(block):
+        master = inst.getMaster()
+        area = area_um2(master, dbu)
+        cell_area += area
+        named = bool(HOLD_NAME.search(inst.getName()))
+        delay = bool(DELAY_CELL.match(master.getName()))
+        if named or delay:
+            hold_area += area
+            by_name += named
+            by_master += delay and not named
+            masters[master.getName()] = masters.get(master.getName(), 0) + 1
+    share = 100.0 * hold_area / cell_area
+    common = ", ".join(f"{count} {name}" for name, count in sorted(masters.items(), key=lambda item: -item[1])[:3])
+    report.figure("hold buffer area", f"{share:.2f}%", f"< {HOLD_AREA_LIMIT:.0f}%", share < HOLD_AREA_LIMIT,
+                  f"{hold_area:.1f} of {cell_area:.1f} um2, {by_name} named hold, {by_master} more delay cells"
+                  + (f" ({common})" if common else ""))
+
+
+# The utilization counts cells, taps and macros over the core, without fill
+# and decap, as the sign-off figure does.
+def check_utilization(report, block, level):
+    dbu = block.getDbUnitsPerMicron()
+    core = block.getCoreArea()
+    core_area = core.dx() * core.dy() / dbu ** 2
+    used = 0.0
+    for inst in block.getInsts():
+        name = inst.getMaster().getName()
+        if name.startswith(("FILLER", "DECAP")):
+            continue
+        used += area_um2(inst.getMaster(), dbu)
+    utilization = 100.0 * used / core_area
+    target = UTILIZATION[level]
+    report.figure("utilization", f"{utilization:.1f}%", f"{target:.0f} +- {UTILIZATION_TOLERANCE:.0f}%",
+                  abs(utilization - target) <= UTILIZATION_TOLERANCE,
+                  f"{used:.0f} of {core_area:.0f} um2 of core")
+
+
+# CHANNELS
+# Two partitions face each other across a channel where their spans overlap
+# on one axis and the strip between them meets no other partition.
+def check_channels(report, block):
+    dbu = block.getDbUnitsPerMicron()
+    boxes = {}
+    for inst in block.getInsts():
+        if inst.getMaster().getName() in PARTITIONS:
+            box = inst.getBBox()
+            boxes[inst.getName()] = (box.xMin(), box.yMin(), box.xMax(), box.yMax())
+    if len(boxes) < 2:
+        raise Failed(f"the database holds {len(boxes)} partitions")
+
+    def meets(strip, skip):
+        return any(name not in skip and box[0] < strip[2] and strip[0] < box[2] and box[1] < strip[3]
+                   and strip[1] < box[3] for name, box in boxes.items())
+
+    channels = []
+    names = sorted(boxes)
+    for index, first in enumerate(names):
+        for second in names[index + 1:]:
+            a, b = boxes[first], boxes[second]
+            for axis in (0, 1):
+                other = 1 - axis
+                low, high = max(a[other], b[other]), min(a[other + 2], b[other + 2])
+                if high <= low:
+                    continue
+                near, far = (a, b) if a[axis] < b[axis] else (b, a)
+                gap = far[axis] - near[axis + 2]
+                if gap < 0:
+                    report.figure("partition overlap", f"{first} {second}", "none", False)
+                    continue
+                strip = [0, 0, 0, 0]
+                strip[axis], strip[axis + 2] = near[axis + 2], far[axis]
+                strip[other], strip[other + 2] = low, high
+                if not meets(strip, (first, second)):
+                    channels.append((gap / dbu, first, second, "vertical" if axis == 0 else "horizontal"))
+    if not channels:
+        raise Failed("no channel between partitions was found")
+    widest = max(channels)
+    listing = ", ".join(f"{first}-{second} {width:.2f}" for width, first, second, _ in sorted(channels))
+    report.figure("widest channel", f"{widest[0]:.2f} um", f"<= {CHANNEL_LIMIT_UM:.0f} um",
+                  widest[0] <= CHANNEL_LIMIT_UM, listing)
+
+
+# M7 RESERVATION
+def via_spans(via, origin, layer):
+    if via is None:
+        return []
+    return [(box.xMin() + origin[0], box.xMax() + origin[0]) for box in via.getBoxes()
+            if box.getTechLayer() is not None and box.getTechLayer().getName() == layer]
+
+
+def layer_spans(block, layer):
+    """The x extent of every signal wire, supply wire, via enclosure and pin on the layer."""
+    spans = []
+    for net in block.getNets():
+        wire = net.getWire()
+        if wire is not None:
+            paths = odb.dbWirePathItr()
+            paths.begin(wire)
+            path = odb.dbWirePath()
+            while paths.getNextPath(path):
+                piece = odb.dbWirePathShape()
+                while paths.getNextShape(piece):
+                    shape = piece.shape
+                    if shape.isVia():
+                        spans += [(x0, x1, net.getName()) for x0, x1 in
+                                  via_spans(shape.getTechVia() or shape.getVia(), shape.getViaXY(), layer)]
+                    elif shape.getTechLayer().getName() == layer:
+                        spans.append((shape.xMin(), shape.xMax(), net.getName()))
+        for swire in net.getSWires():
+            for box in swire.getWires():
+                if box.isVia():
+                    spans += [(x0, x1, net.getName()) for x0, x1 in
+                              via_spans(box.getTechVia() or box.getBlockVia(), box.getViaXY(), layer)]
+                elif box.getTechLayer().getName() == layer:
+                    spans.append((box.xMin(), box.xMax(), net.getName()))
+    for bterm in block.getBTerms():
+        for pin in bterm.getBPins():
+            for box in pin.getBoxes():
+                if box.getTechLayer() is not None and box.getTechLayer().getName() == layer:
+                    spans.append((box.xMin(), box.xMax(), bterm.getName()))
+    return spans
+
+
+def check_reservation(report, block):
+    tech = block.getDb().getTech()
+    layer = tech.findLayer(RESERVED_LAYER)
+    grid = block.findTrackGrid(layer) if layer is not None else None
+    if grid is None or not grid.getGridX():
+        raise Failed(f"no {RESERVED_LAYER} track grid in the database")
+    tracks = grid.getGridX()
+    reserved = sorted(tracks[::RESERVED_EVERY])
+    half = layer.getWidth() // 2
+    die = block.getDieArea()
+
+    blocked = set()
+    for obstruction in block.getObstructions():
+        box = obstruction.getBBox()
+        if box.getTechLayer() is None or box.getTechLayer().getName() != RESERVED_LAYER:
+            continue
+        if box.yMin() > die.yMin() or box.yMax() < die.yMax():
+            continue
+        blocked.update(x for x in reserved if box.xMin() <= x <= box.xMax())
+
+    spans = layer_spans(block, RESERVED_LAYER)
+    detail = (f"{len(reserved)} reserved of {len(tracks)} tracks, {len(blocked)} blocked over the whole outline, "
+              f"{len(spans)} shapes on {RESERVED_LAYER}")
+
+    # A shape takes a reserved track when it reaches into the width of a wire centred on it.
+    taken = {}
+    for x_min, x_max, owner in spans:
+        first = bisect.bisect_right(reserved, x_min - half)
+        last = bisect.bisect_left(reserved, x_max + half)
+        for x in reserved[first:last]:
+            taken.setdefault(x, set()).add(owner)
+    if taken:
+        first = sorted(taken)[:3]
+        detail += "; wires on " + ", ".join(
+            f"x {x / block.getDbUnitsPerMicron():.3f} ({', '.join(sorted(taken[x])[:2])})" for x in first)
+    report.figure(f"{RESERVED_LAYER} tracks taken", f"{len(taken)}", "0", not taken, detail)
+
+
+# SCAN CHAINS
+def check_chains(report, top, netlists):
+    try:
+        modules = scan_chains.read_netlists(netlists)
+        traced = scan_chains.chains(modules, top)
+        flops = scan_chains.scan_flop_count(modules, top)
+    except scan_chains.NetlistError as error:
+        raise Failed(str(error))
+    broken = [chain for chain in traced if chain.problem]
+    for chain in broken[:5]:
+        print(f"  chain from {chain.start}: {chain.problem}")
+    longest = max(traced, key=lambda chain: chain.length)
+    on_chains = sum(chain.length for chain in traced)
+    report.figure("longest scan chain", f"{longest.length}", f"<= {CHAIN_LIMIT}",
+                  longest.length <= CHAIN_LIMIT and not broken,
+                  f"{len(traced)} chains from {longest.start if traced else '-'}, {len(broken)} broken")
+    report.figure("flops on chains", f"{on_chains}", f"{flops}", on_chains == flops)
+
+
+def main():
+    parser = argparse.ArgumentParser(description="targets of one level that sign-off does not measure")
+    parser.add_argument("level", choices=LEVELS)
+    parser.add_argument("--odb", help="final database of the level")
+    parser.add_argument("--netlist", nargs="+", help="final netlists; the top's first, then the partitions'")
+    args = parser.parse_args()
+
+    default_odb, default_netlist = final_layout(args.level)
+    path = Path(args.odb or default_odb)
+    netlists = args.netlist or [default_netlist]
+    if args.level == "civet_drp" and not args.netlist:
+        netlists += [final_layout(partition)[1] for partition in PARTITIONS]
+
+    report = Report(args.level)
+    try:
+        if not path.is_file():
+            raise Failed(f"database {path} is missing")
+        db = odb.dbDatabase.create()
+        odb.read_db(db, str(path))
+        block = db.getChip().getBlock() if db.getChip() else None
+        if block is None or block.getName() != args.level:
+            raise Failed(f"{path} holds no {args.level}")
+        check_vt(report, block)
+        check_hold_buffers(report, block)
+        if args.level in UTILIZATION:
+            check_utilization(report, block, args.level)
+        else:
+            check_channels(report, block)
+            check_reservation(report, block)
+        check_chains(report, args.level, netlists)
+    except Failed as error:
+        report.show()
+        print(f"TARGETS FAIL: {args.level}: {error}")
+        return 1
+    report.show()
+    if report.failures:
+        print(f"TARGETS FAIL: {args.level}: {', '.join(report.failures)}")
+        return 1
+    print(f"TARGETS PASS: {args.level}")
+    return 0
+
+
+sys.exit(main())
