@@ -1662,34 +1662,37 @@ module civet_drp_tb;
     int partition;
     source = new();
 
-    // full set and overflow
-    lane = $urandom_range(7);
-    set = $urandom_range(255);
-    codes.delete();
-    for (int index = 0; index < 6; index++) begin
-      codes.push_back(source.fresh_in_set(lane, set));
-      push_single(codes[index], 0, 1'b0, 0);
-    end
-    wait_drained(500);
-    data = '0;
-    for (int index = 0; index < 6; index++) begin
-      data[CODE_W*index +: CODE_W] = codes[5 - index];
-    end
-    data[CODE_W*6 +: CODE_W] = codes[4];
-    data[CODE_W*7 +: CODE_W] = codes[0];
-    push_beat(data, '1, 1'b0, 0);
-    extra = source.fresh_in_set(lane, set);
-    push_single(extra, 3, 1'b0, 0);
-    push_single(extra, 3, 1'b0, 0);
-    push_single(codes[5], 7, 1'b1, 0);
-    wait_drained(500);
+    // full set and overflow, and the same codes in the next chunk, on every lane
+    for (int full_lane = 0; full_lane < LANES; full_lane++) begin
+      source.new_chunk();
+      lane = full_lane;
+      set = $urandom_range(255);
+      codes.delete();
+      for (int index = 0; index < 6; index++) begin
+        codes.push_back(source.fresh_in_set(lane, set));
+        push_single(codes[index], 0, 1'b0, 0);
+      end
+      wait_drained(500);
+      data = '0;
+      for (int index = 0; index < 6; index++) begin
+        data[CODE_W*index +: CODE_W] = codes[5 - index];
+      end
+      data[CODE_W*6 +: CODE_W] = codes[4];
+      data[CODE_W*7 +: CODE_W] = codes[0];
+      push_beat(data, '1, 1'b0, 0);
+      extra = source.fresh_in_set(lane, set);
+      push_single(extra, 3, 1'b0, 0);
+      push_single(extra, 3, 1'b0, 0);
+      push_single(codes[5], 7, 1'b1, 0);
+      wait_drained(500);
 
-    // same codes in the next chunk
-    source.new_chunk();
-    for (int index = 5; index >= 0; index--) begin
-      push_single(codes[index], index, index == 0, 0);
+      // same codes in the next chunk
+      source.new_chunk();
+      for (int index = 5; index >= 0; index--) begin
+        push_single(codes[index], index, index == 0, 0);
+      end
+      wait_drained(500);
     end
-    wait_drained(500);
 
     // new codes of one set in one beat
     source.new_chunk();
@@ -1743,6 +1746,19 @@ module civet_drp_tb;
     end
     close_chunk();
     wait_drained(500);
+
+    // local codes past 256 in every partition, one partition of each slice a chunk
+    for (int part = 0; part < SLICE_PARTS; part++) begin
+      source.new_chunk();
+      for (int beat = 0; beat < 150; beat++) begin
+        data = '0;
+        for (int index = 0; index < LANES; index++) begin
+          data[CODE_W*index +: CODE_W] = source.fresh_in_partition((index / 2) * SLICE_PARTS + part, index % 2);
+        end
+        push_beat(data, '1, beat == 149, 0);
+      end
+      wait_drained(2000);
+    end
 
     // repeats in flight
     source.new_chunk();
