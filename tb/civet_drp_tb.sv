@@ -1747,7 +1747,8 @@ module civet_drp_tb;
     close_chunk();
     wait_drained(500);
 
-    // local codes past 256 in every partition, one partition of each slice a chunk
+    // local codes past 256 in every partition, one partition of each slice a chunk, then a
+    // code of the next partition, whose count must not take bits of the first
     for (int part = 0; part < SLICE_PARTS; part++) begin
       source.new_chunk();
       for (int beat = 0; beat < 150; beat++) begin
@@ -1755,8 +1756,13 @@ module civet_drp_tb;
         for (int index = 0; index < LANES; index++) begin
           data[CODE_W*index +: CODE_W] = source.fresh_in_partition((index / 2) * SLICE_PARTS + part, index % 2);
         end
-        push_beat(data, '1, beat == 149, 0);
+        push_beat(data, '1, 1'b0, 0);
       end
+      data = '0;
+      for (int index = 0; index < LANES; index++) begin
+        data[CODE_W*index +: CODE_W] = source.fresh_in_partition((index / 2) * SLICE_PARTS + (part + 1) % SLICE_PARTS, index % 2);
+      end
+      push_beat(data, '1, 1'b1, 0);
       wait_drained(2000);
     end
 
