@@ -28,7 +28,8 @@ stage_report = $(call orfs,$(1),run RUN_SCRIPT=$(CURDIR)/flow/lib/stage_report.t
 		RUN_LOG_NAME_STEM=$(2)_report REPORT_STAGE=$(2)) && \
 	cat $(BUILD)/$(1)/reports/asap7/$(1)/base/$(2)_summary.txt
 
-# Hand-off views of a routed level for the top, one corner per session: $(1) level, $(2) corner
+# Hand-off views of a routed level for the top, one corner per session: $(1) level, $(2) corner.
+# These and the reports of a routed level read what <level>-gds built and do not rebuild it.
 VIEWS := $(BUILD)/views
 views = $(call orfs,$(1),run RUN_SCRIPT=$(CURDIR)/flow/lib/views.tcl \
 		RUN_LOG_NAME_STEM=7_views_$(2) VIEW_CORNER=$(2) VIEW_DIR=$(VIEWS))
@@ -72,11 +73,11 @@ slice-cts-report: slice-cts
 slice-grt-report: slice-cts
 	$(call orfs,drp_slice,$(call results,drp_slice)/5_1_grt.odb)
 	$(call stage_report,drp_slice,5_1_grt)
-slice-final-report: slice-gds
+slice-final-report:
 	$(call stage_report,drp_slice,6_final)
-slice-views: slice-gds
+slice-views:
 	$(call all_views,drp_slice)
-slice-picture: slice-gds
+slice-picture:
 	$(call picture,drp_slice)
 slice-clean:
 	rm -rf $(BUILD)/drp_slice/{logs,objects,reports,results}
@@ -108,11 +109,11 @@ switch-cts-report: switch-cts
 switch-grt-report: switch-cts
 	$(call orfs,drp_switch,$(call results,drp_switch)/5_1_grt.odb)
 	$(call stage_report,drp_switch,5_1_grt)
-switch-final-report: switch-gds
+switch-final-report:
 	$(call stage_report,drp_switch,6_final)
-switch-views: switch-gds
+switch-views:
 	$(call all_views,drp_switch)
-switch-picture: switch-gds
+switch-picture:
 	$(call picture,drp_switch)
 switch-clean:
 	rm -rf $(BUILD)/drp_switch/{logs,objects,reports,results}

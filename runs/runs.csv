@@ -11,3 +11,14 @@ drp_switch,drp_switch_place_3,place,0.1,0.0,-6.8,-,-,4187,2026-12-25,uncommitted
 drp_slice,drp_slice_cts_2,cts,-29.6,-132.7,-7.4,-,-,2655,2026-12-25,uncommitted
 drp_switch,drp_switch_cts_2,cts,-71.6,-126335.6,-32.0,-,-,4516,2026-12-25,uncommitted
 drp_switch,drp_switch_place_4,place,-0.1,-0.1,-6.6,-,-,4180,2026-12-25,uncommitted
+drp_slice,drp_slice_cts_3,cts,21.4,0.0,5.0,-,-,2579,2026-12-25,uncommitted
+drp_switch,drp_switch_cts_3,cts,0.2,0.0,4.5,-,-,4486,2026-12-25,uncommitted
+civet_drp,civet_drp_place_1,place,-19.6,-15892.6,-1.3,-,-,4690,2026-12-25,uncommitted
+civet_drp,civet_drp_place_2,place,0.0,0.0,-2.2,0,-,4690,2026-12-25,uncommitted
+drp_slice,drp_slice_route_1,detailed route (failed),4.0,0.0,5.0,0,-,-,2026-12-25,uncommitted
+drp_switch,drp_switch_grt_1,global route (stopped),-,-,-,806 tiles,-,-,2026-12-25,uncommitted
+civet_drp,civet_drp_place_3,place,0.0,0.0,-,-,-,4690,2026-12-25,uncommitted
+civet_drp,civet_drp_cts_1,cts (failed),-,-,-2163.3,-,-,-,2026-12-25,uncommitted
+drp_switch,drp_switch_place_5,cts,1.1,0.0,4.9,-,-,4546,2026-12-25,uncommitted
+drp_slice,drp_slice_route_2,signoff,6.6,0.0,-3.2,0,0,2581,2026-12-25,uncommitted
+drp_slice,drp_slice_signoff_1,signoff (FAIL: slack electrical mutants),6.6,0.0,-3.2,0,0,2581,2026-12-25,uncommitted

@@ -1,8 +1,8 @@
 source $::env(FLOW_LIB)/clock.tcl
 
 # CLOCK WIRES
-# The platform estimates clock wires at 51 ohm/um. The tree is routed on M4
-# to M6, so it is estimated as M5, at 19 ohm/um.
+# The platform estimates clock wires at 51 ohm/um. The tree is routed on M5
+# and M6, so it is estimated as M5, at 19 ohm/um.
 set_wire_rc -clock -layer M5
 
 # SRAM CLOCKS

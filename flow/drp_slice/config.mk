@@ -47,7 +47,7 @@ export TAPCELL_TCL = $(FLOW_LIB)/tapcell.tcl
 export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
 
 export MIN_ROUTING_LAYER = M2
-export MIN_CLK_ROUTING_LAYER = M4
+export MIN_CLK_ROUTING_LAYER = M5
 export MAX_ROUTING_LAYER = M6
 
 # PLACEMENT
@@ -62,3 +62,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(LEVEL_DIR)/clock.tcl
 export POST_CTS_TCL = $(FLOW_LIB)/cts_repair.tcl
 export HOLD_SLACK_MARGIN = 5
+
+# ROUTING
+export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/route.tcl
+export POST_DETAIL_ROUTE_TCL = $(FLOW_LIB)/route_repair.tcl

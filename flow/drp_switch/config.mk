@@ -43,18 +43,21 @@ export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macros.tcl
 # The macro placer checks even fixed macros with this halo against the core,
 # and its 10 um default does not fit the switch core.
 export MACRO_PLACE_HALO = 2.16 2.16
-# Half a pin channel, so the channels between macros hold no row.
-export MACRO_ROWS_HALO_X = 4.32
+# Half the gap between register files, so the gaps hold no row.
+export MACRO_ROWS_HALO_X = 2.16
 export MACRO_ROWS_HALO_Y = 2.16
 export TAPCELL_TCL = $(FLOW_LIB)/tapcell.tcl
 export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
 
 export MIN_ROUTING_LAYER = M2
-export MIN_CLK_ROUTING_LAYER = M4
+export MIN_CLK_ROUTING_LAYER = M5
 export MAX_ROUTING_LAYER = M6
 
 # PLACEMENT
-export PLACE_DENSITY = 0.60
+export PLACE_DENSITY = 0.50
+# The placement improver after legalization left overlapping cells beside the
+# turned register files (DPL-0005, 15 cells), so it is off here.
+export ENABLE_DPO = 0
 export POST_GLOBAL_PLACE_TCL = $(FLOW_LIB)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_LIB)/place_repair.tcl
 export SETUP_SLACK_MARGIN = 0
@@ -65,3 +68,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(LEVEL_DIR)/clock.tcl
 export POST_CTS_TCL = $(FLOW_LIB)/cts_repair.tcl
 export HOLD_SLACK_MARGIN = 5
+
+# ROUTING
+export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/route.tcl
+export POST_DETAIL_ROUTE_TCL = $(FLOW_LIB)/route_repair.tcl

@@ -1,7 +1,10 @@
 source $::env(FLOW_LIB)/clock.tcl
 
-# MACRO CLOCKS ONTO THE REGISTER TREE
-clock_attach_macros
+# MACROS AND CLOCK GATES ONTO THE REGISTER TREE
+clock_attach_macros core_clk
+detailed_placement
+clock_balance core_clk
+clock_remove_idle_buffers core_clk
 
 # CONSTRAINTS ON THE BUILT TREE
 # Port delays count from the mean clock arrival, which exists only now, so
@@ -10,6 +13,10 @@ clock_attach_macros
 set ::clock_tree_built 1
 source $::env(LEVEL_SDC)
 unset_case_analysis [get_ports scan_en]
+
+# Setup from scan_en is left out of repair. Sign-off holds it low in the
+# functional mode and times it against the 10 ns shift clock.
+set_false_path -setup -from [get_ports scan_en]
 estimate_parasitics -placement
 
 # SETUP AND HOLD REPAIR
@@ -19,3 +26,6 @@ repair_timing_helper -hold
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
+
+# SUPPLIES OF THE NEW CELLS
+global_connect

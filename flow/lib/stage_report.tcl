@@ -1,7 +1,20 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 set stage $::env(REPORT_STAGE)
 load_design $stage.odb $stage.sdc
-estimate_parasitics -placement
+
+# PARASITICS
+# Placed stages are estimated as the flow estimates them, with clock wires on
+# M5. Routed stages use the global routes or, once detailed routing is done,
+# an extraction.
+if { [regexp {^[34]_} $stage] } {
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+} elseif { [regexp {^5_1_} $stage] } {
+  estimate_parasitics -global_routing
+} else {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+}
 set prefix $::env(REPORTS_DIR)/$stage
 
 set block [ord::get_db_block]
@@ -75,6 +88,55 @@ puts $summary "worst input to register [worst_of -from $functional_inputs]"
 puts $summary "worst register to output [worst_of -to [all_outputs]]"
 puts $summary "worst from scan_en [worst_of -from [get_ports scan_en]]"
 puts $summary [format "hold WNS %.1f ps (fast corner)" [sta::worst_slack -corner fast -min]]
+
+# CLOCK ARRIVALS AT THE SLOW CORNER
+# Flops behind a clock gate are counted apart from the free ones.
+if { [regexp {^[123]_} $stage] == 0 } {
+  set arrivals [dict create]
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if { [string match "SDF*" $master] } {
+      set net [[$inst findITerm CLK] getNet]
+      set driver [$net getFirstOutput]
+      set kind free
+      if { $driver != "NULL" && [string match "ICG*" [[[$driver getInst] getMaster] getName]] } {
+        set kind gated
+      }
+      if { $driver != "NULL" && [string match "clkbuf_*entry_clk*" [[$driver getInst] getName]] } {
+        set kind gated
+      }
+      set pins [list "[$inst getName]/CLK"]
+    } elseif { [string match "ICG*" $master] } {
+      set kind gate
+      set pins [list "[$inst getName]/CLK"]
+    } elseif { [[$inst getMaster] isBlock] } {
+      set kind macro
+      set pins {}
+      foreach iterm [$inst getITerms] {
+        if { [$iterm isClocked] || [$iterm getNet] != "NULL" && [[$iterm getNet] getSigType] == "CLOCK" } {
+          lappend pins [$iterm getName]
+        }
+      }
+    } else {
+      continue
+    }
+    foreach pin $pins {
+      set arrival [get_property [get_pins $pin] arrival_max_rise]
+      if { $arrival != "" } {
+        dict lappend arrivals $kind $arrival
+      }
+    }
+  }
+  foreach kind {free gated gate macro} {
+    if { ![dict exists $arrivals $kind] } {
+      continue
+    }
+    set values [dict get $arrivals $kind]
+    set mean [expr { [tcl::mathop::+ {*}$values] / [llength $values] }]
+    puts $summary [format "clock at %s pins: %d, %.0f to %.0f ps, mean %.0f ps" $kind [llength $values] \
+      [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $mean]
+  }
+}
 close $summary
 
 report_clock_skew -corner slow > ${prefix}_skew.txt
