@@ -2,37 +2,52 @@
 
 Civet-DRP is the dictionary-remapping partitioner of a data-lake ingest accelerator. It takes eight 32-bit dictionary codes per cycle on a 256-bit AXI4-Stream, hashes each code to one of 128 partitions, gives it a dense local code that restarts in every chunk, and returns an 80-bit record for it on one of eight valid/ready record lanes. It is built in ASAP7 at 1.1 GHz in three levels: the top `civet_drp`, the front-end switch `drp_switch` and the remap slice `drp_slice`, which the top places four times. The block has 40 SRAMs.
 
-![drp_slice placed](runs/drp_slice_place.png)
+![drp_slice routed](runs/drp_slice_final.png)
 
-The picture is the placed slice: eight table SRAMs along the far edge, mirrored in pairs, and the logic band facing the front end.
+The picture is the routed slice: eight table SRAMs along the far edge, mirrored in pairs, and the logic band facing the front end.
 
 ## Targets and results
 
-Figures come from commit STATUS_COMMIT unless a row names another run. Figures at placement use ideal clocks and no parasitics, and figures that rest on the SRAMs' typical-only views are estimates.
+Figures at placement use ideal clocks and no parasitics. Figures that rest on the SRAMs' typical-only views (timing to and from the macros, power, IR drop) are estimates. The figures come from the runs named in the last column, on the commit that adds this table.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | sustained throughput, 2,048-beat chunks | at least 7.0 codes per cycle | 7.153 | bench `workload` |
 | latency without contention | at most 15 cycles | 13 | bench `latency` |
-| performance model, planned | 7.2 codes per cycle | 7.19 (mean of six seeds, model with a five-beat credit loop and an early window write) | `runs/perf_model.rst` |
-| clock | 909 ps | met at placement on both partitions (slice +4.1 ps, switch -0.1 ps at SS) | `runs/drp_slice_place_3.rst`, `runs/drp_switch_place_4.rst` |
-| slice cells | about 20,000 planned | 14,721 placed | `runs/drp_slice_place_3.rst` |
-| front-end cells | about 22,000 planned | 30,422 placed | `runs/drp_switch_place_4.rst` |
-| utilization | slice 52%, front end 46% | 50.6%, 46.4% | placement runs |
-| SLVT share | at most 35% per level | 23.3% slice, 20.1% front end | placement runs |
-| scan chains | at most 300 flops | 180 slice, 189 front end | placement runs |
+| performance model, planned | 7.2 codes per cycle | 7.19, mean of six seeds, with a window rule the RTL lacks | `runs/perf_model.rst` |
+| slice setup, SS, 909 ps | slack at least 0 | +6.6 ps routed (estimate) | `runs/drp_slice_signoff_1.rst` |
+| slice hold, FF | slack at least 0 | -3.2 ps on 2 endpoints | `runs/drp_slice_signoff_1.rst` |
+| front-end setup, SS | slack at least 0 | +0.2 ps after the clock tree | `runs/drp_switch_cts_3.rst` |
+| top setup, SS | slack at least 0 | 0.0 ps at placement, on early partition views | `runs/civet_drp_place_3.rst` |
+| max transition, data | 160 ps | 168.6 ps on 5 slice pins | `runs/drp_slice_signoff_1.rst` |
+| max transition, clock | 80 ps | 94.9 ps at six slice SRAM clock pins | own clock-slew check |
+| SLVT share | at most 35% per level | 21.3% slice, 18.6% front end | own targets check |
+| hold buffers | under 10% of cell area | 3.2% slice, 3.8% front end | own targets check |
+| static IR drop | 1.5% per partition | 0.43% slice (estimate) | `runs/drp_slice_signoff_1.rst` |
+| utilization | slice 52%, front end 46% | 52.3% routed, 48.8% after the clock tree | own targets check |
+| plain channels | at most 12 um | 10.8 to 12.0 um | `runs/civet_drp_place_2.rst` |
+| scan chains | at most 300 flops | 180 slice, 189 front end, 243 top | placement runs |
+| slice DRC and LVS | no marker beyond a stock block's | passed | `runs/drp_slice_signoff_1.rst` |
 | line and branch coverage | at least 90% | passed | `signoff --only coverage` |
-| mutants caught | 85% of 30, 70% of 20 in control | passed, 6 survivors listed below | `signoff --only mutants` |
+| mutants, top level | 85% of 30, 70% of 20 in control | passed | `signoff --only mutants` |
+| mutants, slice level | same | failed, 24 of 30 | `signoff --only mutants` |
 
 ## Status
 
-The design is not signed off. The RTL, the testbench, the models and the constraints of every level are in place, and the partitions are placed at 909 ps. The clock trees, routing, GDS and the whole sign-off of every level are open, and every miss known so far is listed in `signoff/pending`.
+The design is not signed off. What is closed: the specification, the models, the RTL of every level at full size, the testbench, the constraints of every level in both modes, placement of every level at 909 ps, the clock trees of both partitions, and routing and GDS of the slice. What is open, with each figure in `signoff/pending`:
+
+- the slice's last hold, slew and scan-output buffer misses, which are ECOs on its routed database, and its SRAM clock-pin slew;
+- detailed routing of the front end, which still leaves routing violations around its register files;
+- the top's clock tree, which stopped in hold repair (`runs/civet_drp_cts_1.rst`), and the top's routing, GDS and sign-off;
+- flat timing across the levels, which needs every level routed;
+- the B0 ECO, which starts from signed-off A0 databases.
 
 Known weaknesses:
 
-- Six mutants survive the benches. Two are the top bits of 64-bit counters and the holding register of a counter's high word, which no short run can reach. One is the sticky row-wrap flag, which needs 2^24 beats in one chunk. One is a bank-fairness choice in the slice's window reservation that changes only timing. One is a bit of a hash row in one slice's input FIFO. One inverts the holding-register load of another counter's high word.
+- Mutants survive in both the top-level and the slice-level draws. At the top: the top bits of 64-bit counters and the holding registers of their high words, which no short run can reach, the sticky row-wrap flag, which needs 2^24 beats in one chunk, one bank-fairness choice of the slice's window reservation, and one bit of a hash row. At the slice level: high row-index bits, an unread partition field of a window entry, and window-slot, free-way and in-flight match mutants that the bench does not yet reach.
 - RTL assertions fire in the first cycles of a run that starts from a random state, before the synchronized reset has acted, so the bench runs the RTL from a zero start. Gate-level runs have no assertions.
-- The performance model reaches the planned 7.2 codes per cycle only with one more beat of input credit and an early window write rule that the RTL does not have; the RTL bench measures 7.153 on the same workload.
+- The performance model reaches 7.2 codes per cycle only with one more beat of input credit and a window write rule that the RTL does not have, while the RTL bench measures 7.153 on the same workload.
+- The top's scan stitching script repeats part of the partitions' script.
 
 ## Using it
 
@@ -43,6 +58,7 @@ The tools the project needs are the installed `signoff` command (the sign-off), 
 | `make ci` | the test command: benches of every level, mutants, the slice through global placement with its checks, early sign-off of every level, the four-state simulation |
 | `make slice-place`, `make switch-place` | a partition from RTL to a placed database under `build/` |
 | `make top-place` | the top on views of the partitions |
+| `make slice-gds`, `make slice-views` | the slice to GDS and its views for the top |
 | `make model` | the reference model self-test and both Murphi models |
 | `make model-perf` | the performance model over chunk lengths |
 | `make signoff` | every level from a clean checkout to GDS, the sign-off of each level and the project's own checks |
