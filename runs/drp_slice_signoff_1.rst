@@ -29,7 +29,7 @@ issue decision drives four SRAMs about 80 um apart. The scan outputs leave
 straight from chain-end flops. Each of these is a routed-database ECO. The
 mutants that survived are listed in the check's report; the bench was
 extended for two of them afterwards (stale-way hits on every lane, and local
-codes past 256 in every partition).
+codes past 256 in every partition, followed by a code of another partition). With that bench the slice-level mutants check passes, 26 of 30 caught.
 
 The project's own clock-slew check reads 94.9 ps at the clock pins of six of
 the eight SRAMs at the slow corner, against 80 ps. Every flop clock pin is

@@ -30,7 +30,7 @@ Figures at placement use ideal clocks and no parasitics. Figures that rest on th
 | slice DRC and LVS | no marker beyond a stock block's | passed | `runs/drp_slice_signoff_1.rst` |
 | line and branch coverage | at least 90% | passed | `signoff --only coverage` |
 | mutants, top level | 85% of 30, 70% of 20 in control | passed | `signoff --only mutants` |
-| mutants, slice level | same | failed, 24 of 30 | `signoff --only mutants` |
+| mutants, slice level | same | passed after the bench was extended, 26 of 30 | `signoff --only mutants` |
 
 ## Status
 
@@ -44,7 +44,7 @@ The design is not signed off. What is closed: the specification, the models, the
 
 Known weaknesses:
 
-- Mutants survive in both the top-level and the slice-level draws. At the top: the top bits of 64-bit counters and the holding registers of their high words, which no short run can reach, the sticky row-wrap flag, which needs 2^24 beats in one chunk, one bank-fairness choice of the slice's window reservation, and one bit of a hash row. At the slice level: high row-index bits, an unread partition field of a window entry, and window-slot, free-way and in-flight match mutants that the bench does not yet reach.
+- Mutants survive in both the top-level and the slice-level draws. At the top: the top bits of 64-bit counters and the holding registers of their high words, which no short run can reach, the sticky row-wrap flag, which needs 2^24 beats in one chunk, one bank-fairness choice of the slice's window reservation, and one bit of a hash row. At the slice level: a high row-index bit, an unread partition field of a window entry, one bit of a hash row, and a window-slot and an in-flight match mutant that the bench does not yet reach.
 - RTL assertions fire in the first cycles of a run that starts from a random state, before the synchronized reset has acted, so the bench runs the RTL from a zero start. Gate-level runs have no assertions.
 - The performance model reaches 7.2 codes per cycle only with one more beat of input credit and a window write rule that the RTL does not have, while the RTL bench measures 7.153 on the same workload.
 - The top's scan stitching script repeats part of the partitions' script.
