@@ -123,7 +123,7 @@ The model follows the plan and these choices, which the plan leaves open:
 Workload
 --------
 
-The generator in ``model/drp_workload.py`` is the project's only one, and ``tests/cases/workload_uniform.hex`` holds two 2,048-beat chunks of it (seed 1), one beat a line as the hexadecimal word ``{last, keep[7:0], data[255:0]}``. Its random numbers are the upper 32 bits of the 64-bit state ``x`` after ``x = x * 6364136223846793005 + 1442695040888963407`` (modulo 2 to the 64), with ``x`` first set to the seed. Every code slot, lane 0 to 7 of each beat in turn, takes these draws:
+The generator in ``model/drp_workload.py`` is the project's only one, and ``python3 model/drp_workload.py --out FILE`` writes two 2,048-beat chunks of it (seed 1), one beat a line as the hexadecimal word ``{last, keep[7:0], data[255:0]}``. Its random numbers are the upper 32 bits of the 64-bit state ``x`` after ``x = x * 6364136223846793005 + 1442695040888963407`` (modulo 2 to the 64), with ``x`` first set to the seed. Every code slot, lane 0 to 7 of each beat in turn, takes these draws:
 
 1. bank ``g`` = draw >> 29;
 2. new when draw >> 28 is 0, or when no code of bank ``g`` was seen yet in this chunk;
