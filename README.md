@@ -8,7 +8,7 @@ The picture is the routed slice: eight table SRAMs along the far edge, mirrored 
 
 ## Targets and results
 
-Figures at placement use ideal clocks and no parasitics. Figures that rest on the SRAMs' typical-only views (timing to and from the macros, power, IR drop) are estimates. The figures come from the runs named in the last column, on the commit that adds this table.
+Figures at placement use ideal clocks and no parasitics. Figures that rest on the SRAMs' typical-only views (timing to and from the macros, power, IR drop) are estimates. The figures come from the runs named in the last column. Each run was made on the working tree just before the commit that records it, so `runs/runs.csv` shows its commit as uncommitted; this table was last brought up to date in the commit that changed it last.
 
 | target | limit | measured | run |
 |---|---|---|---|
