@@ -37,7 +37,7 @@ all_views = $(call views,$(1),slow) && $(call views,$(1),typical) && $(call view
 
 # Picture of a routed level: $(1) level
 picture = openroad -python -exit -no_splash scripts/layout_picture.py \
-	$(call results,$(1))/6_final.odb runs/$(1)_route.png
+	$(call results,$(1))/6_final.odb runs/$(1)_final.png
 
 .PHONY: help
 help:

@@ -27,9 +27,8 @@ global routing worked on estimates, and extraction moved the clock arrivals
 by up to 10 ps: the two hold misses are scan links from a QN straight to the
 next SI, between flops 36 ps apart in clock arrival. The scan_out ports hang
 on the QN nets of the last flops, because the chains are stitched after the
-ports are buffered. The flow now repairs slew (10% margin) and hold once more
-on extracted wires after detailed routing, buffers every scan_out port, and
-routes the changed nets again. The mutant score belongs to the testbench.
+ports are buffered. A repair after detailed routing was then tried and not finished (third slice
+route record), so this database stays the slice's delivered one.
 
 ==============================  ==================
 figure (sign-off, extracted)    this run

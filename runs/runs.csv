@@ -20,5 +20,7 @@ drp_switch,drp_switch_grt_1,global route (stopped),-,-,-,806 tiles,-,-,2026-12-2
 civet_drp,civet_drp_place_3,place,0.0,0.0,-,-,-,4690,2026-12-25,uncommitted
 civet_drp,civet_drp_cts_1,cts (failed),-,-,-2163.3,-,-,-,2026-12-25,uncommitted
 drp_switch,drp_switch_place_5,cts,1.1,0.0,4.9,-,-,4546,2026-12-25,uncommitted
-drp_slice,drp_slice_route_2,signoff,6.6,0.0,-3.2,0,0,2581,2026-12-25,uncommitted
+drp_slice,drp_slice_route_2,detailed route,6.6,0.0,-3.2,0,0,2581,2026-12-25,uncommitted
 drp_slice,drp_slice_signoff_1,signoff (FAIL: slack electrical mutants),6.6,0.0,-3.2,0,0,2581,2026-12-25,uncommitted
+drp_switch,drp_switch_route_1,detailed route (stopped),1.1,0.0,4.9,0,7863,4546,2026-12-25,uncommitted
+drp_slice,drp_slice_route_3,route repair (stopped),-,-,-,-,-,-,2026-12-25,uncommitted

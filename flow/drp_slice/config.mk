@@ -65,4 +65,3 @@ export HOLD_SLACK_MARGIN = 5
 
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/route.tcl
-export POST_DETAIL_ROUTE_TCL = $(FLOW_LIB)/route_repair.tcl

@@ -43,8 +43,8 @@ export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macros.tcl
 # The macro placer checks even fixed macros with this halo against the core,
 # and its 10 um default does not fit the switch core.
 export MACRO_PLACE_HALO = 2.16 2.16
-# Half the gap between register files, so the gaps hold no row.
-export MACRO_ROWS_HALO_X = 2.16
+# Half a pin channel, so the channels between macros hold no row.
+export MACRO_ROWS_HALO_X = 4.32
 export MACRO_ROWS_HALO_Y = 2.16
 export TAPCELL_TCL = $(FLOW_LIB)/tapcell.tcl
 export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
@@ -54,10 +54,7 @@ export MIN_CLK_ROUTING_LAYER = M5
 export MAX_ROUTING_LAYER = M6
 
 # PLACEMENT
-export PLACE_DENSITY = 0.50
-# The placement improver after legalization left overlapping cells beside the
-# turned register files (DPL-0005, 15 cells), so it is off here.
-export ENABLE_DPO = 0
+export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(FLOW_LIB)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_LIB)/place_repair.tcl
 export SETUP_SLACK_MARGIN = 0
@@ -71,4 +68,3 @@ export HOLD_SLACK_MARGIN = 5
 
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/route.tcl
-export POST_DETAIL_ROUTE_TCL = $(FLOW_LIB)/route_repair.tcl

@@ -16,9 +16,10 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # REGISTER FILE GRID
-# The register file supply pins are M4 bars across the macro, which run north
-# to south with the macro on its side. The M6 straps of the core grid cross
-# them, and each crossing of bar and strap of one net gets a via stack.
+# The register file supply pins are M4 bars across the whole macro. M5 straps
+# at half the core pitch take them up to the M6 straps that pass over them.
 define_pdn_grid -name regfile -voltage_domains CORE -macro -cells fakeregfile_64x64 \
   -halo {1.0 1.0 1.0 1.0}
-add_pdn_connect -grid regfile -layers {M4 M6}
+add_pdn_stripe -grid regfile -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0
+add_pdn_connect -grid regfile -layers {M4 M5}
+add_pdn_connect -grid regfile -layers {M5 M6}

@@ -6,10 +6,10 @@ set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER
 
 # NO M5 OVER THE MACROS
 # M5 is free over the macros apart from their supply straps, and global
-# routing used it to pass the crowded foot of the pin channels. Between the
-# straps there is little room for the vias up from a pin, so the macro area
-# keeps no M5 capacity for global routing, 1 um in from each edge, and the pin
-# nets climb outside it. M6 over the macros stays open to through traffic.
+# routing used it and M6 to pass the crowded foot of the pin channels. The
+# failed detailed routes of the slice ended on such guides over the SRAMs. The
+# macro area keeps no M5 capacity for global routing, 1 um in from each edge,
+# so the pin nets climb beside the macros. M6 stays open to through traffic.
 set block [ord::get_db_block]
 foreach inst [$block getInsts] {
   if { ![[$inst getMaster] isBlock] } {
