@@ -37,7 +37,8 @@ Figures at placement use ideal clocks and no parasitics. Figures that rest on th
 The design is not signed off. What is closed: the specification, the models, the RTL of every level at full size, the testbench, the constraints of every level in both modes, placement of every level at 909 ps, the clock trees of both partitions, and routing and GDS of the slice. What is open, with each figure in `signoff/pending`:
 
 - the slice's last hold, slew and scan-output buffer misses, which are ECOs on its routed database, and its SRAM clock-pin slew;
-- detailed routing of the front end, which still leaves routing violations around its register files;
+- routing of the front end: the upright register-file row keeps about 800 overflowed tiles in global routing and a turned row breaks M4 end-of-line rules at the pins, so the floorplan needs a taller outline or the register files in two groups;
+- gate-level simulation of the synthesized front end, where the slices' RTL assertions fire from a random start before the reset acts;
 - the top's clock tree, which stopped in hold repair (`runs/civet_drp_cts_1.rst`), and the top's routing, GDS and sign-off;
 - flat timing across the levels, which needs every level routed;
 - the B0 ECO, which starts from signed-off A0 databases.
