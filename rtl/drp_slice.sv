@@ -135,8 +135,19 @@ module drp_slice
       end
     end
 
-    credit_in_range: assert property (@(posedge core_clk) disable iff (rst)
+`ifndef SYNTHESIS
+    // A random start state means nothing until the first reset, so the check waits for one.
+    logic checks_armed = 1'b0;
+
+    always_ff @(posedge core_clk) begin
+      if (rst) begin
+        checks_armed <= 1'b1;
+      end
+    end
+
+    credit_in_range: assert property (@(posedge core_clk) disable iff (rst || !checks_armed)
       rec_credits[b] <= CREDIT_W'(REC_FIFO_DEPTH));
+`endif
   end
 
   // LOOKUP ISSUE

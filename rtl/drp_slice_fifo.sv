@@ -101,6 +101,17 @@ module drp_slice_fifo
   end
 
   // CHECKS
-  no_overflow: assert property (@(posedge clk) disable iff (rst) !(push && (&used)));
+`ifndef SYNTHESIS
+  // A random start state means nothing until the first reset, so the checks wait for one.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  no_overflow: assert property (@(posedge clk) disable iff (rst || !checks_armed) !(push && (&used)));
+`endif
 
 endmodule

@@ -178,9 +178,20 @@ module drp_slice_window
   end
 
   // CHECKS
-  bank0_finds_slot: assert property (@(posedge clk) disable iff (rst || flush)
+`ifndef SYNTHESIS
+  // A random start state means nothing until the first reset, so the checks wait for one.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  bank0_finds_slot: assert property (@(posedge clk) disable iff (rst || flush || !checks_armed)
     !insert[0] || (|free));
-  bank1_finds_slot: assert property (@(posedge clk) disable iff (rst || flush)
+  bank1_finds_slot: assert property (@(posedge clk) disable iff (rst || flush || !checks_armed)
     !insert[1] || (|(free & ~({WINDOW{insert[0]}} & slot_low))));
+`endif
 
 endmodule
