@@ -93,7 +93,7 @@ Front end
 
 Each input lane has a ``fakeregfile_64x64`` whose 64 entries form one shared pool. A free list and one linked list per destination bank keep the queues in it. Each queue keeps a spare tail slot, so an enqueue is a single write. A pool entry holds the code (32 bits), the beat number (24 bits) and the next pointer (6 bits). The lane bits of the row index come from the crossbar input that wins. A beat leaves the input FIFO when every kept lane has a free entry.
 
-An 8 x 8 round-robin allocator with two request-grant-accept iterations, one per cycle, gives each bank at most one lane and each lane at most one bank per cycle. It grants a bank only against a credit from that bank's input FIFO in the slice. Its pointers move only on accepted grants, so no queue starves.
+An 8 x 8 round-robin allocator with two request-grant-accept iterations, one per cycle, gives each bank at most one lane and each lane at most one bank per cycle. It grants a bank only against a credit from that bank's input FIFO in the slice. Its pointers move only on accepted grants, so no queue starves. While one queue of a lane is held full by a stopped record lane, the record of a code that the lane queues for any other bank is returned within 32 cycles of its beat (the bench measures at most 17).
 
 Slice
 -----
@@ -242,28 +242,28 @@ Each level stitches its own chains, one clock domain per chain and at most 300 f
 Floorplan
 ---------
 
-Partition sizes follow from the SRAM areas in their LEFs, the planned cell areas and the utilization targets.
+Partition sizes follow from the SRAM areas in their LEFs, the cell areas and the utilization targets. The table gives the outlines in use, with the cell areas measured on the routed slice and on the front end after global routing. The plan first had 2,400 um2 of cells in the slice and 2,650 um2 in the front end.
 
 .. list-table::
    :header-rows: 1
 
    * - level
      - SRAM area
-     - planned cell area
+     - cell area
      - utilization
      - core
    * - slice
      - 8 x 702.2 = 5,618 um2
-     - 2,400 um2
+     - 2,581 um2
      - 52%
-     - 165 x 94 um
+     - 166.4 x 94.5 um
    * - front end
      - 8 x 234.1 = 1,873 um2
-     - 2,650 um2
+     - 4,470 um2
      - 46%
-     - 240 x 41 um
+     - 256.0 x 54.0 um
 
-The first placements gave 14,721 cells (2,331 um2) in the slice and 30,422 cells in the front end, where the input FIFO, the 64-bit free maps and the allocator's queue counts came to 4,458 flops. We corrected the front end's outline to 317.6 x 41.0 um at 46.4% and the slice's to 166.4 x 94.5 um at 50.6%. The slice stays under its planned size because its window and counters are smaller than estimated. WAYS stays 4.
+The first placements gave 14,721 cells (2,331 um2) in the slice and 30,422 cells in the front end, where the input FIFO, the 64-bit free maps and the allocator's queue counts came to 4,458 flops. We corrected the slice's outline to 166.4 x 94.5 um at 50.6%. The slice stays under its planned size because its window and counters are smaller than estimated. The front end was first widened to 317.6 x 41.0 um at the planned height, but it did not route: the 28 um register files left M2 and M4 only in the 13 um above and below them for the roughly 1,000 nets that cross the pool row from west to east, and global routing kept about 800 overflowed tiles (``runs/drp_switch_grt_1.rst``). Its core is now 200 rows (54.0 um) tall and about 256 um wide at 46%, and its pin channels are 12.96 um wide for the 416 pin nets of each register file pair. WAYS stays 4.
 
 The slice's SRAMs stand in one row along its far edge from the front end, mirrored in pairs so that each pair's pins face a shared channel. The logic band faces the front end. Codes enter on the front-end edge in its west part and records leave on that edge in its east part. The south slices are the same master mirrored in X.
 

@@ -129,6 +129,13 @@ package civet_drp_tb_pkg;
       return by_lane[lane][$urandom_range(by_lane[lane].size() - 1)];
     endfunction
 
+    function logic [CODE_W-1:0] draw_on_lane(int lane, int new_in_16);
+      if ($urandom_range(15) < new_in_16 || by_lane[lane].size() == 0) begin
+        return fresh_on_lane(lane);
+      end
+      return repeat_on_lane(lane);
+    endfunction
+
     // One occurrence of the sustained workload: the bank is drawn first, then the code is
     // new with probability new_in_16 / 16 or when the bank has no code yet.
     function logic [CODE_W-1:0] draw(int new_in_16);
@@ -352,6 +359,18 @@ module civet_drp_tb;
   bit record_pending [LANES];
   logic [REC_W-1:0] record_held [LANES];
 
+  // queue fairness: input lane -> record lane whose queue it keeps full, or -1
+  int backlog_lane [LANES];
+  int side_latency_limit = 0;
+  int side_latency_max = 0;
+
+  // reset replay: record and beat events counted from the first s_axis_tready after a core reset
+  bit replay_on = 1'b0;
+  int replay_pass = 0;
+  longint replay_start = -1;
+  longint replay_event [2][$];
+  logic [REC_W-1:0] replay_record [2][$];
+
   // reset phases hit
   bit core_phase [8];
   bit cfg_phase [8];
@@ -443,6 +462,15 @@ module civet_drp_tb;
       max_latency = latency;
     end
     latency_samples++;
+    if (backlog_lane[input_lane] >= 0 && lane != backlog_lane[input_lane]) begin
+      if (latency > side_latency_max) begin
+        side_latency_max = latency;
+      end
+      if (side_latency_limit > 0 && latency > side_latency_limit) begin
+        fail($sformatf("%s: %0d cycles from its beat while input lane %0d kept the queue of lane %0d full", where,
+                       latency, input_lane, backlog_lane[input_lane]));
+      end
+    end
     expected.pending_code.delete(row);
     expected.pending_cycle.delete(row);
     outstanding--;
@@ -595,6 +623,32 @@ module civet_drp_tb;
     return 1'b0;
   endfunction
 
+  // Events are numbered 16 x cycle + lane for a record, + 8 for a beat and + 9 for m_rec_chunk_done.
+  function automatic void note_replay();
+    longint offset;
+    if (replay_start < 0 && s_axis_tready) begin
+      replay_start = cycle;
+    end
+    if (replay_start < 0) begin
+      return;
+    end
+    offset = 16 * (cycle - replay_start);
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (m_rec_valid[lane] && m_rec_ready[lane]) begin
+        replay_event[replay_pass].push_back(offset + lane);
+        replay_record[replay_pass].push_back(m_rec_data[REC_W*lane +: REC_W]);
+      end
+    end
+    if (s_axis_tvalid && s_axis_tready) begin
+      replay_event[replay_pass].push_back(offset + 8);
+      replay_record[replay_pass].push_back('0);
+    end
+    if (m_rec_chunk_done) begin
+      replay_event[replay_pass].push_back(offset + 9);
+      replay_record[replay_pass].push_back('0);
+    end
+  endfunction
+
   // CORE EDGE
   always @(posedge core_clk) begin
     int low_edges;
@@ -638,6 +692,9 @@ module civet_drp_tb;
         record_held[lane] = m_rec_data[REC_W*lane +: REC_W];
       end
 
+      if (replay_on) begin
+        note_replay();
+      end
       if (m_rec_chunk_done) begin
         end_chunk();
       end
@@ -1544,7 +1601,80 @@ module civet_drp_tb;
     wait_core(1000);
     ready_percent = 100;
     stop_background();
+    close_chunk();
+    wait_drained(4000);
+    test_queue_drain();
+    test_queue_fairness();
     finish_traffic(4000);
+  endtask
+
+  // A rival lane sends to every bank in turn while each other lane feeds one bank, so that the rival
+  // keeps turning banks away in the first iteration and the other lanes drain through the second.
+  // The record lanes stop first, so every queue starts full. Over 16 rounds each input lane meets
+  // every bank.
+  task automatic test_queue_drain();
+    code_source source;
+    logic [LANES*CODE_W-1:0] data;
+    logic [LANES*4-1:0] keep;
+    int rival;
+    int shift;
+    source = new();
+    for (int round = 0; round < 16; round++) begin
+      shift = round % LANES;
+      rival = (round + round / LANES) % LANES;
+      source.new_chunk();
+      for (int lane = 0; lane < LANES; lane++) begin
+        stall_left[lane] = 60;
+      end
+      for (int beat = 0; beat < 100; beat++) begin
+        keep = '0;
+        for (int lane = 0; lane < LANES; lane++) begin
+          data[CODE_W*lane +: CODE_W] = $urandom();
+          if (lane == rival) begin
+            data[CODE_W*lane +: CODE_W] = source.draw_on_lane(beat % LANES, 1);
+            keep[4*lane +: 4] = 4'hF;
+          end else if ($urandom_range(99) < 30) begin
+            data[CODE_W*lane +: CODE_W] = source.draw_on_lane((lane + shift) % LANES, 1);
+            keep[4*lane +: 4] = 4'hF;
+          end
+        end
+        push_beat(data, keep, beat == 99, 0);
+      end
+      wait_drained(3000);
+    end
+  endtask
+
+  // Each input lane keeps the queue of its own record lane full, and in the middle third of the
+  // chunk sends a few codes to other banks. The allocator must not let a full queue starve those.
+  task automatic test_queue_fairness();
+    code_source source;
+    logic [LANES*CODE_W-1:0] data;
+    int lane_of_code;
+    source = new();
+    side_latency_limit = 32;
+    for (int round = 0; round < 2; round++) begin
+      source.new_chunk();
+      for (int lane = 0; lane < LANES; lane++) begin
+        backlog_lane[lane] = round == 0 ? lane : LANES - 1 - lane;
+        stall_left[lane] = 60;
+      end
+      for (int beat = 0; beat < 240; beat++) begin
+        for (int lane = 0; lane < LANES; lane++) begin
+          lane_of_code = backlog_lane[lane];
+          if (beat >= 80 && beat < 160 && $urandom_range(15) == 0) begin
+            lane_of_code = $urandom_range(LANES - 1);
+          end
+          data[CODE_W*lane +: CODE_W] = source.draw_on_lane(lane_of_code, 1);
+        end
+        push_beat(data, '1, beat == 239, 0);
+      end
+      wait_drained(3000);
+    end
+    $display("stalls: codes beside a full queue waited at most %0d cycles", side_latency_max);
+    side_latency_limit = 0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      backlog_lane[lane] = -1;
+    end
   endtask
 
   // CHUNK BOUNDARIES
@@ -1661,6 +1791,15 @@ module civet_drp_tb;
     int set;
     int partition;
     source = new();
+
+    // Extreme codes come first after the reset, because storage without a reset may still hold
+    // all zeros or all ones. Each is new and then repeated.
+    data = {32'h0000FFFF, 32'hFFFF0000, 32'hAAAAAAAA, 32'hFFFFFFFE, 32'h7FFFFFFF, 32'h80000000, 32'h00000000,
+            32'hFFFFFFFF};
+    push_beat(data, '1, 1'b0, 0);
+    push_beat({data[CODE_W*6-1:0], 32'h55555555, 32'h00000001}, '1, 1'b0, 0);
+    push_beat({data[CODE_W*2-1:0], data[CODE_W*8-1:CODE_W*2]}, '1, 1'b1, 0);
+    wait_drained(500);
 
     // full set and overflow, and the same codes in the next chunk, on every lane
     for (int full_lane = 0; full_lane < LANES; full_lane++) begin
@@ -1812,7 +1951,36 @@ module civet_drp_tb;
       push_beat(data, '1, beat == 63, 0);
     end
     wait_drained(1000);
+    test_full_window();
     finish_traffic(1000);
+  endtask
+
+  // Two lanes feed one bank of every slice with new codes, five to a set in turn, so the window
+  // stays full of that bank's entries and each new code finds earlier codes of its set in many
+  // different slots. Every code then repeats in the same chunk, which shows a way given twice.
+  task automatic test_full_window();
+    code_source source;
+    logic [LANES*CODE_W-1:0] data;
+    logic [CODE_W-1:0] codes [$];
+    source = new();
+    for (int bank = 0; bank < 2; bank++) begin
+      source.new_chunk();
+      codes.delete();
+      for (int beat = 0; beat < 40; beat++) begin
+        for (int lane = 0; lane < LANES; lane++) begin
+          data[CODE_W*lane +: CODE_W] = source.fresh_in_set(2 * (lane / 2) + bank, (2 * beat + lane % 2) / 5);
+          codes.push_back(data[CODE_W*lane +: CODE_W]);
+        end
+        push_beat(data, '1, 1'b0, 0);
+      end
+      for (int beat = 0; beat < 40; beat++) begin
+        for (int lane = 0; lane < LANES; lane++) begin
+          data[CODE_W*lane +: CODE_W] = codes[LANES*beat + lane];
+        end
+        push_beat(data, '1, beat == 39, 0);
+      end
+      wait_drained(3000);
+    end
   endtask
 
   // EPOCH WRAP
@@ -2150,7 +2318,83 @@ module civet_drp_tb;
     end
     report_phases("core", core_phase, 7, required);
     $display("core resets %0d, register reads %0d, writes %0d", core_resets, register_reads, register_writes);
+    close_chunk();
+    wait_drained(2000);
+    test_reset_replay();
     finish_traffic(2000);
+  endtask
+
+  // A core reset returns every control flop of the core domain to its reset value, so the same
+  // beats after two core resets must give the same records in the same cycles, whatever ran
+  // before. The first two beats make bank 0 and bank 7 offer input lane 1 a code together before
+  // lane 1 has taken any, and before each reset lane 1 last sent to a different bank.
+  task automatic test_reset_replay();
+    code_source source;
+    beat_t stimulus [$];
+    beat_t beat;
+    source = new();
+    beat.keep = '1;
+    beat.last = 1'b0;
+    beat.gap = 0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      beat.data[CODE_W*lane +: CODE_W] = source.fresh_on_lane(0);
+    end
+    stimulus.push_back(beat);
+    for (int lane = 0; lane < LANES; lane++) begin
+      beat.data[CODE_W*lane +: CODE_W] = source.fresh_on_lane(lane == 0 ? 3 : 7);
+    end
+    stimulus.push_back(beat);
+    for (int index = 0; index < 40; index++) begin
+      beat.data = random_data(source, 2, 1'b0);
+      beat.last = index == 39;
+      stimulus.push_back(beat);
+    end
+
+    traffic_keep_mode = 0;
+    traffic_gap_percent = 0;
+    for (int pass = 0; pass < 2; pass++) begin
+      ready_percent = 70;
+      start_background(1'b0);
+      wait_core(300 + 37 * pass);
+      stop_background();
+      ready_percent = 100;
+      close_chunk();
+      wait_drained(2000);
+      push_single(source.fresh_on_lane(2 + 5 * pass), 1, 1'b1, 0);
+      wait_drained(200);
+      align_to_cfg(1'b0);
+      #(fall_offset_ns);
+      core_rst_n = 1'b0;
+      wait_core(8);
+      foreach (stimulus[index]) begin
+        beat_queue.push_back(stimulus[index]);
+      end
+      replay_pass = pass;
+      replay_start = -1;
+      replay_on = 1'b1;
+      #(fall_offset_ns);
+      core_rst_n = 1'b1;
+      wait_stream_ready(1000);
+      wait_drained(2000);
+      replay_on = 1'b0;
+    end
+
+    if (replay_event[0].size() != replay_event[1].size()) begin
+      fail($sformatf("reset replay: %0d events after the first reset, %0d after the second", replay_event[0].size(),
+                     replay_event[1].size()));
+    end
+    foreach (replay_event[0][index]) begin
+      if (index >= replay_event[1].size()) begin
+        break;
+      end
+      if (replay_event[0][index] != replay_event[1][index] || replay_record[0][index] != replay_record[1][index]) begin
+        fail($sformatf("reset replay: event %0d is %0d (%020h) after the first reset, %0d (%020h) after the second",
+                       index, replay_event[0][index], replay_record[0][index], replay_event[1][index],
+                       replay_record[1][index]));
+        break;
+      end
+    end
+    $display("reset replay: %0d events compared", replay_event[0].size());
   endtask
 
   task automatic test_reset_cfg();
@@ -2289,6 +2533,7 @@ module civet_drp_tb;
     for (int lane = 0; lane < LANES; lane++) begin
       stall_left[lane] = 0;
       record_pending[lane] = 1'b0;
+      backlog_lane[lane] = -1;
     end
     for (int index = 0; index < 8; index++) begin
       core_phase[index] = 1'b0;
