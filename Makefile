@@ -148,6 +148,7 @@ ci-place:
 include model/model.mk
 include flow/civet_drp/civet_drp.mk
 -include flow/signoff.mk
+-include flow/eco.mk
 
 # ==== CI =====================================================================
 # CI judges the slice on its globally placed database and the other levels on

@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed before design work by readers who had no part in it and were given only the requirements and the plan. Each finding below was shown with a concrete failing case. The table keeps the case, its severity, the fix that went into the specification, and the test or run that covers it. Bench runs are named by their ``+test`` argument in ``designs/civet_drp.json``. Model runs are the targets of ``make model`` and the performance model ``model/perf.py``.
 
-A second reading of the plan added DR10 to DR12. Their status is given after the table.
+A second reading of the plan added DR10 to DR12. Their status is given after the table. A review of the taller front-end outline added DR13 to DR18.
 
 .. list-table::
    :header-rows: 1
@@ -74,6 +74,36 @@ A second reading of the plan added DR10 to DR12. Their status is given after the
      - medium
      - One workload generator for the model and the bench, in which every occurrence draws its bank uniformly. The specification states the adversarial figure as outside the sustained workload.
      - ``model/perf.py`` (both workloads); bench ``workload``
+   * - DR13
+     - The front end grows from 41 to 54 um in height, and the top with it. With slices of 166.4 x 94.5 um, two rows of slices, 12 um channels and the edge strips, the top comes to about 382 x 285 um, an aspect of 1.34 against the required 3:2.
+     - high
+     - None. A 3:2 top at this height needs about 45 um more width, which is about 12,800 um2 of empty top area on a top whose own cells fill about a third of what it has, or a new slice shape after the slice was routed. The deviation is stated in the plan and the README.
+     - top floorplan run (FLW-0940 prints the die and its aspect)
+   * - DR14
+     - The pools sit in the middle of the front end, but the two north slices are one master at a pitch of about 178 um, so the farthest crossbar pin lies at least 134 um from the nearest pool channel, and the pool read, crossbar and output register of one cycle carry that wire with no budget of their own.
+     - medium
+     - None in the plan. The path is timed as a register-to-register path inside the front end and must meet the period at SS.
+     - front-end setup at placement, after global routing and at sign-off
+   * - DR15
+     - Across the pool row, M2 and M4 are left only in the 26 um above and below the register files, about 1,264 raw tracks, for about 1,000 nets that cross from west to east, before rails, local nets and the router's derating.
+     - medium
+     - M6 over the register files stays open to signals, and the outline is judged by a global route of the front end before detailed routing.
+     - front-end global routing, no overflow (``runs/drp_switch_grt_2.rst``)
+   * - DR16
+     - One allocator iteration was estimated at about 960 ps in RVT, above the 909 ps period, and the taller front end lengthens the credit wires into it. The plan gives no threshold-voltage mix.
+     - medium
+     - Synthesis and repair use LVT, RVT and SLVT, within the 35% SLVT limit, and the allocator is placed by the tool next to the pool row.
+     - front-end setup at SS; the project's SLVT share check
+   * - DR17
+     - The floorplan table still gave the planned front end of 240 x 41 um and 2,650 um2 of cells, so the top outline could not be derived from it.
+     - low
+     - The table gives the measured cell areas and the outlines in use.
+     - the plan, Floorplan
+   * - DR18
+     - The slice outline was sized to 50.6% at placement against the required 52%.
+     - low
+     - The project's utilization check holds each partition to its target within one point on the routed database, where the clock tree and repair have added their cells.
+     - the project's targets check on the routed slice (52.3%)
 
 Status of DR10 to DR12
 ----------------------

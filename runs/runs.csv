@@ -24,3 +24,6 @@ drp_slice,drp_slice_route_2,detailed route,6.6,0.0,-3.2,0,0,2581,2026-12-25,unco
 drp_slice,drp_slice_signoff_1,signoff (FAIL: slack electrical mutants),6.6,0.0,-3.2,0,0,2581,2026-12-25,uncommitted
 drp_switch,drp_switch_route_1,detailed route (stopped),1.1,0.0,4.9,0,7863,4546,2026-12-25,uncommitted
 drp_slice,drp_slice_route_3,route repair (stopped),-,-,-,-,-,-,2026-12-25,uncommitted
+drp_switch,drp_switch_grt_2,global route,0.6,0.0,-,0,-,6346,2026-12-25,uncommitted
+drp_switch,drp_switch_route_2,detailed route (failed DRT-0255),-,-,-,0,-,-,2026-12-25,uncommitted
+drp_switch,drp_switch_route_3,detailed route,-13.0,-74.1,-,0,0,6334,2026-12-25,uncommitted

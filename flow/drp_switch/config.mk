@@ -44,7 +44,7 @@ export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macros.tcl
 # and its 10 um default does not fit the switch core.
 export MACRO_PLACE_HALO = 2.16 2.16
 # Half a pin channel, so the channels between macros hold no row.
-export MACRO_ROWS_HALO_X = 4.32
+export MACRO_ROWS_HALO_X = 6.48
 export MACRO_ROWS_HALO_Y = 2.16
 export TAPCELL_TCL = $(FLOW_LIB)/tapcell.tcl
 export PDN_TCL = $(LEVEL_DIR)/pdn.tcl

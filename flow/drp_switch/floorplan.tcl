@@ -1,11 +1,16 @@
 # CORE SIZE
+# Scan, the clock tree and hold repair took the cell area to 1.36 times that
+# of synthesis by global routing.
 set synth_cell_area 3298.3
-set cell_growth 1.25
+set cell_growth 1.36
 set regfile_area [expr { 8 * 8.36 * 28.0 }]
 set utilization 0.46
 set core_area [expr { ($synth_cell_area * $cell_growth + $regfile_area) / $utilization }]
 
-set core_height [expr { 152 * 0.27 }]
+# The 28 um register files take the middle of the height. About 1,000 nets
+# cross the switch from west to east beside them, on M2 and M4 above and below
+# the row and on M6 over it, so the core is 200 rows tall.
+set core_height [expr { 200 * 0.27 }]
 set core_width [expr { ceil($core_area / $core_height / 0.054) * 0.054 }]
 set margin 1.08
 

@@ -7,7 +7,9 @@ source $::env(FLOW_LIB)/floorplan.tcl
 set regfiles [macros_of_master fakeregfile_64x64]
 set file_width [ord::dbu_to_microns [[[lindex $regfiles 0] getMaster] getWidth]]
 set file_height [ord::dbu_to_microns [[[lindex $regfiles 0] getMaster] getHeight]]
-set channel 8.64
+# Each channel takes the pins of two register files, 416 nets that leave it
+# on M3 and M5, which needs about 12 um of vertical tracks.
+set channel 12.96
 
 set core [ord::get_db_core]
 set core_west [ord::dbu_to_microns [$core xMin]]
