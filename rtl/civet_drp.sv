@@ -119,7 +119,6 @@ module civet_drp
     .core_clk      (core_clk),
     .port_rst      (core_port_rst),
     .logic_rst     (core_rst),
-    .scan_en       (scan_en),
     .s_axis_tdata  (s_axis_tdata),
     .s_axis_tkeep  (s_axis_tkeep),
     .s_axis_tlast  (s_axis_tlast),

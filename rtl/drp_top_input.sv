@@ -5,7 +5,6 @@ module drp_top_input
   input  logic                      core_clk,
   input  logic                      port_rst,
   input  logic                      logic_rst,
-  input  logic                      scan_en,
 
   // stream input
   input  logic [LANES*CODE_W-1:0]   s_axis_tdata,
@@ -60,9 +59,6 @@ module drp_top_input
   logic [1:0]               error_clear_seen;
   logic [1:0]               error_clear_now;
 
-  logic                     send_clk;
-  logic                     hold_clk;
-
   // LANE KEEP DECODE
 
   always_comb begin
@@ -113,30 +109,23 @@ module drp_top_input
     end
   end
 
-  drp_clock_gate u_send_gate (
-    .clk       (core_clk),
-    .enable    (send),
-    .scan_en   (scan_en),
-    .gated_clk (send_clk)
-  );
-
-  always_ff @(posedge send_clk) begin
-    beat_code <= hold_valid ? hold_code : s_axis_tdata;
-    beat_keep <= hold_valid ? hold_keep : lane_kept;
-    beat_index <= hold_valid ? hold_index : beat_number;
+  // The send and hold registers are enabled flops rather than gated ones. Their
+  // enables come from the stream inputs late in the cycle, and a clock gate
+  // must settle them ahead of the early clock of its branch.
+  always_ff @(posedge core_clk) begin
+    if (send) begin
+      beat_code <= hold_valid ? hold_code : s_axis_tdata;
+      beat_keep <= hold_valid ? hold_keep : lane_kept;
+      beat_index <= hold_valid ? hold_index : beat_number;
+    end
   end
 
-  drp_clock_gate u_hold_gate (
-    .clk       (core_clk),
-    .enable    (load_hold),
-    .scan_en   (scan_en),
-    .gated_clk (hold_clk)
-  );
-
-  always_ff @(posedge hold_clk) begin
-    hold_code <= s_axis_tdata;
-    hold_keep <= lane_kept;
-    hold_index <= beat_number;
+  always_ff @(posedge core_clk) begin
+    if (load_hold) begin
+      hold_code <= s_axis_tdata;
+      hold_keep <= lane_kept;
+      hold_index <= beat_number;
+    end
   end
 
   // READY

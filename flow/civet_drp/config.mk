@@ -62,5 +62,5 @@ export SCAN_CHAIN_LIMIT = 300
 # CLOCK TREE
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(LEVEL_DIR)/clock.tcl
-export POST_CTS_TCL = $(FLOW_LIB)/cts_repair.tcl
-export HOLD_SLACK_MARGIN = 15
+export POST_CTS_TCL = $(LEVEL_DIR)/cts_repair.tcl
+export HOLD_SLACK_MARGIN = 5

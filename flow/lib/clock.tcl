@@ -330,3 +330,118 @@ proc clock_remove_idle_buffers { port_name } {
   }
   utl::info FLW 938 "Removed $removed clock buffers that drove nothing."
 }
+
+# LONG CLOCK NETS
+
+# A clock net whose worst sink slew is over the limit is split in two: the
+# sinks on the far side of the centre of all sinks from the driver go to a
+# copy of the driver, placed at their own centre and fed from the driver's
+# input net. The copy stands at the same depth as the driver, so the moved
+# sinks keep about the same arrival. Slews are read from the timing graph as
+# it stands, so parasitics must be loaded. Returns the nets it changed.
+proc clock_split_slow_nets { limit_ps } {
+  set block [ord::get_db_block]
+  set changed {}
+  set count 0
+  foreach net [$block getNets] {
+    if { [$net getSigType] != "CLOCK" } {
+      continue
+    }
+    set driver ""
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver $iterm
+      } elseif { [$iterm isInputSignal] } {
+        lappend sinks $iterm
+      }
+    }
+    if { $driver == "" || [llength $sinks] < 4 || ![clock_is_buffer [[$driver getInst] getMaster]] } {
+      continue
+    }
+    set worst 0.0
+    foreach iterm $sinks {
+      set pin [get_pins -quiet [$iterm getName]]
+      if { [llength $pin] } {
+        set worst [expr { max($worst, [get_property $pin slew_max]) }]
+      }
+    }
+    if { $worst <= $limit_ps } {
+      continue
+    }
+
+    # Far sinks: those beyond the centre of all sinks, along the axis on
+    # which the sinks spread the most from the driver.
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set sum_x 0.0
+    set sum_y 0.0
+    set spread_x 0.0
+    set spread_y 0.0
+    foreach iterm $sinks {
+      lassign [$iterm getAvgXY] found x y
+      set sum_x [expr { $sum_x + $x }]
+      set sum_y [expr { $sum_y + $y }]
+      set spread_x [expr { max($spread_x, abs($x - $driver_x)) }]
+      set spread_y [expr { max($spread_y, abs($y - $driver_y)) }]
+    }
+    set centre_x [expr { $sum_x / [llength $sinks] }]
+    set centre_y [expr { $sum_y / [llength $sinks] }]
+    set far {}
+    foreach iterm $sinks {
+      lassign [$iterm getAvgXY] found x y
+      if { $spread_y >= $spread_x } {
+        set beyond [expr { ($y - $centre_y) * ($centre_y - $driver_y) >= 0 && $y != $driver_y }]
+      } else {
+        set beyond [expr { ($x - $centre_x) * ($centre_x - $driver_x) >= 0 && $x != $driver_x }]
+      }
+      if { $beyond } {
+        lappend far $iterm
+      }
+    }
+    if { [llength $far] < 2 || [llength $far] == [llength $sinks] } {
+      continue
+    }
+
+    set far_x 0.0
+    set far_y 0.0
+    foreach iterm $far {
+      lassign [$iterm getAvgXY] found x y
+      set far_x [expr { $far_x + $x / [llength $far] }]
+      set far_y [expr { $far_y + $y / [llength $far] }]
+    }
+    set inst [$driver getInst]
+    set master [$inst getMaster]
+    set input [clock_input_pin $inst]
+    set copy [odb::dbInst_create $block $master "clock_split_buffer_$count"]
+    set copy_net [odb::dbNet_create $block "clock_split_$count"]
+    $copy_net setSigType CLOCK
+    $copy setLocation [expr { int($far_x) - [$master getWidth] / 2 }] [expr { int($far_y) - [$master getHeight] / 2 }]
+    $copy setPlacementStatus PLACED
+    foreach pin [$copy getITerms] {
+      if { [$pin isInputSignal] } {
+        $pin connect [$input getNet]
+      } elseif { [$pin isOutputSignal] } {
+        $pin connect $copy_net
+      }
+    }
+    foreach iterm $far {
+      $iterm disconnect
+      $iterm connect $copy_net
+    }
+    utl::info FLW 939 [format "%s: %.0f ps, %d of %d sinks moved to %s." [$net getName] $worst \
+      [llength $far] [llength $sinks] [$copy getName]]
+    lappend changed $net $copy_net [$input getNet]
+    incr count
+  }
+  utl::info FLW 946 "Split $count clock nets over $limit_ps ps."
+  return $changed
+}
+
+proc clock_input_pin { inst } {
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isInputSignal] } {
+      return $iterm
+    }
+  }
+  utl::error FLW 947 "[$inst getName] has no input."
+}

@@ -43,7 +43,22 @@ if { [info exists ::env(CLOCK_SLEW_SESSION)] } {
   set measured {}
   set bare 0
   foreach db_net [sta::find_all_clk_nets] {
-    set net [get_nets [$db_net getName]]
+    # The tree builder names new nets after the gated net, hierarchy separators
+    # included, which get_nets cannot find by name, so the net is found from
+    # one of its pins.
+    set net [get_nets -quiet [$db_net getName]]
+    if { ![llength $net] } {
+      foreach iterm [$db_net getITerms] {
+        set pin [get_pins -quiet [$iterm getName]]
+        if { [llength $pin] } {
+          set net [get_nets -of_objects $pin]
+          break
+        }
+      }
+    }
+    if { ![llength $net] } {
+      check_fail $check "$mode $corner: clock net [$db_net getName] is not found in the timing graph"
+    }
     set pins [concat [get_pins -of_objects $net] [get_ports -quiet -of_objects $net]]
     foreach pin $pins {
       dict set measured [get_full_name $pin] [get_property $pin slew_max]

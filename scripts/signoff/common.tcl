@@ -131,7 +131,11 @@ proc read_corner_libs { check level corner scratch } {
 # own final database is newer.
 proc final_layout { level } {
   set signoff [project_path build/signoff/$level]
-  set flow [project_path build/$level/results/asap7/$level/base]
+  # The closing ECO writes the variant a0 beside the flow's own result.
+  set flow [project_path build/$level/results/asap7/$level/a0]
+  if { ![file exists $flow/6_final.odb] } {
+    set flow [project_path build/$level/results/asap7/$level/base]
+  }
   if { [file exists $signoff/layout/final.odb] && (![file exists $flow/6_final.odb]
        || [file mtime $signoff/layout/final.odb] >= [file mtime $flow/6_final.odb]) } {
     return [list $signoff/layout/final.odb $signoff/layout/final.v $signoff/parasitics/%s.spef]

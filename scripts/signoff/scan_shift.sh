@@ -18,7 +18,7 @@ threads=${THREADS:-3}
 # The newest final netlist of a level: the one that signoff exported, else the flow's own
 final_netlist() {
   local found
-  found=$(ls -t "build/signoff/$1/layout/final.v" "build/$1/results/asap7/$1/base/6_final.v" 2>/dev/null | head -n 1)
+  found=$(ls -t "build/signoff/$1/layout/final.v" "build/$1/results/asap7/$1/a0/6_final.v" "build/$1/results/asap7/$1/base/6_final.v" 2>/dev/null | head -n 1)
   echo "${found:-build/signoff/$1/layout/final.v}"
 }
 

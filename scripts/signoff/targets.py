@@ -39,7 +39,9 @@ class Failed(Exception):
 def final_layout(level):
     """The final database and netlist that sign-off exported, unless the flow's own is newer."""
     signoff = ROOT / "build" / "signoff" / level / "layout"
-    flow = ROOT / "build" / level / "results" / "asap7" / level / "base"
+    flow = ROOT / "build" / level / "results" / "asap7" / level / "a0"
+    if not (flow / "6_final.odb").exists():
+        flow = flow.parent / "base"
     exported = signoff / "final.odb"
     if exported.exists() and (not (flow / "6_final.odb").exists()
                               or exported.stat().st_mtime >= (flow / "6_final.odb").stat().st_mtime):
