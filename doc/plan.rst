@@ -227,6 +227,13 @@ In shift mode both clock ports carry 100 MHz in phase and ``scan_en`` is 1.
 
 Clock gates are ``ICGx1_ASAP7_75t_R`` cells behind the ``drp_clock_gate`` wrapper, with the test enable on ``scan_en``. They gate FIFO storage and window entries, which load rarely.
 
+Clock trees
+~~~~~~~~~~~
+
+Each partition's tree is built from its ``core_clk`` pin with BUFx24 buffers and estimated as M5 wires. Its trunk routes on M5 and M6 and its leaves on the signal layers. The SRAM and register-file clock pins are taken off the net before the tree is built and get a buffer of their own on the register tree, and every clock gate is moved to the tap that puts its branch with the free flops. The trees reach their flops at about 280 ps in the slice and 290 ps in the front end at SS, with about 20 ps of spread, and these are the insertion delays that the partitions' timing views carry to the top.
+
+The top takes the five partition clock pins off its net too. Each gets a buffer of its own, fed from the tap at which the partition's registers, at the pin arrival plus the view's insertion delay, meet the top's own flops. ``cfg_clk`` has a tree of its own from its port, padded at its root until its flops meet the ``core_clk`` flops, since the two clocks are timed as synchronous. Every pin of every tree must see at most 80 ps of slew at each corner.
+
 Resets
 ------
 
@@ -265,6 +272,24 @@ Partition sizes follow from the SRAM areas in their LEFs, the cell areas and the
 
 The first placements gave 14,721 cells (2,331 um2) in the slice and 30,422 cells in the front end, where the input FIFO, the 64-bit free maps and the allocator's queue counts came to 4,458 flops. We corrected the slice's outline to 166.4 x 94.5 um at 50.6%. The slice stays under its planned size because its window and counters are smaller than estimated. The front end was first widened to 317.6 x 41.0 um at the planned height, but it did not route: the 28 um register files left M2 and M4 only in the 13 um above and below them for the roughly 1,000 nets that cross the pool row from west to east, and global routing kept about 800 overflowed tiles (``runs/drp_switch_grt_1.rst``). Its core is now 200 rows (54.0 um) tall and about 256 um wide at 46%, and its pin channels are 12.96 um wide for the 416 pin nets of each register file pair. WAYS stays 4.
 
+The outlines below were fixed at RTL freeze (commit ``dd0daaf``). Each partition's core follows from its SRAM area and cell area at its utilization target, and the top's die from the partitions, channels of at most 12 um and the edge strips (west 10.8 um, east 21.6 um, north and south 5.4 um).
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - core
+     - die
+   * - ``drp_slice``
+     - 166.428 x 94.500 um
+     - 168.588 x 96.660 um
+   * - ``drp_switch``
+     - 256.014 x 54.000 um
+     - 258.174 x 56.160 um
+   * - ``civet_drp``
+     - 381.024 x 284.040 um
+     - 381.888 x 285.120 um (aspect 1.34, see DR13)
+
 The slice's SRAMs stand in one row along its far edge from the front end, mirrored in pairs so that each pair's pins face a shared channel. The logic band faces the front end. Codes enter on the front-end edge in its west part and records leave on that edge in its east part. The south slices are the same master mirrored in X.
 
 The front end's eight pools sit in the middle of its length, so that the crossbar outputs for the north slices (north edge) and the south slices (south edge) lie within about 100 um of them. Lane inputs enter from the west. Its pins for a slice lie opposite that slice's input pins.
@@ -278,7 +303,7 @@ Power
 
 Partitions have M1 and M2 rails, M5 and M6 straps, and macro grids over their SRAMs. Their supply pins are their M6 straps. The top adds single-track M7 straps on unreserved tracks, joined to the partitions' M6 by V6, and its supply pins are those M7 straps.
 
-The 3% static IR limit is split as 1.5% for the top, to the partition pins, and 1.5% inside each partition, because the drops add. IR runs take 3 mW for each ``fakeram_256x64`` and 2 mW for each ``fakeregfile_64x64``, accessed every cycle.
+The 3% static IR limit is split as 1.5% for the top, to the partition pins, and 1.5% inside each partition, because the drops add. A partition's IR run feeds it over its M6 straps, which the top's M7 straps join every 5.376 um. The top's run takes the chip's supply mesh above it as M8 straps every 43.2 um, which join each M7 strap where they cross it, so the feed points are those crossings (``scripts/power_sources.py`` writes them into the top's sign-off configuration). IR runs take 3 mW for each ``fakeram_256x64`` and 2 mW for each ``fakeregfile_64x64``, accessed every cycle.
 
 Timing budgets
 --------------

@@ -101,3 +101,81 @@ Still open:
   difference was not traced.
 - The balance was made at the slow corner. The fast corner was checked through
   hold only, not pin by pin. Global and detailed routing were not run.
+
+Balancing the register tree
+---------------------------
+
+The top was run again after the input stage's send and hold registers became
+enabled flops. The partitions' views now come from their routed databases
+(insertion 241 ps for the switch, 227 ps for the slices, as the flow reads
+them). Setup still failed at the slow corner, and the cause was skew in the
+top's own tree. We traced each group's offset in that database:
+
+- ``u_stats`` (north-east corner) was fed from ``clkbuf_3_7_0_core_clk_regs``
+  at x = 191 um, y = 104 um, through nine long-wire repeaters
+  (``wire13466`` to ``wire13516``). Those took its leaf buffers from 329 to
+  628 ps, and no tap within the 40 um reach was earlier.
+- ``u_input`` (west strip) hung on repeater nets at 361 to 503 ps, and no tap
+  in reach was as late as the mean. A BUFx3 repeater (``wire13536``) drove 11
+  leaf buffers with 177 ps of slew.
+- In ``g_lane`` the 72 gates were fed from far taps, 22 to 45 ps late, and
+  some leaf buffers had been moved onto early repeater taps (410 ps).
+- ``clkbuf_leaf_91_core_clk_regs`` had been moved onto the net of a repeater
+  below itself. The loop left the 108 flops of six leaf buffers
+  (``g_lane[1]``, ``u_sequencer`` and ``u_core_reset``) with no clock
+  arrival.
+
+The fix is in ``flow/civet_drp/cts_repair.tcl``:
+
+- A clock input is never moved onto a net below itself.
+- After the near moves, every free branch whose flops sit off the mean by
+  the same amount, and every gate, is corrected: an early one gets BUFx24
+  delay stages in front of it, a late one is fed from an earlier tap through
+  BUFx24 repeaters every 45 um. The tap is chosen for the arrival that it
+  gives at the input (0.65 ps/um of feed), and a tap takes two new feeds a
+  pass at most. Seven passes are run, and before each one any clock buffer
+  with more than 70 ps at its loads is given the tree's own type.
+- Partition pin buffers use the same tap choice, and an early pin gets delay
+  stages.
+- The hold repair may insert buffers up to 30% of the instances. At the
+  default 20% it stopped with RSZ-0060 in both full runs.
+
+Arrivals are at the slow corner with placement parasitics, as 10th centile,
+median and 90th centile, from the database before and after the change. The
+target is the mean of the free flops (516 ps after)::
+
+    [INFO FLW-0981] core_clk pass 6: 5 early and 34 late branches moved, free flops at 509 ps.
+    [INFO FLW-0977] Core flops at 514 ps, cfg_clk flops at 527 ps.
+    [INFO RSZ-0032] Inserted 8784 hold buffers.
+
+=================================  ======================  ======================
+figure                             before                  after
+=================================  ======================  ======================
+``g_lane`` (6,504 flops)           488 / 522 / 564 ps      506 / 514 / 530 ps
+``u_input`` (622)                  405 / 432 / 544 ps      501 / 512 / 521 ps
+``u_regs`` (233, ``cfg_clk``)      516 / 527 / 532 ps      517 / 527 / 532 ps
+``u_stats`` (321)                  671 / 674 / 706 ps      511 / 522 / 540 ps
+``u_sequencer`` (78)               no arrival / 410 / 546  500 / 513 / 525 ps
+partition registers                508 to 589 ps           501 to 551 ps
+free flops, range                  0 to 708 ps             461 to 663 ps
+setup WNS, slow corner             -117.3 ps               -41.5 ps
+setup TNS                          -46,357 ps              -13,527 ps
+hold WNS, fast corner              +4.5 ps                 +4.3 ps
+hold buffers                       6,453 (8.2% of area)    8,784 (10.7% of area)
+worst clock slew, slow             178 ps                  75 ps
+=================================  ======================  ======================
+
+Still open:
+
+- Hold buffers rose, and their area is over the 10% target. The repair found
+  5,239 endpoints. In a trial run of the same tree (no repair, 15 ps
+  tolerance), 4,580 of 5,285 were scan inputs from a neighbour in ``g_lane``. The branches are held to 10 ps of the target at the
+  slow corner, which is still wider than those scan paths allow at the fast
+  corner. The balance was not checked pin by pin at the fast corner.
+- A few flops stay apart: ``u_stats.records[53]`` and ``[54]`` (663 ps, 142 ps
+  of hold before repair), two of ``u_core_reset`` at 717 ps, and some of
+  ``u_sequencer`` and ``g_lane`` at 461 ps. Their clock paths were not traced.
+- The passes do not settle fully (34 late branches were moved in the last),
+  and ``u_slice3`` sits 37 ps late.
+- Setup still fails on the input stage (``u_input.beat_code``, -41.5 ps).
+  Global and detailed routing were not run.

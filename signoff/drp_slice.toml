@@ -4,8 +4,8 @@ patience = 3
 
 [files]
 synth = "build/drp_slice/results/asap7/drp_slice/base/1_2_yosys.v"
-odb = "build/drp_slice/results/asap7/drp_slice/base/6_final.odb"
-gds = "build/drp_slice/results/asap7/drp_slice/base/6_final.gds"
+odb = "build/drp_slice/results/asap7/drp_slice/a0/6_final.odb"
+gds = "build/drp_slice/results/asap7/drp_slice/a0/6_final.gds"
 
 [[macro]]
 name = "fakeram_256x64"

@@ -4,8 +4,8 @@ patience = 3
 
 [files]
 synth = "build/drp_switch/results/asap7/drp_switch/base/1_2_yosys.v"
-odb = "build/drp_switch/results/asap7/drp_switch/base/6_final.odb"
-gds = "build/drp_switch/results/asap7/drp_switch/base/6_final.gds"
+odb = "build/drp_switch/results/asap7/drp_switch/a0/6_final.odb"
+gds = "build/drp_switch/results/asap7/drp_switch/a0/6_final.gds"
 
 [[macro]]
 name = "fakeregfile_64x64"

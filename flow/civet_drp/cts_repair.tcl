@@ -9,6 +9,34 @@ proc clock_input_of { inst } {
   return ""
 }
 
+# Nets below a buffer or gate, through buffers. A clock input moved onto one of them closes a loop,
+# which leaves every flop behind it untimed.
+proc clock_fanout_nets { inst } {
+  set nets [dict create]
+  set output [clock_output_of $inst]
+  if { $output == "" || [$output getNet] == "NULL" } {
+    return $nets
+  }
+  set queue [list [$output getNet]]
+  while { [llength $queue] > 0 } {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if { [dict exists $nets [$net getName]] } {
+      continue
+    }
+    dict set nets [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if { [$iterm isInputSignal] && [clock_is_buffer [[$iterm getInst] getMaster]] } {
+        set next [clock_output_of [$iterm getInst]]
+        if { $next != "" && [$next getNet] != "NULL" } {
+          lappend queue [$next getNet]
+        }
+      }
+    }
+  }
+  return $nets
+}
+
 # Free-tree taps for moved inputs: partition feeds never, and leaf nets only where asked, since a
 # leaf buffer on another leaf net can end up driving itself.
 proc clock_tap_list { port_name with_leaves } {
@@ -19,7 +47,8 @@ proc clock_tap_list { port_name with_leaves } {
   set taps {}
   foreach tap [clock_taps $port_name] {
     lassign $tap net driver arrival
-    if { [string match "clock_partition_*" [$driver getName]] || [string match "clock_gate_feed_*" [$driver getName]] } {
+    if { [string match "clock_partition_*" [$driver getName]] || [string match "clock_gate_feed_*" [$driver getName]] \
+      || [string match "clock_branch_*" [$driver getName]] } {
       continue
     }
     if { !$with_leaves && [lsearch -exact $leaf_nets [$net getName]] >= 0 } {
@@ -37,10 +66,11 @@ proc clock_retap_near { input sinks target taps reach } {
   set block [ord::get_db_block]
   set wanted [expr { [clock_arrival $input] - ([clock_mean_arrival $sinks] - $target) }]
   lassign [[$input getInst] getLocation] x y
+  set below [clock_fanout_nets [$input getInst]]
   set best ""
   foreach tap $taps {
     lassign $tap net driver arrival
-    if { $driver == [$input getInst] } {
+    if { $driver == [$input getInst] || [dict exists $below [$net getName]] } {
       continue
     }
     lassign [$driver getLocation] tap_x tap_y
@@ -162,7 +192,7 @@ proc clock_pad_tree { port_name target master skipped } {
 
 # Joins a clock input to a tap through repeaters every 45 um on the straight line between them,
 # replacing those of an earlier tap. Returns the input that hangs on the tap.
-proc clock_feed { input tap_net prefix } {
+proc clock_feed { input tap_net prefix {master ""} } {
   set block [ord::get_db_block]
   foreach inst [$block getInsts] {
     if { [string match "${prefix}_*" [$inst getName]] } {
@@ -186,7 +216,9 @@ proc clock_feed { input tap_net prefix } {
   lassign [[$input getInst] getLocation] x1 y1
   set distance [expr { (abs($x1 - $x0) + abs($y1 - $y0)) / double([$block getDbUnitsPerMicron]) }]
   set count [expr { int($distance / 45.0) }]
-  set master [$driver getMaster]
+  if { $master == "" } {
+    set master [$driver getMaster]
+  }
   set net $tap_net
   set first $input
   for { set stage 1 } { $stage <= $count } { incr stage } {
@@ -227,6 +259,173 @@ proc partition_insertion { master } {
   return [expr { ($early + $late) / 2.0 }]
 }
 
+# Clock buffers whose loads see more than the limit take the tree's own type.
+proc clock_upsize_slow { port_name limit master } {
+  set count 0
+  foreach entry [clock_free_nets $port_name] {
+    lassign $entry net driver depth
+    if { $driver == "" || [$driver getMaster] == $master } {
+      continue
+    }
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+      if { [$iterm isInputSignal] } {
+        set worst [expr { max($worst, [get_property [get_pins [$iterm getName]] slew_max]) }]
+      }
+    }
+    if { $worst > $limit } {
+      $driver swapMaster $master
+      incr count
+    }
+  }
+  estimate_parasitics -placement
+  utl::info FLW 980 "$port_name: $count clock buffers over $limit ps upsized."
+}
+
+# Picks the tap for a feed of repeaters to a clock input. The feed is counted at 0.65 ps/um (a BUFx24
+# every 45 um of M5), so the tap is chosen for the arrival that it gives at the input. Taps below the
+# input and nets of more than 16 loads are passed over, and a tap takes two new feeds a pass at most,
+# since its arrival was read before they were added.
+proc clock_retap_far { feed input sinks target taps } {
+  set block [ord::get_db_block]
+  set wanted [expr { [clock_arrival $input] - ([clock_mean_arrival $sinks] - $target) }]
+  lassign [[$input getInst] getLocation] x y
+  set below [clock_fanout_nets [$input getInst]]
+  set best ""
+  set best_cost 0
+  foreach tap $taps {
+    lassign $tap net driver arrival
+    if { $driver == [$input getInst] || [dict exists $below [$net getName]] || [llength [$net getITerms]] > 16 } {
+      continue
+    }
+    if { [dict exists $::clock_tap_use [$net getName]] && [dict get $::clock_tap_use [$net getName]] >= 2 } {
+      continue
+    }
+    lassign [$driver getLocation] tap_x tap_y
+    set distance [expr { (abs($tap_x - $x) + abs($tap_y - $y)) / double([$block getDbUnitsPerMicron]) }]
+    set cost [expr { abs($arrival + 0.65 * $distance - $wanted) + 0.05 * $distance }]
+    if { $best == "" || $cost < $best_cost } {
+      set best $net
+      set best_cost $cost
+    }
+  }
+  if { $best != "" && [$feed getNet] != $best } {
+    $feed disconnect
+    $feed connect $best
+    dict incr ::clock_tap_use [$best getName]
+  }
+}
+
+# Branches of the free tree, top down, whose flops all sit off the target by about the same amount,
+# and every clock gate. Each entry is {unit input flops error}. Feed repeaters and delay stages are
+# passed through, so a branch moved before is found again by its own buffer.
+proc clock_off_branches { port_name target tolerance } {
+  set block [ord::get_db_block]
+  set units {}
+  set queue [list [[$block findBTerm $port_name] getNet]]
+  while { [llength $queue] > 0 } {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      set inst [$iterm getInst]
+      if { ![clock_is_buffer [$inst getMaster]] } {
+        continue
+      }
+      set output [clock_output_of $inst]
+      if { $output == "" || [$output getNet] == "NULL" } {
+        continue
+      }
+      if { [string match "clock_branch_*" [$inst getName]] } {
+        lappend queue [$output getNet]
+        continue
+      }
+      set flops [clock_branch_flops $output]
+      set errors {}
+      foreach flop $flops {
+        lappend errors [expr { [clock_arrival $flop] - $target }]
+      }
+      set errors [lsort -real $errors]
+      set count [llength $errors]
+      if { $count > 0 && [lindex $errors [expr { $count * 9 / 10 }]] - [lindex $errors [expr { $count / 10 }]] < 2.0 * $tolerance } {
+        set error [expr { [clock_mean_arrival $flops] - $target }]
+        if { abs($error) > $tolerance } {
+          lappend units [list $inst $iterm $flops $error]
+        }
+      } else {
+        lappend queue [$output getNet]
+      }
+    }
+  }
+  if { $port_name == "core_clk" } {
+    foreach inst [$block getInsts] {
+      if { [clock_is_gate [[$inst getMaster] getName]] } {
+        set flops [clock_branch_flops [$inst findITerm GCLK]]
+        if { [llength $flops] > 0 } {
+          set error [expr { [clock_mean_arrival $flops] - $target }]
+          if { abs($error) > $tolerance } {
+            lappend units [list $inst [$inst findITerm CLK] $flops $error]
+          }
+        }
+      }
+    }
+  }
+  return $units
+}
+
+# Early branches get delay stages in front of their input, late ones are fed from an earlier tap
+# through repeaters. Stage delay is measured on the first early branch of each pass.
+proc clock_balance_branches { port_name target master passes } {
+  set block [ord::get_db_block]
+  for { set pass 0 } { $pass < $passes } { incr pass } {
+    clock_upsize_slow $port_name 70.0 $master
+    set units [clock_off_branches $port_name $target 10.0]
+    set taps [clock_tap_list $port_name 1]
+    set ::clock_tap_use [dict create]
+    set stage_delay 0.0
+    set early 0
+    set late 0
+    foreach unit $units {
+      lassign $unit inst input flops error
+      set name "clock_branch_[$inst getId]"
+      if { $error < 0 } {
+        if { $stage_delay == 0.0 } {
+          clock_delay_chain [$input getNet] [list $input] $master 1 "${name}_delay_$pass"
+          estimate_parasitics -placement
+          set stage_delay [expr { [clock_mean_arrival $flops] - $target - $error }]
+          set error [expr { $error + $stage_delay }]
+          if { $stage_delay < 2.0 } {
+            set stage_delay 0.0
+            continue
+          }
+        }
+        set count [expr { int(round(-$error / $stage_delay)) }]
+        if { $count > 0 } {
+          clock_delay_chain [$input getNet] [list $input] $master $count "${name}_delay_${pass}_more"
+        }
+        incr early
+      } else {
+        set feed_stage [$block findInst "${name}_feed_1"]
+        set feed $input
+        if { $feed_stage != "NULL" } {
+          set feed [clock_input_of $feed_stage]
+        }
+        clock_retap_far $feed $input $flops $target $taps
+        clock_feed $input [$feed getNet] "${name}_feed" $master
+        incr late
+      }
+    }
+    detailed_placement
+    estimate_parasitics -placement
+    clock_remove_idle_buffers $port_name
+    utl::info FLW 981 [format "%s pass %d: %d early and %d late branches moved, free flops at %.0f ps." \
+      $port_name $pass $early $late [clock_mean_arrival [clock_flops_of [clock_free_leaves $port_name]]]]
+  }
+  clock_upsize_slow $port_name 70.0 $master
+}
+
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -248,8 +447,7 @@ utl::info FLW 970 "Removed [llength $padding] delay buffers of the tree builder.
 # LONG CLOCK WIRES
 # The tree builder leaves up to 120 um of M5 between a tree buffer and its leaf buffers, which gave
 # 360 ps of slew at the slow corner. At 19 ohm/um, 50 um of wire into a cluster of leaf buffers stays
-# under 80 ps. This is the only repeater pass. Every later move is held to taps within 40 um, because
-# a repeater added after the balance shifts its branch again.
+# under 80 ps. The pass comes before any balance, because each repeater shifts its branch.
 estimate_parasitics -placement
 repair_clock_nets -max_wire_length 50
 detailed_placement
@@ -262,40 +460,14 @@ clock_balance_near core_clk 40.0
 clock_balance_near core_clk 40.0
 clock_remove_idle_buffers core_clk
 
-# FAR GATES
-# A gate that finds no near tap of the arrival it needs (those of the input stage lie 100 um from the
-# trunk, behind 288 flops) is fed from the best tap anywhere, through repeaters. Three passes, as the
-# repeaters change the delay of the feed.
-set gates {}
+# BRANCH BALANCE
+# The long-wire repeaters delay each branch by its own wire, by up to 300 ps on the way to the
+# north-east corner, and the west strip finds no tap in reach that is late enough. Every branch and
+# gate still off the mean of the free flops is padded or fed from afar.
+set tree_master [[$block findInst clkbuf_0_core_clk_regs] getMaster]
 set free_flops [clock_flops_of [clock_free_leaves core_clk]]
 set target [clock_mean_arrival $free_flops]
-foreach inst [$block getInsts] {
-  if { [clock_is_gate [[$inst getMaster] getName]] } {
-    set sinks [clock_branch_flops [$inst findITerm GCLK]]
-    if { [llength $sinks] > 0 && abs([clock_mean_arrival $sinks] - $target) > 25.0 } {
-      lappend gates [list $inst $sinks [$inst findITerm CLK]]
-    }
-  }
-}
-for { set pass 0 } { $pass < 3 } { incr pass } {
-  set taps [clock_tap_list core_clk 1]
-  set next_gates {}
-  foreach gate $gates {
-    lassign $gate inst sinks feed
-    clock_retap $feed $sinks $target $taps
-    set feed [clock_feed [$inst findITerm CLK] [$feed getNet] "clock_gate_feed_[$inst getId]"]
-    lappend next_gates [list $inst $sinks $feed]
-  }
-  set gates $next_gates
-  detailed_placement
-  estimate_parasitics -placement
-  set target [clock_mean_arrival $free_flops]
-}
-foreach gate $gates {
-  lassign $gate inst sinks feed
-  utl::info FLW 979 [format "%s: flops at %.0f ps against %.0f ps." [$inst getName] \
-    [clock_mean_arrival $sinks] $target]
-}
+clock_balance_branches core_clk $target $tree_master 7
 clock_remove_idle_buffers core_clk
 clock_balance_near cfg_clk 40.0
 clock_balance_near cfg_clk 40.0
@@ -308,7 +480,6 @@ estimate_parasitics -placement
 # are then clocked at the latest of their own tree and each partition's earliest arrival plus its
 # own insertion delay.
 global detached_clock_pins
-set tree_master [[lindex [lindex [clock_free_leaves core_clk] 0] 1] getMaster]
 set root_arrival [clock_arrival [lindex [[clock_root_net core_clk] getITerms] 0]]
 set taps [clock_taps core_clk]
 set partitions {}
@@ -362,17 +533,36 @@ foreach partition $partitions {
 }
 for { set pass 0 } { $pass < 3 } { incr pass } {
   set taps [clock_tap_list core_clk 1]
+  set ::clock_tap_use [dict create]
   set next_feeds {}
   foreach partition $partitions feed $feeds {
     lassign $partition name iterm buffer insertion
-    clock_retap $feed [list $iterm] [expr { $core_target - $insertion }] $taps
-    lappend next_feeds [clock_feed [clock_input_of $buffer] [$feed getNet] "clock_partition_feed_$name"]
+    clock_retap_far $feed [clock_input_of $buffer] [list $iterm] [expr { $core_target - $insertion }] $taps
+    lappend next_feeds [clock_feed [clock_input_of $buffer] [$feed getNet] "clock_partition_feed_$name" $tree_master]
   }
   set feeds $next_feeds
   detailed_placement
   estimate_parasitics -placement
   set core_target [clock_mean_arrival $flops]
 }
+
+# A pin still early gets delay stages in front of its buffer.
+foreach partition $partitions {
+  lassign $partition name iterm buffer insertion
+  set error [expr { [clock_arrival $iterm] + $insertion - $core_target }]
+  if { $error < -15.0 } {
+    set input [clock_input_of $buffer]
+    clock_delay_chain [$input getNet] [list $input] $tree_master 1 "clock_partition_delay_${name}_0"
+    estimate_parasitics -placement
+    set stage_delay [expr { [clock_arrival $iterm] + $insertion - $core_target - $error }]
+    set count [expr { $stage_delay > 2.0 ? int(round(-($error + $stage_delay) / $stage_delay)) : 0 }]
+    if { $count > 0 } {
+      clock_delay_chain [$input getNet] [list $input] $tree_master $count "clock_partition_delay_${name}_1"
+    }
+  }
+}
+detailed_placement
+estimate_parasitics -placement
 foreach partition $partitions {
   lassign $partition name iterm buffer insertion
   utl::info FLW 976 [format "%s: pin at %.0f ps, registers at about %.0f ps." $name \
@@ -404,7 +594,10 @@ estimate_parasitics -placement
 
 # SETUP AND HOLD REPAIR
 repair_timing_helper -setup
-repair_timing_helper -hold
+
+# With the default cap of 20% of the instances the hold repair stopped at RSZ-0060, most of it on scan
+# paths between neighbouring flops.
+repair_timing_helper -hold -max_buffer_percent 30
 
 # With about 5,600 hold buffers the default reach of 100 rows left some of them unplaced (DPL-0036).
 detailed_placement -max_displacement {1500 300}

@@ -1,0 +1,29 @@
+# REGISTER FILE CLOCK LEAVES
+# The register file clock pins lie beside the rows, so their leaves are short
+# and keep the layers that they have. No leaf is matched.
+set eco_leaf_nets {}
+set eco_leaf_layer M5
+set eco_leaf_slew 70
+
+# LONG CLOCK NETS
+# Branches of the register tree that cross the register file row reach up to
+# 138 ps of slew at their leaf buffers. Each branch over this figure is split
+# in two before the logic is repaired.
+set eco_clock_slew 70
+
+# OUTPUT PORTS
+# The scan chains are stitched after the ports are buffered, so the chain ends
+# drive their scan_out ports directly.
+set eco_buffered_ports scan_out*
+set eco_port_buffer BUFx2_ASAP7_75t_L
+
+# REPAIR MARGINS
+# Setup missed by 13 ps after detailed routing, on the pool read select.
+# Flat timing at the top reads hold inside a partition up to 6 ps worse than
+# the partition alone.
+set eco_slew_margin 10
+set eco_setup_margin 10
+set eco_hold_margin 6
+
+# ROUTING
+set eco_reroute_all 1
