@@ -1,5 +1,5 @@
-drp_slice, A0 closing ECO on the routed database (not finished)
-================================================================
+drp_slice, A0 closing ECO on the routed database
+================================================
 
 The ECO is a stage of its own (``make slice-eco``, rules in ``flow/eco.mk``,
 script ``flow/lib/eco.tcl``, settings in ``flow/drp_slice/eco.tcl``). It
@@ -11,8 +11,9 @@ legalizes only the new and resized cells, clears the wires of every touched
 net, routes them incrementally, gives the SRAM clock leaves new guides on
 M5, and fills.
 
-No run has yet reached the end of detailed routing, so there is no ``a0``
-database, and neither sign-off nor the clock-slew check has run on one.
+The first attempts stopped in detailed routing (DRT-1231, below). The stage
+that routes every wire again on its guides reached ``a0``, which passes the
+whole sign-off.
 
 Before the ECO
 --------------
@@ -88,28 +89,45 @@ Three traps were met, and the first two are handled in the script:
 Each pass of the detailed router sweeps the whole die and takes 7 to 9
 minutes on 4 threads, so one ECO round takes 25 minutes or more.
 
+Routing every wire again
+------------------------
+
+The router keeps the guides of every net in the database. With
+``eco_reroute_all`` set, the stage destroys every signal and clock wire after
+the incremental global route and lets the detailed router route them all on
+those guides, the SRAM clock leaves on their new M5 guides. That took four
+passes on 4 threads with other runs beside it::
+
+    [INFO FLW-0978] Wires of 16743 more nets destroyed, to be routed again on their guides.
+    [INFO DRT-0199]   Number of violations = 5940.
+    [INFO DRT-0199]   Number of violations = 996.
+    [INFO DRT-0199]   Number of violations = 1.
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO FLW-0971] after the ECO: setup WNS 8.6 ps (slow), hold WNS 5.2 ps (fast), 14.9 ps (slow),
+    0 hold endpoints and 0 slew pins over, SRAM clock pins at most 66.3 ps
+
 Results
 -------
 
+The sign-off run on ``a0`` (``signoff run signoff/drp_slice.toml``) ended in
+SIGNOFF PASS, with its figures recorded in ``runs/signoff.csv``. The clock-slew
+check reads at most 76.3 ps at SS, at a window entry gate's buffer, and the
+SRAM clock pins 66.3 ps.
+
 =======================================  ==============  ====================
-figure                                   base            after the ECO
+figure                                   base            a0
 =======================================  ==============  ====================
-setup WNS, SS                            +6.6 ps         not routed
-hold WNS, FF                             -3.2 ps (2)     not routed
-data slew over 160 ps, SS                5 pins, 168.6   not routed
-scan_out ports without a buffer          15              0 (before routing)
-SRAM clock-pin slew, SS                  94.9 ps         not routed
+setup WNS, SS                            +6.6 ps         +8.6 ps
+hold WNS, FF                             -3.2 ps (2)     +5.2 ps
+data slew over 160 ps, SS                5 pins, 168.6   none
+scan_out ports without a buffer          15              0
+clock slew, SS, worst pin                94.9 ps         76.3 ps
 instances added, resized, moved          none            38, 4, 0 of 17,364
-router violations                        0               stopped, DRT-1231
+router violations                        0               0
 =======================================  ==============  ====================
 
 Open
 ----
 
-- Detailed routing must finish: either clear the net of each pin that
-  DRT-1231 names and route again, as the report of another block suggests,
-  or clear the nets around the pre-existing M1 and M2 markers before the
-  first pass, so that their pins get access points.
-- Once ``a0`` exists: the sign-off copy ``build/slice_eco/drp_slice_a0.toml``
-  (timing, electrical, routing, drc, lvs, antenna) and
-  ``scripts/signoff/clock_slew.tcl`` on it.
+- Incremental routing alone still stops on DRT-1231, so every round routes
+  the whole slice again (about 30 minutes on 4 threads).

@@ -29,3 +29,4 @@ drp_switch,drp_switch_route_2,detailed route (failed DRT-0255),-,-,-,0,-,-,2026-
 drp_switch,drp_switch_route_3,detailed route,-13.0,-74.1,-,0,0,6334,2026-12-25,uncommitted
 civet_drp,civet_drp_cts_2,cts,-195.8,-930.6,-6.2,-,-,5678,2026-12-25,uncommitted
 drp_slice,drp_slice_eco_1,ECO detailed route (stopped: DRT-1231),-,-,-,-,-,-,2026-12-25,uncommitted
+drp_slice,drp_slice_eco_2,ECO a0 and sign-off (PASS),8.6,0.0,5.2,0,0,2584,2026-12-25,uncommitted

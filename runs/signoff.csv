@@ -1,15 +1,15 @@
 name,figure,value
 drp_slice,bench_codes_per_cycle,7.153
 drp_slice,bench_latency_cycles,13
-drp_slice,cell_area_um2,2581.39
+drp_slice,cell_area_um2,2584.38
 drp_slice,core_area_um2,15727.4
 drp_slice,die_area_um2,16295.7
 drp_slice,excepted_endpoints,0
 drp_slice,exceptions,2
-drp_slice,hold_slack_ns,-0.003166
+drp_slice,hold_slack_ns,0.00518
 drp_slice,period_ns,0.909
-drp_slice,power_mw,56.656
-drp_slice,setup_slack_ns,0.006572
+drp_slice,power_mw,56.6598
+drp_slice,setup_slack_ns,0.008617
 drp_slice,synth_cells,14132
 drp_slice,timed_endpoints,12958
-drp_slice,wire_length_um,147225
+drp_slice,wire_length_um,147236

@@ -1,0 +1,17 @@
+# SECOND ROUND
+# The clock nets were split in the first round, so this round keeps the tree
+# and repairs setup, slew and hold on the routed wires of the first.
+set eco_leaf_nets {}
+set eco_leaf_layer M5
+set eco_leaf_slew 70
+set eco_buffered_ports scan_out*
+set eco_port_buffer BUFx2_ASAP7_75t_L
+set eco_slew_margin 10
+# Routing every wire again moved setup and hold by up to 20 ps in the first
+# round, part of it on the new clock nets, which had no wires during repair.
+set eco_setup_margin 15
+set eco_hold_margin 10
+
+# Incremental routing stopped on a pin of an untouched scan enable net
+# (DRT-1231), as on the slice.
+set eco_reroute_all 1
