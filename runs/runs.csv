@@ -30,3 +30,5 @@ drp_switch,drp_switch_route_3,detailed route,-13.0,-74.1,-,0,0,6334,2026-12-25,u
 civet_drp,civet_drp_cts_2,cts,-195.8,-930.6,-6.2,-,-,5678,2026-12-25,uncommitted
 drp_slice,drp_slice_eco_1,ECO detailed route (stopped: DRT-1231),-,-,-,-,-,-,2026-12-25,uncommitted
 drp_slice,drp_slice_eco_2,ECO a0 and sign-off (PASS),8.6,0.0,5.2,0,0,2584,2026-12-25,uncommitted
+drp_switch,drp_switch_eco_1,ECO round a0_1,-31.5,-,-4.3,0,0,-,2026-12-25,uncommitted
+drp_switch,drp_switch_eco_2,ECO round a0,8.5,0.0,6.0,0,0,-,2026-12-25,uncommitted

@@ -25,6 +25,12 @@ export LEVEL_SDC = $(SDC_FILE)
 export ADDITIONAL_LEFS = $(VIEW_DIR)/drp_slice.lef $(VIEW_DIR)/drp_switch.lef
 export ADDITIONAL_LIBS = $(VIEW_DIR)/drp_slice_slow.lib $(VIEW_DIR)/drp_switch_slow.lib
 
+# The partitions' GDS are those of their closing ECO, merged into the top's.
+export ADDITIONAL_GDS = $(PROJECT_DIR)/build/drp_slice/results/asap7/drp_slice/a0/6_final.gds \
+                        $(PROJECT_DIR)/build/drp_switch/results/asap7/drp_switch/a0/6_final.gds
+# The front end's register files have no layout of their own, so their GDS cells stay empty.
+export GDS_ALLOW_EMPTY = fake.*
+
 # CORNERS
 export CORNER = WC
 export CORNERS = slow fast
