@@ -272,7 +272,7 @@ Partition sizes follow from the SRAM areas in their LEFs, the cell areas and the
 
 The first placements gave 14,721 cells (2,331 um2) in the slice and 30,422 cells in the front end, where the input FIFO, the 64-bit free maps and the allocator's queue counts came to 4,458 flops. We corrected the slice's outline to 166.4 x 94.5 um at 50.6%. The slice stays under its planned size because its window and counters are smaller than estimated. The front end was first widened to 317.6 x 41.0 um at the planned height, but it did not route: the 28 um register files left M2 and M4 only in the 13 um above and below them for the roughly 1,000 nets that cross the pool row from west to east, and global routing kept about 800 overflowed tiles (``runs/drp_switch_grt_1.rst``). Its core is now 200 rows (54.0 um) tall and about 256 um wide at 46%, and its pin channels are 12.96 um wide for the 416 pin nets of each register file pair. WAYS stays 4.
 
-The outlines below were fixed at RTL freeze (commit ``dd0daaf``). Each partition's core follows from its SRAM area and cell area at its utilization target, and the top's die from the partitions, channels of at most 12 um and the edge strips (west 10.8 um, east 21.6 um, north and south 5.4 um).
+The RTL was frozen at commit ``dd0daaf``. From then on an RTL change needs a reason from a report, a review or a failing test. The outlines below were fixed at that freeze. Each partition's core follows from its SRAM area and cell area at its utilization target, and the top's die from the partitions, channels of at most 12 um and the edge strips (west 10.8 um, east 21.6 um, north and south 5.4 um).
 
 .. list-table::
    :header-rows: 1

@@ -93,6 +93,17 @@ from = ["core_rst_n", "cfg_rst_n"]
 modes = ["func"]
 reason = "reset ports pass a two-flop synchronizer of their own clock for assertion and release"
 
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["s_axil_wdata[2]", "s_axil_wdata[3]", "s_axil_wdata[4]", "s_axil_wdata[5]", "s_axil_wdata[6]", "s_axil_wdata[7]", "s_axil_wdata[8]", "s_axil_wdata[9]", "s_axil_wdata[10]", "s_axil_wdata[11]", "s_axil_wdata[12]", "s_axil_wdata[13]", "s_axil_wdata[14]", "s_axil_wdata[15]", "s_axil_wdata[16]", "s_axil_wdata[17]", "s_axil_wdata[18]", "s_axil_wdata[19]", "s_axil_wdata[20]", "s_axil_wdata[21]", "s_axil_wdata[22]", "s_axil_wdata[23]", "s_axil_wdata[24]", "s_axil_wdata[25]", "s_axil_wdata[26]", "s_axil_wdata[27]", "s_axil_wdata[28]", "s_axil_wdata[29]", "s_axil_wdata[30]", "s_axil_wdata[31]", "s_axil_wstrb[1]", "s_axil_wstrb[2]", "s_axil_wstrb[3]"]
+reason = "only bits 1:0 of CONTROL and ERROR are writable, so the other write data bits and their byte strobes are read by nothing (the interface note, Registers)"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp[0]", "s_axil_rresp[0]"]
+reason = "the register block answers OKAY (00) or SLVERR (10) only, so bit 0 of each response is always 0"
+
 [power]
 # Feed points where M8 straps of the chip every 43.2 um cross the top's
 # M7 straps, written by scripts/power_sources.py from the top's database.

@@ -2,53 +2,60 @@
 
 Civet-DRP is the dictionary-remapping partitioner of a data-lake ingest accelerator. It takes eight 32-bit dictionary codes per cycle on a 256-bit AXI4-Stream, hashes each code to one of 128 partitions, gives it a dense local code that restarts in every chunk, and returns an 80-bit record for it on one of eight valid/ready record lanes. It is built in ASAP7 at 1.1 GHz in three levels: the top `civet_drp`, the front-end switch `drp_switch` and the remap slice `drp_slice`, which the top places four times. The block has 40 SRAMs.
 
-![drp_slice routed](runs/drp_slice_final.png)
+![civet_drp routed](runs/civet_drp_final.png)
 
-The picture is the routed slice: eight table SRAMs along the far edge, mirrored in pairs, and the logic band facing the front end.
+The picture is the first routed top: the two north slices, the front end with the top's register block and record logic east of it, and the two south slices, mirrored in X.
 
 ## Targets and results
 
-Figures at placement use ideal clocks and no parasitics. Figures that rest on the SRAMs' typical-only views (timing to and from the macros, power, IR drop) are estimates. The figures come from the runs named in the last column. Each run was made on the working tree just before the commit that records it, so `runs/runs.csv` shows its commit as uncommitted; this table was last brought up to date in the commit that changed it last.
+Figures that rest on the SRAMs' typical-only views (timing to and from the macros, power, IR drop) are estimates. Each figure names the run that made it. Runs were made on the working tree just before the commit that records them, so `runs/runs.csv` shows their commit as uncommitted. This table and the status below were last brought up to date in the commit that changed them last.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | sustained throughput, 2,048-beat chunks | at least 7.0 codes per cycle | 7.153 | bench `workload` |
 | latency without contention | at most 15 cycles | 13 | bench `latency` |
 | performance model, planned | 7.2 codes per cycle | 7.19, mean of six seeds, with a window rule the RTL lacks | `runs/perf_model.rst` |
-| slice setup, SS, 909 ps | slack at least 0 | +6.6 ps routed (estimate) | `runs/drp_slice_signoff_1.rst` |
-| slice hold, FF | slack at least 0 | -3.2 ps on 2 endpoints | `runs/drp_slice_signoff_1.rst` |
-| front-end setup, SS | slack at least 0 | +0.2 ps after the clock tree | `runs/drp_switch_cts_3.rst` |
-| top setup, SS | slack at least 0 | 0.0 ps at placement, on early partition views | `runs/civet_drp_place_3.rst` |
-| max transition, data | 160 ps | 168.6 ps on 5 slice pins | `runs/drp_slice_signoff_1.rst` |
-| max transition, clock | 80 ps | 94.9 ps at six slice SRAM clock pins | own clock-slew check |
-| SLVT share | at most 35% per level | 21.3% slice, 18.6% front end | own targets check |
-| hold buffers | under 10% of cell area | 3.2% slice, 3.8% front end | own targets check |
-| static IR drop | 1.5% per partition | 0.43% slice (estimate) | `runs/drp_slice_signoff_1.rst` |
-| utilization | slice 52%, front end 46% | 52.3% routed, 48.8% after the clock tree | own targets check |
-| plain channels | at most 12 um | 10.8 to 12.0 um | `runs/civet_drp_place_2.rst` |
-| scan chains | at most 300 flops | 180 slice, 189 front end, 243 top | placement runs |
-| slice DRC and LVS | no marker beyond a stock block's | passed | `runs/drp_slice_signoff_1.rst` |
-| line and branch coverage | at least 90% | passed | `signoff --only coverage` |
-| mutants, top level | 85% of 30, 70% of 20 in control | passed | `signoff --only mutants` |
-| mutants, slice level | same | passed after the bench was extended, 26 of 30 | `signoff --only mutants` |
+| slice setup, SS, 909 ps | slack at least 0 | +8.6 ps (estimate) | slice sign-off, `runs/drp_slice_eco_1.rst` |
+| slice hold, FF | slack at least 0 | +5.2 ps | slice sign-off |
+| front-end setup, SS | slack at least 0 | +8.5 ps (estimate) | front-end sign-off, `runs/drp_switch_eco_1.rst` |
+| front-end hold, FF | slack at least 0 | +6.0 ps | front-end sign-off, `runs/drp_switch_eco_1.rst` |
+| top setup, SS | slack at least 0 | -300.9 ps on the first routed top, -41.5 ps after the balanced tree (not routed) | `runs/civet_drp_route_1.rst` |
+| max transition, data | 160 ps | slice: none over; front end: 13 pins up to 166.2 ps; top: 494 pins up to 1,083 ps | sign-off of each level |
+| max transition, clock | 80 ps | slice 76.3 ps; front end 68.4 ps; top not measured: 111 register clock pins lie on no clock net (clock loop) | own clock-slew check |
+| SLVT share | at most 35% per level | 21.3% slice, 18.7% front end, 4.9% top | own targets check |
+| hold buffers | under 10% of cell area | 3.2% slice, 4.9% front end, 8.3% top | own targets check |
+| static IR drop | 1.5% per level | slice passes (estimate); front end passes (estimate); top not run (the activity bench does not build) | sign-off of each level |
+| utilization | slice 52%, front end 46% | 52.3%, 46.3% | own targets check |
+| plain channels | at most 12 um | 10.8 to 11.99 um | own targets check |
+| scan chains | at most 300 flops | 180 slice, 189 front end, 243 top | own targets check |
+| DRC and LVS | no marker beyond a stock block's | slice passes; front end passes; top @TOP_DRC@ | sign-off of each level |
+| line and branch coverage | at least 90% | passes at every level | sign-off `coverage` |
+| mutants | 85% of 30, 70% of 20 in control | slice 27 and 19, front end 26 and 18, top passes | sign-off `mutants` |
 
 ## Status
 
-The design is not signed off. What is closed: the specification, the models, the RTL of every level at full size, the testbench, the constraints of every level in both modes, placement of every level at 909 ps, the clock trees of both partitions, and routing and GDS of the slice. What is open, with each figure in `signoff/pending`:
+The design is not signed off. The RTL was frozen at commit `dd0daaf`, and from then on an RTL change needs a reason from a report, a review or a failing test. The outlines fixed at the freeze are in the plan's Floorplan section (slice 168.588 x 96.660 um, front end 258.174 x 56.160 um, top 381.888 x 285.120 um).
 
-- the slice's last hold, slew and scan-output buffer misses, which are ECOs on its routed database, and its SRAM clock-pin slew;
-- routing of the front end: the upright register-file row keeps about 800 overflowed tiles in global routing and a turned row breaks M4 end-of-line rules at the pins, so the floorplan needs a taller outline or the register files in two groups;
-- gate-level simulation of the synthesized front end, where the slices' RTL assertions fire from a random start before the reset acts;
-- the top's clock tree, which stopped in hold repair (`runs/civet_drp_cts_1.rst`), and the top's routing, GDS and sign-off;
-- flat timing across the levels, which needs every level routed;
+What is closed:
+
+- the specification, the models, the RTL of every level at full size, and the testbench;
+- the slice: its closing ECO (`make slice-eco`, variant `a0`) gives SIGNOFF PASS, and the project's clock-slew, targets and scan-shift checks pass on it;
+- the front end: its closing ECO in two rounds (`make switch-eco`) gives SIGNOFF OPEN with one item, 13 data pins up to 166.2 ps against 160 ps; its own checks pass.
+
+What is open, each with its figure in `signoff/pending`:
+
+- the top: routed to GDS once (`runs/civet_drp_route_1.rst`), and its sign-off fails. A clock loop made by the tree's balance step leaves 111 registers unclocked, and the route was run without repair after the tree, so setup (-300.9 ps), hold (-210.6 ps at FF), slew on the scan connections and port skew miss. The balance step is fixed and holds every register group within about 30 ps after the tree (setup -41.5 ps), but its global route kept 14 overflowed gcells and the top was not routed again. Each failing check stands in `signoff/pending`.
+- flat timing across the levels (`scripts/signoff/flat_timing.tcl`): @FLAT_STATUS@
+- `make signoff` was not run end to end from a clean checkout. Every step that it runs was run on its own in this tree, in the order that it uses.
 - the B0 ECO, which starts from signed-off A0 databases.
 
 Known weaknesses:
 
-- Mutants survive in both the top-level and the slice-level draws. At the top: the top bits of 64-bit counters and the holding registers of their high words, which no short run can reach, the sticky row-wrap flag, which needs 2^24 beats in one chunk, one bank-fairness choice of the slice's window reservation, and one bit of a hash row. At the slice level: a high row-index bit, an unread partition field of a window entry, one bit of a hash row, and a window-slot and an in-flight match mutant that the bench does not yet reach.
-- RTL assertions fire in the first cycles of a run that starts from a random state, before the synchronized reset has acted, so the bench runs the RTL from a zero start. Gate-level runs have no assertions.
+- Mutants survive in every draw: at the top the top bits of 64-bit counters, the sticky row-wrap flag (2^24 beats in one chunk) and one bit of a hash row; in the slice a high row-index bit, an unread partition field of a window entry and one bit of a hash row; in the front end the branch for two matches of one queue in one cycle (lines 71 to 74 of `rtl/drp_switch_lane.sv`), which no input reaches because a lane takes at most one grant per allocation and which is therefore logic without a function, an input FIFO clock-gate mutant that the credit protocol hides, and the crossbar code while its valid is low, which the specification leaves free.
 - The performance model reaches 7.2 codes per cycle only with one more beat of input credit and a window write rule that the RTL does not have, while the RTL bench measures 7.153 on the same workload.
+- Incremental detailed routing in the closing ECO stops on pins of untouched nets (DRT-1231), so each ECO round routes the whole partition again on its guides, which takes 30 to 40 minutes and moves slack by up to 20 ps.
 - The top's scan stitching script repeats part of the partitions' script.
+- The top is 1.34 wide for each unit of height rather than 3:2 (design review DR13).
 
 ## Using it
 
@@ -59,7 +66,10 @@ The tools the project needs are the installed `signoff` command (the sign-off), 
 | `make ci` | the test command: benches of every level, mutants, the slice through global placement with its checks, early sign-off of every level, the four-state simulation |
 | `make slice-place`, `make switch-place` | a partition from RTL to a placed database under `build/` |
 | `make top-place` | the top on views of the partitions |
-| `make slice-gds`, `make slice-views` | the slice to GDS and its views for the top |
+| `make slice-gds`, `make switch-gds` | a partition to its routed database and GDS (variant `base`) |
+| `make slice-eco`, `make switch-eco` | the closing ECO on the routed partition, to the variant `a0` and its GDS |
+| `make slice-views FLOW_VARIANT=a0` | the views of a partition for the top (LEF, Liberty and SPEF per corner, netlist) |
+| `make top-synth`, `make top-gds` | the top on the partitions' views, to its routed database and GDS |
 | `make model` | the reference model self-test and both Murphi models |
 | `make model-perf` | the performance model over chunk lengths |
 | `make signoff` | every level from a clean checkout to GDS, the sign-off of each level and the project's own checks |
