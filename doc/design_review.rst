@@ -142,3 +142,15 @@ The bench runs were read from the sign-off bench check on the RTL, the model run
      - Passed: the performance model over chunk lengths, and bench ``workload``.
    * - DR10 to DR12
      - Passed: the runs named in the table.
+   * - DR13
+     - Not fixed: the top is 381.888 x 285.120 um, an aspect of 1.34, as stated in the plan.
+   * - DR14
+     - Passed: the front end's sign-off after its closing ECO reads +8.5 ps of setup at SS.
+   * - DR15
+     - Passed: global routing of the 256.0 x 54.0 um front end ended with no overflow (M2 at 38.9%).
+   * - DR16
+     - Passed: front-end setup at SS as under DR14, with 18.7% SLVT cells.
+   * - DR17
+     - Done: the plan's floorplan table gives the outlines and cell areas in use.
+   * - DR18
+     - Passed: the routed slice is at 52.3% by the project's targets check.
