@@ -45,8 +45,8 @@ What is closed:
 What is open, each with its figure in `signoff/pending`:
 
 - the top: routed to GDS once (`runs/civet_drp_route_1.rst`), and its sign-off fails. A clock loop made by the tree's balance step leaves 111 registers unclocked, and the route was run without repair after the tree, so setup (-300.9 ps), hold (-210.6 ps at FF), slew on the scan connections and port skew miss. The balance step is fixed and holds every register group within about 30 ps after the tree (setup -41.5 ps), but its global route kept 14 overflowed gcells and the top was not routed again. Each failing check stands in `signoff/pending`.
-- flat timing across the levels (`scripts/signoff/flat_timing.tcl`): it ran on the first routed top and fails. The partitions' extracted parasitics do not attach to their netlists under the top (the first session reported 88,750 drivers without parasitics, among them cells that the partitions' closing ECO added), so no flat figure exists yet.
-- `make signoff` was not run end to end from a clean checkout. Every step that it runs was run on its own in this tree, in the order that it uses.
+- flat timing across the levels (`scripts/signoff/flat_timing.tcl`): it ran on the first routed top and fails. The partitions' extracted parasitics do not attach to their netlists under the top (its first session, functional mode at SS, reported 88,750 drivers without parasitics and was stopped by its 30-minute time-out), so no flat figure exists yet.
+- `make signoff` was not run end to end from a clean checkout. The partitions were built and closed with its make targets in this tree (the front end's second ECO round through the same make macro), and the top by the same flow with global-route repair skipped (`runs/civet_drp_route_1.rst`).
 - the B0 ECO, which starts from signed-off A0 databases.
 
 Known weaknesses:
