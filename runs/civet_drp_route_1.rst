@@ -16,8 +16,7 @@ detailed routing with no violation after about 70 minutes on 6 threads. The
 GDS merge first stopped on the partitions' missing GDS and then on the register
 files', and the top's configuration now names both.
 
-Sign-off of this database failed on many items, most of them behind one
-fault. The balance step had moved the input of a leaf buffer onto a net that
+A first sign-off run was stopped in its DRC step once the rest had been read. With every miss listed in ``signoff/pending`` and the register block's unread write bits and constant response bits allowed, a second whole run ended in SIGNOFF OPEN (16 checks passed, 13 open, DRC on 227 of 1,131 windows). Most misses come from one fault. The balance step had moved the input of a leaf buffer onto a net that
 it drives itself::
 
     fail loop: 1 combinational loops not listed under [[allow]] what = "loop": (clkbuf_leaf_91_core_clk_regs, ...)

@@ -28,7 +28,7 @@ Figures that rest on the SRAMs' typical-only views (timing to and from the macro
 | utilization | slice 52%, front end 46% | 52.3%, 46.3% | own targets check |
 | plain channels | at most 12 um | 10.8 to 11.99 um | own targets check |
 | scan chains | at most 300 flops | 180 slice, 189 front end, 243 top | own targets check |
-| DRC and LVS | no marker beyond a stock block's | slice passes; front end passes; top @TOP_DRC@ | sign-off of each level |
+| DRC and LVS | no marker beyond a stock block's | slice passes; front end passes; top passes (sign-off's deck on 227 of the 1,131 windows that it draws) | sign-off of each level |
 | line and branch coverage | at least 90% | passes at every level | sign-off `coverage` |
 | mutants | 85% of 30, 70% of 20 in control | slice 27 and 19, front end 26 and 18, top passes | sign-off `mutants` |
 
@@ -44,7 +44,7 @@ What is closed:
 
 What is open, each with its figure in `signoff/pending`:
 
-- the top: routed to GDS once (`runs/civet_drp_route_1.rst`), and its sign-off fails. A clock loop made by the tree's balance step leaves 111 registers unclocked, and the route was run without repair after the tree, so setup (-300.9 ps), hold (-210.6 ps at FF), slew on the scan connections and port skew miss. The balance step is fixed and holds every register group within about 30 ps after the tree (setup -41.5 ps), but its global route kept 14 overflowed gcells and the top was not routed again. Each failing check stands in `signoff/pending`.
+- the top: routed to GDS once (`runs/civet_drp_route_1.rst`). Its whole sign-off run ends in SIGNOFF OPEN, with 13 checks open on listed misses and 16 passed, DRC and LVS among them. A clock loop made by the tree's balance step leaves 111 registers unclocked, and the route was run without repair after the tree, so setup (-300.9 ps), hold (-210.6 ps at FF), slew on the scan connections and port skew miss. The balance step is fixed and holds every register group within about 30 ps after the tree (setup -41.5 ps), but its global route kept 14 overflowed gcells and the top was not routed again. Each failing check stands in `signoff/pending`.
 - flat timing across the levels (`scripts/signoff/flat_timing.tcl`): it ran on the first routed top and fails. The partitions' extracted parasitics do not attach to their netlists under the top (its first session, functional mode at SS, reported 88,750 drivers without parasitics and was stopped by its 30-minute time-out), so no flat figure exists yet.
 - `make signoff` was not run end to end from a clean checkout. The partitions were built and closed with its make targets in this tree (the front end's second ECO round through the same make macro), and the top by the same flow with global-route repair skipped (`runs/civet_drp_route_1.rst`).
 - the B0 ECO, which starts from signed-off A0 databases.
