@@ -32,15 +32,18 @@ if { [info exists ::env(FLAT_TIMING_SESSION)] } {
   }
   link_design civet_drp
 
-  # Each partition's parasitics go under every instance of it.
-  read_parasitics [format [dict get $options civet_drp-spef] $corner]
+  # Each partition's parasitics go under every instance of it. The files name
+  # nets with '|' as the divider, and sta is left at its own '/': a '/' inside
+  # an escaped flat name is then kept as part of the name, as the netlist has
+  # it. With '|' as sta's divider too, 934,040 names were not found.
+  read_spef [format [dict get $options civet_drp-spef] $corner]
   foreach level {drp_switch drp_slice} {
     set copies [get_cells -quiet -filter "ref_name == $level" *]
     if { ![llength $copies] } {
       check_fail $check "$mode $corner: the top holds no $level"
     }
     foreach copy $copies {
-      read_parasitics [format [dict get $options $level-spef] $corner] -path [get_full_name $copy]
+      read_spef -path [get_full_name $copy] [format [dict get $options $level-spef] $corner]
     }
   }
   apply_mode $check [project_path sdc/civet_drp.$mode.sdc]
