@@ -16,7 +16,7 @@ cp $(call variant_results,$(1),$(2))/6_1_fill.sdc $(call variant_results,$(1),$(
 $(call orfs,$(1),FLOW_VARIANT=$(2) do-6_report do-gds)
 endef
 
-.PHONY: slice-eco switch-eco
+.PHONY: slice-eco switch-eco top-eco
 slice-eco:
 	$(call eco,drp_slice,a0,base,eco)
 
@@ -26,3 +26,7 @@ slice-eco:
 switch-eco:
 	$(call eco,drp_switch,a0_1,base,eco)
 	$(call eco,drp_switch,a0,a0_1,eco_2)
+
+# The top takes one round, on the views of the partitions' final rounds.
+top-eco:
+	$(call eco,civet_drp,a0,base,eco)

@@ -580,6 +580,12 @@ utl::info FLW 977 [format "Core flops at %.0f ps, cfg_clk flops at %.0f ps." \
   [clock_mean_arrival $flops] [clock_mean_arrival $cfg_flops]]
 clock_remove_idle_buffers core_clk
 
+# SCAN CHAINS IN CLOCK ORDER
+# Each of the top's chains is ordered again by the arrival at its leaves (flow/civet_drp/scan.tcl).
+source [file join [file dirname [info script]] scan.tcl]
+top_scan_reorder 10.0
+estimate_parasitics -placement
+
 # CONSTRAINTS ON THE BUILT TREE
 # Port delays count from the mean clock arrival, which exists only now, so the constraints are read
 # again before any repair. The flow keeps scan_en free, as at the floorplan.

@@ -180,3 +180,222 @@ proc top_scan_stitch { band_um max_length } {
     utl::info FLW 957 "Stitched [llength $ordered] $clock flops into $count chains of at most $length."
   }
 }
+
+# CHAINS ORDERED BY CLOCK ARRIVAL
+# The chains are stitched by location before the tree exists, so the next flop of a chain is often on
+# another leaf of the tree, up to about 60 ps apart. The first balanced tree then took 8,784 hold
+# buffers, 4,495 chains of them on direct QN-to-SI links, which put the top over its hold buffer
+# budget. Once the tree is built, each chain keeps its flops and is ordered again leaf by leaf, the
+# leaf whose flops are clocked latest first, and within a leaf in the order that location gave. A
+# shift path between two leaves then launches no earlier than it captures and needs no hold buffer;
+# one within a leaf has that leaf's own small skew.
+
+# The instance input or port that a net reaches through non-inverting buffers, and the buffers on
+# the way. kind is SI for a scan input of a top flop, PARTITION for a partition pin, PORT for an
+# output port.
+proc top_chain_next { net } {
+  set found {}
+  set buffers {}
+  set queue [list $net]
+  while { [llength $queue] > 0 } {
+    set current [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach bterm [$current getBTerms] {
+      if { [$bterm getIoType] == "OUTPUT" && [string match "scan_out*" [$bterm getName]] } {
+        lappend found [list PORT $bterm]
+      }
+    }
+    foreach iterm [$current getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if { [string match "SDFH*" $master] && [[$iterm getMTerm] getName] == "SI" } {
+        lappend found [list SI $iterm]
+      } elseif { [[$inst getMaster] isBlock] } {
+        if { [string match "scan_in*" [[$iterm getMTerm] getName]] } {
+          lappend found [list PARTITION $iterm]
+        }
+      } elseif { [string match "BUF*" $master] || [string match "HB*" $master] } {
+        foreach output [$inst getITerms] {
+          if { [$output isOutputSignal] && [$output getNet] != "NULL" } {
+            lappend queue [$output getNet]
+            lappend buffers $inst
+          }
+        }
+      }
+    }
+  }
+  return [list $found $buffers]
+}
+
+proc top_scan_reorder { bin_ps } {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set chains 0
+  set links_between_leaves_before 0
+  set links_between_leaves_after 0
+  set length_before 0.0
+  set length_after 0.0
+  set old_buffers {}
+  for { set chain 0 } { [$block findBTerm "scan_in\[$chain\]"] != "NULL" } { incr chain } {
+    set head_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    if { $head_net == "NULL" } {
+      continue
+    }
+    # FLOPS OF THE CHAIN
+    set flops {}
+    set net $head_net
+    set head ""
+    set partition 0
+    while { 1 } {
+      lassign [top_chain_next $net] found buffers
+      lappend old_buffers {*}$buffers
+      set inputs {}
+      set port ""
+      foreach entry $found {
+        lassign $entry kind object
+        switch $kind {
+          SI { lappend inputs $object }
+          PARTITION { set partition 1 }
+          PORT { set port $object }
+        }
+      }
+      if { $partition } {
+        break
+      }
+      if { [llength $inputs] > 1 } {
+        utl::error FLW 958 "Chain $chain: the net [$net getName] reaches [llength $inputs] scan inputs."
+      }
+      if { [llength $inputs] == 0 } {
+        if { $port == "" } {
+          utl::error FLW 959 "Chain $chain ends on [$net getName] without reaching scan_out\[$chain\]."
+        }
+        break
+      }
+      set input [lindex $inputs 0]
+      if { $head == "" } {
+        set head [$input getNet]
+      }
+      lappend flops [$input getInst]
+      if { [llength $flops] > 100000 } {
+        utl::error FLW 960 "Chain $chain does not end."
+      }
+      set net [scan_output_net $block [$input getInst]]
+    }
+    if { $partition || [llength $flops] == 0 } {
+      continue
+    }
+    incr chains
+
+    # The port or buffer input on the last flop's output net that leads to scan_out.
+    set last_net [scan_output_net $block [lindex $flops end]]
+    set tail ""
+    foreach bterm [$last_net getBTerms] {
+      if { [string match "scan_out*" [$bterm getName]] } {
+        set tail $bterm
+      }
+    }
+    if { $tail == "" } {
+      foreach iterm [$last_net getITerms] {
+        if { [$iterm isInputSignal] } {
+          set inst [$iterm getInst]
+          if { [string match "BUF*" [[$inst getMaster] getName]] } {
+            set output [clock_output_of $inst]
+            if { $output != "" && [$output getNet] != "NULL"
+                 && [llength [lindex [top_chain_next [$output getNet]] 0]] > 0
+                 && [lindex [lindex [top_chain_next [$output getNet]] 0 0] 0] == "PORT" } {
+              set tail $iterm
+            }
+          }
+        }
+      }
+    }
+    if { $tail == "" } {
+      utl::error FLW 961 "Chain $chain: no way from its last flop to scan_out\[$chain\] was found."
+    }
+
+    # LEAVES, LATEST FIRST
+    # Leaves are ranked by their early arrival, at which hold is checked, in bins of bin_ps; within
+    # a bin they keep the order of location, which keeps the chain wire shorter than a full sort.
+    set leaves [dict create]
+    set order {}
+    foreach flop $flops {
+      set leaf [[[$flop findITerm CLK] getNet] getName]
+      if { ![dict exists $leaves $leaf] } {
+        lappend order $leaf
+      }
+      dict lappend leaves $leaf $flop
+    }
+    set ranked {}
+    set position 0
+    foreach leaf $order {
+      set sum 0.0
+      foreach flop [dict get $leaves $leaf] {
+        set sum [expr { $sum + [get_property [get_pins [[$flop findITerm CLK] getName]] arrival_min_rise] }]
+      }
+      set arrival [expr { $sum / [llength [dict get $leaves $leaf]] }]
+      lappend ranked [list $leaf [expr { int(floor($arrival / $bin_ps)) }] $position]
+      incr position
+    }
+    set ordered {}
+    foreach entry [lsort -integer -decreasing -index 1 [lsort -integer -index 2 $ranked]] {
+      lappend ordered {*}[dict get $leaves [lindex $entry 0]]
+    }
+
+    foreach list [list $flops $ordered] name {before after} {
+      set previous ""
+      foreach flop $list {
+        if { $previous != "" } {
+          lassign [$previous getLocation] x0 y0
+          lassign [$flop getLocation] x1 y1
+          set length_$name [expr { [set length_$name] + (abs($x1 - $x0) + abs($y1 - $y0)) / double($units) }]
+          if { [[$previous findITerm CLK] getNet] != [[$flop findITerm CLK] getNet] } {
+            incr links_between_leaves_$name
+          }
+        }
+        set previous $flop
+      }
+    }
+
+    # STITCH AGAIN
+    set previous_net $head
+    foreach flop $ordered {
+      set input [$flop findITerm SI]
+      $input disconnect
+      $input connect $previous_net
+      set previous_net [scan_output_net $block $flop]
+    }
+    $tail disconnect
+    $tail connect $previous_net
+  }
+
+  # Buffers that served only the old links now drive nothing. They are kept by name, since a
+  # destroyed instance's handle must not be used again.
+  set names [lsort -unique [lmap inst $old_buffers { $inst getName }]]
+  set removed 0
+  set again 1
+  while { $again } {
+    set again 0
+    foreach name $names {
+      set inst [$block findInst $name]
+      if { $inst == "NULL" } {
+        continue
+      }
+      set output [clock_output_of $inst]
+      set net [expr { $output == "" ? "NULL" : [$output getNet] }]
+      if { $net == "NULL" || ([llength [$net getBTerms]] == 0 && [llength [$net getITerms]] == 1) } {
+        odb::dbInst_destroy $inst
+        if { $net != "NULL" } {
+          odb::dbNet_destroy $net
+        }
+        incr removed
+        set again 1
+      }
+    }
+  }
+  utl::info FLW 962 [format "Ordered %d chains by clock arrival: links between leaves %d before, %d after;\
+ chain wire %.0f um before, %.0f um after; %d idle buffers removed." $chains $links_between_leaves_before \
+    $links_between_leaves_after $length_before $length_after $removed]
+}

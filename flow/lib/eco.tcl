@@ -32,7 +32,9 @@ set_dont_use $::env(DONT_USE_CELLS)
 
 # ROUTING SETTINGS OF THE LEVEL
 source $::env(FASTROUTE_TCL)
-source $::env(PRE_GLOBAL_ROUTE_TCL)
+if { [env_var_exists_and_non_empty PRE_GLOBAL_ROUTE_TCL] } {
+  source $::env(PRE_GLOBAL_ROUTE_TCL)
+}
 
 # PARASITICS FROM THE ROUTED WIRES
 # The kit has one set of extraction rules, so every corner reads the same

@@ -1,0 +1,38 @@
+drp_switch, a third ECO round that was not kept
+===============================================
+
+After the two closing rounds, the front end's sign-off kept 13 data pins over
+the 160 ps limit, on two nets of lanes 1 and 2 (166.2 ps at worst). A third
+round was run on the routed database of the second, with the settings of the
+second and a slew margin of 25 ps (repair to 135 ps), and, as before, every
+wire routed again on its guides::
+
+    [INFO FLW-0971] base: setup WNS 8.5 ps (slow), hold WNS 6.0 ps (fast), 14.9 ps (slow), 0 hold endpoints and 13 slew pins over
+    [INFO RSZ-0034] Found 139 slew violations.
+    [INFO RSZ-0038] Inserted 157 buffers in 122 nets.
+    [INFO FLW-0975] Instances: 189 added, 20 resized, 0 moved, 0 removed, of 35065 without fillers. Wires of 218 nets destroyed.
+    [INFO FLW-0978] Wires of 34155 more nets destroyed, to be routed again on their guides.
+    [INFO FLW-0972] 0 routing violations after detailed routing.
+    [INFO FLW-0971] after the ECO: setup WNS -43.3 ps (slow), hold WNS 7.6 ps (fast), 14.1 ps (slow), 0 hold endpoints and 19 slew pins over
+
+Routing all 34,373 wires again for 189 new cells moved setup by 52 ps and left
+more slew pins than it mended, so the round does not converge and its result
+was not kept: the front end stays on the second round (variant ``a0``), and
+``make switch-eco`` runs two rounds.
+
+A probe on the second round's database read the two drivers and tried a
+change of threshold voltage, which keeps the footprint and needs no routing::
+
+    net6492: driver place6493 BUFx24_ASAP7_75t_L, 7 loads, 166.2 ps
+    g_lane[1].u_lane/net6601: driver place6602 BUFx6f_ASAP7_75t_L, 7 loads, 163.3 ps
+    both drivers to SLVT: lane 1 under the limit, lane 2 still 6 pins up to 163.8 ps
+    setup 8.5 ps, hold 6.0 ps at FF, unchanged
+
+The lane 2 net is limited by its wire, not its driver, so it needs a buffer on
+the wire and a route of that net alone. Incremental routing stops on DRT-1231
+at a pin of an untouched net (seen on the slice), which is why every round
+routes all wires again. The way round that the sign-off notes give, to destroy
+the wires of the nets that it names and route again, was not written in this
+pass.
+
+Made on the working tree after commit ``37c6f25``, 6 threads.
