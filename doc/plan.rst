@@ -246,6 +246,8 @@ Scan
 
 Each level stitches its own chains, one clock domain per chain and at most 300 flops per chain, and the top connects them to its ports. The chain counts are 16 per slice, 24 in the front end and 32 for the top's own flops, 120 in all. The top has about 7,760 flops of its own, 5,120 of them in the record FIFOs, so 32 chains hold at most 243 flops each. The reset synchronizers are not scanned.
 
+Chains are stitched by location after global placement, before any clock tree exists. At the top this put neighbouring flops of a chain on different leaves of the balanced tree, up to about 60 ps apart, and the tree stage needed 8,784 hold buffers, nearly all on direct shift links. Once the top's tree is built, each of its chains keeps its flops and is ordered again leaf by leaf, the leaf clocked latest first (in 10 ps bins of the early arrival, location order within a bin), so that a shift link between leaves launches no earlier than it captures. That left 1,827 hold buffers (2.4% of the top's cell area) at the tree stage, for about 21 mm more chain wire. The partitions keep their location order; their hold buffers stay within budget without it.
+
 Floorplan
 ---------
 

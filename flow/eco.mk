@@ -27,6 +27,8 @@ switch-eco:
 	$(call eco,drp_switch,a0_1,base,eco)
 	$(call eco,drp_switch,a0,a0_1,eco_2)
 
-# The top takes one round, on the views of the partitions' final rounds.
+# The top's closing round (variant a0), on the views of the partitions' final
+# rounds. It has not been run yet, so make signoff and the top's sign-off still
+# take the routed database of the variant base.
 top-eco:
 	$(call eco,civet_drp,a0,base,eco)

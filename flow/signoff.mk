@@ -24,7 +24,7 @@ signoff:
 		$(MAKE) --no-print-directory slice-views FLOW_VARIANT=a0)
 	$(call signoff_step,build-drp_switch,$(MAKE) --no-print-directory switch-clean switch-gds switch-eco && \
 		$(MAKE) --no-print-directory switch-views FLOW_VARIANT=a0)
-	$(call signoff_step,build-civet_drp,$(MAKE) --no-print-directory top-clean top-synth top-gds top-eco)
+	$(call signoff_step,build-civet_drp,$(MAKE) --no-print-directory top-clean top-synth top-gds)
 	$(call signoff_step,signoff-drp_slice,signoff run signoff/drp_slice.toml --out build/signoff/drp_slice -j $(THREADS))
 	$(call signoff_step,signoff-drp_switch,signoff run signoff/drp_switch.toml --out build/signoff/drp_switch -j $(THREADS))
 	$(call signoff_step,signoff-civet_drp,signoff run signoff/civet_drp.toml --out build/signoff/civet_drp -j $(THREADS))

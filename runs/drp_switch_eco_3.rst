@@ -29,10 +29,24 @@ change of threshold voltage, which keeps the footprint and needs no routing::
     setup 8.5 ps, hold 6.0 ps at FF, unchanged
 
 The lane 2 net is limited by its wire, not its driver, so it needs a buffer on
-the wire and a route of that net alone. Incremental routing stops on DRT-1231
-at a pin of an untouched net (seen on the slice), which is why every round
-routes all wires again. The way round that the sign-off notes give, to destroy
-the wires of the nets that it names and route again, was not written in this
-pass.
+the wire and a route of that net alone. A second trial round did just that
+much: the two drivers changed to SLVT (``eco_slew_vt``, kept in the ECO
+script), repair with no margin, and incremental routing of the changed nets
+and, to give the router new access points, of the signal nets of every cell
+within 2 um of a changed cell::
 
-Made on the working tree after commit ``37c6f25``, 6 threads.
+    [INFO FLW-0979] 2 drivers of nets over the slew limit changed to SLVT.
+    [INFO RSZ-0034] Found 1 slew violations.
+    [INFO RSZ-0098] No setup violations found
+    [INFO FLW-0975] Instances: 0 added, 2 resized, 0 moved, 0 removed, of 35065 without fillers. Wires of 255 nets destroyed, 255 of them nets of neighbours.
+    [ERROR DRT-1231] Pin u_input/g_entry\[1\].stored\[174\]$_DFF_P_/D does not have access point
+
+Repair found the lane 2 net and inserted no buffer, and incremental routing
+stopped on a pin far from any changed cell, so rerouting neighbours does not
+avoid DRT-1231. The neighbour option was taken out again. The way round that
+the sign-off command's notes on closing give, to destroy the wires of each net that DRT-1231 names
+and route again, one pin per attempt, and a buffer placed by hand on the lane
+2 wire were not tried in this pass; the 13 pins stay a listed miss.
+
+The first trial was made on the working tree after commit ``37c6f25`` and the
+second after ``631f7b3``, both at 6 threads.

@@ -4,8 +4,8 @@ patience = 4
 
 [files]
 synth = "build/civet_drp/results/asap7/civet_drp/base/1_2_yosys.v"
-odb = "build/civet_drp/results/asap7/civet_drp/a0/6_final.odb"
-gds = "build/civet_drp/results/asap7/civet_drp/a0/6_final.gds"
+odb = "build/civet_drp/results/asap7/civet_drp/base/6_final.odb"
+gds = "build/civet_drp/results/asap7/civet_drp/base/6_final.gds"
 
 [[macro]]
 name = "drp_slice"

@@ -72,9 +72,4 @@ export POST_CTS_TCL = $(LEVEL_DIR)/cts_repair.tcl
 export HOLD_SLACK_MARGIN = 5
 
 # GLOBAL ROUTING
-# The first global route of the balanced tree kept 14 overflowed gcells out of
-# 4.4 million tracks of resource, all on the gcells that straddle the switch's
-# south edge, where straight pin-to-pin nets to the slices below enter a gcell
-# that the partition covers (capacity 0 beside the pin). The detailed router
-# works on tracks, not gcells, and the route is judged by its violation count.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/route.tcl

@@ -160,6 +160,36 @@ if { [info exists eco_clock_slew] } {
 }
 
 # SLEW, SETUP AND HOLD
+# Drivers of nets over the slew limit first change to SLVT, which keeps the
+# footprint and the pins, where the level asks for it. Repair then buffers
+# only the nets that the stronger driver leaves over.
+if { [info exists eco_slew_vt] && $eco_slew_vt } {
+  set slew_report $::env(REPORTS_DIR)/6_0_eco_slew.rpt
+  sta::redirect_file_begin $slew_report
+  report_check_types -max_slew -violators
+  sta::redirect_file_end
+  set stream [open $slew_report]
+  set swapped [dict create]
+  foreach line [split [read $stream] \n] {
+    if { ![regexp {^\s*(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+\s+\(VIOLATED\)} $line -> pin_name] } {
+      continue
+    }
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $pin_name]] \
+                      -filter "direction == output"] {
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+      set master_name [[$inst getMaster] getName]
+      if { [dict exists $swapped [$inst getName]] || ![regexp {^(.*_ASAP7_75t_)(R|L)$} $master_name -> stem] } {
+        continue
+      }
+      set master [[ord::get_db] findMaster ${stem}SL]
+      if { $master != "NULL" && [$inst swapMaster $master] } {
+        dict set swapped [$inst getName] $master_name
+      }
+    }
+  }
+  close $stream
+  utl::info FLW 979 "[dict size $swapped] drivers of nets over the slew limit changed to SLVT."
+}
 # New nets have no parasitics until they are routed, and repair estimates
 # them without wires. The clock leaves are rerouted after repair, so their
 # change is covered by the setup margin.
