@@ -31,6 +31,8 @@ signoff:
 	$(foreach level,$(SIGNOFF_LEVELS),$(call signoff_step,clock-slew-$(level),THREADS=$(THREADS) scripts/signoff/clock_slew.tcl $(level)))
 	$(foreach level,$(SIGNOFF_LEVELS),$(call signoff_step,targets-$(level),scripts/signoff/targets.py $(level)))
 	$(foreach level,$(SIGNOFF_LEVELS),$(call signoff_step,scan-shift-$(level),THREADS=$(THREADS) scripts/signoff/scan_shift.sh $(level)))
+	$(foreach level,drp_slice drp_switch,$(call signoff_step,scan-inputs-$(level),\
+		python3 scripts/signoff/scan_inputs.py $(level) $(call variant_results,$(level),a0)/6_final.v))
 	$(call signoff_step,flat-timing,THREADS=$(THREADS) scripts/signoff/flat_timing.tcl)
 	$(call signoff_step,fourstate,bash scripts/fourstate.sh)
 	@echo "==== make signoff ===="

@@ -63,6 +63,16 @@ current ones by the scripts named there and left in ``build/checks/cases``.
        u_core_reset.meta_n$_DFF_P_/D``, then ``FLAT TIMING FAIL: 8 negative
        slacks or sessions without a result``
 
+A later check, ``scan_inputs.py``, proves the top's functional-mode false
+path to the partitions' scan inputs (each scan_in bit reaches the SI pin of
+one scan flop and nothing else). On ``scan_inputs_functional_load.v``, where
+one scan input also feeds a D pin through a buffer, it printed
+``scan_in[1]: 1 scan inputs, other loads chain0_0/D (SDFHx1_ASAP7_75t_R)``,
+then ``SCAN INPUTS FAIL: scan_leak: 1 of 2 scan_in bits reach one SI pin and
+nothing else``; on a missing netlist, ``SCAN INPUTS FAIL: drp_slice: netlist
+build/none.v is missing``. On the partitions' final netlists (variant ``a0``)
+it passes: 16 of 16 bits of the slice and 24 of 24 of the front end.
+
 With a missing database or netlist every check stops before it measures
 anything, for example ``TARGETS FAIL: drp_slice: database
 build/checks/cases/none.odb is missing`` and ``SCAN SHIFT FAIL: missing

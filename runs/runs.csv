@@ -37,3 +37,4 @@ civet_drp,civet_drp_cts_4,cts (balanced tree),-41.5,-13500.0,4.3,-,-,-,2026-12-2
 civet_drp,civet_drp_grt_1,global route of the balanced tree (failed GRT-0116),-,-,-,14,-,-,2026-12-25,uncommitted
 civet_drp,civet_drp_route_1,detailed route and sign-off (OPEN),-300.9,-69610.0,-210.6,0,0,5661,2026-12-25,uncommitted
 drp_switch,drp_switch_eco_3,eco,-43.3,-,7.6,-,0,-,2026-12-25,uncommitted
+civet_drp,civet_drp_cts_3,cts,-57.2,-8955.5,5.0,-,-,5492,2026-12-25,uncommitted
