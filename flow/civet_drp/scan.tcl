@@ -289,31 +289,20 @@ proc top_scan_reorder { bin_ps } {
     }
     incr chains
 
-    # The port or buffer input on the last flop's output net that leads to scan_out.
-    set last_net [scan_output_net $block [lindex $flops end]]
-    set tail ""
-    foreach bterm [$last_net getBTerms] {
-      if { [string match "scan_out*" [$bterm getName]] } {
-        set tail $bterm
-      }
+    # THE CHAIN'S END
+    # The scan_out port moves to the new last flop, or, where the port has a buffer of its own that
+    # drives nothing else, that buffer's input does. A buffer that also drives logic stays where it
+    # is: moving it took that logic with it (the first routed top with chains in clock order lost
+    # the function of 14 registers that way).
+    set port [$block findBTerm "scan_out\[$chain\]"]
+    if { $port == "NULL" || [$port getNet] == "NULL" } {
+      utl::error FLW 961 "Chain $chain has no connected scan_out\[$chain\]."
     }
-    if { $tail == "" } {
-      foreach iterm [$last_net getITerms] {
-        if { [$iterm isInputSignal] } {
-          set inst [$iterm getInst]
-          if { [string match "BUF*" [[$inst getMaster] getName]] } {
-            set output [clock_output_of $inst]
-            if { $output != "" && [$output getNet] != "NULL"
-                 && [llength [lindex [top_chain_next [$output getNet]] 0]] > 0
-                 && [lindex [lindex [top_chain_next [$output getNet]] 0 0] 0] == "PORT" } {
-              set tail $iterm
-            }
-          }
-        }
-      }
-    }
-    if { $tail == "" } {
-      utl::error FLW 961 "Chain $chain: no way from its last flop to scan_out\[$chain\] was found."
+    set tail $port
+    set port_driver [[$port getNet] getFirstOutput]
+    if { $port_driver != "NULL" && [string match "BUF*" [[[$port_driver getInst] getMaster] getName]]
+         && [llength [[$port getNet] getITerms]] == 1 && [llength [[$port getNet] getBTerms]] == 1 } {
+      set tail [clock_input_of [$port_driver getInst]]
     }
 
     # LEAVES, LATEST FIRST
