@@ -234,6 +234,8 @@ Each partition's tree is built from its ``core_clk`` pin with BUFx24 buffers and
 
 The top takes the five partition clock pins off its net too. Each gets a buffer of its own, fed from the tap at which the partition's registers, at the pin arrival plus the view's insertion delay, meet the top's own flops. ``cfg_clk`` has a tree of its own from its port, padded at its root until its flops meet the ``core_clk`` flops, since the two clocks are timed as synchronous. Every pin of every tree must see at most 80 ps of slew at each corner.
 
+The top's balance step works on placement estimates. On the second routed top the partitions' pins came up to 177 ps later against the top's flops after global routing, branches fed from a far tap through repeaters reached 1,615 ps of slew at a repeater, and the port skew was 596 ps against 45 ps. The feeds and far branches are to be balanced and buffered on global-route parasitics.
+
 Resets
 ------
 

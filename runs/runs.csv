@@ -38,3 +38,5 @@ civet_drp,civet_drp_grt_1,global route of the balanced tree (failed GRT-0116),-,
 civet_drp,civet_drp_route_1,detailed route and sign-off (OPEN),-300.9,-69610.0,-210.6,0,0,5661,2026-12-25,uncommitted
 drp_switch,drp_switch_eco_3,eco,-43.3,-,7.6,-,0,-,2026-12-25,uncommitted
 civet_drp,civet_drp_cts_3,cts,-57.2,-8955.5,5.0,-,-,5492,2026-12-25,uncommitted
+civet_drp,civet_drp_route_2,detailed route and sign-off (OPEN),-1264.4,-268900,-684.3,0,0,5485,2026-12-25,uncommitted
+civet_drp,civet_drp_grt_2,global route (first route no overflow; repair stopped),-289.0,-61154.1,-131.8,0,-,-,2026-12-25,uncommitted

@@ -4,7 +4,7 @@ Civet-DRP is the dictionary-remapping partitioner of a data-lake ingest accelera
 
 ![civet_drp routed](runs/civet_drp_final.png)
 
-The picture is the first routed top: the two north slices, the front end with the top's register block and record logic east of it, and the two south slices, mirrored in X.
+The picture is the second routed top (`runs/civet_drp_route_2.rst`): the two north slices, the front end with the top's register block and record logic east of it, and the two south slices, mirrored in X.
 
 ## Targets and results
 
@@ -19,16 +19,16 @@ Figures that rest on the SRAMs' typical-only views (timing to and from the macro
 | slice hold, FF | slack at least 0 | +5.2 ps | slice sign-off |
 | front-end setup, SS | slack at least 0 | +8.5 ps (estimate) | front-end sign-off, `runs/drp_switch_eco_1.rst` |
 | front-end hold, FF | slack at least 0 | +6.0 ps | front-end sign-off, `runs/drp_switch_eco_1.rst` |
-| top setup, SS | slack at least 0 | -300.9 ps on the first routed top, -41.5 ps after the balanced tree (not routed) | `runs/civet_drp_route_1.rst` |
-| max transition, data | 160 ps | slice: none over; front end: 13 pins up to 166.2 ps; top: 494 pins up to 1,083 ps | sign-off of each level |
-| max transition, clock | 80 ps | slice 76.3 ps; front end 68.4 ps; top not measured: 111 register clock pins lie on no clock net (clock loop) | own clock-slew check |
-| SLVT share | at most 35% per level | 21.3% slice, 18.7% front end, 4.9% top | own targets check |
-| hold buffers | under 10% of cell area | 3.2% slice, 4.9% front end, 8.3% top | own targets check |
-| static IR drop | 1.5% per level | slice passes (estimate); front end passes (estimate); top not run (the activity bench does not build) | sign-off of each level |
+| top setup, SS | slack at least 0 | -1,264.4 ps on the second routed top, routed without global-route repair; -57.2 ps after its tree | top sign-off, `runs/civet_drp_route_2.rst` |
+| max transition, data | 160 ps | slice: none over; front end: 13 pins up to 166.2 ps; top: 896 pins up to 2.74 ns | sign-off of each level |
+| max transition, clock | 80 ps | slice 76.3 ps; front end 68.4 ps; top 1,615 ps at a feed repeater of the balance step, 302 pins over | own clock-slew check |
+| SLVT share | at most 35% per level | 21.3% slice, 18.7% front end, 4.0% top | own targets check |
+| hold buffers | under 10% of cell area | 3.2% slice, 4.9% front end, 3.24% top | own targets check |
+| static IR drop | 1.5% per level | slice passes (estimate); front end passes (estimate); top not run (the activity bench fails on its final netlist) | sign-off of each level |
 | utilization | slice 52%, front end 46% | 52.3%, 46.3% | own targets check |
 | plain channels | at most 12 um | 10.8 to 11.99 um | own targets check |
 | scan chains | at most 300 flops | 180 slice, 189 front end, 243 top | own targets check |
-| DRC and LVS | no marker beyond a stock block's | slice passes; front end passes; top passes (sign-off's deck on 227 of the 1,131 windows that it draws) | sign-off of each level |
+| DRC and LVS | no marker beyond a stock block's | slice passes; front end passes; second routed top passes (sign-off's deck on 227 of the 1,131 windows that it draws) | sign-off of each level |
 | line and branch coverage | at least 90% | passes at every level | sign-off `coverage` |
 | mutants | 85% of 30, 70% of 20 in control | slice 27 and 19, front end 26 and 18, top passes | sign-off `mutants` |
 
@@ -40,20 +40,23 @@ What is closed:
 
 - the specification, the models, the RTL of every level at full size, and the testbench;
 - the slice: its closing ECO (`make slice-eco`, variant `a0`) gives SIGNOFF PASS, and the project's clock-slew, targets and scan-shift checks pass on it;
-- the front end: its closing ECO in two rounds (`make switch-eco`) gives SIGNOFF OPEN with one item, 13 data pins up to 166.2 ps against 160 ps; its own checks pass.
+- the front end: its closing ECO in two rounds (`make switch-eco`) gives SIGNOFF OPEN with one item, 13 data pins up to 166.2 ps against 160 ps; its own checks pass. Two trials of a third round did not close it (`runs/drp_switch_eco_3.rst`).
 
 What is open, each with its figure in `signoff/pending`:
 
-- the top: routed to GDS once (`runs/civet_drp_route_1.rst`). Its whole sign-off run ends in SIGNOFF OPEN, with 13 checks open on listed misses and 16 passed, DRC and LVS among them. A clock loop made by the tree's balance step leaves 111 registers unclocked, and the route was run without repair after the tree, so setup (-300.9 ps), hold (-210.6 ps at FF), slew on the scan connections and port skew miss. The balance step is fixed and holds every register group within about 30 ps after the tree (setup -41.5 ps), but its global route kept 14 overflowed gcells and the top was not routed again. Each failing check stands in `signoff/pending`.
-- flat timing across the levels (`scripts/signoff/flat_timing.tcl`): it ran on the first routed top and fails. The partitions' extracted parasitics do not attach to their netlists under the top (its first session, functional mode at SS, reported 88,750 drivers without parasitics and was stopped by its 30-minute time-out), so no flat figure exists yet.
-- `make signoff` was not run end to end from a clean checkout. The partitions were built and closed with its make targets in this tree (the front end's second ECO round through the same make macro), and the top by the same flow with global-route repair skipped (`runs/civet_drp_route_1.rst`).
+- the top: built again from synthesis on the partitions' closing views and routed to GDS with no routing violation (`runs/civet_drp_route_2.rst`). Its clock tree is the project's balanced tree with no loop, its chains are ordered by clock arrival after the tree (hold buffers 3.2% of cell area, from 10.7%), and its global route ends with no overflow. Its whole sign-off run ends SIGNOFF FAIL, because it read the pending rows of the first routed top: four checks failed only on rows that no longer apply or on 17 undriven pins that no row named. With the rows rewritten, those four give three PASS and one OPEN, and every other miss is listed. Three faults of this flow are known from it: (1) the chain reorder moved a buffer that also drove logic, which changed 14 registers and fails equivalence and every gate-level run; it is fixed in the flow (commit `c685ce4`) but the top was not routed again; (2) the long chain links that the reorder makes are not repaired before routing, and global-route repair was skipped on this run, so 896 pins are over the slew limit; (3) the balance step places the partitions' clock pins on placement estimates, so after routing the port skew is 596 ps and hold misses by up to 684 ps. The 17 undriven clock buffers left by the balance step are listed too.
+- flat timing across the levels (`scripts/signoff/flat_timing.tcl`): it now annotates every driver, since the partitions' parasitics are read with sta's own divider, and takes about a minute a session. On the second routed top it fails with setup -1,300.3 ps and hold -684.3 ps at SS (`runs/civet_drp_route_2.rst`). On the same top the own clock-slew check fails (302 pins, up to 1,615 ps at a feed repeater of the balance step), and the scan-shift check passes on all 120 chains.
+- `make signoff` was not run end to end from a clean checkout. The partitions were built and closed with its make targets in this tree, and the top by the same flow with global-route repair skipped (`SKIP_INCREMENTAL_REPAIR=1` on the command line, `runs/civet_drp_grt_2.rst`).
 - the B0 ECO, which starts from signed-off A0 databases.
 
 Known weaknesses:
 
+- The balance step of the top's tree places the partitions' clock pins on placement estimates. After global routing the front end's pin comes about 177 ps later against the top's flops, which gives hold misses at the front end's inputs (`runs/civet_drp_grt_2.rst`). The feeds have to be balanced on global-route parasitics.
+- The sign-off's RTL comparison finds `u_regs.s_axil_bresp[1]` without a partner in the RTL and an unnamed register `_42425_` beside it in the final netlist; the synthesized netlist and the final one agree there, and the difference from the RTL is not yet explained. (The first routed top also showed three `ctl_epoch_advance` slice inputs without a register of their own, which synthesis merges into one; the second run does not report them.)
 - Mutants survive in every draw: at the top the top bits of 64-bit counters, the sticky row-wrap flag (2^24 beats in one chunk) and one bit of a hash row; in the slice a high row-index bit, an unread partition field of a window entry and one bit of a hash row; in the front end the branch for two matches of one queue in one cycle (lines 71 to 74 of `rtl/drp_switch_lane.sv`), which no input reaches because a lane takes at most one grant per allocation and which is therefore logic without a function, an input FIFO clock-gate mutant that the credit protocol hides, and the crossbar code while its valid is low, which the specification leaves free.
 - The performance model reaches 7.2 codes per cycle only with one more beat of input credit and a window write rule that the RTL does not have, while the RTL bench measures 7.153 on the same workload.
-- Incremental detailed routing in the closing ECO stops on pins of untouched nets (DRT-1231), so each ECO round routes the whole partition again on its guides, which takes 30 to 40 minutes and moves slack by up to 20 ps.
+- Incremental detailed routing in the closing ECO stops on pins of untouched nets (DRT-1231), also when the nets of every cell near the change are routed again, so each ECO round routes the whole partition again on its guides, which takes 30 to 40 minutes and moves slack by up to 50 ps.
+- The top's global routes may end with overflow after repair (`flow/civet_drp/route.tcl`), since its incremental routes stopped on GRT-0232; the first route of the balanced tree ends with none.
 - The top's scan stitching script repeats part of the partitions' script.
 - The top is 1.34 wide for each unit of height rather than 3:2 (design review DR13).
 
@@ -70,6 +73,7 @@ The tools the project needs are the installed `signoff` command (the sign-off), 
 | `make slice-eco`, `make switch-eco` | the closing ECO on the routed partition, to the variant `a0` and its GDS |
 | `make slice-views FLOW_VARIANT=a0` | the views of a partition for the top (LEF, Liberty and SPEF per corner, netlist) |
 | `make top-synth`, `make top-gds` | the top on the partitions' views, to its routed database and GDS |
+| `make top-eco` | the top's closing ECO round (variant `a0`); written, not yet run |
 | `make model` | the reference model self-test and both Murphi models |
 | `make model-perf` | the performance model over chunk lengths |
 | `make signoff` | every level from a clean checkout to GDS, the sign-off of each level and the project's own checks |
