@@ -16,28 +16,67 @@ define signoff_step
 
 endef
 
-.PHONY: signoff
+# The steps form a graph, run by make -j3: the two partitions build side by
+# side, each level's sign-off and own checks start once it is built, and the
+# top builds on the partitions' final views. Each build step runs its own make
+# with -j1, since the stages of one level follow each other. THREADS is the
+# whole machine's share: each partition builds with half of it, the top with
+# all of it, and the partitions' checks, which overlap the other builds, with
+# a quarter.
+PARTITION_THREADS = $(shell echo $$(( $(THREADS) / 2 > 0 ? $(THREADS) / 2 : 1 )))
+CHECK_THREADS = $(shell echo $$(( $(THREADS) / 4 > 0 ? $(THREADS) / 4 : 1 )))
+SIGNOFF_STEPS := signoff-build-drp_slice signoff-build-drp_switch signoff-build-civet_drp \
+	$(foreach level,$(SIGNOFF_LEVELS),signoff-run-$(level) signoff-checks-$(level)) \
+	signoff-flat-timing signoff-fourstate
+
+.PHONY: signoff $(SIGNOFF_STEPS)
 signoff:
 	@mkdir -p $(CHECK_BUILD)
 	@: > $(SIGNOFF_SUMMARY)
-	$(call signoff_step,build-drp_slice,$(MAKE) --no-print-directory slice-clean slice-gds slice-eco && \
-		$(MAKE) --no-print-directory slice-views FLOW_VARIANT=a0)
-	$(call signoff_step,build-drp_switch,$(MAKE) --no-print-directory switch-clean switch-gds switch-eco && \
-		$(MAKE) --no-print-directory switch-views FLOW_VARIANT=a0)
-	$(call signoff_step,build-civet_drp,$(MAKE) --no-print-directory top-clean top-synth top-gds)
-	$(call signoff_step,signoff-drp_slice,signoff run signoff/drp_slice.toml --out build/signoff/drp_slice -j $(THREADS))
-	$(call signoff_step,signoff-drp_switch,signoff run signoff/drp_switch.toml --out build/signoff/drp_switch -j $(THREADS))
-	$(call signoff_step,signoff-civet_drp,signoff run signoff/civet_drp.toml --out build/signoff/civet_drp -j $(THREADS))
-	$(foreach level,$(SIGNOFF_LEVELS),$(call signoff_step,clock-slew-$(level),THREADS=$(THREADS) scripts/signoff/clock_slew.tcl $(level)))
-	$(foreach level,$(SIGNOFF_LEVELS),$(call signoff_step,targets-$(level),scripts/signoff/targets.py $(level)))
-	$(foreach level,$(SIGNOFF_LEVELS),$(call signoff_step,scan-shift-$(level),THREADS=$(THREADS) scripts/signoff/scan_shift.sh $(level)))
-	$(foreach level,drp_slice drp_switch,$(call signoff_step,scan-inputs-$(level),\
-		python3 scripts/signoff/scan_inputs.py $(level) $(call variant_results,$(level),a0)/6_final.v))
-	$(call signoff_step,flat-timing,THREADS=$(THREADS) scripts/signoff/flat_timing.tcl)
-	$(call signoff_step,fourstate,bash scripts/fourstate.sh)
+	@$(MAKE) --no-print-directory -j3 $(SIGNOFF_STEPS)
 	@echo "==== make signoff ===="
-	@cat $(SIGNOFF_SUMMARY)
+	@sort -s -k1,1 $(SIGNOFF_SUMMARY)
 	@! awk '$$2 == "FAIL"' $(SIGNOFF_SUMMARY) | grep -q .
+
+signoff-build-drp_slice:
+	$(call signoff_step,build-drp_slice,$(MAKE) -j1 --no-print-directory THREADS=$(PARTITION_THREADS) \
+		slice-clean slice-gds slice-eco && \
+		$(MAKE) -j1 --no-print-directory THREADS=$(PARTITION_THREADS) slice-views FLOW_VARIANT=a0)
+signoff-build-drp_switch:
+	$(call signoff_step,build-drp_switch,$(MAKE) -j1 --no-print-directory THREADS=$(PARTITION_THREADS) \
+		switch-clean switch-gds switch-eco && \
+		$(MAKE) -j1 --no-print-directory THREADS=$(PARTITION_THREADS) switch-views FLOW_VARIANT=a0)
+signoff-build-civet_drp: signoff-build-drp_slice signoff-build-drp_switch
+	$(call signoff_step,build-civet_drp,$(MAKE) -j1 --no-print-directory top-clean top-synth top-gds)
+
+signoff-run-drp_slice signoff-checks-drp_slice: signoff-build-drp_slice
+signoff-run-drp_switch signoff-checks-drp_switch: signoff-build-drp_switch
+signoff-run-civet_drp signoff-checks-civet_drp signoff-flat-timing: signoff-build-civet_drp
+
+signoff-run-drp_slice signoff-run-drp_switch:
+	$(call signoff_step,$(patsubst signoff-run-%,signoff-%,$@),\
+		signoff run signoff/$(patsubst signoff-run-%,%,$@).toml \
+		--out build/signoff/$(patsubst signoff-run-%,%,$@) -j $(CHECK_THREADS))
+signoff-run-civet_drp:
+	$(call signoff_step,signoff-civet_drp,signoff run signoff/civet_drp.toml --out build/signoff/civet_drp -j $(THREADS))
+
+# Own checks of a level, one after the other: $(1) level, $(2) threads
+define own_checks
+$(call signoff_step,clock-slew-$(1),THREADS=$(2) scripts/signoff/clock_slew.tcl $(1))
+$(call signoff_step,targets-$(1),scripts/signoff/targets.py $(1))
+$(call signoff_step,scan-shift-$(1),THREADS=$(2) scripts/signoff/scan_shift.sh $(1))
+endef
+signoff-checks-drp_slice signoff-checks-drp_switch:
+	$(call own_checks,$(patsubst signoff-checks-%,%,$@),$(CHECK_THREADS))
+	$(call signoff_step,scan-inputs-$(patsubst signoff-checks-%,%,$@),\
+		python3 scripts/signoff/scan_inputs.py $(patsubst signoff-checks-%,%,$@) \
+		$(call variant_results,$(patsubst signoff-checks-%,%,$@),a0)/6_final.v)
+signoff-checks-civet_drp:
+	$(call own_checks,civet_drp,$(CHECK_THREADS))
+signoff-flat-timing:
+	$(call signoff_step,flat-timing,THREADS=$(CHECK_THREADS) scripts/signoff/flat_timing.tcl)
+signoff-fourstate:
+	$(call signoff_step,fourstate,bash scripts/fourstate.sh)
 
 # ==== own checks =============================================================
 # Each runs on the final databases that make signoff leaves, one level at a

@@ -118,6 +118,58 @@ proc clock_balance_near { port_name reach } {
     $moved [clock_mean_arrival [clock_flops_of [clock_free_leaves $port_name]]]]
 }
 
+# Tree buffers of this stage that drive nothing, wherever they hang. The balance step can leave a
+# delay buffer without an input net: a branch padded in one pass and fed from another tap in a later
+# one loses the feed net that the delay buffer sat on, and the buffer is then off the tree, where
+# clock_remove_idle_buffers, which walks down from the port, does not see it. Such a buffer may head
+# a chain of them, so they go from the end of the chain, round by round. A buffer without an input
+# that still drives pins once no idle one is left would leave them unclocked, so it stops the stage.
+proc clock_remove_dangling { } {
+  set block [ord::get_db_block]
+  set removed 0
+  while { 1 } {
+    set dangling {}
+    set unfed {}
+    foreach inst [$block getInsts] {
+      if { ![string match "clock_*" [$inst getName]] || ![clock_is_buffer [$inst getMaster]] } {
+        continue
+      }
+      set input_net [[clock_input_of $inst] getNet]
+      set output_net [[clock_output_of $inst] getNet]
+      set loads 0
+      if { $output_net != "NULL" } {
+        foreach iterm [$output_net getITerms] {
+          if { [$iterm isInputSignal] } {
+            incr loads
+          }
+        }
+        incr loads [llength [$output_net getBTerms]]
+      }
+      if { $loads == 0 } {
+        lappend dangling [list $inst $output_net]
+      } elseif { $input_net == "NULL" } {
+        lappend unfed "[$inst getName] ($loads pins)"
+      }
+    }
+    if { [llength $dangling] == 0 } {
+      if { [llength $unfed] > 0 } {
+        utl::error FLW 982 "Clock buffers with no input net still drive pins: [join $unfed {, }]"
+      }
+      break
+    }
+    foreach entry $dangling {
+      lassign $entry inst output_net
+      odb::dbInst_destroy $inst
+      if { $output_net != "NULL" && [llength [$output_net getITerms]] == 0 && [llength [$output_net getBTerms]] == 0 } {
+        odb::dbNet_destroy $output_net
+      }
+      incr removed
+    }
+  }
+  utl::info FLW 969 "Removed $removed clock buffers of this stage that drove nothing."
+  return $removed
+}
+
 # Walks down single-load buffers from the port to the first net that branches.
 proc clock_root_net { port_name } {
   set net [[[ord::get_db_block] findBTerm $port_name] getNet]
@@ -579,6 +631,7 @@ set cfg_flops [clock_flops_of [clock_free_leaves cfg_clk]]
 utl::info FLW 977 [format "Core flops at %.0f ps, cfg_clk flops at %.0f ps." \
   [clock_mean_arrival $flops] [clock_mean_arrival $cfg_flops]]
 clock_remove_idle_buffers core_clk
+clock_remove_dangling
 
 # SCAN CHAINS IN CLOCK ORDER
 # Each of the top's chains is ordered again by the arrival at its leaves (flow/civet_drp/scan.tcl).
@@ -596,6 +649,15 @@ unset_case_analysis [get_ports scan_en]
 # Setup from scan_en is left out of repair. Sign-off holds it low in the functional mode and times it
 # against the 10 ns shift clock.
 set_false_path -setup -from [get_ports scan_en]
+estimate_parasitics -placement
+
+# SLEW AND CAPACITANCE REPAIR
+# The chains ordered by clock have links that cross the tree's leaf groups, up to a few hundred um,
+# driven by a scan flop's QN. On the second routed top they gave 896 pins over 160 ps, up to 2.74 ns,
+# and 34 over their capacitance limit, since nothing repaired them after the reorder. They are
+# buffered here, before timing repair, with the margins of the global-route repair.
+repair_design_helper
+detailed_placement
 estimate_parasitics -placement
 
 # SETUP AND HOLD REPAIR
