@@ -300,7 +300,7 @@ The front end's eight pools sit in the middle of its length, so that the crossba
 
 The top places the two north slices, the front end with the register block and chunk sequencer east of it, and the two south slices, with plain channels of at most 12 um between partitions and strips along the die edges for top logic. The stream enters on the west edge, the record lanes leave on the east edge (lanes 0 to 3 in the north half, 4 to 7 in the south half), and AXI4-Lite sits on the north edge near the north-east corner.
 
-Partitions route on M1 to M6 and the top on M1 to M7. M7 is vertical, so nothing at the top crosses a partition from east to west. East-west top wiring uses the two channels, and north-south top wiring uses M7 over the partitions. The chip's DMA fabric takes every third M7 track over the whole outline, which the top blocks by script for signals and supplies alike.
+Partitions route on M1 to M6 and the top on M1 to M7. M7 is vertical, so nothing at the top crosses a partition from east to west. East-west top wiring uses the two channels, and north-south top wiring was planned on M7 over the partitions. As built, global routing gives M7 no capacity over a partition (``runs/civet_drp_clock_feeds.rst``), so no top wire crosses one: a net between the north and south channels goes round through the west strip or east of the front end, and the clock tree has to allow for that. The chip's DMA fabric takes every third M7 track over the whole outline, which the top blocks by script for signals and supplies alike.
 
 Power
 -----
