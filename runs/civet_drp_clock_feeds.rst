@@ -40,7 +40,10 @@ die less the reserved tracks), while M5 and M6 keep what they had, since the
 abstracts' obstructions still block them. A global route of the same
 database that way (three threads) routes the feed above over the front end on
 M7 (86.6 um), but ends with 760 overflowed edges (M6 512, M4 214, M7 24),
-against none with BLOCK; where they lie was not read. Its arrivals, against
+against none with BLOCK. The congestion report (a second run, four threads)
+puts 738 of its 740 overflows within 7 um of the front end's west edge
+(x = 10.3 to 17 um), where its lane inputs have their M4 pins: typed CORE,
+the block's pins get no access through its edge, which the BLOCK class gives. Its arrivals, against
 placement estimates::
 
     pin or flops           placement   global route, masters typed CORE
@@ -64,9 +67,41 @@ estimates. A feed or far branch whose line crosses a partition is routed round
 it, and long tree nets are slower routed than estimated. That gives the
 1,615 ps slew at a far branch's feed repeater and the late pins of
 ``civet_drp_route_2``. The next tree is to be balanced again on global-route
-parasitics, with the partitions typed CORE for that route if its overflow can
-be placed and removed, and with repeaters on the long tree nets.
+parasitics, with the partitions typed CORE for that route if their pins can
+keep their access, and with repeaters on the long tree nets.
+
+A trial of the balance step
+---------------------------
+
+The tree stage was run again (two threads) with the feeds laid along the
+shortest path round the partitions (outlines grown by 1.5 um), with repeaters
+every 45 um of that path and taps chosen by its length. It is not in the flow.
+Figures of its database, placement estimates against a global route with the
+flow's settings::
+
+    pin or flops               placement   global route
+    u_slice0                      283.5        296.7
+    u_slice1                      288.0        299.5
+    u_slice2                      397.3        428.2
+    u_slice3                      276.9        285.3
+    u_switch                      263.5        276.2
+    top flops, mean               502.2        576.9
+    top flops, latest             552.4        804.7
+    clock pins over 80 ps             0           58 (worst 1,354.4 ps)
+    worst setup, SS                -70.6      -1,080.4
+    worst hold                      +4.3        -557.6
+
+The partition pins now agree with the estimates within 31 ps (the front end's
+pin came 217 ps late before), but the south-west slice is 100 ps late
+already on estimates, since every tap lies north of the front end and its
+feed has to go round it. The top's flops still come 75 ps late on average,
+and up to 252 ps: far-branch feeds between repeaters 36 to 42 um apart in the
+north channel (for example from (231.6, 172.1) to (269.5, 171.9)) were routed
+504 to 541 um long, because the channel's horizontal tracks on M4 and M6 are
+taken by the top's east-west wiring. Balancing on estimates does not hold in
+the channels either: the top's tree needs a trunk that reaches the south half
+without the channels' tracks, and a balance read on global-route parasitics.
 
 Made on the working tree of commit ``48d6bef``; logs
-``probe_feed``, ``probe_feed2``, ``probe_feed3``, ``probe_m7``, ``probe_m7c_core``
-and ``probe_core`` of the top's build.
+``probe_feed``, ``probe_feed2``, ``probe_feed3``, ``probe_m7``, ``probe_m7c_core``,
+``probe_core``, ``probe_core2`` and ``probe_eval_paths`` of the top's build.
