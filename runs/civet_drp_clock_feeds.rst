@@ -43,7 +43,10 @@ M7 (86.6 um), but ends with 760 overflowed edges (M6 512, M4 214, M7 24),
 against none with BLOCK. The congestion report (a second run, four threads)
 puts 738 of its 740 overflows within 7 um of the front end's west edge
 (x = 10.3 to 17 um), where its lane inputs have their M4 pins: typed CORE,
-the block's pins get no access through its edge, which the BLOCK class gives. Its arrivals, against
+the block's pins get no access through its edge, which the BLOCK class gives.
+With only the slices typed CORE (one thread), M7 has 1,638,166 resources and
+the route ends with no overflow, but the band of the front end stays closed
+to M7, so the feed above still goes round it (349.4 um). Its arrivals, against
 placement estimates::
 
     pin or flops           placement   global route, masters typed CORE
@@ -104,4 +107,5 @@ without the channels' tracks, and a balance read on global-route parasitics.
 
 Made on the working tree of commit ``48d6bef``; logs
 ``probe_feed``, ``probe_feed2``, ``probe_feed3``, ``probe_m7``, ``probe_m7c_core``,
-``probe_core``, ``probe_core2`` and ``probe_eval_paths`` of the top's build.
+``probe_core``, ``probe_core2``, ``probe_slices_core`` and
+``probe_eval_paths`` of the top's build.
