@@ -40,3 +40,6 @@ drp_switch,drp_switch_eco_3,eco,-43.3,-,7.6,-,0,-,2026-12-25,uncommitted
 civet_drp,civet_drp_cts_3,cts,-57.2,-8955.5,5.0,-,-,5492,2026-12-25,uncommitted
 civet_drp,civet_drp_route_2,detailed route and sign-off (OPEN),-1264.4,-268900,-684.3,0,0,5485,2026-12-25,uncommitted
 civet_drp,civet_drp_grt_2,global route (first route no overflow; repair stopped),-289.0,-61154.1,-131.8,0,-,-,2026-12-25,uncommitted
+drp_slice,make_signoff_1,signoff (PASS),8.6,0.0,5.2,0,0,2584,2026-12-25,48d6bef
+drp_switch,make_signoff_1,signoff (OPEN: electrical),8.5,0.0,6.0,0,0,-,2026-12-25,48d6bef
+civet_drp,civet_drp_route_3,detailed route and sign-off (make signoff),-1249.5,-301700,-686.7,0,0,5518,2026-12-25,48d6bef

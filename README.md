@@ -4,31 +4,32 @@ Civet-DRP is the dictionary-remapping partitioner of a data-lake ingest accelera
 
 ![civet_drp routed](runs/civet_drp_final.png)
 
-The picture is the second routed top (`runs/civet_drp_route_2.rst`): the two north slices, the front end with the top's register block and record logic east of it, and the two south slices, mirrored in X.
+The picture is the third routed top, built by `make signoff` from a clean checkout of commit `48d6bef` (`runs/make_signoff_1.rst`): the two north slices, the front end with the top's register block and record logic east of it, and the two south slices, mirrored in X.
 
 ## Targets and results
 
-Figures that rest on the SRAMs' typical-only views (timing to and from the macros, power, IR drop) are estimates. Each figure names the run that made it. Runs were made on the working tree just before the commit that records them, so `runs/runs.csv` shows their commit as uncommitted. This table and the status below were last brought up to date in the commit that changed them last.
+Figures that rest on the SRAMs' typical-only views (timing to and from the macros, power, IR drop) are estimates. Each figure names the run that made it. The sign-off figures below come from `make signoff` on a clean checkout of commit `48d6bef` (`runs/make_signoff_1.rst`); earlier runs were made on the working tree just before the commit that records them, so `runs/runs.csv` shows their commit as uncommitted. This table and the status below were last brought up to date in the commit that changed them last.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | sustained throughput, 2,048-beat chunks | at least 7.0 codes per cycle | 7.153 | bench `workload` |
 | latency without contention | at most 15 cycles | 13 | bench `latency` |
 | performance model, planned | 7.2 codes per cycle | 7.19, mean of six seeds, with a window rule the RTL lacks | `runs/perf_model.rst` |
-| slice setup, SS, 909 ps | slack at least 0 | +8.6 ps (estimate) | slice sign-off, `runs/drp_slice_eco_1.rst` |
+| slice setup, SS, 909 ps | slack at least 0 | +8.6 ps (estimate) | slice sign-off in `make signoff`, `runs/make_signoff_1.rst` |
 | slice hold, FF | slack at least 0 | +5.2 ps | slice sign-off |
-| front-end setup, SS | slack at least 0 | +8.5 ps (estimate) | front-end sign-off, `runs/drp_switch_eco_1.rst` |
-| front-end hold, FF | slack at least 0 | +6.0 ps | front-end sign-off, `runs/drp_switch_eco_1.rst` |
-| top setup, SS | slack at least 0 | -1,264.4 ps on the second routed top, routed without global-route repair; -57.2 ps after its tree | top sign-off, `runs/civet_drp_route_2.rst` |
-| max transition, data | 160 ps | slice: none over; front end: 13 pins up to 166.2 ps; top: 896 pins up to 2.74 ns | sign-off of each level |
-| max transition, clock | 80 ps | slice 76.3 ps; front end 68.4 ps; top 1,615 ps at a feed repeater of the balance step, 302 pins over | own clock-slew check |
-| SLVT share | at most 35% per level | 21.3% slice, 18.7% front end, 4.0% top | own targets check |
-| hold buffers | under 10% of cell area | 3.2% slice, 4.9% front end, 3.24% top | own targets check |
-| static IR drop | 1.5% per level | slice passes (estimate); front end passes (estimate); top not run (the activity bench fails on its final netlist) | sign-off of each level |
+| front-end setup, SS | slack at least 0 | +8.5 ps (estimate) | front-end sign-off in `make signoff` |
+| front-end hold, FF | slack at least 0 | +6.0 ps | front-end sign-off in `make signoff` |
+| top setup, SS | slack at least 0 | -1,249.5 ps on the third routed top, routed without global-route repair | top sign-off, `runs/civet_drp_route_3.rst` |
+| top hold | slack at least 0 | -686.7 ps at SS, -617.5 ps at FF | top sign-off, `runs/civet_drp_route_3.rst` |
+| max transition, data | 160 ps | slice: none over; front end: 13 pins up to 166.2 ps; top: 918 pins up to 3.263 ns | sign-off of each level in `make signoff` |
+| max transition, clock | 80 ps | slice 76.3 ps; front end 68.4 ps; top 1,602.8 ps at a feed repeater of the balance step, 298 pins over | own clock-slew check in `make signoff` |
+| SLVT share | at most 35% per level | 21.3% slice, 18.7% front end, 4.7% top | own targets check in `make signoff` |
+| hold buffers | under 10% of cell area | 3.2% slice, 4.9% front end, 3.21% top | own targets check in `make signoff` |
+| static IR drop | 1.5% per level | slice passes (estimate); front end passes (estimate); top 33.3% on VDD near the middle of the front end (estimate) | sign-off of each level in `make signoff` |
 | utilization | slice 52%, front end 46% | 52.3%, 46.3% | own targets check |
 | plain channels | at most 12 um | 10.8 to 11.99 um | own targets check |
 | scan chains | at most 300 flops | 180 slice, 189 front end, 243 top | own targets check |
-| DRC and LVS | no marker beyond a stock block's | slice passes; front end passes; second routed top passes (sign-off's deck on 227 of the 1,131 windows that it draws) | sign-off of each level |
+| DRC and LVS | no marker beyond a stock block's | slice passes; front end passes; third routed top passes (sign-off's deck on 227 of the 1,131 windows that it draws) | sign-off of each level in `make signoff` |
 | line and branch coverage | at least 90% | passes at every level | sign-off `coverage` |
 | mutants | 85% of 30, 70% of 20 in control | slice 27 and 19, front end 26 and 18, top passes | sign-off `mutants` |
 
@@ -39,20 +40,22 @@ The design is not signed off. The RTL was frozen at commit `dd0daaf`, and from t
 What is closed:
 
 - the specification, the models, the RTL of every level at full size, and the testbench;
-- the slice: its closing ECO (`make slice-eco`, variant `a0`) gives SIGNOFF PASS, and the project's clock-slew, targets and scan-shift checks pass on it;
+- `make signoff` runs end to end from a clean checkout: on commit `48d6bef` it rebuilt every level to GDS, ran the sign-off of each and the project's own checks, in about 3 hours 5 minutes with `THREADS=14` (`runs/make_signoff_1.rst`);
+- the slice: its closing ECO (`make slice-eco`, variant `a0`) gives SIGNOFF PASS, and the project's clock-slew, targets, scan-shift and scan-input checks pass on it;
 - the front end: its closing ECO in two rounds (`make switch-eco`) gives SIGNOFF OPEN with one item, 13 data pins up to 166.2 ps against 160 ps; its own checks pass. Two trials of a third round did not close it (`runs/drp_switch_eco_3.rst`).
 
 What is open, each with its figure in `signoff/pending`:
 
-- the top: built again from synthesis on the partitions' closing views and routed to GDS with no routing violation (`runs/civet_drp_route_2.rst`). Its clock tree is the project's balanced tree with no loop, its chains are ordered by clock arrival after the tree (hold buffers 3.2% of cell area, from 10.7%), and its global route ends with no overflow. Its whole sign-off run ends SIGNOFF FAIL, because it read the pending rows of the first routed top: four checks failed only on rows that no longer apply or on 17 undriven pins that no row named. With the rows rewritten, those four give three PASS and one OPEN, and every other miss is listed. Three faults of this flow are known from it: (1) the chain reorder moved a buffer that also drove logic, which changed 14 registers and fails equivalence and every gate-level run; it is fixed in the flow (commit `c685ce4`) but the top was not routed again; (2) the long chain links that the reorder makes are not repaired before routing, and global-route repair was skipped on this run, so 896 pins are over the slew limit; (3) the balance step places the partitions' clock pins on placement estimates, so after routing the port skew is 596 ps and hold misses by up to 684 ps. The 17 undriven clock buffers left by the balance step are listed too.
-- flat timing across the levels (`scripts/signoff/flat_timing.tcl`): it now annotates every driver, since the partitions' parasitics are read with sta's own divider, and takes about a minute a session. On the second routed top it fails with setup -1,300.3 ps and hold -684.3 ps at SS (`runs/civet_drp_route_2.rst`). On the same top the own clock-slew check fails (302 pins, up to 1,615 ps at a feed repeater of the balance step), and the scan-shift check passes on all 120 chains.
-- `make signoff` was not run end to end from a clean checkout. The partitions were built and closed with its make targets in this tree, and the top by the same flow with global-route repair skipped (`SKIP_INCREMENTAL_REPAIR=1` on the command line, `runs/civet_drp_grt_2.rst`).
+- the top: the third routed top, from `make signoff`, has no routing violation, and its global route no overflow. Equivalence, the RTL comparison, the gate-level benches, power and structure now pass on it, as do DRC, LVS and the rest but the items below. Its sign-off in `make signoff` ended SIGNOFF FAIL, because the pending rows of the second top no longer applied and its first power figure had not been recorded; with the rows rewritten, its whole sign-off run again with `--record` on the same databases ends SIGNOFF OPEN, 24 checks passed (`runs/civet_drp_route_3.rst`). Open on it: setup -1,249.5 ps and hold -686.7 ps at SS, port skew 609.1 ps against 45 ps, 918 data pins over the slew limit, and a static IR drop of 33.3% near the middle of the front end (an estimate), whose cause in the top's grid was not read.
+- the top's clock tree. Its balance step works on placement estimates, and after routing the feeds of the partition pins and far branches are far longer than estimated: global routing gives M7 no capacity over a partition while its master is of class BLOCK, so feeds between the channels go round the partitions, and feeds along the channels detour because the channels' horizontal tracks are taken (`runs/civet_drp_clock_feeds.rst`). This gives the skew, the hold misses and 298 clock pins over 80 ps (up to 1,602.8 ps). A trial with feeds laid round the partitions brought the pins within 31 ps of their estimates at global route but left the channel detours; it is not in the flow.
+- flat timing across the levels (`scripts/signoff/flat_timing.tcl`) fails on the third top with setup -1,249.5 ps and hold -686.7 ps at SS, from the same cause; the own clock-slew check fails there too, and the scan-shift check passes on all 120 chains.
 - the B0 ECO, which starts from signed-off A0 databases.
 
 Known weaknesses:
 
-- The balance step of the top's tree places the partitions' clock pins on placement estimates. After global routing the front end's pin comes about 177 ps later against the top's flops, which gives hold misses at the front end's inputs (`runs/civet_drp_grt_2.rst`). The feeds have to be balanced on global-route parasitics.
-- The sign-off's RTL comparison finds `u_regs.s_axil_bresp[1]` without a partner in the RTL and an unnamed register `_42425_` beside it in the final netlist; the synthesized netlist and the final one agree there, and the difference from the RTL is not yet explained. (The first routed top also showed three `ctl_epoch_advance` slice inputs without a register of their own, which synthesis merges into one; the second run does not report them.)
+- The plan's north-south top wiring on M7 over the partitions does not happen: global routing gives M7 no capacity over a block-class master. Typed CORE for the route, M7 opens, with overflow at the front end's west pins (`runs/civet_drp_clock_feeds.rst`).
+- The top's global route is run without repair (`SKIP_INCREMENTAL_REPAIR` in `flow/civet_drp/config.mk`), since its hold repair could not mend misses that come from the clock tree; slew is repaired at the tree stage on placement estimates only.
+- The RTL comparison of the second routed top found `u_regs.s_axil_bresp[1]` without a partner and an unnamed register `_42425_` in its netlist, whose input is a decode of the next write address; on the third top, built without the chain reorder's fault, the comparison passes, and why the two went together was not found.
 - Mutants survive in every draw: at the top the top bits of 64-bit counters, the sticky row-wrap flag (2^24 beats in one chunk) and one bit of a hash row; in the slice a high row-index bit, an unread partition field of a window entry and one bit of a hash row; in the front end the branch for two matches of one queue in one cycle (lines 71 to 74 of `rtl/drp_switch_lane.sv`), which no input reaches because a lane takes at most one grant per allocation and which is therefore logic without a function, an input FIFO clock-gate mutant that the credit protocol hides, and the crossbar code while its valid is low, which the specification leaves free.
 - The performance model reaches 7.2 codes per cycle only with one more beat of input credit and a window write rule that the RTL does not have, while the RTL bench measures 7.153 on the same workload.
 - Incremental detailed routing in the closing ECO stops on pins of untouched nets (DRT-1231), also when the nets of every cell near the change are routed again, so each ECO round routes the whole partition again on its guides, which takes 30 to 40 minutes and moves slack by up to 50 ps.
@@ -76,6 +79,6 @@ The tools the project needs are the installed `signoff` command (the sign-off), 
 | `make top-eco` | the top's closing ECO round (variant `a0`); written, not yet run |
 | `make model` | the reference model self-test and both Murphi models |
 | `make model-perf` | the performance model over chunk lengths |
-| `make signoff` | every level from a clean checkout to GDS, the sign-off of each level and the project's own checks |
+| `make signoff` | every level from a clean checkout to GDS, the sign-off of each level and the project's own checks, as a graph of steps run three at a time (`THREADS` is the machine's share: each partition builds with half of it) |
 
 The documents are in `doc/`: the plan with its floorplan and clocking (`doc/plan.rst`), the interface (`doc/interface.rst`) and the design review (`doc/design_review.rst`). Run records are in `runs/`.
