@@ -234,7 +234,7 @@ Each partition's tree is built from its ``core_clk`` pin with BUFx24 buffers and
 
 The top takes the five partition clock pins off its net too. Each gets a buffer of its own, fed from the tap at which the partition's registers, at the pin arrival plus the view's insertion delay, meet the top's own flops. ``cfg_clk`` has a tree of its own from its port, padded at its root until its flops meet the ``core_clk`` flops, since the two clocks are timed as synchronous. Every pin of every tree must see at most 80 ps of slew at each corner.
 
-The top's balance step works on placement estimates. On the second routed top the partitions' pins came up to 177 ps later against the top's flops after global routing, branches fed from a far tap through repeaters reached 1,615 ps of slew at a repeater, and the port skew was 596 ps against 45 ps. The feeds and far branches are to be balanced and buffered on global-route parasitics.
+The top's balance step works on placement estimates. On the second routed top the partitions' pins came up to 177 ps later against the top's flops after global routing, branches fed from a far tap through repeaters reached 1,615 ps of slew at a repeater, and the port skew was 596 ps against 45 ps. The third routed top (from ``make signoff``) gave the same picture: port skew 609 ps and 1,603 ps of slew at a far-branch repeater. Global routing takes feeds between the channels round the partitions, since it gives M7 no capacity over them, and feeds along the channels detour too, since their horizontal tracks are taken (``runs/civet_drp_clock_feeds.rst``). The top's tree needs a trunk that reaches the south half without the channels' tracks, and a balance read on global-route parasitics.
 
 Resets
 ------
