@@ -36,6 +36,8 @@ export CORNER = WC
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(VIEW_DIR)/drp_slice_slow.lib $(VIEW_DIR)/drp_switch_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(VIEW_DIR)/drp_slice_fast.lib $(VIEW_DIR)/drp_switch_fast.lib
+# The top's own typical view (make top-handoff) reads the partitions' typical views.
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(VIEW_DIR)/drp_slice_typical.lib $(VIEW_DIR)/drp_switch_typical.lib
 export ASAP7_USE_VT = LVT RVT SLVT
 
 # SYNTHESIS

@@ -2,7 +2,9 @@ source $::env(SCRIPTS_DIR)/util.tcl
 set project [file normalize [file join [file dirname [info script]] .. ..]]
 set level $::env(DESIGN_NAME)
 set corner $::env(VIEW_CORNER)
-set view_dir $::env(VIEW_DIR)
+# A level whose own configuration reads views from VIEW_DIR (the top) writes
+# its hand-off views to HANDOFF_DIR.
+set view_dir [expr { [info exists ::env(HANDOFF_DIR)] ? $::env(HANDOFF_DIR) : $::env(VIEW_DIR) }]
 file mkdir $view_dir
 
 # ONE CORNER PER SESSION
@@ -11,7 +13,13 @@ file mkdir $view_dir
 switch $corner {
   slow { set lib_files $::env(SLOW_LIB_FILES) }
   fast { set lib_files $::env(FAST_LIB_FILES) }
-  typical { set lib_files [concat $::env(TC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)] }
+  typical {
+    if { [info exists ::env(TYPICAL_LIB_FILES)] } {
+      set lib_files $::env(TYPICAL_LIB_FILES)
+    } else {
+      set lib_files [concat $::env(TC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)]
+    }
+  }
   default { utl::error FLW 960 "No corner $corner, only slow, typical and fast." }
 }
 foreach lib_file $lib_files {
