@@ -59,3 +59,9 @@ Own checks on this top: clock slew fails (298 pins, up to 1,602.8 ps at
 ``clock_branch_31039_feed_3/A``), flat timing fails (setup -1,249.5 ps, hold
 -686.7 ps at SS and -617.4 ps at FF), scan shift passes on all 120 chains,
 targets pass.
+
+Hand-off views. ``make top-handoff THREADS=6`` on the same databases wrote
+the top's LEF, netlist, Liberty and SPEF for the slow, typical and fast
+corners, one session each, with the GDS and both modes' constraints. The
+sessions' worst slacks, SS -1,249.5 / -686.7 ps, TT -970.6 / -644.5 ps and
+FF -799.0 / -617.5 ps (setup / hold), are those of the sign-off.

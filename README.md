@@ -76,6 +76,7 @@ The tools the project needs are the installed `signoff` command (the sign-off), 
 | `make slice-eco`, `make switch-eco` | the closing ECO on the routed partition, to the variant `a0` and its GDS |
 | `make slice-views FLOW_VARIANT=a0` | the views of a partition for the top (LEF, Liberty and SPEF per corner, netlist) |
 | `make top-synth`, `make top-gds` | the top on the partitions' views, to its routed database and GDS |
+| `make top-handoff` | the routed top's hand-off views for chip integration under `build/handoff/`: LEF, netlist, Liberty and SPEF per corner (one corner per session), GDS and the constraints of both modes; not a step of `make signoff` |
 | `make top-eco` | the top's closing ECO round (variant `a0`); written, not yet run |
 | `make model` | the reference model self-test and both Murphi models |
 | `make model-perf` | the performance model over chunk lengths |
