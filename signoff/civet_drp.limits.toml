@@ -55,3 +55,9 @@ min = 7.0
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 15
+
+# OUTLINE
+# The specification's 3:2 top on the partitions' height of 285.12 um, about 427.7 x 285.1 um.
+[[goal]]
+figure = "die_area_um2"
+max = 123000

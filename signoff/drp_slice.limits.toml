@@ -26,3 +26,9 @@ top_supply_layer = "M6"
 
 [power]
 macro_mw.fakeram_256x64 = 3.0
+
+# OUTLINE
+# The slice outline at the specification's 52% utilization, 168.588 x 96.660 um.
+[[goal]]
+figure = "die_area_um2"
+max = 16300

@@ -26,3 +26,9 @@ top_supply_layer = "M6"
 
 [power]
 macro_mw.fakeregfile_64x64 = 2.0
+
+# OUTLINE
+# The front-end outline at the specification's 46% utilization, 258.174 x 56.160 um.
+[[goal]]
+figure = "die_area_um2"
+max = 14500
