@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed before design work by readers who had no part in it and were given only the requirements and the plan. Each finding below was shown with a concrete failing case. The table keeps the case, its severity, the fix that went into the specification, and the test or run that covers it. Bench runs are named by their ``+test`` argument in ``designs/civet_drp.json``. Model runs are the targets of ``make model`` and the performance model ``model/perf.py``.
 
-A second reading of the plan added DR10 to DR12. Their status is given after the table. A review of the taller front-end outline added DR13 to DR18.
+A second reading of the plan added DR10 to DR12. Their status is given after the table. A review of the taller front-end outline added DR13 to DR18, and a review of the 3:2 top floorplan and its clock distribution DR19 to DR27.
 
 .. list-table::
    :header-rows: 1
@@ -104,6 +104,51 @@ A second reading of the plan added DR10 to DR12. Their status is given after the
      - low
      - The project's utilization check holds each partition to its target within one point on the routed database, where the clock tree and repair have added their cells.
      - the project's targets check on the routed slice (52.3%)
+   * - DR19
+     - Every top port register is clocked about 510 ps after the ``core_clk`` port. Counted from the port, a record output needs 536 ps of late clock against a required time of 522 ps before any clock-to-output, and the stream inputs miss hold by about 140 ps.
+     - high
+     - None needed in the design. The port delays count from the mean clock arrival at each clock's registers, which the SDC reads from the built tree, and port skew is the spread around it. The plan now says so.
+     - sign-off's port budgets and port skew at the top
+   * - DR20
+     - The top's share of static IR drop is 9.45 mV. A single-track M7 strap every 5.376 um, fed at both ends by M8 every 43.2 um, is about 540 ohm a segment and serves 232 um2 of SRAM at 2.4 uA/um2, 0.56 mA, which drops about 38 mV (6%).
+     - high
+     - The top's M7 straps over the partitions are widened and made more numerous, since M7 there carries no top signal.
+     - sign-off's ir check at the top
+   * - DR21
+     - The plan gave two insertion delays for each partition (280 and 222 ps for the slice, 290 and 237 ps for the front end). With 280 ps the farthest registers are clocked at 570 ps and OCV costs 44.5 ps.
+     - medium
+     - One figure each, from the slow views in use (222 and 237 ps), naming the run.
+     - the plan, Clock trees; the top's tree stage log (FLW-0989)
+   * - DR22
+     - Each half of the record pins, 94.5 um long and centred on its channel, would span y 128.8 to 223.2 um (north) and 61.5 to 156.0 um (south), overlapping by 27 um and over the clock pins at the middle.
+     - medium
+     - Each half moves off its channel's centre as far as needed, and the middle 4 um holds the five clock and reset pins. The plan gives the spans.
+     - the floorplan check in CI (pin sides); the top's floorplan log
+   * - DR23
+     - A trunk wire of double width and spacing on M7 must stand 0.112 um from a minimum-width neighbour, and between two reserved DMA tracks 0.192 um apart no point is more than 0.096 um from both.
+     - medium
+     - The trunk's rule doubles M4 to M6 only and keeps M7 at its default.
+     - the top's detailed route (no violation) and sign-off's DRC
+   * - DR24
+     - The region east of the front end is a gap of 78 um between the slices in the east column, which as a channel would break the 12 um limit.
+     - medium
+     - It is a logic region, with the top logic that faces the record pins of ``u_slice1`` and ``u_slice3``. The targets check reports the channels and this region apart.
+     - the project's targets check (cell area by channel)
+   * - DR25
+     - ``cfg_clk`` and ``core_clk`` share no clock path inside the block, so OCV on paths between them is about 51 ps, not 39.
+     - low
+     - The plan gives 51 ps for these paths, which are timed on the 1,818 ps period of ``cfg_clk``.
+     - the top's setup and hold at sign-off
+   * - DR26
+     - The plan gave strips of 5.4 um on the north and south edges, but the partitions' corners on the 2.16 um grid make them 7.0 and 6.5 um.
+     - low
+     - The plan gives the real strips.
+     - the plan, Floorplan; FLW-0940 and FLW-0942 in the floorplan log
+   * - DR27
+     - The power plan named no rails for the top's own cells and no path from them to M7.
+     - low
+     - M1 and M2 rails with via stacks to every M7 strap, as the grid script builds them, are stated in the plan.
+     - the grid check of the floorplan (PDN connections) and sign-off's power grid check
 
 Status of DR10 to DR12
 ----------------------

@@ -230,11 +230,60 @@ Clock gates are ``ICGx1_ASAP7_75t_R`` cells behind the ``drp_clock_gate`` wrappe
 Clock trees
 ~~~~~~~~~~~
 
-Each partition's tree is built from its ``core_clk`` pin with BUFx24 buffers and estimated as M5 wires. Its trunk routes on M5 and M6 and its leaves on the signal layers. The SRAM and register-file clock pins are taken off the net before the tree is built and get a buffer of their own on the register tree, and every clock gate is moved to the tap that puts its branch with the free flops. The trees reach their flops at about 280 ps in the slice and 290 ps in the front end at SS, with about 20 ps of spread, and these are the insertion delays that the partitions' timing views carry to the top.
+Each partition's tree is built from its ``core_clk`` pin with BUFx24 buffers and estimated as M5 wires. Its trunk routes on M5 and M6 and its leaves on the signal layers. The SRAM and register-file clock pins are taken off the net before the tree is built and get a buffer of their own on the register tree, and every clock gate is moved to the tap that puts its branch with the free flops. Their slow timing views carry insertion delays of 222 ps (slice) and 237 ps (front end), the mean of each view's shortest and longest clock tree path (views of the closing ECOs, ``make signoff`` at commit ``48d6bef``).
 
-The top takes the five partition clock pins off its net too. Each gets a buffer of its own, fed from the tap at which the partition's registers, at the pin arrival plus the view's insertion delay, meet the top's own flops. ``cfg_clk`` has a tree of its own from its port, padded at its root until its flops meet the ``core_clk`` flops, since the two clocks are timed as synchronous. Every pin of every tree must see at most 80 ps of slew at each corner.
+Top clock distribution
+^^^^^^^^^^^^^^^^^^^^^^
 
-The top's balance step works on placement estimates. On the second routed top the partitions' pins came up to 177 ps later against the top's flops after global routing, branches fed from a far tap through repeaters reached 1,615 ps of slew at a repeater, and the port skew was 596 ps against 45 ps. The third routed top (from ``make signoff``) gave the same picture: port skew 609 ps and 1,603 ps of slew at a far-branch repeater. Global routing takes feeds between the channels round the partitions, since it gives M7 no capacity over them, and feeds along the channels detour too, since their horizontal tracks are taken (``runs/civet_drp_clock_feeds.rst``). The top's tree needs a trunk that reaches the south half without the channels' tracks, and a balance read on global-route parasitics.
+Both clock ports enter on the east edge at the die's middle height, between the two halves of the record pins. The partitions' clock pins stay where their floorplans put them, so no partition is rebuilt for the top's tree:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - position at the top
+   * - ``u_slice0/core_clk``, ``u_slice1/core_clk``
+     - south edge of the slice, x = 94.1 and 274.7 um, y = 181.4 um
+   * - ``u_slice2/core_clk``, ``u_slice3/core_clk``
+     - north edge of the slice, x = 94.1 and 274.7 um, y = 103.1 um
+   * - ``u_switch/core_clk``
+     - north edge of the front end, x = 184.8 um, y = 170.6 um
+
+``core_clk`` runs west from its port through a chain of repeaters to the hub, a buffer just east of the front end at the die's middle height. Three trunks leave the hub on fixed paths, none of which crosses a partition:
+
+- north: up the region east of the front end to the middle of the north channel, then west along the channel's centre line to the west strip;
+- south: the same into the south channel;
+- east: back to the middle of the east region.
+
+The trunks are placed by the tree script, with a repeater every 45 um on the path, and their wires have a rule of double width and spacing on M4 to M7. Along the channels they run on M4 and M6, in the region east of the front end on M5 and M7. The rule keeps M7 at its default width and spacing, since a double-spaced M7 wire cannot stand between two tracks of the DMA fabric. Each partition's clock pin gets a pin buffer in the channel straight opposite the pin, fed from the trunk that passes it, with a delay chain in front of the buffer that sets the pin's arrival. The top's own flops are grouped by region (the east region with the region east of the front end, and the west strip north and south of the die's middle), and each group's tree is built by the tree builder from a tap of its own on a trunk, so that no tree wire leaves its region. The channels hold no flops, so no tree reaches into them. Clock gates are moved onto the taps that suit their flops.
+
+The budget at SS, on placement estimates of BUFx24 repeaters every 45 um (about 0.65 ps per um of trunk):
+
+.. list-table::
+   :header-rows: 1
+
+   * - segment
+     - length
+     - delay
+   * - port to hub
+     - about 155 um
+     - about 125 ps
+   * - hub to the farthest partition pin (``u_slice0``, ``u_slice2``), with the pin buffer
+     - 212 um
+     - about 165 ps
+   * - slice tree, from its slow view
+     -
+     - 222 ps
+   * - registers of the farthest slices, after the port
+     -
+     - about 510 ps
+   * - front-end tree, from its slow view
+     -
+     - 237 ps
+
+Every other partition pin and every flop group is delayed at its tap to meet the farthest slices' registers at about 510 ps, within 20 ps. The port delays of the specification count from the mean clock arrival at the registers of each clock, which the SDC reads from the built tree (as a virtual clock with the block's insertion delay would give), and port skew is the spread of the port registers around that mean. So the 510 ps of insertion does not enter the port budgets, and the port registers of the top (the input stage and the output retiming) stand within the 45 ps of port skew when they are balanced with the rest. Between a partition register and a top register, about 390 ps of each clock path lie below the hub, so the 5% OCV of sign-off costs about 39 ps of each such path at SS. ``cfg_clk``'s tree is built by the tree builder from its port over the register block, inside the east region, and padded at its root until its flops meet the ``core_clk`` flops, because the two clocks are timed as synchronous. Its clock paths share nothing with ``core_clk`` inside the block, so OCV costs about 51 ps (5% of 2 x 510 ps) on a path between the two domains, which are timed on ``cfg_clk``'s 1,818 ps period. The skew between the two ports outside the block is the chip's, and the specification gives their rising edges as aligned. Every pin of every tree must see at most 80 ps of slew at each corner.
+
+The tree is balanced first on placement estimates. The tree stage then routes the design globally, reads every tap's arrival on the routed parasitics, and sets the delay chains again, so that the balance rests on the wires that the router will build. On the second and third routed tops, whose tree was balanced on estimates alone and whose feeds ran round the partitions and along channels full of top cells, the port skew was 596 and 609 ps (``runs/civet_drp_clock_feeds.rst``).
 
 Resets
 ------
@@ -276,7 +325,7 @@ Partition sizes follow from the SRAM areas in their LEFs, the cell areas and the
 
 The first placements gave 14,721 cells (2,331 um2) in the slice and 30,422 cells in the front end, where the input FIFO, the 64-bit free maps and the allocator's queue counts came to 4,458 flops. We corrected the slice's outline to 166.4 x 94.5 um at 50.6%. The slice stays under its planned size because its window and counters are smaller than estimated. The front end was first widened to 317.6 x 41.0 um at the planned height, but it did not route: the 28 um register files left M2 and M4 only in the 13 um above and below them for the roughly 1,000 nets that cross the pool row from west to east, and global routing kept about 800 overflowed tiles (``runs/drp_switch_grt_1.rst``). Its core is now 200 rows (54.0 um) tall and about 256 um wide at 46%, and its pin channels are 12.96 um wide for the 416 pin nets of each register file pair. WAYS stays 4.
 
-The RTL was frozen at commit ``dd0daaf``. From then on an RTL change needs a reason from a report, a review or a failing test. The outlines below were fixed at that freeze. Each partition's core follows from its SRAM area and cell area at its utilization target, and the top's die from the partitions, channels of at most 12 um and the edge strips (west 10.8 um, east 21.6 um, north and south 5.4 um).
+The RTL was frozen at commit ``dd0daaf``. From then on an RTL change needs a reason from a report, a review or a failing test. The partition outlines below were fixed at that freeze. Each partition's core follows from its SRAM area and cell area at its utilization target. The top's height follows from the partitions, channels of at most 12 um and strips of at least 5.4 um on the north and south edges, with every partition corner on a grid of 2.16 um, which makes the strips 6.5 um (south) and 7.0 um (north). Its width is 1.5 times its height.
 
 .. list-table::
    :header-rows: 1
@@ -291,21 +340,73 @@ The RTL was frozen at commit ``dd0daaf``. From then on an RTL change needs a rea
      - 256.014 x 54.000 um
      - 258.174 x 56.160 um
    * - ``civet_drp``
-     - 381.024 x 284.040 um
-     - 381.888 x 285.120 um (aspect 1.34, see DR13)
+     - 426.816 x 284.040 um
+     - 427.680 x 285.120 um (aspect 1.500)
 
 The slice's SRAMs stand in one row along its far edge from the front end, mirrored in pairs so that each pair's pins face a shared channel. The logic band faces the front end. Codes enter on the front-end edge in its west part and records leave on that edge in its east part. The south slices are the same master mirrored in X.
 
 The front end's eight pools sit in the middle of its length, so that the crossbar outputs for the north slices (north edge) and the south slices (south edge) lie within about 100 um of them. Lane inputs enter from the west. Its pins for a slice lie opposite that slice's input pins.
 
-The top places the two north slices, the front end with the register block and chunk sequencer east of it, and the two south slices, with plain channels of at most 12 um between partitions and strips along the die edges for top logic. The stream enters on the west edge, the record lanes leave on the east edge (lanes 0 to 3 in the north half, 4 to 7 in the south half), and AXI4-Lite sits on the north edge near the north-east corner.
+Top regions
+~~~~~~~~~~~
 
-Partitions route on M1 to M6 and the top on M1 to M7. M7 is vertical, so nothing at the top crosses a partition from east to west. East-west top wiring uses the two channels, and north-south top wiring was planned on M7 over the partitions. As built, global routing gives M7 no capacity over a partition (``runs/civet_drp_clock_feeds.rst``), so no top wire crosses one: a net between the north and south channels goes round through the west strip or east of the front end, and the clock tree has to allow for that. The chip's DMA fabric takes every third M7 track over the whole outline, which the top blocks by script for signals and supplies alike.
+The top places the two north slices, the front end and the two south slices in a column of three rows against a west strip of 10.8 um, so that the slices' east edges stand at x = 359.964 um. The width that the 3:2 outline adds goes to the east region, 67.7 um wide over the full height, which holds the top's own logic next to its pins: the record FIFOs and output retiming of lanes 0 to 3 in its north half and of lanes 4 to 7 in its south half, and the register block and chunk sequencer at its north end, under the AXI4-Lite pins. The input stage stands in the west strip beside the stream pins. The region east of the front end (x 269.0 to 360.0 um, y 114.5 to 170.6 um) is a logic region too, not a channel. It joins the east region and holds the clock hub, the nets between the north and south halves, and the top logic that the placer puts next to the record pins of ``u_slice1`` and ``u_slice3``, which face it across the channels (the FIFOs of lanes 2, 3, 6 and 7).
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - size
+     - area
+   * - east region
+     - 67.7 x 284.0 um
+     - 19,230 um2
+   * - east of the front end
+     - 91.0 x 56.2 um
+     - 5,110 um2
+   * - west strip
+     - 10.8 x 284.0 um
+     - 3,070 um2
+   * - top's cells (third routed top, after the tree stage)
+     -
+     - about 5,200 um2
+
+The channels are kept for wires. The north channel (10.8 um) and the south channel (11.3 um) run the full length of the slices, from the west strip to x = 359.964 um, and the channels between the two slices of a row are 12.0 um wide. Each channel gets a soft placement blockage in the floorplan script, so the global placer puts no cell in it, while repeaters and clock buffers that a wire through it needs can still be legalized there. The targets check reports the cell area inside each channel.
+
+Track demand through the north channel, where it is highest (between x = 179 and 269 um): the 164 record nets of ``u_slice0``, the 48 scan nets of the front end and the 32 of ``u_slice0`` on their way to the south edge, about 10 control nets and the clock trunk, about 255 nets in all. The channel has 280 horizontal tracks on M2, 225 on M4 and 168 on M6, about 500 after the global router's adjustment of 0.25, so the demand is about half. The south channel carries the same for ``u_slice2``.
+
+Pins per edge:
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins
+     - layer and pitch
+     - span
+   * - west
+     - 291 (stream)
+     - M4, 0.384 um
+     - 112 um, centred on the front end
+   * - east
+     - 656 (record lanes), 5 (clocks, resets, chunk end)
+     - M4, 0.288 um (clocks 0.768 um)
+     - 94.5 um for each half, moved off its channel's centre as far as needed to leave the middle 4 um to the five clock and reset pins (north half y 144.6 to 239.0 um, south half 46.1 to 140.6 um)
+   * - north
+     - 104 (AXI4-Lite)
+     - M5, 0.192 um
+     - 20 um at the north-east corner
+   * - south
+     - 241 (scan)
+     - M5, 0.192 um
+     - 46 um in the middle
+
+Partitions route on M1 to M6 and the top on M1 to M7. M7 is vertical, so nothing at the top crosses a partition from east to west. East-west top wiring uses the two channels, and north-south top wiring was planned on M7 over the partitions. As built, global routing gives M7 no capacity over a partition (``runs/civet_drp_clock_feeds.rst``), so no top wire crosses one: a net between the north and south halves goes through the region east of the front end or through the west strip. The chip's DMA fabric takes every third M7 track over the whole outline, which the top blocks by script for signals and supplies alike.
 
 Power
 -----
 
-Partitions have M1 and M2 rails, M5 and M6 straps, and macro grids over their SRAMs. Their supply pins are their M6 straps. The top adds single-track M7 straps on unreserved tracks, joined to the partitions' M6 by V6, and its supply pins are those M7 straps.
+Partitions have M1 and M2 rails, M5 and M6 straps, and macro grids over their SRAMs. Their supply pins are their M6 straps. The top adds single-track M7 straps on unreserved tracks, joined to the partitions' M6 by V6, and its supply pins are those M7 straps. The top's own cells in the strips, channels and the east region have M1 and M2 rails, joined by via stacks to every M7 strap that crosses them.
 
 The 3% static IR limit is split as 1.5% for the top, to the partition pins, and 1.5% inside each partition, because the drops add. A partition's IR run feeds it over its M6 straps, which the top's M7 straps join every 5.376 um. The top's run takes the chip's supply mesh above it as M8 straps every 43.2 um, which join each M7 strap where they cross it, so the feed points are those crossings (``scripts/power_sources.py`` writes them into the top's sign-off configuration). IR runs take 3 mW for each ``fakeram_256x64`` and 2 mW for each ``fakeregfile_64x64``, accessed every cycle.
 

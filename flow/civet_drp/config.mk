@@ -76,9 +76,3 @@ export HOLD_SLACK_MARGIN = 5
 # GLOBAL ROUTING
 export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/route.tcl
 
-# Repair at global route is left out. Its hold pass found 2,637 endpoints, the worst -131.8 ps at the
-# front end's inputs, which come from the balance of the partition clock pins on placement estimates
-# and which repair cannot mend, and it passed 330 of them in 15 minutes (runs, civet_drp_grt_2).
-# Slew and capacitance are repaired at the tree stage (cts_repair.tcl), and the top's ECO round
-# repairs on routed parasitics once make top-eco is run.
-export SKIP_INCREMENTAL_REPAIR = 1

@@ -2,7 +2,7 @@
 # The slices stand in two rows with the switch between them. North slices are R0 and south slices MX,
 # so that the pin edge of every slice faces the switch.
 set ::top_strip_west 10.8                 ;# stream input stage
-set ::top_strip_east 21.6                 ;# record FIFOs and retiming
+set ::top_aspect 1.5                      ;# width over height; the east region takes the rest
 set ::top_strip_north 5.4                 ;# port buffers
 set ::top_strip_south 5.4                 ;# port buffers
 set ::top_channel_max 12.0
@@ -51,9 +51,15 @@ proc top_outline { } {
   dict set places u_slice2 [list $west_x $south_y MX]
   dict set places u_slice3 [list $east_x $south_y MX]
 
-  set die_width [top_snap_up [expr { $east_x + $slice_width + $::top_strip_east }] $::top_grid_x]
   set die_height [top_snap_up [expr { $north_y + $slice_height + $::top_strip_north }] $::top_grid_y]
-  return [dict create die_width $die_width die_height $die_height places $places \
+  set die_width [top_snap_up [expr { $::top_aspect * $die_height }] $::top_grid_x]
+  set channels [dict create]
+  dict set channels north [list $west_x [expr { $middle_y + $switch_height }] [expr { $east_x + $slice_width }] $north_y]
+  dict set channels south [list $west_x [expr { $south_y + $slice_height }] [expr { $east_x + $slice_width }] $middle_y]
+  dict set channels north_slices [list [expr { $west_x + $slice_width }] $north_y $east_x [expr { $north_y + $slice_height }]]
+  dict set channels south_slices [list [expr { $west_x + $slice_width }] $south_y $east_x [expr { $south_y + $slice_height }]]
+
+  return [dict create die_width $die_width die_height $die_height places $places channels $channels \
     slice_width $slice_width slice_height $slice_height \
     switch_width $switch_width switch_height $switch_height]
 }

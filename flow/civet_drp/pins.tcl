@@ -56,9 +56,10 @@ set south_start [expr { min($die_height / 2 - 2.0 - $south_span, $south_channel 
 set south_start [expr { max($south_start, 2.0) }]
 place_pin_row $south_pins east M4 [on_track $south_start] $record_pitch
 
-# The chunk end and the register clock sit between the halves, next to the register block.
-set middle_pins [list cfg_rst_n cfg_clk m_rec_chunk_done]
-place_pin_row $middle_pins east M4 [on_track [expr { $die_height / 2 - 0.768 }]] 0.768
+# Both clocks, both resets and the chunk end sit between the halves. The core clock runs west from here
+# to the hub of its tree east of the switch (the plan, Top clock distribution).
+set middle_pins [list core_rst_n core_clk cfg_rst_n cfg_clk m_rec_chunk_done]
+place_pin_row $middle_pins east M4 [on_track [expr { $die_height / 2 - 2 * 0.768 }]] 0.768
 
 # REGISTER BLOCK ON THE NORTH EDGE
 set axil_pins {}
@@ -70,13 +71,6 @@ lappend axil_pins {*}[bus_bits s_axil_rdata 0 32] {*}[bus_bits s_axil_rresp 0 2]
 set axil_pitch 0.192
 set axil_start [expr { $die_width - 2.0 - [llength $axil_pins] * $axil_pitch }]
 place_pin_row $axil_pins north M5 [on_track $axil_start] $axil_pitch
-
-# CORE CLOCK AND RESET
-# They enter on the north edge over the channel between the north slices, which leads the clock
-# straight down to the switch band.
-lassign [dict get $places u_slice1] slice1_x slice1_y
-set channel_middle [expr { ($slice0_x + [dict get $outline slice_width] + $slice1_x) / 2 }]
-place_pin_row [list core_rst_n core_clk] north M5 [on_track [expr { $channel_middle - 0.384 }]] 0.768
 
 # SCAN ON THE SOUTH EDGE
 set scan_pins [list scan_en]

@@ -7,20 +7,3 @@
 # global routing of the balanced tree ends with no overflow.
 set_global_routing_layer_adjustment M3 0.1
 set_global_routing_layer_adjustment M5 0.1
-
-# ROUTES AFTER REPAIR
-# Repair at global route adds a few hundred buffers, and the incremental
-# routes of their nets (inside repair and after it) have no negotiation passes
-# of their own: they stopped the stage on GRT-0232. Every global route of the
-# top may therefore end with overflow. The routes after repair write it to
-# congestion_post_repair_design.rpt and congestion_post_repair_timing.rpt,
-# which are read before the detailed route is judged.
-if { [info commands grt_global_route_stock] == "" } {
-  rename global_route grt_global_route_stock
-  proc global_route { args } {
-    if { [lsearch -exact $args -allow_congestion] < 0 } {
-      lappend args -allow_congestion
-    }
-    return [uplevel 1 [list grt_global_route_stock {*}$args]]
-  }
-}

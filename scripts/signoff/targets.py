@@ -23,6 +23,8 @@ HOLD_AREA_LIMIT = 10.0
 UTILIZATION = {"drp_slice": 52.0, "drp_switch": 46.0}
 UTILIZATION_TOLERANCE = 1.0
 CHANNEL_LIMIT_UM = 12.0
+# Cells that a plain channel may hold: repeaters, clock buffers, taps, fill and decaps.
+CHANNEL_CELLS = ("BUF", "INV", "HB", "TAPCELL", "FILLER", "DECAP")
 RESERVED_LAYER = "M7"
 RESERVED_EVERY = 3
 CHAIN_LIMIT = 300
@@ -173,13 +175,38 @@ def check_channels(report, block):
                 strip[axis], strip[axis + 2] = near[axis + 2], far[axis]
                 strip[other], strip[other + 2] = low, high
                 if not meets(strip, (first, second)):
-                    channels.append((gap / dbu, first, second, "vertical" if axis == 0 else "horizontal"))
+                    channels.append((gap / dbu, first, second, "vertical" if axis == 0 else "horizontal",
+                                     tuple(strip)))
     if not channels:
         raise Failed("no channel between partitions was found")
     widest = max(channels)
-    listing = ", ".join(f"{first}-{second} {width:.2f}" for width, first, second, _ in sorted(channels))
+    listing = ", ".join(f"{first}-{second} {width:.2f}" for width, first, second, _, _ in sorted(channels))
     report.figure("widest channel", f"{widest[0]:.2f} um", f"<= {CHANNEL_LIMIT_UM:.0f} um",
                   widest[0] <= CHANNEL_LIMIT_UM, listing)
+
+    # A plain channel holds only the repeaters and clock buffers of the wires through it, besides taps
+    # and fill.
+    area = {index: 0.0 for index in range(len(channels))}
+    logic = {index: [] for index in range(len(channels))}
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if master.getName() in PARTITIONS or master.getType() != "CORE":
+            continue
+        box = inst.getBBox()
+        x = (box.xMin() + box.xMax()) / 2
+        y = (box.yMin() + box.yMax()) / 2
+        for index, channel in enumerate(channels):
+            strip = channel[4]
+            if strip[0] <= x < strip[2] and strip[1] <= y < strip[3]:
+                area[index] += area_um2(master, dbu)
+                if not master.getName().startswith(CHANNEL_CELLS):
+                    logic[index].append(inst.getName())
+                break
+    for index, (width, first, second, _, _) in enumerate(channels):
+        cells = logic[index]
+        report.figure(f"cells in channel {first}-{second}", f"{area[index]:.1f} um2",
+                      "repeaters, clock buffers, taps and fill only", not cells,
+                      f"{len(cells)} other cells, first {cells[0]}" if cells else "")
 
 
 # M7 RESERVATION
