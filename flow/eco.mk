@@ -32,3 +32,29 @@ switch-eco:
 # take the routed database of the variant base.
 top-eco:
 	$(call eco,civet_drp,a0,base,eco)
+
+# ==== B0 stepping ============================================================
+
+# One B0 round of a routed level: $(1) level, $(2) variant read, $(3) settings
+# file in flow/$(1). It is the A0 round with the B0 constraints, which the
+# stage reads from LEVEL_SDC and writes into 6_1_fill.sdc, and it always
+# writes the variant b0. It fails when the instances touched since the
+# variant read exceed the specification's share, or when a frozen macro,
+# supply wire or clock net has changed.
+define eco_b0
+@test -f $(call variant_results,$(1),$(2))/6_final.odb || { echo "$(1) has no routed database in $(2)"; exit 1; }
+$(call orfs,$(1),FLOW_VARIANT=b0 run RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl \
+	RUN_LOG_NAME_STEM=6_0_eco ECO_SOURCE=$(call variant_results,$(1),$(2))/6_final.odb \
+	ECO_SETTINGS=$(CURDIR)/flow/$(1)/$(3).tcl LEVEL_SDC=$(CURDIR)/sdc/$(1).func.b0.sdc)
+cp $(call variant_results,$(1),b0)/6_1_fill.sdc $(call variant_results,$(1),b0)/6_final.sdc
+$(call orfs,$(1),FLOW_VARIANT=b0 do-6_report do-gds)
+python3 scripts/signoff/touched.py $(1) --start $(call variant_results,$(1),$(2))/6_final.odb \
+	--final $(call variant_results,$(1),b0)/6_final.odb
+endef
+
+# The slice's round starts from its signed-off A0 database. Its detailed
+# route needs the incremental mode of the ECO stage, which keeps every
+# untouched wire.
+.PHONY: slice-eco-b0
+slice-eco-b0:
+	$(call eco_b0,drp_slice,a0,eco_b0)

@@ -1,0 +1,78 @@
+include = "signoff/drp_switch.limits.toml"
+design = "designs/drp_switch.json"
+patience = 3
+
+# The B0 rounds write the variant b0. A run with -D variant=a0 judges the A0
+# database against the B0 constraints.
+[vars]
+variant = "b0"
+
+[files]
+synth = "build/drp_switch/results/asap7/drp_switch/base/1_2_yosys.v"
+odb = "build/drp_switch/results/asap7/drp_switch/$variant/6_final.odb"
+gds = "build/drp_switch/results/asap7/drp_switch/$variant/6_final.gds"
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["macros/fakeregfile_64x64.v"]
+
+[[mode]]
+name = "func"
+sdc = ["sdc/drp_switch.func.b0.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["sdc/drp_switch.shift.b0.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and chains are stitched after global placement"
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+# Partition budgets: every boundary port is a flop on each side with the top wire
+# between, and each side keeps 300 ps of the 909 ps period (the plan, Timing budgets).
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.582]
+output_ns = [0.0, 0.582]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+# In shift mode the scan ports take half of the 10 ns period.
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 0.582]
+output_ns = [0.0, 0.582]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+# FREEZE
+# The ECO starts from the routed A0 front end. Macro places, the supply wiring and
+# the wires of the clock nets have no key here, because a layer can only be
+# frozen whole, so scripts/signoff/touched.py compares them.
+[frozen]
+start = "build/drp_switch/results/asap7/drp_switch/a0/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "logic", "clock_tree"]
+
+# B0 GOALS
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.0
+
+# A0 has 33,765 instances without fillers and taps, so 4% is 1,350. A resized
+# cell that also moves counts twice here, which makes the bound conservative.
+[[goal]]
+figure = "touched_instances"
+value = "cells_added + cells_removed + cells_resized + cells_moved"
+max = 1350
