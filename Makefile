@@ -149,6 +149,7 @@ include model/model.mk
 include flow/civet_drp/civet_drp.mk
 -include flow/signoff.mk
 -include flow/eco.mk
+-include flow/handoff.mk
 
 # ==== CI =====================================================================
 # CI judges the slice on its globally placed database and the other levels on

@@ -243,11 +243,11 @@ Both clock ports enter on the east edge at the die's middle height, between the 
    * - pin
      - position at the top
    * - ``u_slice0/core_clk``, ``u_slice1/core_clk``
-     - south edge of the slice, x = 94.1 and 274.7 um, y = 181.4 um
+     - south edge of the slice, x = 104.9 and 285.5 um, y = 181.4 um
    * - ``u_slice2/core_clk``, ``u_slice3/core_clk``
-     - north edge of the slice, x = 94.1 and 274.7 um, y = 103.1 um
+     - north edge of the slice, x = 104.9 and 285.5 um, y = 103.1 um
    * - ``u_switch/core_clk``
-     - north edge of the front end, x = 184.8 um, y = 170.6 um
+     - north edge of the front end, x = 195.6 um, y = 170.6 um
 
 ``core_clk`` runs west from its port through a chain of repeaters to the hub, a buffer just east of the front end at the die's middle height. Three trunks leave the hub on fixed paths, none of which crosses a partition:
 
@@ -350,7 +350,7 @@ The front end's eight pools sit in the middle of its length, so that the crossba
 Top regions
 ~~~~~~~~~~~
 
-The top places the two north slices, the front end and the two south slices in a column of three rows against a west strip of 10.8 um, so that the slices' east edges stand at x = 359.964 um. The width that the 3:2 outline adds goes to the east region, 67.7 um wide over the full height, which holds the top's own logic next to its pins: the record FIFOs and output retiming of lanes 0 to 3 in its north half and of lanes 4 to 7 in its south half, and the register block and chunk sequencer at its north end, under the AXI4-Lite pins. The input stage stands in the west strip beside the stream pins. The region east of the front end (x 269.0 to 360.0 um, y 114.5 to 170.6 um) is a logic region too, not a channel. It joins the east region and holds the clock hub, the nets between the north and south halves, and the top logic that the placer puts next to the record pins of ``u_slice1`` and ``u_slice3``, which face it across the channels (the FIFOs of lanes 2, 3, 6 and 7).
+The top places the two north slices, the front end and the two south slices in a column of three rows against a west strip of 21.6 um, so that the slices' east edges stand at x = 370.764 um. The width that the 3:2 outline adds goes to the west strip and the east region. The west strip holds the input stage beside the stream pins; at 10.8 um the placer spread the input stage into the north and south strips, and setup missed by 1.26 ns at placement. The east region, 56.9 um wide over the full height, holds the top's own logic next to its pins: the record FIFOs and output retiming of lanes 0 to 3 in its north half and of lanes 4 to 7 in its south half, and the register block and chunk sequencer at its north end, under the AXI4-Lite pins. The region east of the front end (x 279.8 to 370.8 um, y 114.5 to 170.6 um) is a logic region too, not a channel. It joins the east region and holds the clock hub, the nets between the north and south halves, and the top logic that the placer puts next to the record pins of ``u_slice1`` and ``u_slice3``, which face it across the channels (the FIFOs of lanes 2, 3, 6 and 7).
 
 .. list-table::
    :header-rows: 1
@@ -359,21 +359,21 @@ The top places the two north slices, the front end and the two south slices in a
      - size
      - area
    * - east region
-     - 67.7 x 284.0 um
-     - 19,230 um2
+     - 56.9 x 284.0 um
+     - 16,170 um2
    * - east of the front end
      - 91.0 x 56.2 um
      - 5,110 um2
    * - west strip
-     - 10.8 x 284.0 um
-     - 3,070 um2
+     - 21.6 x 284.0 um
+     - 6,140 um2
    * - top's cells (third routed top, after the tree stage)
      -
      - about 5,200 um2
 
-The channels are kept for wires. The north channel (10.8 um) and the south channel (11.3 um) run the full length of the slices, from the west strip to x = 359.964 um, and the channels between the two slices of a row are 12.0 um wide. Each channel gets a soft placement blockage in the floorplan script, so the global placer puts no cell in it, while repeaters and clock buffers that a wire through it needs can still be legalized there. The targets check reports the cell area inside each channel.
+The channels are kept for wires. The north channel (10.8 um) and the south channel (11.3 um) run the full length of the slices, from the west strip to x = 370.764 um, and the channels between the two slices of a row are 12.0 um wide. Each channel gets a placement blockage in the floorplan script, so the global placer puts no cell in it. The blockage turns soft after global placement, so that repeaters and clock buffers that a wire through a channel needs can still be legalized there. The targets check reports the cell area inside each channel.
 
-Track demand through the north channel, where it is highest (between x = 179 and 269 um): the 164 record nets of ``u_slice0``, the 48 scan nets of the front end and the 32 of ``u_slice0`` on their way to the south edge, about 10 control nets and the clock trunk, about 255 nets in all. The channel has 280 horizontal tracks on M2, 225 on M4 and 168 on M6, about 500 after the global router's adjustment of 0.25, so the demand is about half. The south channel carries the same for ``u_slice2``.
+Track demand through the north channel, where it is highest (between x = 190 and 280 um): the 164 record nets of ``u_slice0``, about 10 control nets and the clock trunk, about 180 nets in all, since the scan nets of the front end and the north slices leave by the north edge. The channel has 280 horizontal tracks on M2, 225 on M4 and 168 on M6, about 500 after the global router's adjustment of 0.25, so the demand is about a third. The south channel carries the same for ``u_slice2``. A chain's scan pins stand on the edge on the side of its partition's scan ports, because a net between the halves must go round the front end: with every scan pin on the south edge, a repair buffer of a north chain was legalized south of the front end, and the incremental global route of its net ended with overflow.
 
 Pins per edge:
 
@@ -393,22 +393,27 @@ Pins per edge:
      - M4, 0.288 um (clocks 0.768 um)
      - 94.5 um for each half, moved off its channel's centre as far as needed to leave the middle 4 um to the five clock and reset pins (north half y 144.6 to 239.0 um, south half 46.1 to 140.6 um)
    * - north
-     - 104 (AXI4-Lite)
+     - 104 (AXI4-Lite); 112 (scan chains of the front end and the north slices)
      - M5, 0.192 um
-     - 20 um at the north-east corner
+     - 20 um at the north-east corner; 21.5 um over the channel between the north slices
    * - south
-     - 241 (scan)
+     - 129 (scan chains of the top and the south slices, ``scan_en``)
      - M5, 0.192 um
-     - 46 um in the middle
+     - 24.8 um over the channel between the south slices
 
 Partitions route on M1 to M6 and the top on M1 to M7. M7 is vertical, so nothing at the top crosses a partition from east to west. East-west top wiring uses the two channels, and north-south top wiring was planned on M7 over the partitions. As built, global routing gives M7 no capacity over a partition (``runs/civet_drp_clock_feeds.rst``), so no top wire crosses one: a net between the north and south halves goes through the region east of the front end or through the west strip. The chip's DMA fabric takes every third M7 track over the whole outline, which the top blocks by script for signals and supplies alike.
 
 Power
 -----
 
-Partitions have M1 and M2 rails, M5 and M6 straps, and macro grids over their SRAMs. Their supply pins are their M6 straps. The top adds single-track M7 straps on unreserved tracks, joined to the partitions' M6 by V6, and its supply pins are those M7 straps. The top's own cells in the strips, channels and the east region have M1 and M2 rails, joined by via stacks to every M7 strap that crosses them.
+Partitions have M1 and M2 rails, M5 and M6 straps, and macro grids over their SRAMs. Their supply pins are their M6 straps. The top's supply pins are its M7 straps, on unreserved tracks only:
 
-The 3% static IR limit is split as 1.5% for the top, to the partition pins, and 1.5% inside each partition, because the drops add. A partition's IR run feeds it over its M6 straps, which the top's M7 straps join every 5.376 um. The top's run takes the chip's supply mesh above it as M8 straps every 43.2 um, which join each M7 strap where they cross it, so the feed points are those crossings (``scripts/power_sources.py`` writes them into the top's sign-off configuration). IR runs take 3 mW for each ``fakeram_256x64`` and 2 mW for each ``fakeregfile_64x64``, accessed every cycle.
+- over the strips, channels and the east region, one single-track strap per net every 5.376 um, joined by via stacks to the M1 and M2 rails of the top's own cells;
+- over each partition, a VSS and a VDD strap on every pair of unreserved tracks (every third track stays the DMA fabric's), reaching 12 um past the partition into the channels so that the straps of facing partitions meet, and joined to every M6 pin that they cross by V6.
+
+One single-track strap per net every 5.376 um (12.5 ohm/um) could not carry a partition's current: the third routed top read 33.3% at the middle of the front end, and about 19% with the front end's current spread over its pins (``runs/civet_drp_ir_1.rst``). The straps over the partitions leave M7 there to the supplies, which costs nothing, since the top routes no signal over a partition.
+
+The 3% static IR limit is split as 1.5% for the top, to the partition pins, and 1.5% inside each partition, because the drops add. A partition's IR run feeds it over its M6 straps, which the top's M7 straps join on every unreserved track pair. The top's run takes the chip's supply mesh above it as M8 straps every 43.2 um, which join each M7 strap where they cross it, so the feed points are those crossings (``scripts/power_sources.py`` writes them into the top's sign-off configuration). IR runs take 3 mW for each ``fakeram_256x64`` and 2 mW for each ``fakeregfile_64x64``, accessed every cycle.
 
 Timing budgets
 --------------

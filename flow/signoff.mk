@@ -27,7 +27,9 @@ PARTITION_THREADS = $(shell echo $$(( $(THREADS) / 2 > 0 ? $(THREADS) / 2 : 1 ))
 CHECK_THREADS = $(shell echo $$(( $(THREADS) / 4 > 0 ? $(THREADS) / 4 : 1 )))
 SIGNOFF_STEPS := signoff-build-drp_slice signoff-build-drp_switch signoff-build-civet_drp \
 	$(foreach level,$(SIGNOFF_LEVELS),signoff-run-$(level) signoff-checks-$(level)) \
-	signoff-flat-timing signoff-fourstate
+	signoff-flat-timing signoff-fourstate signoff-handoff-a0 \
+	$(foreach level,$(SIGNOFF_LEVELS),signoff-build-$(level)-b0 signoff-run-$(level)-b0 signoff-checks-$(level)-b0) \
+	signoff-flat-timing-b0
 
 .PHONY: signoff $(SIGNOFF_STEPS)
 signoff:
@@ -78,6 +80,58 @@ signoff-flat-timing:
 signoff-fourstate:
 	$(call signoff_step,fourstate,bash scripts/fourstate.sh)
 
+# Hand-off views of every level, once every level is built.
+signoff-handoff-a0: signoff-build-civet_drp
+	$(call signoff_step,handoff-a0,$(MAKE) -j1 --no-print-directory THREADS=$(CHECK_THREADS) handoff REVISION=a0)
+
+# ==== B0 stepping in make signoff ============================================
+# Each level's B0 round starts from its A0 build and writes the variant b0.
+# The partitions' rounds also write their B0 views into build/views/b0, which
+# the top's round and its B0 sign-off configuration read. A round whose make
+# target is missing fails its step, and every later B0 step of that level
+# then fails on the missing database.
+B0_ROUND_drp_slice := slice-eco-b0
+B0_ROUND_drp_switch := switch-eco-b0
+B0_ROUND_civet_drp := top-eco-b0
+
+signoff-build-drp_slice-b0: signoff-build-drp_slice
+signoff-build-drp_switch-b0: signoff-build-drp_switch
+signoff-build-civet_drp-b0: signoff-build-civet_drp signoff-build-drp_slice-b0 signoff-build-drp_switch-b0
+
+signoff-build-drp_slice-b0 signoff-build-drp_switch-b0:
+	$(call signoff_step,$(patsubst signoff-%,%,$@),\
+		$(MAKE) -j1 --no-print-directory THREADS=$(PARTITION_THREADS) $(B0_ROUND_$(patsubst signoff-build-%-b0,%,$@)) && \
+		$(MAKE) -j1 --no-print-directory THREADS=$(PARTITION_THREADS) \
+		$(patsubst drp_%,%,$(patsubst signoff-build-%-b0,%,$@))-views FLOW_VARIANT=b0 VIEWS=$(BUILD)/views/b0 VIEW_REVISION=b0)
+signoff-build-civet_drp-b0:
+	$(call signoff_step,build-civet_drp-b0,$(MAKE) -j1 --no-print-directory $(B0_ROUND_civet_drp))
+
+signoff-run-drp_slice-b0 signoff-checks-drp_slice-b0: signoff-build-drp_slice-b0
+signoff-run-drp_switch-b0 signoff-checks-drp_switch-b0: signoff-build-drp_switch-b0
+signoff-run-civet_drp-b0 signoff-checks-civet_drp-b0 signoff-flat-timing-b0: signoff-build-civet_drp-b0
+
+signoff-run-drp_slice-b0 signoff-run-drp_switch-b0:
+	$(call signoff_step,$(patsubst signoff-run-%,signoff-%,$@),\
+		signoff run signoff/$(patsubst signoff-run-%-b0,%,$@)_b0.toml \
+		--out build/signoff/$(patsubst signoff-run-%-b0,%,$@)_b0 -j $(CHECK_THREADS))
+signoff-run-civet_drp-b0:
+	$(call signoff_step,signoff-civet_drp-b0,signoff run signoff/civet_drp_b0.toml --out build/signoff/civet_drp_b0 -j $(THREADS))
+
+# B0 own checks of a level: $(1) level, $(2) threads
+define own_checks_b0
+$(call signoff_step,clock-slew-$(1)-b0,THREADS=$(2) scripts/signoff/clock_slew.tcl $(1) --revision b0)
+$(call signoff_step,targets-$(1)-b0,scripts/signoff/targets.py $(1) --revision b0)
+$(call signoff_step,scan-shift-$(1)-b0,THREADS=$(2) scripts/signoff/scan_shift.sh $(1) --revision b0)
+endef
+signoff-checks-drp_slice-b0 signoff-checks-drp_switch-b0:
+	$(call own_checks_b0,$(patsubst signoff-checks-%-b0,%,$@),$(CHECK_THREADS))
+	$(call signoff_step,scan-inputs-$(patsubst signoff-checks-%,%,$@),\
+		python3 scripts/signoff/scan_inputs.py $(patsubst signoff-checks-%-b0,%,$@) --revision b0)
+signoff-checks-civet_drp-b0:
+	$(call own_checks_b0,civet_drp,$(CHECK_THREADS))
+signoff-flat-timing-b0:
+	$(call signoff_step,flat-timing-b0,THREADS=$(CHECK_THREADS) scripts/signoff/flat_timing.tcl --revision b0)
+
 # ==== own checks =============================================================
 # Each runs on the final databases that make signoff leaves, one level at a
 # time, and goes on to the next level after a failure.
@@ -100,3 +154,18 @@ check-scan-shift:
 
 check-flat-timing:
 	THREADS=$(THREADS) scripts/signoff/flat_timing.tcl
+
+# Every own check on the B0 databases (variant b0, or sign-off's export in
+# build/signoff/LEVEL_b0), under the B0 constraints
+.PHONY: check-b0
+check-b0:
+	@status=0; for level in $(SIGNOFF_LEVELS); do \
+		THREADS=$(THREADS) scripts/signoff/clock_slew.tcl $$level --revision b0 || status=1; \
+		scripts/signoff/targets.py $$level --revision b0 || status=1; \
+		THREADS=$(THREADS) scripts/signoff/scan_shift.sh $$level --revision b0 || status=1; \
+	done; \
+	for level in drp_slice drp_switch; do \
+		python3 scripts/signoff/scan_inputs.py $$level --revision b0 || status=1; \
+	done; \
+	THREADS=$(THREADS) scripts/signoff/flat_timing.tcl --revision b0 || status=1; \
+	exit $$status

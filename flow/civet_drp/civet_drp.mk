@@ -50,18 +50,3 @@ top-route:
 	$(call orfs,civet_drp,route VIEW_DIR=$(TOP_VIEWS))
 top-gds:
 	$(call orfs,civet_drp,finish VIEW_DIR=$(TOP_VIEWS))
-
-# Hand-off views of the routed top for chip integration: LEF, netlist, Liberty and SPEF per corner
-# (one corner per session, from flow/lib/views.tcl), the routed GDS and the constraints of both modes.
-# It reads what top-gds built and is not a step of make signoff.
-HANDOFF ?= $(BUILD)/handoff
-top_handoff_view = $(call orfs,civet_drp,run RUN_SCRIPT=$(CURDIR)/flow/lib/views.tcl \
-	RUN_LOG_NAME_STEM=7_handoff_$(1) VIEW_CORNER=$(1) VIEW_DIR=$(TOP_VIEWS) HANDOFF_DIR=$(HANDOFF))
-
-.PHONY: top-handoff
-top-handoff:
-	$(call top_handoff_view,slow)
-	$(call top_handoff_view,typical)
-	$(call top_handoff_view,fast)
-	cp $(call results,civet_drp)/6_final.gds $(HANDOFF)/civet_drp.gds
-	cp sdc/civet_drp.func.sdc sdc/civet_drp.shift.sdc $(HANDOFF)/

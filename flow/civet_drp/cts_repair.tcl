@@ -1,4 +1,5 @@
 source $::env(FLOW_LIB)/clock.tcl
+source [file join [file dirname [info script]] clock_trunk.tcl]
 
 proc clock_input_of { inst } {
   foreach iterm [$inst getITerms] {
@@ -7,115 +8,6 @@ proc clock_input_of { inst } {
     }
   }
   return ""
-}
-
-# Nets below a buffer or gate, through buffers. A clock input moved onto one of them closes a loop,
-# which leaves every flop behind it untimed.
-proc clock_fanout_nets { inst } {
-  set nets [dict create]
-  set output [clock_output_of $inst]
-  if { $output == "" || [$output getNet] == "NULL" } {
-    return $nets
-  }
-  set queue [list [$output getNet]]
-  while { [llength $queue] > 0 } {
-    set net [lindex $queue 0]
-    set queue [lrange $queue 1 end]
-    if { [dict exists $nets [$net getName]] } {
-      continue
-    }
-    dict set nets [$net getName] 1
-    foreach iterm [$net getITerms] {
-      if { [$iterm isInputSignal] && [clock_is_buffer [[$iterm getInst] getMaster]] } {
-        set next [clock_output_of [$iterm getInst]]
-        if { $next != "" && [$next getNet] != "NULL" } {
-          lappend queue [$next getNet]
-        }
-      }
-    }
-  }
-  return $nets
-}
-
-# Free-tree taps for moved inputs: partition feeds never, and leaf nets only where asked, since a
-# leaf buffer on another leaf net can end up driving itself.
-proc clock_tap_list { port_name with_leaves } {
-  set leaf_nets {}
-  foreach leaf [clock_free_leaves $port_name] {
-    lappend leaf_nets [[lindex $leaf 0] getName]
-  }
-  set taps {}
-  foreach tap [clock_taps $port_name] {
-    lassign $tap net driver arrival
-    if { [string match "clock_partition_*" [$driver getName]] || [string match "clock_gate_feed_*" [$driver getName]] \
-      || [string match "clock_branch_*" [$driver getName]] } {
-      continue
-    }
-    if { !$with_leaves && [lsearch -exact $leaf_nets [$net getName]] >= 0 } {
-      continue
-    }
-    lappend taps $tap
-  }
-  return $taps
-}
-
-# Moves a clock input to the tap within reach whose arrival brings its sinks closest to the target.
-# Nothing is moved when no tap is within reach, so no wire longer than the reach is made, and a tap
-# that already drives a dozen pins is passed over, since its slew would rise past the limit.
-proc clock_retap_near { input sinks target taps reach } {
-  set block [ord::get_db_block]
-  set wanted [expr { [clock_arrival $input] - ([clock_mean_arrival $sinks] - $target) }]
-  lassign [[$input getInst] getLocation] x y
-  set below [clock_fanout_nets [$input getInst]]
-  set best ""
-  foreach tap $taps {
-    lassign $tap net driver arrival
-    if { $driver == [$input getInst] || [dict exists $below [$net getName]] } {
-      continue
-    }
-    lassign [$driver getLocation] tap_x tap_y
-    set distance [expr { (abs($tap_x - $x) + abs($tap_y - $y)) / double([$block getDbUnitsPerMicron]) }]
-    if { $distance > $reach || ([$net getITerms] != "" && [llength [$net getITerms]] > 12) } {
-      continue
-    }
-    if { $best == "" || abs($arrival - $wanted) < abs([lindex $best 2] - $wanted) } {
-      set best $tap
-    }
-  }
-  if { $best != "" && [$input getNet] != [lindex $best 0] } {
-    $input disconnect
-    $input connect [lindex $best 0]
-    return 1
-  }
-  return 0
-}
-
-# Moves every leaf buffer and every clock gate of a clock so that its flops meet the mean of the
-# free flops.
-proc clock_balance_near { port_name reach } {
-  set block [ord::get_db_block]
-  set target [clock_mean_arrival [clock_flops_of [clock_free_leaves $port_name]]]
-  set upper_taps [clock_tap_list $port_name 0]
-  set moved 0
-  foreach leaf [clock_free_leaves $port_name] {
-    set driver [lindex $leaf 1]
-    incr moved [clock_retap_near [clock_input_of $driver] \
-      [clock_branch_flops [clock_output_of $driver]] $target $upper_taps $reach]
-  }
-  if { $port_name == "core_clk" } {
-    set all_taps [clock_tap_list $port_name 1]
-    foreach inst [$block getInsts] {
-      if { [clock_is_gate [[$inst getMaster] getName]] } {
-        set sinks [clock_branch_flops [$inst findITerm GCLK]]
-        if { [llength $sinks] > 0 } {
-          incr moved [clock_retap_near [$inst findITerm CLK] $sinks $target $all_taps $reach]
-        }
-      }
-    }
-  }
-  estimate_parasitics -placement
-  utl::info FLW 978 [format "%s: moved %d leaf buffers and gates, free flops at %.0f ps." $port_name \
-    $moved [clock_mean_arrival [clock_flops_of [clock_free_leaves $port_name]]]]
 }
 
 # Tree buffers of this stage that drive nothing, wherever they hang. The balance step can leave a
@@ -242,54 +134,6 @@ proc clock_pad_tree { port_name target master skipped } {
   return $stages
 }
 
-# Joins a clock input to a tap through repeaters every 45 um on the straight line between them,
-# replacing those of an earlier tap. Returns the input that hangs on the tap.
-proc clock_feed { input tap_net prefix {master ""} } {
-  set block [ord::get_db_block]
-  foreach inst [$block getInsts] {
-    if { [string match "${prefix}_*" [$inst getName]] } {
-      set net [[clock_output_of $inst] getNet]
-      odb::dbInst_destroy $inst
-      if { $net != "NULL" } {
-        odb::dbNet_destroy $net
-      }
-    }
-  }
-  if { [$input getNet] != "NULL" } {
-    $input disconnect
-  }
-  set driver ""
-  foreach iterm [$tap_net getITerms] {
-    if { [$iterm isOutputSignal] } {
-      set driver [$iterm getInst]
-    }
-  }
-  lassign [$driver getLocation] x0 y0
-  lassign [[$input getInst] getLocation] x1 y1
-  set distance [expr { (abs($x1 - $x0) + abs($y1 - $y0)) / double([$block getDbUnitsPerMicron]) }]
-  set count [expr { int($distance / 45.0) }]
-  if { $master == "" } {
-    set master [$driver getMaster]
-  }
-  set net $tap_net
-  set first $input
-  for { set stage 1 } { $stage <= $count } { incr stage } {
-    set repeater [odb::dbInst_create $block $master "${prefix}_$stage"]
-    set fraction [expr { double($stage) / ($count + 1) }]
-    $repeater setLocation [expr { int($x0 + ($x1 - $x0) * $fraction) }] [expr { int($y0 + ($y1 - $y0) * $fraction) }]
-    $repeater setPlacementStatus PLACED
-    [clock_input_of $repeater] connect $net
-    if { $stage == 1 } {
-      set first [clock_input_of $repeater]
-    }
-    set net [odb::dbNet_create $block "${prefix}_net_$stage"]
-    $net setSigType CLOCK
-    [clock_output_of $repeater] connect $net
-  }
-  $input connect $net
-  return $first
-}
-
 # A partition's own tree is the mean of the shortest and longest clock tree path of its slow view. A
 # view written before the partition's tree has a shortest path of 0 and arcs from ideal clocks, so
 # its pin is clocked with the top's flops.
@@ -311,180 +155,286 @@ proc partition_insertion { master } {
   return [expr { ($early + $late) / 2.0 }]
 }
 
-# Clock buffers whose loads see more than the limit take the tree's own type.
-proc clock_upsize_slow { port_name limit master } {
-  set count 0
-  foreach entry [clock_free_nets $port_name] {
-    lassign $entry net driver depth
-    if { $driver == "" || [$driver getMaster] == $master } {
-      continue
-    }
-    set worst 0.0
-    foreach iterm [$net getITerms] {
-      if { [$iterm isInputSignal] } {
-        set worst [expr { max($worst, [get_property [get_pins [$iterm getName]] slew_max]) }]
-      }
-    }
-    if { $worst > $limit } {
-      $driver swapMaster $master
-      incr count
-    }
-  }
-  estimate_parasitics -placement
-  utl::info FLW 980 "$port_name: $count clock buffers over $limit ps upsized."
-}
-
-# Picks the tap for a feed of repeaters to a clock input. The feed is counted at 0.65 ps/um (a BUFx24
-# every 45 um of M5), so the tap is chosen for the arrival that it gives at the input. Taps below the
-# input and nets of more than 16 loads are passed over, and a tap takes two new feeds a pass at most,
-# since its arrival was read before they were added.
-proc clock_retap_far { feed input sinks target taps } {
-  set block [ord::get_db_block]
-  set wanted [expr { [clock_arrival $input] - ([clock_mean_arrival $sinks] - $target) }]
-  lassign [[$input getInst] getLocation] x y
-  set below [clock_fanout_nets [$input getInst]]
-  set best ""
-  set best_cost 0
-  foreach tap $taps {
-    lassign $tap net driver arrival
-    if { $driver == [$input getInst] || [dict exists $below [$net getName]] || [llength [$net getITerms]] > 16 } {
-      continue
-    }
-    if { [dict exists $::clock_tap_use [$net getName]] && [dict get $::clock_tap_use [$net getName]] >= 2 } {
-      continue
-    }
-    lassign [$driver getLocation] tap_x tap_y
-    set distance [expr { (abs($tap_x - $x) + abs($tap_y - $y)) / double([$block getDbUnitsPerMicron]) }]
-    set cost [expr { abs($arrival + 0.65 * $distance - $wanted) + 0.05 * $distance }]
-    if { $best == "" || $cost < $best_cost } {
-      set best $net
-      set best_cost $cost
-    }
-  }
-  if { $best != "" && [$feed getNet] != $best } {
-    $feed disconnect
-    $feed connect $best
-    dict incr ::clock_tap_use [$best getName]
-  }
-}
-
-# Branches of the free tree, top down, whose flops all sit off the target by about the same amount,
-# and every clock gate. Each entry is {unit input flops error}. Feed repeaters and delay stages are
-# passed through, so a branch moved before is found again by its own buffer.
-proc clock_off_branches { port_name target tolerance } {
-  set block [ord::get_db_block]
-  set units {}
-  set queue [list [[$block findBTerm $port_name] getNet]]
+# Clock buffers and gates below a buffer, through buffers and gates, and the flops that they clock.
+proc clock_subtree { buffer } {
+  set drivers {}
+  set flops {}
+  set queue [list $buffer]
   while { [llength $queue] > 0 } {
-    set net [lindex $queue 0]
+    set inst [lindex $queue 0]
     set queue [lrange $queue 1 end]
-    foreach iterm [$net getITerms] {
+    set output [clock_output_of $inst]
+    if { $output == "" || [$output getNet] == "NULL" } {
+      continue
+    }
+    foreach iterm [[$output getNet] getITerms] {
       if { ![$iterm isInputSignal] } {
         continue
       }
-      set inst [$iterm getInst]
-      if { ![clock_is_buffer [$inst getMaster]] } {
+      set load [$iterm getInst]
+      set master [$load getMaster]
+      if { [clock_is_buffer $master] || [clock_is_gate [$master getName]] } {
+        if { [clock_is_gate [$master getName]] && [$iterm getMTerm] != [$master findMTerm CLK] } {
+          continue
+        }
+        # The tree builder's dummy loads drive nothing.
+        set load_output [clock_output_of $load]
+        if { $load_output == "" || [$load_output getNet] == "NULL" } {
+          continue
+        }
+        lappend drivers $load
+        lappend queue $load
+      } elseif { [string match "*DFF*" [$master getName]] || [string match "SDF*" [$master getName]] } {
+        lappend flops $iterm
+      }
+    }
+  }
+  return [list $drivers $flops]
+}
+
+# Buffers below a buffer through buffers only, which all carry the free-running clock, and the clock
+# gates that hang on them.
+proc clock_free_subtree { buffer } {
+  set buffers {}
+  set gates {}
+  set queue [list $buffer]
+  while { [llength $queue] > 0 } {
+    set inst [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [[[clock_output_of $inst] getNet] getITerms] {
+      if { ![$iterm isInputSignal] } {
         continue
       }
-      set output [clock_output_of $inst]
+      set load [$iterm getInst]
+      set master [$load getMaster]
+      set output [clock_output_of $load]
       if { $output == "" || [$output getNet] == "NULL" } {
         continue
       }
-      if { [string match "clock_branch_*" [$inst getName]] } {
-        lappend queue [$output getNet]
-        continue
-      }
-      set flops [clock_branch_flops $output]
-      set errors {}
-      foreach flop $flops {
-        lappend errors [expr { [clock_arrival $flop] - $target }]
-      }
-      set errors [lsort -real $errors]
-      set count [llength $errors]
-      if { $count > 0 && [lindex $errors [expr { $count * 9 / 10 }]] - [lindex $errors [expr { $count / 10 }]] < 2.0 * $tolerance } {
-        set error [expr { [clock_mean_arrival $flops] - $target }]
-        if { abs($error) > $tolerance } {
-          lappend units [list $inst $iterm $flops $error]
-        }
-      } else {
-        lappend queue [$output getNet]
+      if { [clock_is_gate [$master getName]] } {
+        lappend gates $load
+      } elseif { [clock_is_buffer $master] } {
+        lappend buffers $load
+        lappend queue $load
       }
     }
   }
-  if { $port_name == "core_clk" } {
-    foreach inst [$block getInsts] {
-      if { [clock_is_gate [[$inst getMaster] getName]] } {
-        set flops [clock_branch_flops [$inst findITerm GCLK]]
-        if { [llength $flops] > 0 } {
-          set error [expr { [clock_mean_arrival $flops] - $target }]
-          if { abs($error) > $tolerance } {
-            lappend units [list $inst [$inst findITerm CLK] $flops $error]
-          }
-        }
-      }
-    }
-  }
-  return $units
+  return [list $buffers $gates]
 }
 
-# Early branches get delay stages in front of their input, late ones are fed from an earlier tap
-# through repeaters. Stage delay is measured on the first early branch of each pass.
-proc clock_balance_branches { port_name target master passes } {
-  set block [ord::get_db_block]
-  for { set pass 0 } { $pass < $passes } { incr pass } {
-    clock_upsize_slow $port_name 70.0 $master
-    set units [clock_off_branches $port_name $target 10.0]
-    set taps [clock_tap_list $port_name 1]
-    set ::clock_tap_use [dict create]
-    set stage_delay 0.0
-    set early 0
-    set late 0
-    foreach unit $units {
-      lassign $unit inst input flops error
-      set name "clock_branch_[$inst getId]"
-      if { $error < 0 } {
-        if { $stage_delay == 0.0 } {
-          clock_delay_chain [$input getNet] [list $input] $master 1 "${name}_delay_$pass"
-          estimate_parasitics -placement
-          set stage_delay [expr { [clock_mean_arrival $flops] - $target - $error }]
-          set error [expr { $error + $stage_delay }]
-          if { $stage_delay < 2.0 } {
-            set stage_delay 0.0
-            continue
-          }
-        }
-        set count [expr { int(round(-$error / $stage_delay)) }]
-        if { $count > 0 } {
-          clock_delay_chain [$input getNet] [list $input] $master $count "${name}_delay_${pass}_more"
-        }
-        incr early
-      } else {
-        set feed_stage [$block findInst "${name}_feed_1"]
-        set feed $input
-        if { $feed_stage != "NULL" } {
-          set feed [clock_input_of $feed_stage]
-        }
-        clock_retap_far $feed $input $flops $target $taps
-        clock_feed $input [$feed getNet] "${name}_feed" $master
-        incr late
+# The flops that hang straight on each free-tree net of a flop group, and each clock gate's branch,
+# are padded with delay stages until they meet the group's latest branch. Stages only add delay, so no
+# branch moves another. One stage goes in first and its delay sets the rest. Stages that drive flops
+# are of the tree's own type, and those in front of a gate are small.
+proc clock_pad_group { group buffer flop_master gate_master } {
+  lassign [clock_free_subtree $buffer] buffers gates
+  set branches {}
+  foreach driver [concat [list $buffer] $buffers] {
+    set net [[clock_output_of $driver] getNet]
+    set flops {}
+    foreach iterm [$net getITerms] {
+      if { [$iterm isInputSignal] && [string match "SDF*" [[[$iterm getInst] getMaster] getName]] } {
+        lappend flops $iterm
       }
     }
-    detailed_placement
-    estimate_parasitics -placement
-    clock_remove_idle_buffers $port_name
-    utl::info FLW 981 [format "%s pass %d: %d early and %d late branches moved, free flops at %.0f ps." \
-      $port_name $pass $early $late [clock_mean_arrival [clock_flops_of [clock_free_leaves $port_name]]]]
+    if { [llength $flops] > 0 } {
+      lappend branches [list $net $flops $flops $flop_master]
+    }
   }
-  clock_upsize_slow $port_name 70.0 $master
+  foreach gate $gates {
+    set sinks [lindex [clock_subtree $gate] 1]
+    set input [$gate findITerm CLK]
+    if { [llength $sinks] > 0 } {
+      lappend branches [list [$input getNet] [list $input] $sinks $gate_master]
+    }
+  }
+  # The target is the arrival below which nine in ten of the group's flops lie, so that a few late
+  # branches (a long leaf wire, a far gate) do not pull the whole group after them. They are listed.
+  set before [clock_mean_arrival [lindex [clock_subtree $buffer] 1]]
+  set weighted {}
+  set flop_count 0
+  foreach branch $branches {
+    set arrival [clock_mean_arrival [lindex $branch 2]]
+    lappend weighted [list $arrival [llength [lindex $branch 2]] [[lindex $branch 0] getName]]
+    incr flop_count [llength [lindex $branch 2]]
+  }
+  set weighted [lsort -real -index 0 $weighted]
+  set counted 0
+  set target 0.0
+  foreach entry $weighted {
+    incr counted [lindex $entry 1]
+    set target [lindex $entry 0]
+    if { $counted >= 0.9 * $flop_count } {
+      break
+    }
+  }
+  foreach entry [lrange $weighted end-2 end] {
+    lassign $entry arrival count net_name
+    if { $arrival > $target + 10.0 } {
+      utl::info FLW 991 [format "%s: late branch on %s, %d flops at %.0f ps against %.0f ps." \
+        $group $net_name $count $arrival $target]
+    }
+  }
+
+  set early_branches {}
+  foreach branch $branches {
+    set arrival [clock_mean_arrival [lindex $branch 2]]
+    if { $target - $arrival >= 10.0 } {
+      lappend early_branches [concat $branch [list $arrival]]
+    }
+  }
+  set index 0
+  foreach branch $early_branches {
+    lassign $branch net loads sinks master arrival
+    clock_delay_chain $net $loads $master 1 "clock_pad_${group}_${index}_0"
+    incr index
+  }
+  estimate_parasitics -placement
+  set stages $index
+  set index 0
+  foreach branch $early_branches {
+    lassign $branch net loads sinks master arrival
+    set now [clock_mean_arrival $sinks]
+    set stage_delay [expr { max(5.0, $now - $arrival) }]
+    set count [expr { int(round(($target - $now) / $stage_delay)) }]
+    if { $count > 0 } {
+      clock_delay_chain [[lindex $loads 0] getNet] $loads $master $count "clock_pad_${group}_${index}_1"
+      incr stages $count
+    }
+    incr index
+  }
+  estimate_parasitics -placement
+  utl::info FLW 978 [format "%s: %d of %d branches padded with %d stages, flops from %.0f to %.0f ps (latest branch %.0f ps)." \
+    $group [llength $early_branches] [llength $branches] $stages $before \
+    [clock_mean_arrival [lindex [clock_subtree $buffer] 1]] $target]
+}
+
+# Buffers in series in front of a tap buffer or pin buffer. Stages are added or taken away until the
+# measured arrival is within half a stage of the target. A first stage is measured alone, and its
+# delay sets the count of the rest. Parasitics are estimated as ::clock_estimate says, so that a
+# balance on global routes stays on them.
+proc clock_chain_to { name buffer measure target master } {
+  set block [ord::get_db_block]
+  set input [clock_input_of $buffer]
+  set stage_delay 0.0
+  for { set round 0 } { $round < 4 } { incr round } {
+    set stages {}
+    foreach inst [$block getInsts] {
+      if { [string match "clock_delay_${name}_*" [$inst getName]] && [clock_is_buffer [$inst getMaster]] } {
+        lappend stages $inst
+      }
+    }
+    set before [eval $measure]
+    set error [expr { $before - $target }]
+    if { $stage_delay == 0.0 } {
+      set count [expr { $error < -5.0 ? 1 : ($error > 5.0 && [llength $stages] > 0 ? -1 : 0) }]
+    } else {
+      set count [expr { int(round(-$error / $stage_delay)) }]
+    }
+    if { $count == 0 || ($count < 0 && [llength $stages] == 0) } {
+      break
+    }
+    # On global routes the changed nets are routed again, since the estimate reads only routed nets.
+    if { $::clock_estimate == "-global_routing" } {
+      global_route -start_incremental
+    }
+    if { $count > 0 } {
+      clock_delay_chain [$input getNet] [list $input] $master $count "clock_delay_${name}_[clock_next_serial $name]"
+    } else {
+      foreach stage [lrange $stages 0 [expr { min(-$count, [llength $stages]) - 1 }]] {
+        clock_drop_stage $stage
+      }
+    }
+    if { $::clock_estimate == "-global_routing" } {
+      global_route -end_incremental -allow_congestion
+    }
+    estimate_parasitics $::clock_estimate
+    set stage_delay [expr { max(3.0, abs([eval $measure] - $before) / abs($count)) }]
+  }
+}
+
+# Takes one buffer out of a chain by odb, which keeps the estimate's state as it is: its loads move to
+# its input net.
+proc clock_drop_stage { inst } {
+  set input_net [[clock_input_of $inst] getNet]
+  set output_net [[clock_output_of $inst] getNet]
+  foreach iterm [$output_net getITerms] {
+    if { [$iterm isInputSignal] } {
+      $iterm disconnect
+      $iterm connect $input_net
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output_net
+}
+
+proc clock_next_serial { name } {
+  global clock_serials
+  if { ![info exists clock_serials($name)] } {
+    set clock_serials($name) 0
+  }
+  return [incr clock_serials($name)]
+}
+
+# Arrival of every flop group and of every partition's registers, and the latest of them.
+proc clock_balance_report { label } {
+  global clock_group_buffers clock_partition_buffers clock_insertions
+  set latest 0.0
+  set lines {}
+  foreach entry $clock_group_buffers {
+    lassign $entry group buffer
+    set arrival [clock_mean_arrival [lindex [clock_subtree $buffer] 1]]
+    set latest [expr { max($latest, $arrival) }]
+    lappend lines [format "%s %.0f" $group $arrival]
+  }
+  foreach entry $clock_partition_buffers {
+    lassign $entry name iterm buffer
+    set arrival [expr { [clock_arrival $iterm] + [dict get $clock_insertions $name] }]
+    set latest [expr { max($latest, $arrival) }]
+    lappend lines [format "%s %.0f" $name $arrival]
+  }
+  utl::info FLW 989 [format "%s: registers at %s ps; latest %.0f ps." $label [join $lines {, }] $latest]
+  return $latest
+}
+
+# Pads every group and partition pin to the target.
+proc clock_balance_all { target master } {
+  global clock_group_buffers clock_partition_buffers clock_insertions
+  foreach entry $clock_group_buffers {
+    lassign $entry group buffer
+    clock_chain_to $group $buffer "clock_mean_arrival \[lindex \[clock_subtree $buffer\] 1\]" $target $master
+  }
+  foreach entry $clock_partition_buffers {
+    lassign $entry name iterm buffer
+    set insertion [dict get $clock_insertions $name]
+    clock_chain_to $name $buffer "expr { \[clock_arrival $iterm\] + $insertion }" $target $master
+  }
 }
 
 set block [ord::get_db_block]
+set_wire_rc -clock -layer M5
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+global clock_group_buffers clock_partition_buffers clock_insertions
+
+# TAPS OF THE TRUNK
+# The tap buffers of clock.tcl, found by name.
+set clock_group_buffers {}
+set clock_partition_buffers {}
+foreach inst [$block getInsts] {
+  if { [regexp {^clock_group_(.*)$} [$inst getName] -> group] } {
+    lappend clock_group_buffers [list $group $inst]
+  } elseif { [regexp {^clock_partition_buffer_(.*)$} [$inst getName] -> name] } {
+    lappend clock_partition_buffers [list $name [[$block findInst $name] findITerm core_clk] $inst]
+  }
+}
+if { [llength $clock_group_buffers] == 0 || [llength $clock_partition_buffers] != 5 } {
+  utl::error FLW 990 "The trunk's tap buffers were not found."
+}
 
 # TREE BUILDER PADDING
-# The tree builder delays the register tree until it meets the gated branches as it built them. The
-# gates are moved onto the register tree below, so that padding would only add latency.
+# The tree builder may pad a tree to meet its gated branches as it built them. The gates are moved
+# within their group below, so that padding would only add latency.
 set padding {}
 foreach inst [$block getInsts] {
   if { [string match "delaybuf_*" [$inst getName]] } {
@@ -499,138 +449,68 @@ utl::info FLW 970 "Removed [llength $padding] delay buffers of the tree builder.
 # LONG CLOCK WIRES
 # The tree builder leaves up to 120 um of M5 between a tree buffer and its leaf buffers, which gave
 # 360 ps of slew at the slow corner. At 19 ohm/um, 50 um of wire into a cluster of leaf buffers stays
-# under 80 ps. The pass comes before any balance, because each repeater shifts its branch.
-estimate_parasitics -placement
+# under 80 ps. The trunk's repeaters stand 45 um apart, so the pass leaves the trunk as it is.
 repair_clock_nets -max_wire_length 50
 detailed_placement
 estimate_parasitics -placement
 
-# CLOCK GATES ONTO THE REGISTER TREE
-# The tree builder clocks the gates from a short tree of its own. Every leaf buffer and gate is moved
-# to the near tap that its flops need, twice, since each move changes the load of two nets.
-clock_balance_near core_clk 40.0
-clock_balance_near core_clk 40.0
-clock_remove_idle_buffers core_clk
-
-# BRANCH BALANCE
-# The long-wire repeaters delay each branch by its own wire, by up to 300 ps on the way to the
-# north-east corner, and the west strip finds no tap in reach that is late enough. Every branch and
-# gate still off the mean of the free flops is padded or fed from afar.
-set tree_master [[$block findInst clkbuf_0_core_clk_regs] getMaster]
-set free_flops [clock_flops_of [clock_free_leaves core_clk]]
-set target [clock_mean_arrival $free_flops]
-clock_balance_branches core_clk $target $tree_master 7
-clock_remove_idle_buffers core_clk
-clock_balance_near cfg_clk 40.0
-clock_balance_near cfg_clk 40.0
-detailed_placement
-estimate_parasitics -placement
-
-# PARTITION BUFFERS
-# Each partition pin gets a buffer of the tree's own type beside it, first on the nearest tap. Its
-# delay from that tap gives the earliest arrival the pin can have, from the root net. The top's flops
-# are then clocked at the latest of their own tree and each partition's earliest arrival plus its
-# own insertion delay.
-global detached_clock_pins
-set root_arrival [clock_arrival [lindex [[clock_root_net core_clk] getITerms] 0]]
-set taps [clock_taps core_clk]
-set partitions {}
-foreach entry $detached_clock_pins {
-  set iterm [lindex $entry 0]
-  set inst [$iterm getInst]
-  set name [$inst getName]
-  set insertion [partition_insertion [[$inst getMaster] getName]]
-  lassign [$iterm getAvgXY] found x y
-  set buffer [odb::dbInst_create $block $tree_master "clock_partition_buffer_$name"]
-  set net [odb::dbNet_create $block "clock_partition_$name"]
-  $net setSigType CLOCK
-  $buffer setLocation [expr { $x - [$tree_master getWidth] / 2 }] $y
-  $buffer setPlacementStatus PLACED
-  [clock_input_of $buffer] connect [lindex [clock_nearest $taps $x $y] 0]
-  [clock_output_of $buffer] connect $net
-  $iterm connect $net
-  lappend partitions [list $name $iterm $buffer $insertion]
-}
-set detached_clock_pins {}
-detailed_placement
-estimate_parasitics -placement
-
-set flops [clock_flops_of [clock_free_leaves core_clk]]
-set core_target [clock_mean_arrival $flops]
-set skipped {}
-foreach partition $partitions {
-  lassign $partition name iterm buffer insertion
-  set input [clock_input_of $buffer]
-  set earliest [expr { $root_arrival + [clock_arrival $iterm] - [clock_arrival $input] }]
-  utl::info FLW 974 [format "%s: earliest pin arrival %.0f ps, own tree %.0f ps." $name $earliest $insertion]
-  set core_target [expr { max($core_target, $earliest + $insertion) }]
-  lappend skipped [$buffer getName]
-}
-utl::info FLW 975 [format "Top flops to be clocked at %.0f ps." $core_target]
-
-# CORE TREE PADDING
-clock_pad_tree core_clk $core_target $tree_master $skipped
-detailed_placement
-estimate_parasitics -placement
-set core_target [clock_mean_arrival $flops]
-
-# PARTITION TAPS
-# Each pin buffer moves to the tap that brings its pin closest to the top's flops less the
-# partition's insertion delay, and gets repeaters from there. Three passes, since the repeaters change
-# the delay of the feed.
-set feeds {}
-foreach partition $partitions {
-  lassign $partition name iterm buffer insertion
-  lappend feeds [clock_input_of $buffer]
-}
-for { set pass 0 } { $pass < 3 } { incr pass } {
-  set taps [clock_tap_list core_clk 1]
-  set ::clock_tap_use [dict create]
-  set next_feeds {}
-  foreach partition $partitions feed $feeds {
-    lassign $partition name iterm buffer insertion
-    clock_retap_far $feed [clock_input_of $buffer] [list $iterm] [expr { $core_target - $insertion }] $taps
-    lappend next_feeds [clock_feed [clock_input_of $buffer] [$feed getNet] "clock_partition_feed_$name" $tree_master]
-  }
-  set feeds $next_feeds
-  detailed_placement
-  estimate_parasitics -placement
-  set core_target [clock_mean_arrival $flops]
-}
-
-# A pin still early gets delay stages in front of its buffer.
-foreach partition $partitions {
-  lassign $partition name iterm buffer insertion
-  set error [expr { [clock_arrival $iterm] + $insertion - $core_target }]
-  if { $error < -15.0 } {
-    set input [clock_input_of $buffer]
-    clock_delay_chain [$input getNet] [list $input] $tree_master 1 "clock_partition_delay_${name}_0"
-    estimate_parasitics -placement
-    set stage_delay [expr { [clock_arrival $iterm] + $insertion - $core_target - $error }]
-    set count [expr { $stage_delay > 2.0 ? int(round(-($error + $stage_delay) / $stage_delay)) : 0 }]
-    if { $count > 0 } {
-      clock_delay_chain [$input getNet] [list $input] $tree_master $count "clock_partition_delay_${name}_1"
-    }
-  }
+# BRANCHES WITHIN THEIR GROUP
+# The tree builder balances each listed net alone, so the gated branches of a group come up to 100 ps
+# after its free flops. Each group is padded to its latest branch.
+set gate_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set tree_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
+foreach entry $clock_group_buffers {
+  lassign $entry group buffer
+  clock_pad_group $group $buffer $tree_master $gate_master
 }
 detailed_placement
 estimate_parasitics -placement
-foreach partition $partitions {
-  lassign $partition name iterm buffer insertion
-  utl::info FLW 976 [format "%s: pin at %.0f ps, registers at about %.0f ps." $name \
-    [clock_arrival $iterm] [expr { [clock_arrival $iterm] + $insertion }]]
+
+# BALANCE ON PLACEMENT ESTIMATES
+# Every flop group and every partition's registers (pin arrival plus the insertion delay of its slow
+# view) are padded to the latest of them.
+set clock_insertions [dict create]
+foreach entry $clock_partition_buffers {
+  lassign $entry name iterm buffer
+  dict set clock_insertions $name [partition_insertion [[[$iterm getInst] getMaster] getName]]
 }
+# The chains are of small buffers, whose stages of about 15 ps keep each tap within 8 ps of the
+# target.
+set chain_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set ::clock_estimate -placement
+set target [clock_balance_report "After the tree builder"]
+clock_balance_all $target $chain_master
+detailed_placement
+estimate_parasitics -placement
+set target [clock_balance_report "Balanced on placement estimates"]
+
+# BALANCE ON GLOBAL ROUTES
+# The design is routed globally once here, only to read the clock wires as the router builds them:
+# the arrivals are read on the routed parasitics and every chain is set again. The route stage routes
+# from scratch, and stops on overflow; this route only estimates, so it may end with some.
+# The stage's session has no routing settings, so the route stage's are repeated here: the platform's
+# layers and adjustment (M2 to M7, clocks from M4), then the top's own (route.tcl).
+set_global_routing_layer_adjustment M2-M7 0.25
+set_routing_layers -signal M2-M7 -clock M4-M7
+source [file join [file dirname [info script]] route.tcl]
+pin_access
+global_route -congestion_iterations 30 -allow_congestion
+estimate_parasitics -global_routing
+set ::clock_estimate -global_routing
+set target [clock_balance_report "Read on global routes"]
+clock_balance_all $target $chain_master
+estimate_parasitics -global_routing
+set target [clock_balance_report "Balanced on global routes"]
+detailed_placement
+estimate_parasitics -placement
 
 # CFG_CLK AGAINST CORE_CLK
-# cfg_clk has its own port and tree, and the tree builder balances each clock alone. Its root is
-# padded until its flops meet the core flops, because the two domains exchange timed paths.
-clock_pad_tree cfg_clk $core_target $tree_master {}
+# cfg_clk has its own port and tree. Its root is padded until its flops meet the core flops, because
+# the two domains exchange timed paths.
+set trunk_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
+clock_pad_tree cfg_clk $target $trunk_master {}
 detailed_placement
 estimate_parasitics -placement
-set cfg_flops [clock_flops_of [clock_free_leaves cfg_clk]]
-utl::info FLW 977 [format "Core flops at %.0f ps, cfg_clk flops at %.0f ps." \
-  [clock_mean_arrival $flops] [clock_mean_arrival $cfg_flops]]
-clock_remove_idle_buffers core_clk
 clock_remove_dangling
 
 # SCAN CHAINS IN CLOCK ORDER

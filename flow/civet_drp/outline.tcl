@@ -1,7 +1,7 @@
 # TOP ARRANGEMENT
 # The slices stand in two rows with the switch between them. North slices are R0 and south slices MX,
 # so that the pin edge of every slice faces the switch.
-set ::top_strip_west 10.8                 ;# stream input stage
+set ::top_strip_west 21.6                 ;# stream input stage
 set ::top_aspect 1.5                      ;# width over height; the east region takes the rest
 set ::top_strip_north 5.4                 ;# port buffers
 set ::top_strip_south 5.4                 ;# port buffers

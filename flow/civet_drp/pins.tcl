@@ -72,11 +72,34 @@ set axil_pitch 0.192
 set axil_start [expr { $die_width - 2.0 - [llength $axil_pins] * $axil_pitch }]
 place_pin_row $axil_pins north M5 [on_track $axil_start] $axil_pitch
 
-# SCAN ON THE SOUTH EDGE
-set scan_pins [list scan_en]
+# SCAN
+# The chains of the partitions that face a channel of the north half (u_slice0, u_slice1 and u_switch,
+# whose scan ports stand on its north edge) come out on the north edge, over the channel between the
+# north slices, and every other chain and scan_en on the south edge over the channel between the south
+# slices. With all of them on the south edge, a repair buffer on a north chain's net was legalized
+# south of the switch, and the global route of that net, which must go round the switch, ended
+# with overflow.
+set block [ord::get_db_block]
+set north_scan {}
+set south_scan [list scan_en]
 for { set chain 0 } { $chain < [llength [get_ports scan_in*]] } { incr chain } {
-  lappend scan_pins "scan_in\[$chain\]" "scan_out\[$chain\]"
+  set side south
+  foreach port [list "scan_in\[$chain\]" "scan_out\[$chain\]"] {
+    set net [[$block findBTerm [string map {\\ {}} $port]] getNet]
+    if { $net == "NULL" } {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if { [lsearch {u_slice0 u_slice1 u_switch} [[$iterm getInst] getName]] >= 0 } {
+        set side north
+      }
+    }
+  }
+  lappend ${side}_scan "scan_in\[$chain\]" "scan_out\[$chain\]"
 }
 set scan_pitch 0.192
-set scan_start [expr { $die_width / 2 - [llength $scan_pins] * $scan_pitch / 2 }]
-place_pin_row $scan_pins south M5 [on_track $scan_start] $scan_pitch
+lassign [dict get $outline channels north_slices] channel_west north_y0 channel_east
+set channel_middle [expr { ($channel_west + $channel_east) / 2 }]
+place_pin_row $north_scan north M5 [on_track [expr { $channel_middle - [llength $north_scan] * $scan_pitch / 2 }]] $scan_pitch
+place_pin_row $south_scan south M5 [on_track [expr { $channel_middle - [llength $south_scan] * $scan_pitch / 2 }]] $scan_pitch
+utl::info FLW 949 "[llength $north_scan] scan pins on the north edge, [llength $south_scan] on the south edge."

@@ -41,7 +41,12 @@ read_spef $view_dir/${level}_$corner.spef
 # own drivers.
 set ::abstract_view 1
 set ::clock_tree_built 1
-source $project/sdc/$level.func.sdc
+# A revision other than A0 has constraints of its own (sdc/LEVEL.func.REVISION.sdc).
+if { [info exists ::env(VIEW_REVISION)] && $::env(VIEW_REVISION) != "a0" } {
+  source $project/sdc/$level.func.$::env(VIEW_REVISION).sdc
+} else {
+  source $project/sdc/$level.func.sdc
+}
 set_propagated_clock [all_clocks]
 
 # VIEWS
