@@ -5,15 +5,18 @@ exec env CLOCK_SLEW_ARGUMENTS="$*" openroad -no_splash -exit -threads ${THREADS:
 source [file join [file dirname [info script]] common.tcl]
 
 set check "CLOCK SLEW"
-set usage "clock_slew.tcl LEVEL \[--odb FILE\] \[--spef FILE, %s for the corner\] \[--limit PS\] \[--out DIR\]"
-set options [check_arguments $check CLOCK_SLEW_ARGUMENTS $usage {odb "" spef "" limit 80 out ""}]
+set usage "clock_slew.tcl LEVEL \[--revision a0|b0\] \[--odb FILE\] \[--spef FILE, %s for the corner\] \[--limit PS\] \[--out DIR\]"
+set options [check_arguments $check CLOCK_SLEW_ARGUMENTS $usage {revision a0 odb "" spef "" limit 80 out ""}]
 set level [dict get $options level]
-lassign [final_layout $level] default_odb - default_spef
+set revision [dict get $options revision]
+set title [expr { $revision eq "a0" ? $level : "$level $revision" }]
+lassign [final_layout $level $revision] default_odb - default_spef
 set odb [file normalize [expr { [dict get $options odb] ne "" ? [dict get $options odb] : $default_odb }]]
 set spef [expr { [dict get $options spef] ne "" ? [dict get $options spef] : $default_spef }]
 set limit [dict get $options limit]
+set folder [expr { $revision eq "a0" ? $level : "${level}_$revision" }]
 set out [file normalize [expr { [dict get $options out] ne "" ? [dict get $options out] \
-                                  : [project_path build/checks/clock_slew/$level] }]]
+                                  : [project_path build/checks/clock_slew/$folder] }]]
 file mkdir $out
 
 # ONE MODE AT ONE CORNER
@@ -22,10 +25,10 @@ file mkdir $out
 if { [info exists ::env(CLOCK_SLEW_SESSION)] } {
   lassign $::env(CLOCK_SLEW_SESSION) mode corner corner_spef
   suppress_message STA 1212
-  read_corner_libs $check $level $corner $out
+  read_corner_libs $check $level $corner $out $revision
   read_db $odb
   read_parasitics $corner_spef
-  apply_mode $check [project_path sdc/$level.$mode.sdc]
+  apply_mode $check [mode_sdc $level $mode $revision]
 
   set annotation $out/${mode}_${corner}_annotation.rpt
   report_parasitic_annotation -report_unannotated > $annotation
@@ -129,7 +132,7 @@ set threads [expr { [info exists ::env(THREADS)] ? $::env(THREADS) : 3 }]
 set failures 0
 set table {}
 foreach mode {func shift} {
-  require_file $check [project_path sdc/$level.$mode.sdc] "constraints"
+  require_file $check [mode_sdc $level $mode $revision] "constraints"
   foreach corner [dict keys $corner_roles] {
     set log $out/${mode}_$corner.log
     set ::env(CLOCK_SLEW_SESSION) [list $mode $corner [dict get $spefs $corner]]
@@ -156,12 +159,12 @@ foreach mode {func shift} {
 }
 unset ::env(CLOCK_SLEW_SESSION)
 
-puts "worst clock slew of $level by mode and corner (limit $limit ps):"
+puts "worst clock slew of $title by mode and corner (limit $limit ps):"
 foreach row $table {
   puts "  $row"
 }
 if { $failures } {
-  puts "$check FAIL: $level, $failures pins over the limit or sessions without a result"
+  puts "$check FAIL: $title, $failures pins over the limit or sessions without a result"
   exit 1
 }
-puts "$check PASS: $level"
+puts "$check PASS: $title"

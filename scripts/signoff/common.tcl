@@ -5,6 +5,7 @@ set flow_home [expr { [info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt
 set kit_dir $flow_home/platforms/asap7
 set levels {drp_slice drp_switch civet_drp}
 set corner_roles {SS slow TT typical FF fast}
+set revisions {a0 b0}
 
 proc check_fail { check message } {
   puts "$check FAIL: $message"
@@ -39,6 +40,9 @@ proc check_arguments { check variable usage defaults { needs_level 1 } } {
     dict set options level [lindex $positional 0]
   } elseif { [llength $positional] } {
     check_fail $check "unexpected argument $positional\nusage: $usage"
+  }
+  if { [dict exists $options revision] && [dict get $options revision] ni $::revisions } {
+    check_fail $check "no revision [dict get $options revision], only $::revisions\nusage: $usage"
   }
   return $options
 }
@@ -93,12 +97,24 @@ proc mended_lib { check lib scratch } {
 
 # Views of the macros that a level instantiates, from its sign-off
 # configuration: a [[macro]] with a lib table gives one per corner role, and
-# any other takes the kit's typical view.
-proc macro_libs { check level role } {
-  set config [require_file $check [project_path signoff/$level.toml] "sign-off configuration"]
+# any other takes the kit's typical view. A B0 configuration has one of its
+# own (signoff/LEVEL_b0.toml), whose paths name its [vars] ($views).
+proc macro_libs { check level role { revision a0 } } {
+  set configuration [expr { $revision eq "a0" ? $level : "${level}_$revision" }]
+  set config [require_file $check [project_path signoff/$configuration.toml] "sign-off configuration"]
   set stream [open $config]
   set text [read $stream]
   close $stream
+  set values {}
+  set section ""
+  foreach line [split $text \n] {
+    if { [regexp {^\s*\[+([^\]]+)\]} $line -> section] } {
+      continue
+    }
+    if { $section eq "vars" && [regexp {^\s*(\w+)\s*=\s*"([^"]*)"} $line -> variable value] } {
+      lappend values "\$$variable" $value
+    }
+  }
   set libs {}
   foreach entry [lrange [split [string map {"\[\[macro\]\]" \x01} $text] \x01] 1 end] {
     set entry [lindex [split [string map {"\n\[" \x02} $entry] \x02] 0]
@@ -109,7 +125,7 @@ proc macro_libs { check level role } {
       if { ![regexp "$role\\s*=\\s*\"(\[^\"\]+)\"" $table -> lib] } {
         check_fail $check "macro $name in $config has no $role view"
       }
-      lappend libs [require_file $check [project_path $lib] "view of $name"]
+      lappend libs [require_file $check [project_path [string map $values $lib]] "view of $name"]
     } else {
       lappend libs [require_file $check $::kit_dir/lib/NLDM/$name.lib "view of $name"]
     }
@@ -117,11 +133,11 @@ proc macro_libs { check level role } {
   return $libs
 }
 
-proc read_corner_libs { check level corner scratch } {
+proc read_corner_libs { check level corner scratch { revision a0 } } {
   foreach lib [kit_libs $corner] {
     read_liberty [mended_lib $check [require_file $check $lib "Liberty file"] $scratch]
   }
-  foreach lib [macro_libs $check $level [dict get $::corner_roles $corner]] {
+  foreach lib [macro_libs $check $level [dict get $::corner_roles $corner] $revision] {
     read_liberty $lib
   }
 }
@@ -129,12 +145,19 @@ proc read_corner_libs { check level corner scratch } {
 # LAYOUT AND PARASITICS
 # The final database and parasitics that sign-off exported, unless the flow's
 # own final database is newer.
-proc final_layout { level } {
-  set signoff [project_path build/signoff/$level]
-  # The closing ECO writes the variant a0 beside the flow's own result.
-  set flow [project_path build/$level/results/asap7/$level/a0]
-  if { ![file exists $flow/6_final.odb] } {
-    set flow [project_path build/$level/results/asap7/$level/base]
+proc final_layout { level { revision a0 } } {
+  if { $revision eq "a0" } {
+    set signoff [project_path build/signoff/$level]
+    # The closing ECO writes the variant a0 beside the flow's own result.
+    set flow [project_path build/$level/results/asap7/$level/a0]
+    if { ![file exists $flow/6_final.odb] } {
+      set flow [project_path build/$level/results/asap7/$level/base]
+    }
+  } else {
+    # A later revision has only its own round's variant, and sign-off exports
+    # it to build/signoff/LEVEL_REVISION.
+    set signoff [project_path build/signoff/${level}_$revision]
+    set flow [project_path build/$level/results/asap7/$level/$revision]
   }
   if { [file exists $signoff/layout/final.odb] && (![file exists $flow/6_final.odb]
        || [file mtime $signoff/layout/final.odb] >= [file mtime $flow/6_final.odb]) } {
@@ -160,6 +183,15 @@ proc read_parasitics { spef args } {
 }
 
 # MODES
+# A0 constraints are sdc/LEVEL.MODE.sdc, and a later revision's are
+# sdc/LEVEL.MODE.REVISION.sdc.
+proc mode_sdc { level mode { revision a0 } } {
+  if { $revision eq "a0" } {
+    return [project_path sdc/$level.$mode.sdc]
+  }
+  return [project_path sdc/$level.$mode.$revision.sdc]
+}
+
 proc apply_mode { check sdc } {
   set ::clock_tree_built 1
   set here [pwd]

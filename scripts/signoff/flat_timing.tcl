@@ -5,16 +5,27 @@ exec env FLAT_TIMING_ARGUMENTS="$*" sta -no_splash -exit -threads ${THREADS:-3} 
 source [file join [file dirname [info script]] common.tcl]
 
 set check "FLAT TIMING"
-set usage "flat_timing.tcl \[--LEVEL-netlist FILE\] \[--LEVEL-spef FILE, %s for the corner\] \[--out DIR\]"
-set defaults {out ""}
+set usage "flat_timing.tcl \[--revision a0|b0\] \[--LEVEL-netlist FILE\] \[--LEVEL-spef FILE, %s for the corner\] \[--out DIR\]"
+set defaults {revision a0 out ""}
 foreach level $levels {
-  lassign [final_layout $level] - netlist spef
-  dict set defaults $level-netlist $netlist
-  dict set defaults $level-spef $spef
+  dict set defaults $level-netlist ""
+  dict set defaults $level-spef ""
 }
 set options [check_arguments $check FLAT_TIMING_ARGUMENTS $usage $defaults 0]
+set revision [dict get $options revision]
+set title [expr { $revision eq "a0" ? "civet_drp" : "civet_drp $revision" }]
+foreach level $levels {
+  lassign [final_layout $level $revision] - netlist spef
+  if { [dict get $options $level-netlist] eq "" } {
+    dict set options $level-netlist $netlist
+  }
+  if { [dict get $options $level-spef] eq "" } {
+    dict set options $level-spef $spef
+  }
+}
+set folder [expr { $revision eq "a0" ? "flat_timing" : "flat_timing_$revision" }]
 set out [file normalize [expr { [dict get $options out] ne "" ? [dict get $options out] \
-                                  : [project_path build/checks/flat_timing] }]]
+                                  : [project_path build/checks/$folder] }]]
 file mkdir $out
 
 # ONE MODE AT ONE CORNER
@@ -46,7 +57,7 @@ if { [info exists ::env(FLAT_TIMING_SESSION)] } {
       read_spef -path [get_full_name $copy] [format [dict get $options $level-spef] $corner]
     }
   }
-  apply_mode $check [project_path sdc/civet_drp.$mode.sdc]
+  apply_mode $check [mode_sdc civet_drp $mode $revision]
 
   # A net left without parasitics would time optimistically. Drivers of no
   # load (unused outputs, dummy clock loads) need none.
@@ -81,6 +92,36 @@ if { [info exists ::env(FLAT_TIMING_SESSION)] } {
     set endpoint [expr { $path eq "" ? "none" : [get_full_name [get_property $path endpoint]] }]
     puts [format "SLACK %s %.1f %.1f %s" $name $worst $total $endpoint]
   }
+
+  # SLICE BOUNDARIES
+  # The slice's B0 round must close in all four placements, so B0 lists the
+  # worst paths through each copy's ports, its clock pin aside.
+  if { $revision ne "a0" } {
+    set boundary $out/${mode}_${corner}_boundary.rpt
+    file delete $boundary
+    foreach copy [get_cells -filter "ref_name == drp_slice" *] {
+      set name [get_full_name $copy]
+      set pins {}
+      foreach pin [get_pins $name/*] {
+        if { [get_property $pin name] ne "core_clk" } {
+          lappend pins $pin
+        }
+      }
+      foreach {side kind} {max setup min hold} {
+        set path [lindex [find_timing_paths -through $pins -path_delay $side -group_path_count 1 -sort_by_slack] 0]
+        if { $path eq "" } {
+          puts "BOUNDARY $name $kind none"
+          continue
+        }
+        sta::redirect_file_append_begin $boundary
+        puts "$name, worst $kind path through its ports"
+        sta::report_path_end $path
+        sta::redirect_file_end
+        puts [format "BOUNDARY %s %s %.1f %s %s" $name $kind [get_property $path slack] \
+                [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+      }
+    }
+  }
   exit 0
 }
 
@@ -97,8 +138,9 @@ foreach level $levels {
 set threads [expr { [info exists ::env(THREADS)] ? $::env(THREADS) : 3 }]
 set failures 0
 set table {}
+set boundaries {}
 foreach mode {func shift} {
-  require_file $check [project_path sdc/civet_drp.$mode.sdc] "constraints"
+  require_file $check [mode_sdc civet_drp $mode $revision] "constraints"
   foreach corner {SS FF} {
     set log $out/${mode}_$corner.log
     set ::env(FLAT_TIMING_SESSION) [list $mode $corner]
@@ -125,13 +167,29 @@ foreach mode {func shift} {
         incr failures
       }
     }
+    if { $revision ne "a0" } {
+      set found [regexp -all -inline -line {^BOUNDARY (\S+) (\S+) (\S+) (\S+) (\S+)$} $text]
+      if { [llength $found] != 48 } {
+        puts "$mode $corner: not every slice copy has a setup and a hold path through its ports, see $log"
+        incr failures
+      }
+      foreach {- copy kind worst start end} $found {
+        lappend boundaries [format "%-6s %-3s %-8s %-6s %9.1f ps  %s -> %s" $mode $corner $copy $kind $worst $start $end]
+      }
+    }
   }
 }
 unset ::env(FLAT_TIMING_SESSION)
 
-puts "flat timing of civet_drp with every partition inside:"
+puts "flat timing of $title with every partition inside:"
 foreach row $table {
   puts "  $row"
+}
+if { $revision ne "a0" } {
+  puts "worst paths through the ports of each drp_slice copy:"
+  foreach row $boundaries {
+    puts "  $row"
+  }
 }
 if { $failures } {
   puts "$check FAIL: $failures negative slacks or sessions without a result, reports in $out"

@@ -4,6 +4,8 @@ import re
 import sys
 from pathlib import Path
 
+from layouts import LEVELS, REVISIONS, final_netlists
+
 SCAN_FLOP = re.compile(r"^SDF[HL]x\w+_ASAP7_75t_\w+$")
 BUFFER = re.compile(r"^(BUF|HB)\w+_ASAP7_75t_\w+$")
 INVERTER = re.compile(r"^(INV|CKINV)\w+_ASAP7_75t_\w+$")
@@ -532,14 +534,18 @@ endmodule
 def main():
     parser = argparse.ArgumentParser(description="trace the scan chains of a netlist")
     parser.add_argument("top")
-    parser.add_argument("netlists", nargs="+")
+    parser.add_argument("netlists", nargs="*", help="netlists; the revision's final ones of a level when none are given")
+    parser.add_argument("--revision", choices=REVISIONS, default="a0")
     parser.add_argument("--limit", type=int, default=300, help="longest chain allowed, 0 for any")
     parser.add_argument("--bench", help="write a shift testbench of the traced chains here")
     parser.add_argument("--models", nargs="+", default=[], help="cell and macro models, to which the bench adds what they lack")
     parser.add_argument("--extra", type=int, default=64, help="bits checked beyond the longest chain")
     args = parser.parse_args()
+    if not args.netlists and args.top not in LEVELS:
+        parser.error(f"give the netlists of {args.top}")
+    netlists = args.netlists or final_netlists(args.top, args.revision)
     try:
-        modules = read_netlists(args.netlists)
+        modules = read_netlists(netlists)
         traced = chains(modules, args.top)
         flops = scan_flop_count(modules, args.top)
         if args.bench:

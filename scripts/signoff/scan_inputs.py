@@ -11,6 +11,7 @@ scan input.
 import argparse
 import sys
 
+from layouts import LEVELS, REVISIONS, final_netlists
 from scan_chains import NetlistError, cell_kind, read_netlists
 
 
@@ -52,15 +53,20 @@ def scan_input_loads(modules, top):
 def main():
     parser = argparse.ArgumentParser(description="check that each scan_in bit reaches one SI pin and nothing else")
     parser.add_argument("top")
-    parser.add_argument("netlists", nargs="+")
+    parser.add_argument("netlists", nargs="*", help="netlists; the revision's final one of a partition when none are given")
+    parser.add_argument("--revision", choices=REVISIONS, default="a0")
     args = parser.parse_args()
+    if not args.netlists and args.top not in LEVELS:
+        parser.error(f"give the netlists of {args.top}")
+    netlists = args.netlists or final_netlists(args.top, args.revision)
+    title = args.top if args.revision == "a0" else f"{args.top} {args.revision}"
     try:
-        modules = read_netlists(args.netlists)
+        modules = read_netlists(netlists)
         if args.top not in modules:
             raise NetlistError(f"no module {args.top} in the netlists")
         found = scan_input_loads(modules, args.top)
     except NetlistError as error:
-        print(f"SCAN INPUTS FAIL: {args.top}: {error}")
+        print(f"SCAN INPUTS FAIL: {title}: {error}")
         return 1
     failures = 0
     for start, (scan_pins, others) in found.items():
@@ -70,10 +76,10 @@ def main():
         listed = ", ".join(others[:3]) + (f" and {len(others) - 3} more" if len(others) > 3 else "")
         print(f"{start}: {len(scan_pins)} scan inputs" + (f", other loads {listed}" if others else ""))
     if not found:
-        print(f"SCAN INPUTS FAIL: {args.top}: no scan_in bit")
+        print(f"SCAN INPUTS FAIL: {title}: no scan_in bit")
         return 1
     verdict = "FAIL" if failures else "PASS"
-    print(f"SCAN INPUTS {verdict}: {args.top}: {len(found) - failures} of {len(found)} scan_in bits reach "
+    print(f"SCAN INPUTS {verdict}: {title}: {len(found) - failures} of {len(found)} scan_in bits reach "
           f"one SI pin and nothing else")
     return 1 if failures else 0
 

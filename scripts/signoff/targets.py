@@ -13,10 +13,7 @@ except ImportError:
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 import scan_chains  # noqa: E402
-
-ROOT = Path(__file__).resolve().parent.parent.parent
-LEVELS = ("drp_slice", "drp_switch", "civet_drp")
-PARTITIONS = ("drp_slice", "drp_switch")
+from layouts import LEVELS, PARTITIONS, REVISIONS, final_layout, final_netlists  # noqa: E402
 
 SLVT_SHARE_LIMIT = 35.0
 HOLD_AREA_LIMIT = 10.0
@@ -38,22 +35,9 @@ class Failed(Exception):
     pass
 
 
-def final_layout(level):
-    """The final database and netlist that sign-off exported, unless the flow's own is newer."""
-    signoff = ROOT / "build" / "signoff" / level / "layout"
-    flow = ROOT / "build" / level / "results" / "asap7" / level / "a0"
-    if not (flow / "6_final.odb").exists():
-        flow = flow.parent / "base"
-    exported = signoff / "final.odb"
-    if exported.exists() and (not (flow / "6_final.odb").exists()
-                              or exported.stat().st_mtime >= (flow / "6_final.odb").stat().st_mtime):
-        return exported, signoff / "final.v"
-    return flow / "6_final.odb", flow / "6_final.v"
-
-
 class Report:
-    def __init__(self, level):
-        self.level = level
+    def __init__(self, title):
+        self.title = title
         self.rows = []
         self.failures = []
 
@@ -63,7 +47,7 @@ class Report:
             self.failures.append(name)
 
     def show(self):
-        print(f"targets of {self.level}:")
+        print(f"targets of {self.title}:")
         print(f"  {'target':24} {'measured':>12} {'limit':>14}")
         for name, measured, limit, verdict, detail in self.rows:
             print(f"  {name:24} {measured:>12} {limit:>14}  {verdict}  {detail}".rstrip())
@@ -310,17 +294,16 @@ def check_chains(report, top, netlists):
 def main():
     parser = argparse.ArgumentParser(description="targets of one level that sign-off does not measure")
     parser.add_argument("level", choices=LEVELS)
+    parser.add_argument("--revision", choices=REVISIONS, default="a0")
     parser.add_argument("--odb", help="final database of the level")
     parser.add_argument("--netlist", nargs="+", help="final netlists; the top's first, then the partitions'")
     args = parser.parse_args()
 
-    default_odb, default_netlist = final_layout(args.level)
-    path = Path(args.odb or default_odb)
-    netlists = args.netlist or [default_netlist]
-    if args.level == "civet_drp" and not args.netlist:
-        netlists += [final_layout(partition)[1] for partition in PARTITIONS]
+    path = Path(args.odb or final_layout(args.level, args.revision)[0])
+    netlists = args.netlist or final_netlists(args.level, args.revision)
+    title = args.level if args.revision == "a0" else f"{args.level} {args.revision}"
 
-    report = Report(args.level)
+    report = Report(title)
     try:
         if not path.is_file():
             raise Failed(f"database {path} is missing")
@@ -339,13 +322,13 @@ def main():
         check_chains(report, args.level, netlists)
     except Failed as error:
         report.show()
-        print(f"TARGETS FAIL: {args.level}: {error}")
+        print(f"TARGETS FAIL: {title}: {error}")
         return 1
     report.show()
     if report.failures:
-        print(f"TARGETS FAIL: {args.level}: {', '.join(report.failures)}")
+        print(f"TARGETS FAIL: {title}: {', '.join(report.failures)}")
         return 1
-    print(f"TARGETS PASS: {args.level}")
+    print(f"TARGETS PASS: {title}")
     return 0
 
 
