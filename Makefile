@@ -151,6 +151,12 @@ include flow/civet_drp/civet_drp.mk
 -include flow/eco.mk
 -include flow/handoff.mk
 
+# ==== formal proofs ==========================================================
+
+.PHONY: formal
+formal:
+	sby -f -d $(BUILD)/formal/drp_switch_match formal/drp_switch_match.sby
+
 # ==== CI =====================================================================
 # CI judges the slice on its globally placed database and the other levels on
 # their synthesized netlists.

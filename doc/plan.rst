@@ -214,9 +214,9 @@ Performance
 
 The ceiling set by the single-port table SRAMs is 8 / (1 + 1/16) = 7.53 codes per cycle, because every new code costs its bank one write cycle. On the specified workload the busiest of the eight banks gets about 2,090 of the 16,384 codes of a 2,048-beat chunk, and the barrier costs about 20 cycles, which puts the reachable rate near 7.24.
 
-The performance model (``model/perf.py``, figures in ``runs/perf_model.rst``) counts every register, credit, barrier and clear. It reached 7.19 codes per cycle on average over six seeds only with a beat credit loop one edge shorter than its first form and one rule beyond the plan: a bank that holds five or more of its own window entries writes the oldest instead of issuing. With the plan's window rule alone it stopped near 6.7, because every forced skip of one bank then also held up the other. The RTL does not have that rule. Its window reserves the last free slot for the two banks in turn, and the testbench measures 7.153 codes per cycle on the same workload. The model and the RTL therefore differ in the window policy, and the planned 7.2 is not shown by either.
+The performance model (``model/perf.py``, figures in ``runs/perf_model.rst``) is a cycle model of the RTL as built, with every control register, credit, barrier and clear. Its beat credit comes back through the top's hold register in four edges, which the four-entry input FIFO covers. A slice bank issues a lookup only with a window slot for it and for every lookup of either bank not yet allocated, the last free slot goes to the two banks in turn, and a bank writes a window entry only in a cycle in which it issues no lookup. On the testbench's own workload stream the model gives 7.153 codes per cycle in 9,162 cycles, the testbench's figure (``make model-bench``). On the generator's stream it gives 7.143 on average over six seeds, from 7.089 to 7.195. The block therefore reaches less than the 7.2 codes per cycle that we planned, and meets the required 7.0 with 0.09 to spare on the lowest seed. Against the bound of about 7.21 that the busiest bank and the barriers set, the banks lose about 3% of their cycles holding a code back for a full window.
 
-Chunks shorter than 2,048 beats give less: 7.08 at 1,024 beats, 6.80 at 512 and 6.44 at 256 in the model. A chunk of 1,024 distinct codes each repeated 16 times gives about 6.7, because every occurrence of a code goes to one bank, and that input is outside the specified workload.
+Chunks shorter than 2,048 beats give less: 7.05 at 1,024 beats, 6.75 at 512 and 6.36 at 256 in the model. A chunk of 1,024 distinct codes each repeated 16 times gives about 6.7, because every occurrence of a code goes to one bank, and that input is outside the specified workload.
 
 Clocks
 ------

@@ -55,9 +55,9 @@ module drp_switch_lane
   // QUEUE THRESHOLDS
   // Whether a queue holds one or two unmatched entries is kept in registers, so that the allocator
   // requests start from flops. The matches arrive late, so they only choose among thresholds of the
-  // count that are formed early.
+  // count that are formed early. A queue takes at most one of the two matches in a cycle.
   logic [POOL_ADDR_W-1:0] added [QUEUES];
-  logic [3:0]             more_than [QUEUES];
+  logic [2:0]             more_than [QUEUES];
   logic [POOL_ADDR_W-1:0] unmatched_next [QUEUES];
   logic [QUEUES-1:0]      queued_one_next;
   logic [QUEUES-1:0]      queued_two_next;
@@ -65,14 +65,10 @@ module drp_switch_lane
   always_comb begin
     for (int bank = 0; bank < QUEUES; bank++) begin
       added[bank] = unmatched[bank] + POOL_ADDR_W'(enqueue & (enqueue_bank == 3'(bank)));
-      for (int level = 0; level < 4; level++) begin
+      for (int level = 0; level < 3; level++) begin
         more_than[bank][level] = added[bank] > POOL_ADDR_W'(level);
       end
-      if (match_one[bank] & match_two[bank]) begin
-        unmatched_next[bank] = added[bank] - POOL_ADDR_W'(2);
-        queued_one_next[bank] = more_than[bank][2];
-        queued_two_next[bank] = more_than[bank][3];
-      end else if (match_one[bank] | match_two[bank]) begin
+      if (match_one[bank] | match_two[bank]) begin
         unmatched_next[bank] = added[bank] - POOL_ADDR_W'(1);
         queued_one_next[bank] = more_than[bank][1];
         queued_two_next[bank] = more_than[bank][2];
@@ -201,5 +197,22 @@ module drp_switch_lane
     position[0] = position[1] ? ~half[2] : ~half[0];
     return position;
   endfunction
+
+  // CHECKS
+`ifndef SYNTHESIS
+  // A random start state means nothing until the first reset, so the check waits for one.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  // The two iterations in one cycle belong to different allocations, and the allocator
+  // never lets both take the same queue, so a count steps down by one at most.
+  one_match_per_queue: assert property (@(posedge clk) disable iff (rst || !checks_armed)
+    !(|(match_one & match_two)));
+`endif
 
 endmodule
