@@ -75,23 +75,28 @@ place_pin_row $axil_pins north M5 [on_track $axil_start] $axil_pitch
 # SCAN
 # The chains of the partitions that face a channel of the north half (u_slice0, u_slice1 and u_switch,
 # whose scan ports stand on its north edge) come out on the north edge, over the channel between the
-# north slices, and every other chain and scan_en on the south edge over the channel between the south
-# slices. With all of them on the south edge, a repair buffer on a north chain's net was legalized
-# south of the switch, and the global route of that net, which must go round the switch, ended
-# with overflow.
+# north slices, and those of the south slices and scan_en on the south edge over the channel between
+# the south slices. With every scan pin on the south edge, a repair buffer on a north chain's net was
+# legalized south of the switch, and the global route of that net, which must go round the switch,
+# ended with overflow. The top's own chains stay in their region (scan.tcl): four come out on the west
+# edge below the stream for the input stage, the rest on the east edge below the record lanes.
 set block [ord::get_db_block]
 set north_scan {}
 set south_scan [list scan_en]
+set own_scan {}
 for { set chain 0 } { $chain < [llength [get_ports scan_in*]] } { incr chain } {
-  set side south
+  set side own
   foreach port [list "scan_in\[$chain\]" "scan_out\[$chain\]"] {
-    set net [[$block findBTerm [string map {\\ {}} $port]] getNet]
+    set net [[$block findBTerm $port] getNet]
     if { $net == "NULL" } {
       continue
     }
     foreach iterm [$net getITerms] {
-      if { [lsearch {u_slice0 u_slice1 u_switch} [[$iterm getInst] getName]] >= 0 } {
+      set name [[$iterm getInst] getName]
+      if { [lsearch {u_slice0 u_slice1 u_switch} $name] >= 0 } {
         set side north
+      } elseif { [lsearch {u_slice2 u_slice3} $name] >= 0 } {
+        set side south
       }
     }
   }
@@ -102,4 +107,10 @@ lassign [dict get $outline channels north_slices] channel_west north_y0 channel_
 set channel_middle [expr { ($channel_west + $channel_east) / 2 }]
 place_pin_row $north_scan north M5 [on_track [expr { $channel_middle - [llength $north_scan] * $scan_pitch / 2 }]] $scan_pitch
 place_pin_row $south_scan south M5 [on_track [expr { $channel_middle - [llength $south_scan] * $scan_pitch / 2 }]] $scan_pitch
-utl::info FLW 949 "[llength $north_scan] scan pins on the north edge, [llength $south_scan] on the south edge."
+
+set west_scan [lrange $own_scan 0 7]
+set east_scan [lrange $own_scan 8 end]
+place_pin_row $west_scan west M4 [on_track [expr { $stream_start - 2.0 - [llength $west_scan] * $stream_pitch }]] $stream_pitch
+place_pin_row $east_scan east M4 [on_track 2.0] $record_pitch
+utl::info FLW 949 [format "Scan pins: %d north, %d south, %d west, %d east." [llength $north_scan] \
+  [llength $south_scan] [llength $west_scan] [llength $east_scan]]
