@@ -168,7 +168,7 @@ The bench runs were read from the sign-off bench check on the RTL, the model run
    * - id
      - result
    * - DR1
-     - Bench ``workload`` passed at 7.153 codes per cycle. The performance model missed its 7.2: 7.19 on average over six seeds, and only with a rule that the RTL does not have (see the plan, Performance).
+     - Bench ``workload`` passed at 7.153 codes per cycle. The performance model, now of the RTL as built, gives the same 7.153 on the bench's stream and 7.143 on average over six seeds of the generator, under the 7.2 planned (see the plan, Performance).
    * - DR2
      - Passed: bench ``tables``, and the slice pipeline model, which stops on a planted copy of the fault.
    * - DR3
@@ -188,7 +188,7 @@ The bench runs were read from the sign-off bench check on the RTL, the model run
    * - DR10 to DR12
      - Passed: the runs named in the table.
    * - DR13
-     - Not fixed: the top is 381.888 x 285.120 um, an aspect of 1.34, as stated in the plan.
+     - Fixed by R1 below: the top is 427.680 x 285.120 um, an aspect of 1.500, which the outline check in CI holds within 3%.
    * - DR14
      - Passed: the front end's sign-off after its closing ECO reads +8.5 ps of setup at SS.
    * - DR15
@@ -199,3 +199,77 @@ The bench runs were read from the sign-off bench check on the RTL, the model run
      - Done: the plan's floorplan table gives the outlines and cell areas in use.
    * - DR18
      - Passed: the routed slice is at 52.3% by the project's targets check.
+   * - DR19
+     - Done: the plan states the reference of the port delays. Sign-off's port budgets and port skew at the top: see the fourth routed top (``runs/civet_drp_route_4.rst``).
+   * - DR20
+     - Fixed: straps on every free M7 track pair over the partitions. On a floorplan probe the top's share at the front end fell from 18.9% to 0.74% with its current spread over its pins (``runs/civet_drp_ir_1.rst``, an estimate); sign-off's ir check: see R6.
+   * - DR21 to DR23, DR25 to DR27
+     - Done in the plan. DR23: the trunk's rule keeps M7 at its default width.
+   * - DR24
+     - Done: the targets check reports the cells in each channel and fails on logic there; the third routed top fails it (1,210, 873 and 911 logic cells in three channels).
+
+Review of the first full pass
+-----------------------------
+
+A review of the first full pass (the README, the plan, the run records, the pictures and the scripts as landed; nothing was run) gave ten findings. Each was fixed at its cause where it could be, and is listed here with its result.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix and result
+     - covered by
+   * - R1
+     - The top was 381.9 x 285.1 um, an aspect of 1.34, and its own cells overflowed the east strip into both channels.
+     - high
+     - Fixed: 427.680 x 285.120 um (1.500), the added width in the west strip (input stage, 21.6 um) and the east region (56.9 um, record FIFOs, output retiming, register block and sequencer).
+     - the outline check in CI (``scripts/check_top_outline.py``, which fails on a 1.34 case in ``tests/cases``)
+   * - R2
+     - The east halves of both channels were full of top cells, which took the tracks of the clock feeds and the west slices' records.
+     - high
+     - Fixed: placement blockages over every channel, hard for global placement and soft after it, so only repeaters and clock buffers stand there. Result: see the targets check of the fourth routed top.
+     - the targets check (cells in each channel); ``runs/civet_drp_place_4.rst``
+   * - R3
+     - The top's clock tree was balanced on placement estimates and routed round the partitions, and its south half had no path that did not cross the front end.
+     - high
+     - Fixed in the plan and the tree script: a placed trunk from the east port to a hub east of the front end and along both channels, pin buffers opposite each partition pin (no partition pin moved), flop groups on taps of their own, balanced on estimates and again on global routes. At global route every tap stayed within 15 ps of its estimate and the arrivals lie within 11 ps.
+     - the clock-slew check, sign-off's port skew and flat timing of the fourth routed top
+   * - R4
+     - ``flow/civet_drp/route.tcl`` passed ``-allow_congestion`` to every global route, so an overflowed route went on to detailed routing.
+     - medium
+     - Fixed: the wrapper is gone. A run with every scan pin on the south edge then stopped on GRT-0232 (99 gcells over the front end, one scan net), and the scan pins now stand on the side of their partitions.
+     - the top's global-route log, no overflow (``runs/civet_drp_place_4.rst``)
+   * - R5
+     - ``SKIP_INCREMENTAL_REPAIR`` left the top without repair at global route.
+     - medium
+     - Fixed: the top repairs at global route (273 slew buffers, setup and hold repair, in the fourth routed top).
+     - the record of the top's global-route stage
+   * - R6
+     - The top's static IR drop was 33.3% at the middle of the front end, its cause unread.
+     - high
+     - The cause was read: one single-track M7 strap per net every 5.376 um is too weak for a partition's current, and sign-off puts each partition's whole power on one node at the middle of its pins. The grid now has straps on every free track pair over the partitions. Result at sign-off: see the fourth routed top.
+     - sign-off's ir check at the top; ``runs/civet_drp_ir_1.rst``
+   * - R7
+     - Each ECO round routed the whole partition again (DRT-1231), which moved slack by up to 50 ps and rerouted the clock nets.
+     - high
+     - See ``runs/drp_switch_eco_4.rst``.
+     - the front end's closing round for its 13 slew pins
+   * - R8
+     - The performance model reached 7.19 codes per cycle only with a window rule that the RTL lacks.
+     - low
+     - Fixed: the model follows the RTL's window and credit rules and gives the bench's 7.153 on the bench's own stream (``make model-bench``), 7.143 over six seeds of the generator.
+     - ``runs/perf_model.rst``
+   * - R9
+     - ``rtl/drp_switch_lane.sv`` held a branch (two matches of one queue in one cycle) that no input reaches.
+     - low
+     - Fixed: proved unreachable by ``formal/drp_switch_match.sby`` (abc pdr, which fails on an allocator with a planted fault), and removed. An assertion of it stays in every bench run. The front end's mutants rose from 26 to 27 of 30.
+     - ``make formal``; the bench runs; sign-off's bench of the front end
+   * - R10
+     - ``make top-handoff`` was not a step of ``make signoff``.
+     - low
+     - Fixed: ``make handoff REVISION=a0`` writes the hand-off views of every level, and ``make signoff`` runs it.
+     - ``make signoff``
+

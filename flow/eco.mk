@@ -20,12 +20,13 @@ endef
 slice-eco:
 	$(call eco,drp_slice,a0,base,eco)
 
-# The front end takes two rounds. The first splits the long clock nets and
-# routes every wire again, which moves setup and hold by up to 20 ps, and the
-# second repairs on the wires of the first and routes incrementally.
+# The front end takes three rounds. The first splits the long clock nets, the
+# second repairs setup, slew and hold on the wires of the first, and the third
+# puts repeaters on the two nets whose wire alone broke the slew limit.
 switch-eco:
 	$(call eco,drp_switch,a0_1,base,eco)
-	$(call eco,drp_switch,a0,a0_1,eco_2)
+	$(call eco,drp_switch,a0_2,a0_1,eco_2)
+	$(call eco,drp_switch,a0,a0_2,eco_3)
 
 # The top's closing round (variant a0), on the views of the partitions' final
 # rounds. It has not been run yet, so make signoff and the top's sign-off still

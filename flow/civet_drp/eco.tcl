@@ -16,8 +16,3 @@ set eco_port_buffer BUFx2_ASAP7_75t_L
 set eco_slew_margin 15
 set eco_setup_margin 15
 set eco_hold_margin 10
-
-# ROUTING
-# Incremental routing stopped on pins of untouched nets (DRT-1231) on both
-# partitions, so every wire is routed again on its guides.
-set eco_reroute_all 1

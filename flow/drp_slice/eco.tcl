@@ -22,7 +22,3 @@ set eco_slew_margin 10
 set eco_setup_margin 20
 set eco_hold_margin 6
 
-# ROUTING
-# Incremental routing stopped on a pin of an untouched net that got no access
-# point (DRT-1231), so every wire is routed again on its guides.
-set eco_reroute_all 1

@@ -25,5 +25,3 @@ set eco_slew_margin 10
 set eco_setup_margin 10
 set eco_hold_margin 6
 
-# ROUTING
-set eco_reroute_all 1

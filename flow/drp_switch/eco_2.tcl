@@ -12,6 +12,3 @@ set eco_slew_margin 10
 set eco_setup_margin 15
 set eco_hold_margin 10
 
-# Incremental routing stopped on a pin of an untouched scan enable net
-# (DRT-1231), as on the slice.
-set eco_reroute_all 1

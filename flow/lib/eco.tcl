@@ -13,6 +13,17 @@ if { [info exists ::env(ECO_EXTRACT)] } {
   exit
 }
 
+# ROUTER CHECK SESSION
+# The router keeps the design that it read for every later command of a
+# session, so its rule check runs on the written database in a session of
+# its own.
+if { [info exists ::env(ECO_CHECK)] } {
+  lassign $::env(ECO_CHECK) odb_file report box
+  read_db $odb_file
+  drt::check_drc -box $box -output_file $report
+  exit
+}
+
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_SOURCE)
@@ -159,6 +170,60 @@ if { [info exists eco_clock_slew] } {
   clock_split_slow_nets $eco_clock_slew
 }
 
+# LONG DATA WIRES
+# A net whose driver switches in under half the slew limit while its far
+# loads are over the limit is held back by its wire, which no driver size
+# mends, and repair estimates its wire too short to buffer. Where the level
+# names a repeater, each such net gets one halfway between its driver and
+# the far loads, and the repeater drives those loads.
+if { [info exists eco_wire_repeater] } {
+  set slew_report $::env(REPORTS_DIR)/6_0_eco_wire_slew.rpt
+  sta::redirect_file_begin $slew_report
+  report_check_types -max_slew -violators
+  sta::redirect_file_end
+  set stream [open $slew_report]
+  set far_loads [dict create]
+  foreach line [split [read $stream] \n] {
+    if { [regexp {^\s*(\S+)\s+([\d.]+)\s+([\d.]+)\s+-[\d.]+\s+\(VIOLATED\)} $line -> pin_name limit slew]
+         && [get_property [get_pins $pin_name] direction] == "input" } {
+      dict lappend far_loads [get_full_name [get_nets -of_objects [get_pins $pin_name]]] [list $pin_name $limit $slew]
+    }
+  }
+  close $stream
+  set repeaters 0
+  dict for { net_name loads } $far_loads {
+    set net [get_nets -of_objects [get_pins [lindex $loads 0 0]]]
+    set driver [get_pins -of_objects $net -filter "direction == output"]
+    set limit [tcl::mathfunc::min {*}[lmap load $loads { lindex $load 1 }]]
+    set load_slew [tcl::mathfunc::max {*}[lmap load $loads { lindex $load 2 }]]
+    set driver_slew [get_property $driver slew_max]
+    if { [llength $driver] != 1 || $driver_slew >= $limit / 2 } {
+      continue
+    }
+    lassign [[sta::sta_to_db_pin $driver] getAvgXY] - x y
+    set load_x 0
+    set load_y 0
+    set pins {}
+    foreach load $loads {
+      set pin [get_pins [lindex $load 0]]
+      lappend pins $pin
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] - pin_x pin_y
+      set load_x [expr { $load_x + $pin_x / double([llength $loads]) }]
+      set load_y [expr { $load_y + $pin_y / double([llength $loads]) }]
+    }
+    set location [list [ord::dbu_to_microns [expr { round(($x + $load_x) / 2) }]] \
+      [ord::dbu_to_microns [expr { round(($y + $load_y) / 2) }]]]
+    insert_buffer -buffer_cell $eco_wire_repeater -net $net -load_pins $pins -location $location \
+      -buffer_name eco_wire_repeater_$repeaters -net_name eco_wire_net_$repeaters
+    set repeater [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [lindex $pins 0]] \
+      -filter "direction == output"]]
+    utl::info FLW 980 [format "%s: driver %.1f ps, %d loads up to %.1f ps, repeater %s at (%.2f, %.2f)." \
+      $net_name $driver_slew [llength $pins] $load_slew [get_full_name $repeater] {*}$location]
+    incr repeaters
+  }
+  utl::info FLW 981 "$repeaters long data wires got a repeater."
+}
+
 # SLEW, SETUP AND HOLD
 # Drivers of nets over the slew limit first change to SLVT, which keeps the
 # footprint and the pins, where the level asks for it. Repair then buffers
@@ -215,21 +280,52 @@ foreach inst $locked {
 check_placement -verbose
 
 # TOUCHED INSTANCES AND NETS
+# A cell that only changed its threshold voltage keeps its place and its
+# pins, so its nets keep their wires.
+proc eco_master_shapes { master } {
+  set shapes [list [$master getWidth] [$master getHeight]]
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend shapes [list [$mterm getName] [[$box getTechLayer] getName] \
+          [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  foreach box [$master getObstructions] {
+    lappend shapes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  return $shapes
+}
+proc eco_same_pins { old_name new_name } {
+  set old_master [[ord::get_db] findMaster $old_name]
+  set new_master [[ord::get_db] findMaster $new_name]
+  return [expr { [eco_master_shapes $old_master] == [eco_master_shapes $new_master] }]
+}
+
 set after [eco_instances]
 set added 0
 set resized 0
+set swapped 0
 set moved 0
+set changed_insts {}
 set touched_nets [dict create]
 dict for { name state } $after {
   if { ![dict exists $before $name] } {
     incr added
   } elseif { [lindex [dict get $before $name] 0] != [lindex $state 0] } {
+    if { [lrange [dict get $before $name] 1 end] == [lrange $state 1 end]
+         && [eco_same_pins [lindex [dict get $before $name] 0] [lindex $state 0]] } {
+      incr swapped
+      continue
+    }
     incr resized
   } elseif { [dict get $before $name] != $state } {
     incr moved
   } else {
     continue
   }
+  lappend changed_insts [$block findInst $name]
   foreach iterm [[$block findInst $name] getITerms] {
     set net [$iterm getNet]
     if { $net != "NULL" && ![$net isSpecial] } {
@@ -257,10 +353,130 @@ foreach name [dict keys $touched_nets] {
     incr destroyed
   }
 }
-utl::info FLW 975 [format "Instances: %d added, %d resized, %d moved, %d removed, of %d without fillers.\
- Wires of %d nets destroyed." $added $resized $moved $removed [dict size $before] $destroyed]
+utl::info FLW 975 [format "Instances: %d added, %d resized, %d changed in threshold voltage only, %d moved,\
+ %d removed, of %d without fillers. Wires of %d nets destroyed." $added $resized $swapped $moved $removed \
+  [dict size $before] $destroyed]
 
 # INCREMENTAL ROUTING
+# The shapes of a wire: its segments and vias, and the patches that the
+# router left as rectangles relative to the point before them.
+proc eco_wire_shapes { wire } {
+  set shapes {}
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  $paths begin $wire
+  while { [$paths getNextPath $path] } {
+    while { [$paths getNextShape $path_shape] } {
+      set shape [$path_shape cget -shape]
+      if { [$shape isVia] } {
+        set via [$shape getTechVia]
+        if { $via == "NULL" } {
+          set via [$shape getVia]
+        }
+        lappend shapes [list via $via {*}[$shape getViaXY]]
+      } else {
+        lappend shapes [list box [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
+    }
+  }
+  set patches {}
+  for { set index 0 } { $index < [$wire length] } { incr index } {
+    if { ([$wire getOpcode $index] & 31) == 14 } {
+      lappend patches [lmap offset {0 1 2 3} { $wire getData [expr { $index + $offset }] }]
+    }
+  }
+  if { [llength $patches] } {
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    while { [set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE } {
+      if { $opcode == $odb::dbWireDecoder_RECT } {
+        lassign [$decoder getPoint] x y
+        lassign [lindex $patches 0] x1 y1 x2 y2
+        set patches [lrange $patches 1 end]
+        lappend shapes [list box [$decoder getLayer] [expr { $x + $x1 }] [expr { $y + $y1 }] \
+          [expr { $x + $x2 }] [expr { $y + $y2 }]]
+      }
+    }
+  }
+  return $shapes
+}
+
+set reroute_all [expr { [info exists eco_reroute_all] && $eco_reroute_all }]
+set clock_nets [dict create]
+foreach net [sta::find_all_clk_nets] {
+  dict set clock_nets [$net getName] 1
+}
+
+# NEIGHBOURS IN THE WAY OF NEW PINS
+# A wire that stays is fixed for the router. Untouched signal wires on M1, V1
+# and M2 across a new, resized or moved cell would then block the access to
+# its pins, so those nets are routed again as well. Clock nets never are.
+set tech [ord::get_db_tech]
+set bin 5000
+set cell_bins [dict create]
+foreach inst $changed_insts {
+  set box [$inst getBBox]
+  for { set column [expr { [$box xMin] / $bin }] } { $column <= [$box xMax] / $bin } { incr column } {
+    for { set row [expr { [$box yMin] / $bin }] } { $row <= [$box yMax] / $bin } { incr row } {
+      dict lappend cell_bins $column,$row [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+}
+set wire_shapes [dict create]
+set neighbours 0
+foreach net [$block getNets] {
+  if { $reroute_all || [$net isSpecial] || [$net getWire] == "NULL" } {
+    continue
+  }
+  set shapes [eco_wire_shapes [$net getWire]]
+  dict set wire_shapes [$net getName] $shapes
+  if { [dict exists $clock_nets [$net getName]] } {
+    continue
+  }
+  set crossing 0
+  foreach shape $shapes {
+    if { [lindex $shape 0] == "via" } {
+      lassign $shape - via x1 y1
+      set x2 $x1
+      set y2 $y1
+      set level [[$via getBottomLayer] getRoutingLevel]
+    } else {
+      lassign $shape - layer x1 y1 x2 y2
+      set level [$layer getRoutingLevel]
+      if { $level == 0 } {
+        set level [[$layer getLowerLayer] getRoutingLevel]
+      }
+    }
+    if { $level > 2 } {
+      continue
+    }
+    for { set column [expr { $x1 / $bin }] } { !$crossing && $column <= $x2 / $bin } { incr column } {
+      for { set row [expr { $y1 / $bin }] } { !$crossing && $row <= $y2 / $bin } { incr row } {
+        foreach cell [expr { [dict exists $cell_bins $column,$row] ? [dict get $cell_bins $column,$row] : {} }] {
+          lassign $cell cell_x1 cell_y1 cell_x2 cell_y2
+          if { $x1 <= $cell_x2 && $x2 >= $cell_x1 && $y1 <= $cell_y2 && $y2 >= $cell_y1 } {
+            set crossing 1
+            break
+          }
+        }
+      }
+    }
+    if { $crossing } {
+      break
+    }
+  }
+  if { $crossing } {
+    odb::dbWire_destroy [$net getWire]
+    dict unset wire_shapes [$net getName]
+    incr neighbours
+  }
+}
+if { !$reroute_all } {
+  utl::info FLW 983 "Wires of $neighbours untouched signal nets across changed cells destroyed, to give the router\
+ their pins."
+}
+
 global_route -end_incremental
 set unguided 0
 foreach net [$block getNets] {
@@ -342,12 +558,29 @@ foreach { net sink } $slow_leaves {
 utl::info FLW 973 "Gave [expr { [llength $slow_leaves] / 2 }] clock leaves guides on $eco_leaf_layer."
 
 # DETAILED ROUTING
-# The router routes every net that has guides, routed or not. Nets that keep
-# their wires lose their guides, so that only the new and cleared nets are
-# routed. That left the router without access points on pins of untouched
-# nets (DRT-1231 on the slice), so a level can ask for every wire to be
-# routed again on the guides that it has.
-if { [info exists eco_reroute_all] && $eco_reroute_all } {
+# The router takes every wire that lies in one of its windows as its own,
+# untouched nets and the clock tree included, and routes it again. On a
+# search and repair pass it also stopped with DRT-1231 where an old wire
+# bends on a gcell line inside a pin (the M2 D pin of SDFHx1) whose access
+# point lies just across that line. Each wire that stays is therefore held:
+# the net keeps its wire aside, without guides, until routing is done, and
+# the router sees only its shapes. Shapes within 1 to 2 um of the guides of
+# a net to route become routing obstructions. Farther shapes go to a special net
+# of their own with no pins, which costs the router far less memory, but it
+# skips the corner spacing rule against special nets, and a special net
+# with the pins crashes it as it stores access points. A level can still
+# ask for every wire to be routed again on the guides that it has.
+package require md5
+proc eco_wire_digest { wire } {
+  set data {}
+  for { set index 0 } { $index < [$wire length] } { incr index } {
+    lappend data [$wire getOpcode $index] [$wire getData $index]
+  }
+  return [md5::md5 -hex $data]
+}
+
+set held [dict create]
+if { $reroute_all } {
   set rerouted 0
   foreach net [$block getNets] {
     if { ![$net isSpecial] && [$net getWire] != "NULL" } {
@@ -360,12 +593,99 @@ if { [info exists eco_reroute_all] && $eco_reroute_all } {
   }
   utl::info FLW 978 "Wires of $rerouted more nets destroyed, to be routed again on their guides."
 } else {
+  set held_clocks 0
+  set routed 0
+  set routed_clocks 0
+  set routed_nets [dict create]
+  set route_bins [dict create]
+  set route_bin 1000
   foreach net [$block getNets] {
-    if { [$net getWire] != "NULL" } {
-      $net clearGuides
+    if { ![$net isSpecial] && [$net getWire] == "NULL" } {
+      foreach guide [$net getGuides] {
+        set box [$guide getBox]
+        for { set column [expr { [$box xMin] / $route_bin - 1 }] } { $column <= [$box xMax] / $route_bin + 1 } \
+            { incr column } {
+          for { set row [expr { [$box yMin] / $route_bin - 1 }] } { $row <= [$box yMax] / $route_bin + 1 } { incr row } {
+            dict set route_bins $column,$row 1
+          }
+        }
+      }
     }
   }
+  set obstructed 0
+  foreach net [$block getNets] {
+    if { [$net isSpecial] } {
+      continue
+    }
+    set wire [$net getWire]
+    if { $wire == "NULL" } {
+      if { [llength [$net getGuides]] > 0 } {
+        incr routed
+        incr routed_clocks [dict exists $clock_nets [$net getName]]
+        dict set routed_nets [$net getName] 1
+      }
+      continue
+    }
+    set guides {}
+    foreach guide [$net getGuides] {
+      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested] \
+        [$guide isConnectedToTerm] [$guide isJumper]]
+    }
+    $net clearGuides
+    set obstructions {}
+    set holder NULL
+    foreach shape [dict get $wire_shapes [$net getName]] {
+      if { [lindex $shape 0] == "via" } {
+        lassign $shape - via x1 y1
+        set x2 $x1
+        set y2 $y1
+      } else {
+        lassign $shape - layer x1 y1 x2 y2
+      }
+      set near 0
+      for { set column [expr { $x1 / $route_bin }] } { !$near && $column <= $x2 / $route_bin } { incr column } {
+        for { set row [expr { $y1 / $route_bin }] } { !$near && $row <= $y2 / $route_bin } { incr row } {
+          set near [dict exists $route_bins $column,$row]
+        }
+      }
+      if { $near && [lindex $shape 0] == "via" } {
+        foreach box [$via getBoxes] {
+          lappend obstructions [odb::dbObstruction_create $block [$box getTechLayer] [expr { $x1 + [$box xMin] }] \
+            [expr { $y1 + [$box yMin] }] [expr { $x1 + [$box xMax] }] [expr { $y1 + [$box yMax] }]]
+        }
+      } elseif { $near } {
+        set obstruction [odb::dbObstruction_create $block $layer $x1 $y1 $x2 $y2]
+        [$obstruction getBBox] setDesignRuleWidth [expr { min($x2 - $x1, $y2 - $y1) }]
+        lappend obstructions $obstruction
+      } else {
+        if { $holder == "NULL" } {
+          set holder [odb::dbNet_create $block "eco_held_[$net getId]"]
+          $holder setSpecial
+          set swire [odb::dbSWire_create $holder ROUTED]
+        }
+        if { [lindex $shape 0] == "via" } {
+          odb::dbSBox_create $swire $via $x1 $y1 NONE
+        } else {
+          odb::dbSBox_create $swire $layer $x1 $y1 $x2 $y2 NONE
+        }
+      }
+    }
+    incr obstructed [expr { [llength $obstructions] > 0 }]
+    dict set held $net [list $wire [eco_wire_digest $wire] $guides $obstructions $holder]
+    $wire detach
+    if { [dict exists $clock_nets [$net getName]] } {
+      incr held_clocks
+    }
+  }
+  utl::info FLW 984 "[dict size $held] wires held, $held_clocks of them clock nets and $obstructed of them near\
+ the guides, and $routed nets to route, $routed_clocks of them clock nets."
 }
+# Obstructions do not merge into one shape as the wires of a net do, so the
+# router sees line ends where two pieces of a held wire meet and chases
+# those markers to its last pass. On 4 threads its passes on stubborn
+# tiles took 26 GB on the front end, and the session keeps that memory
+# while the check below runs. The router's own check on the written
+# database judges the result.
 set drc_report $::env(REPORTS_DIR)/6_0_eco_drc.rpt
 set arguments [list -output_drc $drc_report -output_maze $::env(RESULTS_DIR)/6_0_eco_maze.log -verbose 1]
 append_env_var arguments DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
@@ -375,6 +695,35 @@ set markers [regexp -all -line {^\s*violation type} [read $stream]]
 close $stream
 utl::info FLW 972 "$markers routing violations after detailed routing."
 
+# HELD WIRES BACK
+set changed 0
+dict for { net entry } $held {
+  lassign $entry wire digest guides obstructions holder
+  if { [$net getWire] != "NULL" } {
+    incr changed
+    odb::dbWire_destroy [$net getWire]
+  }
+  $wire attach $net
+  if { [eco_wire_digest $wire] != $digest } {
+    incr changed
+  }
+  foreach guide $guides {
+    lassign $guide layer via_layer box congested connected jumper
+    set guide [odb::dbGuide_create $net $layer $via_layer $box $congested]
+    $guide setIsConnectedToTerm $connected
+    $guide setIsJumper $jumper
+  }
+  foreach obstruction $obstructions {
+    odb::dbObstruction_destroy $obstruction
+  }
+  if { $holder != "NULL" } {
+    odb::dbNet_destroy $holder
+  }
+}
+if { $changed > 0 } {
+  utl::error FLW 992 "$changed held wires changed during detailed routing."
+}
+
 # FILL AND SUPPLIES
 filler_placement $::env(FILL_CELLS)
 check_placement
@@ -382,6 +731,45 @@ global_connect
 
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+
+# RULES AROUND THE ROUTED NETS
+# Markers between untouched nets are the base database's own, so only those
+# that name a net routed in this round count.
+if { !$reroute_all && [dict size $routed_nets] > 0 } {
+  set area {}
+  dict for { name - } $routed_nets {
+    foreach guide [[$block findNet $name] getGuides] {
+      set box [$guide getBox]
+      set area [expr { [llength $area] ? [list [expr { min([lindex $area 0], [$box xMin]) }] \
+        [expr { min([lindex $area 1], [$box yMin]) }] [expr { max([lindex $area 2], [$box xMax]) }] \
+        [expr { max([lindex $area 3], [$box yMax]) }]] : [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] }]
+    }
+  }
+  set check_report $::env(REPORTS_DIR)/6_0_eco_check.rpt
+  file delete $check_report
+  set ::env(ECO_CHECK) [list $::env(RESULTS_DIR)/6_1_fill.odb $check_report $area]
+  exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) $::eco_script \
+    >@ stdout 2>@ stderr
+  unset ::env(ECO_CHECK)
+  set stream [open $check_report]
+  set found 0
+  set routed_markers 0
+  foreach marker [lrange [split [string map [list "violation type: " \x01] [read $stream]] \x01] 1 end] {
+    incr found
+    if { ![regexp {srcs:([^\n]*)} $marker -> sources] } {
+      utl::error FLW 993 "Unread marker in $check_report."
+    }
+    foreach source [split [string trim $sources] " "] {
+      if { [string match net:* $source] && [dict exists $routed_nets [string range $source 4 end]] } {
+        incr routed_markers
+        utl::warn FLW 994 "[lindex [split $marker \n] 0]: $sources"
+        break
+      }
+    }
+  }
+  close $stream
+  utl::info FLW 996 "$routed_markers of $found markers of the router's check name a routed net."
+}
 
 eco_extract 6_0_eco_final $::env(RESULTS_DIR)/6_1_fill.odb
 eco_figures "after the ECO"

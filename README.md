@@ -76,10 +76,13 @@ The tools the project needs are the installed `signoff` command (the sign-off), 
 | `make slice-eco`, `make switch-eco` | the closing ECO on the routed partition, to the variant `a0` and its GDS |
 | `make slice-views FLOW_VARIANT=a0` | the views of a partition for the top (LEF, Liberty and SPEF per corner, netlist) |
 | `make top-synth`, `make top-gds` | the top on the partitions' views, to its routed database and GDS |
-| `make top-handoff` | the routed top's hand-off views for chip integration under `build/handoff/`: LEF, netlist, Liberty and SPEF per corner (one corner per session), GDS and the constraints of both modes; not a step of `make signoff` |
+| `make handoff REVISION=a0` | the hand-off views of every level for chip integration under `build/handoff/a0/`: routed database and GDS, LEF, netlist, Liberty and SPEF per corner (one corner per session) and the SDC of both modes; a step of `make signoff` |
 | `make top-eco` | the top's closing ECO round (variant `a0`); written, not yet run |
 | `make model` | the reference model self-test and both Murphi models |
 | `make model-perf` | the performance model over chunk lengths |
+| `make model-bench` | the testbench's workload run and the performance model on its beats, which must agree within 0.02 codes per cycle |
+| `make formal` | the proof that no queue of the front end is matched twice in one cycle |
+| `make slice-eco-b0` | the slice's B0 round on its A0 database (variant `b0`), with the count of instances touched |
 | `make signoff` | every level from a clean checkout to GDS, the sign-off of each level and the project's own checks, as a graph of steps run three at a time (`THREADS` is the machine's share: each partition builds with half of it) |
 
 The documents are in `doc/`: the plan with its floorplan and clocking (`doc/plan.rst`), the interface (`doc/interface.rst`) and the design review (`doc/design_review.rst`). Run records are in `runs/`.
