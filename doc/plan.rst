@@ -283,6 +283,8 @@ The budget at SS, on placement estimates of BUFx24 repeaters every 45 um (about 
 
 Every other partition pin and every flop group is delayed at its tap to meet the farthest slices' registers at about 510 ps, within 20 ps. The port delays of the specification count from the mean clock arrival at the registers of each clock, which the SDC reads from the built tree (as a virtual clock with the block's insertion delay would give), and port skew is the spread of the port registers around that mean. So the 510 ps of insertion does not enter the port budgets, and the port registers of the top (the input stage and the output retiming) stand within the 45 ps of port skew when they are balanced with the rest. Between a partition register and a top register, about 390 ps of each clock path lie below the hub, so the 5% OCV of sign-off costs about 39 ps of each such path at SS. ``cfg_clk``'s tree is built by the tree builder from its port over the register block, inside the east region, and padded at its root until its flops meet the ``core_clk`` flops, because the two clocks are timed as synchronous. Its clock paths share nothing with ``core_clk`` inside the block, so OCV costs about 51 ps (5% of 2 x 510 ps) on a path between the two domains, which are timed on ``cfg_clk``'s 1,818 ps period. The skew between the two ports outside the block is the chip's, and the specification gives their rising edges as aligned. Every pin of every tree must see at most 80 ps of slew at each corner.
 
+On the fourth routed top the trunk measured about 1 ps per um rather than 0.65, and the registers are clocked at about 625 ps after the port (``runs/civet_drp_place_4.rst``), so OCV costs about 45 ps on a path between a partition and a top register.
+
 The tree is balanced first on placement estimates. The tree stage then routes the design globally, reads every tap's arrival on the routed parasitics, and sets the delay chains again, so that the balance rests on the wires that the router will build. On the second and third routed tops, whose tree was balanced on estimates alone and whose feeds ran round the partitions and along channels full of top cells, the port skew was 596 and 609 ps (``runs/civet_drp_clock_feeds.rst``).
 
 Resets

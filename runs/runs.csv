@@ -43,3 +43,9 @@ civet_drp,civet_drp_grt_2,global route (first route no overflow; repair stopped)
 drp_slice,make_signoff_1,signoff (PASS),8.6,0.0,5.2,0,0,2584,2026-12-25,48d6bef
 drp_switch,make_signoff_1,signoff (OPEN: electrical),8.5,0.0,6.0,0,0,-,2026-12-25,48d6bef
 civet_drp,civet_drp_route_3,detailed route and sign-off (make signoff),-1249.5,-301700,-686.7,0,0,5518,2026-12-25,48d6bef
+civet_drp,civet_drp_place_4 run 1,place (3:2 outline; soft channel blockages),-1015.3,-649824,-,-,-,-,2026-12-26,uncommitted
+civet_drp,civet_drp_place_4 run 2,place (hard channel blockages; west strip 10.8 um),-905.7,-1201496,-,-,-,-,2026-12-26,uncommitted
+civet_drp,civet_drp_place_4 run 3,global route (west strip 21.6 um; stopped on GRT-0232 after repair),-213.1,-72289,-,99,-,-,2026-12-26,uncommitted
+civet_drp,civet_drp_place_4 run 4,global route (scan pins by side),-134.8,-620,5.0,0,-,-,2026-12-26,cccf2de
+civet_drp,civet_drp_route_4,detailed route and sign-off (scan chains by region),-50.8,-279,-14.0,0,6,5620,2026-12-26,8531ad1
+drp_switch,drp_switch_eco_4,third closing round (incremental route),8.45,0.0,6.03,0,0,-,2026-12-26,uncommitted
