@@ -127,7 +127,7 @@ A second reading of the plan added DR10 to DR12. Their status is given after the
    * - DR23
      - A trunk wire of double width and spacing on M7 must stand 0.112 um from a minimum-width neighbour, and between two reserved DMA tracks 0.192 um apart no point is more than 0.096 um from both.
      - medium
-     - The trunk's rule doubles M4 to M6 only and keeps M7 at its default.
+     - The trunk's rule doubles spacing on M4 to M6 only and keeps M7 at its default. (A double width on M4 and M5 broke the kit's width and bend rules on the fourth routed top, so every width is now the minimum.)
      - the top's detailed route (no violation) and sign-off's DRC
    * - DR24
      - The region east of the front end is a gap of 78 um between the slices in the east column, which as a channel would break the 12 um limit.
@@ -204,7 +204,7 @@ The bench runs were read from the sign-off bench check on the RTL, the model run
    * - DR20
      - Fixed: straps on every free M7 track pair over the partitions. On a floorplan probe the top's share at the front end fell from 18.9% to 0.74% with its current spread over its pins (``runs/civet_drp_ir_1.rst``, an estimate); sign-off's ir check: see R6.
    * - DR21 to DR23, DR25 to DR27
-     - Done in the plan. DR23: the trunk's rule keeps M7 at its default width.
+     - Done in the plan. DR23: the trunk's rule keeps M7 at its default width; on the fourth routed top its double width on M4 and M5 gave 6 routing and 9 DRC markers, and the rule is now spacing only (not yet run).
    * - DR24
      - Done: the targets check reports the cells in each channel and fails on logic there; the third routed top fails it (1,210, 873 and 911 logic cells in three channels).
 

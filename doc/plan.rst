@@ -255,7 +255,7 @@ Both clock ports enter on the east edge at the die's middle height, between the 
 - south: the same into the south channel;
 - east: back to the middle of the east region.
 
-The trunks are placed by the tree script, with a repeater every 45 um on the path, and their wires have a rule of double width and spacing on M4 to M7. Along the channels they run on M4 and M6, in the region east of the front end on M5 and M7. The rule keeps M7 at its default width and spacing, since a double-spaced M7 wire cannot stand between two tracks of the DMA fabric. Each partition's clock pin gets a pin buffer in the channel straight opposite the pin, fed from the trunk that passes it, with a delay chain in front of the buffer that sets the pin's arrival. The top's own flops are grouped by region (the east region with the region east of the front end, and the west strip north and south of the die's middle), and each group's tree is built by the tree builder from a tap of its own on a trunk, so that no tree wire leaves its region. The channels hold no flops, so no tree reaches into them. Clock gates are moved onto the taps that suit their flops.
+The trunks are placed by the tree script, with a repeater every 45 um on the path, and their wires have a rule of double spacing on M4 to M6 at minimum width. Along the channels they run on M4 and M6, in the region east of the front end on M5 and M7. The kit forbids widths of an even multiple of the minimum on M4 and M5, and a double-spaced M7 wire cannot stand between two tracks of the DMA fabric, so M7 keeps its default rule. Each partition's clock pin gets a pin buffer in the channel straight opposite the pin, fed from the trunk that passes it, with a delay chain in front of the buffer that sets the pin's arrival. The top's own flops are grouped by region (the east region with the region east of the front end, and the west strip north and south of the die's middle), and each group's tree is built by the tree builder from a tap of its own on a trunk, so that no tree wire leaves its region. The channels hold no flops, so no tree reaches into them. Each group is padded branch by branch to the arrival below which nine in ten of its flops lie.
 
 The budget at SS, on placement estimates of BUFx24 repeaters every 45 um (about 0.65 ps per um of trunk):
 

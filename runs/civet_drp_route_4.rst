@@ -23,8 +23,15 @@ trunk's north leg (``clock_trunk_north_0_net``) bends at x = 227.7 and
     fail rules/Rect_Only/M5: 6 in .../routing/violations.txt: clock_trunk_north_0_net at 227.718 175.644 um, ...
 
 The trunk's rule doubled width on M4 to M6. A double-width M5 wire with a
-jog is not a rectangle, so the rule now doubles width on M6 only and spacing
-on M4 to M6 (``flow/civet_drp/clock.tcl``). That change was not yet run.
+jog is not a rectangle, and sign-off's deck adds 9 markers on the same wires
+(width an even multiple of the minimum on M4 and M5, M4.W.3 and M5.W.3, and a
+bend on M5, M5.AUX.3)::
+
+    fail rule/M4.W.3: 6 of 'M4 vertical width may not be an even integer multiple of its minimum width' at (273.49, 175.40) ...
+    fail rule/M5.AUX.3: 2 of 'M5 may not bend' at (227.71, 175.66) ...
+
+The rule now keeps every width at its minimum and doubles spacing only
+(``flow/civet_drp/clock.tcl``). That change was not yet run.
 
 Sign-off
 --------
@@ -55,9 +62,9 @@ Against the third routed top (both SS unless named):
    * - clock slew (own check), every pin, SS, TT, FF, both modes
      - 298 pins over 80 ps, up to 1,602.8 ps
      - passes, worst 75.5 ps (``clkbuf_leaf_64_clock_group_east_net_regs/A``, FF)
-   * - routing markers
-     - none
-     - 6 (Rect_Only, M5, clock trunk)
+   * - routing markers, DRC
+     - none, passes
+     - 6 (Rect_Only, M5) and 9 DRC markers, all on the clock trunk; LVS passes
 
 The remaining slew, output-setup and hold misses are on the scan ports and
 scan links of the chains and on the stream inputs. Every functional

@@ -42,12 +42,13 @@ set west_end [expr { $west_x / 2 }]
 set east_middle [expr { ($slices_east + $die_width) / 2 }]
 
 # TRUNK
-# BUFx24 repeaters every 45 um. The trunk's rule doubles spacing on M4 to M6 and width on M6 only. A
-# double-width M5 wire broke the kit's rectangle-only rule where it bent (six markers on the fourth
-# routed top), and a double-spaced M7 wire cannot stand between two tracks of the DMA fabric.
+# BUFx24 repeaters every 45 um. The trunk's rule doubles spacing on M4 to M6 and keeps every width at
+# its minimum. The kit forbids widths of an even multiple of the minimum on M4 and M5 and a bend on M5
+# (M4.W.3, M5.W.3, M5.AUX.3 at sign-off, where the fourth routed top's trunk had double width), and a
+# double-spaced M7 wire cannot stand between two tracks of the DMA fabric.
 set trunk_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
 set trunk_spacing 45.0
-create_ndr -name clock_trunk -spacing {M4 0.048 M5 0.048 M6 0.064} -width {M4 0.024 M5 0.024 M6 0.064}
+create_ndr -name clock_trunk -spacing {M4 0.048 M5 0.048 M6 0.064} -width {M4 0.024 M5 0.024 M6 0.032}
 set port_net [[$block findBTerm core_clk] getNet]
 
 set feed [clock_trunk $port_net [list [list [expr { $port_x - 2.0 }] $port_y] [list $hub_x $port_y]] \
