@@ -94,5 +94,18 @@ partitions in the functional mode (worst ``scan_in[58]`` to a scan input of
 hierarchical pins that flat timing cannot name, and on hold at FF
 (-12.1 ps, ``u_regs.overflow_hi[2]``).
 
+The sign-off run had not ended when this record was written: every group above
+reported, but ir and the groups that follow it (levels, goals, record) had
+not. The ir tool's own log for VDD reads::
+
+    Worstcase IR drop: 2.82e-01 V
+    Percentage drop  : 40.28 %
+    Average IR drop  : 6.69e-02 V
+
+with the worst nodes at the top's own cells in the east region (``u_stats``
+near x = 426 um), where the grid is one single-track M7 strap per net every
+5.376 um over the M1 and M2 rails. VSS was not read. ``runs/signoff.csv`` was
+not renewed by this run.
+
 Not run: the top's ECO round, the hand-off views (``make handoff``) and
 ``make signoff`` on a clean checkout.

@@ -8,7 +8,7 @@ The picture is the fourth routed top (`runs/civet_drp_route_4.rst`): the west st
 
 ## Targets and results
 
-Figures that rest on the SRAMs' typical-only views (timing to and from the macros, power, IR drop) are estimates. Each figure names the run that made it. The partitions' figures come from `make signoff` on a clean checkout of commit `48d6bef` (`runs/make_signoff_1.rst`), and the front end's slew from its third closing round (`runs/drp_switch_eco_4.rst`). The top's come from the fourth routed top, built with the top's make targets on the working tree of commit `8531ad1` and signed off with `signoff run signoff/civet_drp.toml --record` (`runs/civet_drp_route_4.rst`).
+Figures that rest on the SRAMs' typical-only views (timing to and from the macros, power, IR drop) are estimates. Each figure names the run that made it. The partitions' figures come from `make signoff` on a clean checkout of commit `48d6bef` (`runs/make_signoff_1.rst`), and the front end's slew from its third closing round (`runs/drp_switch_eco_4.rst`). The top's come from the fourth routed top, built with the top's make targets on the working tree of commit `8531ad1` and signed off with `signoff run signoff/civet_drp.toml --record`, whose ir group and the groups after it had not ended when this was written (`runs/civet_drp_route_4.rst`).
 
 | target | limit | measured | run |
 |---|---|---|---|
