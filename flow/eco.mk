@@ -29,15 +29,14 @@ switch-eco:
 	$(call eco,drp_switch,a0,a0_2,eco_3)
 
 # The top's closing round (variant a0), on the views of the partitions' final
-# rounds. It has not been run yet, so make signoff and the top's sign-off still
-# take the routed database of the variant base.
+# rounds
 top-eco:
 	$(call eco,civet_drp,a0,base,eco)
 
 # ==== B0 stepping ============================================================
 
 # One B0 round of a routed level: $(1) level, $(2) variant read, $(3) settings
-# file in flow/$(1). It is the A0 round with the B0 constraints, which the
+# file in flow/$(1), $(4) further settings of the flow. It is the A0 round with the B0 constraints, which the
 # stage reads from LEVEL_SDC and writes into 6_1_fill.sdc, and it always
 # writes the variant b0. It fails when the instances touched since the
 # variant read exceed the specification's share, or when a frozen macro,
@@ -46,9 +45,9 @@ define eco_b0
 @test -f $(call variant_results,$(1),$(2))/6_final.odb || { echo "$(1) has no routed database in $(2)"; exit 1; }
 $(call orfs,$(1),FLOW_VARIANT=b0 run RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl \
 	RUN_LOG_NAME_STEM=6_0_eco ECO_SOURCE=$(call variant_results,$(1),$(2))/6_final.odb \
-	ECO_SETTINGS=$(CURDIR)/flow/$(1)/$(3).tcl LEVEL_SDC=$(CURDIR)/sdc/$(1).func.b0.sdc)
+	ECO_SETTINGS=$(CURDIR)/flow/$(1)/$(3).tcl LEVEL_SDC=$(CURDIR)/sdc/$(1).func.b0.sdc $(4))
 cp $(call variant_results,$(1),b0)/6_1_fill.sdc $(call variant_results,$(1),b0)/6_final.sdc
-$(call orfs,$(1),FLOW_VARIANT=b0 do-6_report do-gds)
+$(call orfs,$(1),FLOW_VARIANT=b0 do-6_report do-gds $(4))
 python3 scripts/signoff/touched.py $(1) --start $(call variant_results,$(1),$(2))/6_final.odb \
 	--final $(call variant_results,$(1),b0)/6_final.odb
 endef
@@ -56,6 +55,14 @@ endef
 # The slice's round starts from its signed-off A0 database. Its detailed
 # route needs the incremental mode of the ECO stage, which keeps every
 # untouched wire.
-.PHONY: slice-eco-b0
+.PHONY: slice-eco-b0 switch-eco-b0 top-eco-b0
 slice-eco-b0:
 	$(call eco_b0,drp_slice,a0,eco_b0)
+
+switch-eco-b0:
+	$(call eco_b0,drp_switch,a0,eco_b0)
+
+# The top's round reads the partitions' B0 views, which their rounds write.
+top-eco-b0:
+	$(call eco_b0,civet_drp,a0,eco_b0,VIEW_DIR=$(BUILD)/views/b0 \
+		ADDITIONAL_GDS='$(call variant_results,drp_slice,b0)/6_final.gds $(call variant_results,drp_switch,b0)/6_final.gds')

@@ -8,11 +8,10 @@
 REVISION ?= a0
 HANDOFF_ROOT := $(BUILD)/handoff
 
-# Routed variant of each level in each revision. The top's closing round has
-# not been run, so A0's top is its base route.
+# Routed variant of each level in each revision
 handoff_variant_a0_drp_slice := a0
 handoff_variant_a0_drp_switch := a0
-handoff_variant_a0_civet_drp := base
+handoff_variant_a0_civet_drp := a0
 handoff_variant_b0_drp_slice := b0
 handoff_variant_b0_drp_switch := b0
 handoff_variant_b0_civet_drp := b0

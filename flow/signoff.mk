@@ -49,7 +49,7 @@ signoff-build-drp_switch:
 		switch-clean switch-gds switch-eco && \
 		$(MAKE) -j1 --no-print-directory THREADS=$(PARTITION_THREADS) switch-views FLOW_VARIANT=a0)
 signoff-build-civet_drp: signoff-build-drp_slice signoff-build-drp_switch
-	$(call signoff_step,build-civet_drp,$(MAKE) -j1 --no-print-directory top-clean top-synth top-gds)
+	$(call signoff_step,build-civet_drp,$(MAKE) -j1 --no-print-directory top-clean top-synth top-gds top-eco)
 
 signoff-run-drp_slice signoff-checks-drp_slice: signoff-build-drp_slice
 signoff-run-drp_switch signoff-checks-drp_switch: signoff-build-drp_switch
@@ -94,8 +94,10 @@ B0_ROUND_drp_slice := slice-eco-b0
 B0_ROUND_drp_switch := switch-eco-b0
 B0_ROUND_civet_drp := top-eco-b0
 
+# The front end's incremental route takes up to 26 GB and the top's detailed route 23 GB, so the
+# front end's B0 round waits for the top's build.
 signoff-build-drp_slice-b0: signoff-build-drp_slice
-signoff-build-drp_switch-b0: signoff-build-drp_switch
+signoff-build-drp_switch-b0: signoff-build-drp_switch signoff-build-civet_drp
 signoff-build-civet_drp-b0: signoff-build-civet_drp signoff-build-drp_slice-b0 signoff-build-drp_switch-b0
 
 signoff-build-drp_slice-b0 signoff-build-drp_switch-b0:

@@ -513,11 +513,11 @@ detailed_placement
 estimate_parasitics -placement
 clock_remove_dangling
 
-# SCAN CHAINS IN CLOCK ORDER
-# Each of the top's chains is ordered again by the arrival at its leaves (flow/civet_drp/scan.tcl).
-source [file join [file dirname [info script]] scan.tcl]
-top_scan_reorder 10.0
-estimate_parasitics -placement
+# SCAN CHAINS
+# The chains keep the order of location that the stitch gave. Ordering them again by clock arrival
+# served the unbalanced tree of the first routed tops; with the balanced groups (flops within about
+# 10 ps of each other) it doubled the chain wire, to 36.2 mm on the fourth routed top, and left its
+# long links over the slew limit.
 
 # CONSTRAINTS ON THE BUILT TREE
 # Port delays count from the mean clock arrival, which exists only now, so the constraints are read
@@ -532,10 +532,8 @@ set_false_path -setup -from [get_ports scan_en]
 estimate_parasitics -placement
 
 # SLEW AND CAPACITANCE REPAIR
-# The chains ordered by clock have links that cross the tree's leaf groups, up to a few hundred um,
-# driven by a scan flop's QN. On the second routed top they gave 896 pins over 160 ps, up to 2.74 ns,
-# and 34 over their capacitance limit, since nothing repaired them after the reorder. They are
-# buffered here, before timing repair, with the margins of the global-route repair.
+# The trunk, the pads and the group taps are new since placement, so slew and capacitance are repaired
+# here, before timing repair, with the margins of the global-route repair.
 repair_design_helper
 detailed_placement
 estimate_parasitics -placement
@@ -554,3 +552,7 @@ estimate_parasitics -placement
 
 # SUPPLIES OF THE NEW CELLS
 global_connect
+
+# PORT NETS
+source $::env(FLOW_LIB)/net_names.tcl
+port_net_names

@@ -9,10 +9,9 @@ set eco_buffered_ports scan_out*
 set eco_port_buffer BUFx2_ASAP7_75t_L
 
 # REPAIR MARGINS
-# Routing every wire again moved setup and hold by up to 20 ps on the front
-# end. Hold inside a partition reads up to 6 ps worse under the top than
-# alone, which the partitions' own margins hold; the top's paths end at the
-# partitions' pins, whose views carry their own clock latency.
-set eco_slew_margin 15
-set eco_setup_margin 15
+# Wires that stay are not routed again, so slew and slack move only on the nets that the round changes.
+# The new nets are known to repair from placement only, so slew keeps 10 ps and setup 5 ps. Flat timing
+# of the fourth routed top read hold at FF 12.1 ps short at a register-block flop, so hold keeps 10 ps.
+set eco_slew_margin 10
+set eco_setup_margin 5
 set eco_hold_margin 10

@@ -57,6 +57,8 @@ proc pin_rects { inst net_name } {
   return $rects
 }
 
+# A strap within the via's M6 landing of a pin's end gets no via, since the landing would hang past it.
+set landing [ord::microns_to_dbu 0.043]
 set missing 0
 foreach net_name {VDD VSS} {
   set straps {}
@@ -89,11 +91,11 @@ foreach net_name {VDD VSS} {
       lassign $rect pin_x0 pin_y0 pin_x1 pin_y1
       foreach strap $straps {
         lassign $strap x0 y0 x1 y1
-        if { $x0 < $pin_x0 || $x1 > $pin_x1 || $y0 > $pin_y0 || $y1 < $pin_y1 } {
+        set x [expr { ($x0 + $x1) / 2 }]
+        if { $x - $landing < $pin_x0 || $x + $landing > $pin_x1 || $y0 > $pin_y0 || $y1 < $pin_y1 } {
           continue
         }
         incr crossings
-        set x [expr { ($x0 + $x1) / 2 }]
         set found 0
         if { [dict exists $joins $x] } {
           foreach y [dict get $joins $x] {

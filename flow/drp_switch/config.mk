@@ -68,3 +68,4 @@ export HOLD_SLACK_MARGIN = 5
 
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_LIB)/post_grt.tcl

@@ -29,3 +29,7 @@ estimate_parasitics -placement
 
 # SUPPLIES OF THE NEW CELLS
 global_connect
+
+# PORT NETS
+source $::env(FLOW_LIB)/net_names.tcl
+port_net_names

@@ -724,6 +724,10 @@ if { $changed > 0 } {
   utl::error FLW 992 "$changed held wires changed during detailed routing."
 }
 
+# PORT NETS
+source $::env(FLOW_LIB)/net_names.tcl
+port_net_names
+
 # FILL AND SUPPLIES
 filler_placement $::env(FILL_CELLS)
 check_placement

@@ -15,8 +15,7 @@ ROOT = Path(__file__).resolve().parent.parent.parent
 LEVELS = ("drp_slice", "drp_switch", "civet_drp")
 TOUCHED_LIMIT = 4.0
 
-# The top's A0 database is its routed variant base.
-A0_VARIANT = {"drp_slice": "a0", "drp_switch": "a0", "civet_drp": "base"}
+A0_VARIANT = {"drp_slice": "a0", "drp_switch": "a0", "civet_drp": "a0"}
 
 PHYSICAL_ONLY = ("CORE_SPACER", "CORE_WELLTAP", "ENDCAP", "ENDCAP_PRE", "ENDCAP_POST")
 CLOCK_CELL = re.compile(r"^(BUF|INV|CKINV|ICG)")
