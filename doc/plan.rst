@@ -255,7 +255,7 @@ Both clock ports enter on the east edge at the die's middle height, between the 
 - south: the same into the south channel;
 - east: back to the middle of the east region.
 
-The trunks are placed by the tree script, with a repeater every 45 um on the path, and their wires have a rule of double spacing on M4 to M6 at minimum width. Along the channels they run on M4 and M6, in the region east of the front end on M5 and M7. The kit forbids widths of an even multiple of the minimum on M4 and M5, and a double-spaced M7 wire cannot stand between two tracks of the DMA fabric, so M7 keeps its default rule. Each partition's clock pin gets a pin buffer in the channel straight opposite the pin, fed from the trunk that passes it, with a delay chain in front of the buffer that sets the pin's arrival. The top's own flops are grouped by region (the east region with the region east of the front end, and the west strip north and south of the die's middle), and each group's tree is built by the tree builder from a tap of its own on a trunk, so that no tree wire leaves its region. The channels hold no flops, so no tree reaches into them. Each group is padded branch by branch to the arrival below which nine in ten of its flops lie.
+The trunks are placed by the tree script, with a repeater every 45 um on the path, and their wires have a rule of double spacing on M4 to M6 at minimum width. Along the channels they run on M4 and M6, in the region east of the front end on M5, since the supply straps take every free M7 track. The kit forbids widths of an even multiple of the minimum on M4 and M5, so the rule doubles spacing only. Each partition's clock pin gets a pin buffer in the channel straight opposite the pin, fed from the trunk that passes it, with a delay chain in front of the buffer that sets the pin's arrival. The top's own flops are grouped by region (the east region with the region east of the front end, and the west strip north and south of the die's middle), and each group's tree is built by the tree builder from a tap of its own on a trunk, so that no tree wire leaves its region. The channels hold no flops, so no tree reaches into them. Each group is padded branch by branch to the arrival below which nine in ten of its flops lie.
 
 The budget at SS, on placement estimates of BUFx24 repeaters every 45 um (about 0.65 ps per um of trunk):
 
@@ -408,12 +408,9 @@ Partitions route on M1 to M6 and the top on M1 to M7. M7 is vertical, so nothing
 Power
 -----
 
-Partitions have M1 and M2 rails, M5 and M6 straps, and macro grids over their SRAMs. Their supply pins are their M6 straps. The top's supply pins are its M7 straps, on unreserved tracks only:
+Partitions have M1 and M2 rails, M5 and M6 straps, and macro grids over their SRAMs. Their supply pins are their M6 straps. The top's supply pins are its M7 straps, a VSS and a VDD strap on every pair of unreserved tracks over the whole core (every third track stays the DMA fabric's). They join every partition M6 pin that they cross by V6. Outside the partitions they come down to the rails of the top's own cells as a partition's grid does: M6 straps of 0.288 um and M5 straps of 0.12 um every 5.4 um, with via stacks from M5 to the rails. The M5 and M6 straps keep 1 um off each partition's outline and stop short of the top's own M5 pins.
 
-- over the strips, channels and the east region, one single-track strap per net every 5.376 um, joined by via stacks to the M1 and M2 rails of the top's own cells;
-- over each partition, a VSS and a VDD strap on every pair of unreserved tracks (every third track stays the DMA fabric's), reaching 12 um past the partition into the channels so that the straps of facing partitions meet, and joined to every M6 pin that they cross by V6.
-
-One single-track strap per net every 5.376 um (12.5 ohm/um) could not carry a partition's current: the third routed top read 33.3% at the middle of the front end, and about 19% with the front end's current spread over its pins (``runs/civet_drp_ir_1.rst``). The straps over the partitions leave M7 there to the supplies, which costs nothing, since the top routes no signal over a partition.
+A single-track strap per net every 5.376 um (12.5 ohm/um) could carry neither a partition's current nor the top's own. The third routed top read 33.3% at the middle of the front end, and about 19% with the front end's current spread over its pins (``runs/civet_drp_ir_1.rst``). The fourth, with the dense straps over the partitions only, read 40.3% in the east region, whose record FIFOs hung on those single straps (``runs/civet_drp_route_4.rst``). Dense M7 leaves the top no M7 for signals, which costs little, since the top routes no signal over a partition and used 0.1% of M7 elsewhere.
 
 The 3% static IR limit is split as 1.5% for the top, to the partition pins, and 1.5% inside each partition, because the drops add. A partition's IR run feeds it over its M6 straps, which the top's M7 straps join on every unreserved track pair. The top's run takes the chip's supply mesh above it as M8 straps every 43.2 um, which join each M7 strap where they cross it, so the feed points are those crossings (``scripts/power_sources.py`` writes them into the top's sign-off configuration). IR runs take 3 mW for each ``fakeram_256x64`` and 2 mW for each ``fakeregfile_64x64``, accessed every cycle.
 

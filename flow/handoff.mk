@@ -16,7 +16,8 @@ handoff_variant_b0_drp_slice := b0
 handoff_variant_b0_drp_switch := b0
 handoff_variant_b0_civet_drp := b0
 
-handoff_sdc = $(if $(filter a0,$(2)),sdc/$(1).$(3).sdc,sdc/$(1).$(3).$(2).sdc)
+# A B0 SDC reads the A0 SDC beside it, so both go into a B0 folder.
+handoff_sdc = sdc/$(1).$(3).sdc $(if $(filter a0,$(2)),,sdc/$(1).$(3).$(2).sdc)
 
 # $(1) level, $(2) revision
 define handoff_level

@@ -73,6 +73,31 @@ nothing else``; on a missing netlist, ``SCAN INPUTS FAIL: drp_slice: netlist
 build/none.v is missing``. On the partitions' final netlists (variant ``a0``)
 it passes: 16 of 16 bits of the slice and 24 of 24 of the front end.
 
+Two later cases followed the fourth routed top.
+
+- ``targets.py`` now tells a channel's boundary registers (a flop whose D
+  comes from a partition pin, or whose output reaches one, through buffers
+  and inverters only) from other logic. ``targets_channel_nand.tcl`` puts a
+  NAND2 with a register behind it into the empty channel between
+  ``u_slice0`` and ``u_slice1``, beside two boundary registers. The check
+  printed ``channel u_slice0-u_slice1: channel_nand (NAND2x1_ASAP7_75t_R)``
+  and ``channel_gated_reg (SDFHx1_ASAP7_75t_L)``, then failed that channel
+  with ``2 boundary registers of 0.7 um2, 2 other cells``. On the fourth top
+  it admits 78 lane capture registers and still fails two channels on five
+  AND2x4 reset gates in front of ``in_valid`` and ``done_in`` registers.
+- ``flat_timing.tcl`` now makes the top's cut to the partitions' scan_in
+  pins at the SI pin that each of them reaches through buffers (88 pins at
+  each functional corner). ``flat_timing_scan_leak.tcl`` writes a slice
+  netlist with an inverter on ``scan_in[0]``; flat timing printed
+  ``FLAT TIMING FAIL: func SS: u_slice0/scan_in[0] reaches 1 SI pins and 1
+  other loads u_slice0/scan_leak/A`` and exited 1. On the fourth top the
+  functional setup miss at SS went from -248.5 ps (``scan_in[58]`` into
+  ``u_slice0``) to -24.0 ps (``u_switch`` to ``scan_out[38]``, about 370 um
+  of top wire against the 450 ps output delay). The worst hold at FF was
+  recorded as ``u_regs.overflow_hi[2]`` because the report took the first
+  path group's endpoint; sorted by slack it is ``u_input.beat_code[157]``,
+  -12.1 ps.
+
 With a missing database or netlist every check stops before it measures
 anything, for example ``TARGETS FAIL: drp_slice: database
 build/checks/cases/none.odb is missing`` and ``SCAN SHIFT FAIL: missing

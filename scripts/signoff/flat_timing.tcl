@@ -28,6 +28,46 @@ set out [file normalize [expr { [dict get $options out] ne "" ? [dict get $optio
                                   : [project_path build/checks/$folder] }]]
 file mkdir $out
 
+# The SI pins and other loads that a partition's scan_in pin reaches through
+# buffers
+proc scan_input_loads { port } {
+  set scan_pins {}
+  set others {}
+  set pending [list [[$port term] net]]
+  while { [llength $pending] } {
+    set pending [lassign $pending net]
+    set pins [$net pin_iterator]
+    while { [$pins has_next] } {
+      set pin [$pins next]
+      if { [get_property $pin direction] eq "output" } {
+        continue
+      }
+      set cell [get_property [$pin instance] ref_name]
+      set name [$pin port_name]
+      if { [regexp {^(BUF|HB)} $cell] && $name eq "A" } {
+        set output [[$pin instance] find_pin Y]
+        if { $output ne "NULL" && [$output net] ne "NULL" } {
+          lappend pending [$output net]
+        }
+      } elseif { [regexp {^SDF[HL]x} $cell] && $name eq "SI" } {
+        lappend scan_pins $pin
+      } else {
+        lappend others [get_full_name $pin]
+      }
+    }
+    $pins finish
+    set terms [$net term_iterator]
+    while { [$terms has_next] } {
+      set term [$terms next]
+      if { [$term pin] ne $port } {
+        lappend others [get_full_name [$term pin]]
+      }
+    }
+    $terms finish
+  }
+  return [list $scan_pins $others]
+}
+
 # ONE MODE AT ONE CORNER
 if { [info exists ::env(FLAT_TIMING_SESSION)] } {
   lassign $::env(FLAT_TIMING_SESSION) mode corner
@@ -59,6 +99,29 @@ if { [info exists ::env(FLAT_TIMING_SESSION)] } {
   }
   apply_mode $check [mode_sdc civet_drp $mode $revision]
 
+  # SCAN INPUT EXCEPTION
+  # The functional constraints cut every path to the partitions' scan_in pins,
+  # because with scan_en at 0 no flop reads SI. Those pins are hierarchical
+  # here and no endpoint of the flat graph, so the cut is made at the SI pin
+  # that each of them reaches through buffers. scan_inputs.py proves on each
+  # partition's netlist that there is exactly one and no other load.
+  if { $mode eq "func" } {
+    set scan_pins {}
+    foreach port [get_pins {u_slice*/scan_in* u_switch/scan_in*}] {
+      lassign [scan_input_loads $port] found others
+      if { [llength $found] != 1 || [llength $others] } {
+        check_fail $check "$mode $corner: [get_full_name $port] reaches [llength $found] SI pins\
+          and [llength $others] other loads [lrange $others 0 2]"
+      }
+      lappend scan_pins {*}$found
+    }
+    if { ![llength $scan_pins] } {
+      check_fail $check "$mode $corner: no scan_in pin of a partition"
+    }
+    set_false_path -to $scan_pins
+    puts "SCAN EXCEPTION [llength $scan_pins]"
+  }
+
   # A net left without parasitics would time optimistically. Drivers of no
   # load (unused outputs, dummy clock loads) need none.
   report_parasitic_annotation -report_unannotated > $out/${mode}_${corner}_annotation.rpt
@@ -88,7 +151,7 @@ if { [info exists ::env(FLAT_TIMING_SESSION)] } {
   foreach {side name} {max setup min hold} {
     set worst [sta::time_sta_ui [sta::worst_slack_cmd $side]]
     set total [sta::time_sta_ui [sta::total_negative_slack_cmd $side]]
-    set path [lindex [find_timing_paths -path_delay $side -group_path_count 1] 0]
+    set path [lindex [find_timing_paths -path_delay $side -group_path_count 1 -sort_by_slack] 0]
     set endpoint [expr { $path eq "" ? "none" : [get_full_name [get_property $path endpoint]] }]
     puts [format "SLACK %s %.1f %.1f %s" $name $worst $total $endpoint]
   }
@@ -139,6 +202,7 @@ set threads [expr { [info exists ::env(THREADS)] ? $::env(THREADS) : 3 }]
 set failures 0
 set table {}
 set boundaries {}
+set exceptions {}
 foreach mode {func shift} {
   require_file $check [mode_sdc civet_drp $mode $revision] "constraints"
   foreach corner {SS FF} {
@@ -156,6 +220,14 @@ foreach mode {func shift} {
       }
       incr failures
       continue
+    }
+    if { $mode eq "func" } {
+      if { ![regexp -line {^SCAN EXCEPTION (\d+)$} $text -> covered] } {
+        puts "$mode $corner: the session did not report the scan input exception, see $log"
+        incr failures
+      } else {
+        lappend exceptions "$mode $corner: $covered SI pins"
+      }
     }
     if { $unannotated > 0 } {
       puts "$mode $corner: $unannotated drivers have no parasitics"
@@ -184,6 +256,12 @@ unset ::env(FLAT_TIMING_SESSION)
 puts "flat timing of $title with every partition inside:"
 foreach row $table {
   puts "  $row"
+}
+if { [llength $exceptions] } {
+  puts "false path to the partitions' scan inputs:"
+  foreach row $exceptions {
+    puts "  $row"
+  }
 }
 if { $revision ne "a0" } {
   puts "worst paths through the ports of each drp_slice copy:"

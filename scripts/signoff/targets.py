@@ -20,8 +20,10 @@ HOLD_AREA_LIMIT = 10.0
 UTILIZATION = {"drp_slice": 52.0, "drp_switch": 46.0}
 UTILIZATION_TOLERANCE = 1.0
 CHANNEL_LIMIT_UM = 12.0
-# Cells that a plain channel may hold: repeaters, clock buffers, taps, fill and decaps.
-CHANNEL_CELLS = ("BUF", "INV", "HB", "TAPCELL", "FILLER", "DECAP")
+# Cells that a plain channel may hold besides its boundary registers: repeaters, clock buffers and
+# inverters, taps, fill and decaps.
+CHANNEL_CELLS = ("BUF", "INV", "CKINV", "HB", "TAPCELL", "FILLER", "DECAP")
+CHANNEL_LISTED = 10
 RESERVED_LAYER = "M7"
 RESERVED_EVERY = 3
 CHAIN_LIMIT = 300
@@ -29,6 +31,8 @@ CHAIN_LIMIT = 300
 PHYSICAL_ONLY = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 HOLD_NAME = re.compile(r"(^|/)hold\d+$")
 DELAY_CELL = re.compile(r"^HB\d")
+REPEATER = re.compile(r"^(BUF|HB|INV|CKINV)")
+FLOP = re.compile(r"^(DFF|SDF|ASYNC_DFF)")
 
 
 class Failed(Exception):
@@ -168,9 +172,10 @@ def check_channels(report, block):
     report.figure("widest channel", f"{widest[0]:.2f} um", f"<= {CHANNEL_LIMIT_UM:.0f} um",
                   widest[0] <= CHANNEL_LIMIT_UM, listing)
 
-    # A plain channel holds only the repeaters and clock buffers of the wires through it, besides taps
-    # and fill.
+    # A plain channel holds only the repeaters and boundary registers of the wires through it, besides
+    # clock buffers, taps and fill.
     area = {index: 0.0 for index in range(len(channels))}
+    boundary = {index: [] for index in range(len(channels))}
     logic = {index: [] for index in range(len(channels))}
     for inst in block.getInsts():
         master = inst.getMaster()
@@ -183,14 +188,73 @@ def check_channels(report, block):
             strip = channel[4]
             if strip[0] <= x < strip[2] and strip[1] <= y < strip[3]:
                 area[index] += area_um2(master, dbu)
-                if not master.getName().startswith(CHANNEL_CELLS):
-                    logic[index].append(inst.getName())
+                if boundary_register(inst):
+                    boundary[index].append(inst)
+                elif not master.getName().startswith(CHANNEL_CELLS):
+                    logic[index].append(inst)
                 break
     for index, (width, first, second, _, _) in enumerate(channels):
+        registers = boundary[index]
+        register_area = sum(area_um2(inst.getMaster(), dbu) for inst in registers)
         cells = logic[index]
+        for inst in cells[:CHANNEL_LISTED]:
+            print(f"  channel {first}-{second}: {inst.getName()} ({inst.getMaster().getName()})")
+        if len(cells) > CHANNEL_LISTED:
+            print(f"  channel {first}-{second}: {len(cells) - CHANNEL_LISTED} more")
+        detail = f"{len(registers)} boundary registers of {register_area:.1f} um2"
+        if cells:
+            detail += f", {len(cells)} other cells, first {cells[0].getName()}"
         report.figure(f"cells in channel {first}-{second}", f"{area[index]:.1f} um2",
-                      "repeaters, clock buffers, taps and fill only", not cells,
-                      f"{len(cells)} other cells, first {cells[0]}" if cells else "")
+                      "repeaters, boundary registers, taps and fill only", not cells, detail)
+
+
+# A register is a boundary register when its D input comes from a partition output pin, or its output
+# reaches a partition input pin, directly or through repeaters only.
+def boundary_register(inst):
+    if not FLOP.match(inst.getMaster().getName()):
+        return False
+    data = inst.findITerm("D")
+    if data is not None and data.getNet() is not None and driven_by_partition(data.getNet()):
+        return True
+    outputs = [inst.findITerm(pin) for pin in ("Q", "QN")]
+    return feeds_partition([iterm.getNet() for iterm in outputs if iterm is not None and iterm.getNet()])
+
+
+def driven_by_partition(net):
+    seen = set()
+    while net is not None and net.getName() not in seen:
+        seen.add(net.getName())
+        drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
+        if len(drivers) != 1:
+            return False
+        cell = drivers[0].getInst()
+        if cell.getMaster().getName() in PARTITIONS:
+            return True
+        if not REPEATER.match(cell.getMaster().getName()):
+            return False
+        inputs = [iterm for iterm in cell.getITerms() if iterm.isInputSignal()]
+        net = inputs[0].getNet() if len(inputs) == 1 else None
+    return False
+
+
+def feeds_partition(nets):
+    pending = list(nets)
+    seen = set()
+    while pending:
+        net = pending.pop()
+        if net.getName() in seen:
+            continue
+        seen.add(net.getName())
+        for iterm in net.getITerms():
+            if not iterm.isInputSignal():
+                continue
+            cell = iterm.getInst()
+            if cell.getMaster().getName() in PARTITIONS:
+                return True
+            if REPEATER.match(cell.getMaster().getName()):
+                pending += [output.getNet() for output in cell.getITerms()
+                            if output.isOutputSignal() and output.getNet() is not None]
+    return False
 
 
 # M7 RESERVATION

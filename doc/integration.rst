@@ -1,0 +1,448 @@
+Civet-DRP integration notes
+===========================
+
+Civet-DRP is one hard block, ``civet_drp``, with a die of 427.680 x 285.120 um in ASAP7. It holds the front end ``drp_switch`` (``u_switch``) and four placements of the slice ``drp_slice`` (``u_slice0`` to ``u_slice3``). Both partitions are hardened on their own and handed over with the top, so that the chip can time and check every level. The partitions route on M1 to M6 and the top on M1 to M7. The chip's DMA fabric runs over the block on every third M7 track.
+
+The block is not signed off. The open items stand at the end of this note with their figures. Every figure names the run that made it. Figures that rest on the SRAMs' typical-only views (timing to and from the macros, power and IR drop) are estimates.
+
+Partitions at the top
+---------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - master
+     - orientation
+     - lower-left corner
+     - pin edge
+   * - ``u_slice0``, ``u_slice1``
+     - ``drp_slice``
+     - R0
+     - (21.600, 181.440), (202.176, 181.440) um
+     - south, facing the front end
+   * - ``u_switch``
+     - ``drp_switch``
+     - R0
+     - (21.600, 114.480) um
+     - west for beats, north and south for the slices
+   * - ``u_slice2``, ``u_slice3``
+     - ``drp_slice``
+     - MX
+     - (21.600, 6.480), (202.176, 6.480) um
+     - north, facing the front end
+
+The partitions are placed LOCKED. The north channel is 10.80 um wide, the south channel 11.34 um and the channels between the slices of a row 11.988 um. The west strip (21.6 um) holds the stream input stage, and the east region (56.9 um over the full height) holds the record FIFOs, the register block and the chunk sequencer.
+
+Pins
+----
+
+Every signal pin is a FIRM rectangle of 0.024 x 0.192 um, on M4 on the west and east edges and on M5 on the north and south edges, centred on a track at 0.012 + 0.048 k um. The positions below are pin centres from the die's lower-left corner. They were read from the routed databases (the top's variant ``base``, the partitions' variant ``a0``) and agree with the pin scripts of each level. Pins are frozen for B0, so the same tables hold for both revisions.
+
+civet_drp
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 6 46 8 20 12
+
+   * - edge
+     - layer
+     - signals, from south to north or west to east
+     - pins
+     - span
+     - pitch
+   * - west
+     - M4
+     - scan chains 0 to 3 of the input stage (``scan_in`` and ``scan_out`` alternating)
+     - 8
+     - y 81.612 to 84.300 um
+     - 0.384 um
+   * - west
+     - M4
+     - stream, lane 7 first and lane 0 last, each lane's 32 ``s_axis_tdata`` bits then its 4 ``s_axis_tkeep`` bits, with ``s_axis_tvalid``, ``s_axis_tlast`` and ``s_axis_tready`` after lane 4 (y 141.996 to 142.764 um)
+     - 291
+     - y 86.700 to 198.060 um
+     - 0.384 um
+   * - east
+     - M4
+     - scan chains 4 to 31 of the east region
+     - 56
+     - y 1.980 to 17.820 um
+     - 0.288 um
+   * - east
+     - M4
+     - record lanes 7 to 4, each as ``m_rec_ready[j]``, ``m_rec_data[80j+79:80j]``, ``m_rec_valid[j]``
+     - 328
+     - y 46.092 to 140.268 um
+     - 0.288 um
+   * - east
+     - M4
+     - ``core_rst_n``, ``core_clk``, ``cfg_rst_n``, ``cfg_clk``, ``m_rec_chunk_done``
+     - 5
+     - y 141.036 to 144.108 um
+     - 0.768 um
+   * - east
+     - M4
+     - record lanes 3 to 0, as above
+     - 328
+     - y 144.540 to 238.716 um
+     - 0.288 um
+   * - north
+     - M5
+     - scan chains 32 to 87 (front end 32 to 55, ``u_slice0`` 56 to 71, ``u_slice1`` 72 to 87)
+     - 112
+     - x 185.436 to 206.748 um
+     - 0.192 um
+   * - north
+     - M5
+     - AXI4-Lite, in the order AW, W, B, AR, R
+     - 106
+     - x 405.324 to 425.484 um
+     - 0.192 um
+   * - south
+     - M5
+     - ``scan_en``, then scan chains 88 to 119 (``u_slice2`` 88 to 103, ``u_slice3`` 104 to 119)
+     - 65
+     - x 189.948 to 202.236 um
+     - 0.192 um
+
+That is 1,299 signal pins. Chain ``k`` uses ``scan_in[k]`` and ``scan_out[k]``. The chain order and polarity are given with the netlist.
+
+drp_switch
+~~~~~~~~~~
+
+The die is 258.174 x 56.160 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 6 46 8 20 12
+
+   * - edge
+     - layer
+     - signals
+     - pins
+     - span
+     - pitch
+   * - west
+     - M4
+     - for lanes 0 to 7 ``beat_keep[i]`` then ``beat_code[32i+31:32i]``, followed by ``beat_valid``, ``beat_index[23:0]`` and ``beat_credit``
+     - 290
+     - y 14.172 to 41.916 um
+     - 0.096 um
+   * - north
+     - M5
+     - codes for ``u_slice0``, banks ``g`` = 0 and 1, each as ``xbar_valid[g]``, ``xbar_code[32g+31:32g]``, ``xbar_row[27g+26:27g]``, ``xbar_credit[g]``
+     - 122
+     - x 4.812 to 51.276 um
+     - 0.384 um
+   * - north
+     - M5
+     - ``core_clk``, ``core_rst``, ``scan_en``
+     - 3
+     - x 174.012 to 174.780 um
+     - 0.384 um
+   * - north
+     - M5
+     - codes for ``u_slice1``, banks 2 and 3
+     - 122
+     - x 185.388 to 231.852 um
+     - 0.384 um
+   * - north
+     - M5
+     - ``scan_in[23:0]``, ``scan_out[23:0]``, one pair per chain
+     - 48
+     - x 6.444 to 251.868 um
+     - about 10.6 um between pairs
+   * - south
+     - M5
+     - codes for ``u_slice2``, banks 4 and 5
+     - 122
+     - x 4.812 to 51.276 um
+     - 0.384 um
+   * - south
+     - M5
+     - codes for ``u_slice3``, banks 6 and 7
+     - 122
+     - x 185.388 to 231.852 um
+     - 0.384 um
+
+That is 829 signal pins. The code pins of each slice stand exactly opposite that slice's own code pins, in the same order and at the same pitch, so the top's wires across the channels are straight.
+
+drp_slice
+~~~~~~~~~
+
+The die is 168.588 x 96.660 um. Every pin is on the south edge on M5. In ``u_slice2`` and ``u_slice3``, which are mirrored in X, the same pins stand on the north edge at the same x.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 54 8 24 14
+
+   * - signals
+     - pins
+     - span
+     - pitch
+   * - codes, banks ``b`` = 0 and 1, each as ``xbar_valid[b]``, ``xbar_code[32b+31:32b]``, ``xbar_row[27b+26:27b]``, ``xbar_credit[b]``
+     - 122
+     - x 4.812 to 51.276 um
+     - 0.384 um
+   * - ``core_clk``, ``core_rst``, ``ctl_epoch_advance``, ``ctl_done``, ``scan_en``
+     - 5
+     - x 83.340 to 84.876 um
+     - 0.384 um
+   * - records, banks 0 and 1, each as ``rec_valid[b]``, ``rec_data[80b+79:80b]``, ``rec_credit[b]``
+     - 164
+     - x 116.556 to 163.500 um
+     - 0.288 um
+   * - ``scan_in[15:0]``, ``scan_out[15:0]``, one pair per chain
+     - 32
+     - x 6.252 to 162.444 um
+     - about 10.4 um between pairs
+
+That is 323 signal pins.
+
+Clocks
+------
+
+``core_clk`` runs at 909 ps. ``cfg_clk`` runs at 1,818 ps and must be divided by two from ``core_clk`` outside the block with rising edges aligned at the two ports. The SDC declares it as a clock generated from the ``core_clk`` port, so transfers between the domains are timed and have no synchronizer. The skew between the two ports outside the block belongs to the chip. In shift mode both ports carry the same 100 MHz clock in phase, with ``scan_en`` at 1. The partitions have ``core_clk`` only. ``cfg_clk`` clocks the register block and its reset synchronizer, and its tree of 238 sinks is built inside the east region.
+
+Port budgets are counted from the mean clock arrival at the registers of each clock, which the SDC reads from the built tree. To the chip the ports therefore behave as if the block were clocked with an insertion delay equal to that mean. Port skew is the spread of the port registers around it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 10 40 26
+
+   * - level
+     - clock
+     - pin
+     - insertion delay
+     - run
+   * - ``drp_slice``
+     - ``core_clk``
+     - south, x 83.340 um
+     - shortest and longest clock tree path of the timing view: SS 196.8 and 247.3 ps (mean 222 ps), TT 150.2 and 194.3 ps, FF 122.6 and 165.9 ps
+     - A0 views of ``make signoff`` at ``48d6bef`` (``runs/make_signoff_1.rst``)
+   * - ``drp_switch``
+     - ``core_clk``
+     - north, x 174.012 um
+     - SS 213.8 and 260.3 ps (mean 237 ps), TT 166.7 and 208.1 ps, FF 140.0 and 178.8 ps
+     - the same views. The third closing round left every clock wire unchanged and wrote no views (``runs/drp_switch_eco_4.rst``)
+   * - ``civet_drp``
+     - ``core_clk``
+     - east, y 141.804 um
+     - at SS, mean arrival at the registers 533.1 ps, latest port register ``u_input.beat_code[127]`` at 621.4 ps, port skew 88.4 ps against 45 ps
+     - sign-off of the fourth routed top (``runs/civet_drp_route_4.rst``)
+   * - ``civet_drp``
+     - ``core_clk``
+     - east, y 141.804 um
+     - at SS, every flop group and partition register balanced on global routes to 619 to 630 ps, within 11 ps
+     - tree stage of run 4 (``runs/civet_drp_place_4.rst``)
+   * - ``civet_drp``
+     - ``cfg_clk``
+     - east, y 143.340 um
+     - padded by 17 stages to 623 ps at SS, to meet the ``core_clk`` registers
+     - tree stage of run 4 (``runs/civet_drp_place_4.rst``)
+
+The partition figures come from the Liberty timing models (``min_clock_tree_path`` and ``max_clock_tree_path`` of the rising edge). The tree stage log of the fourth routed top itself reads 625 to 649 ps after its balance on global routes. No ``cfg_clk`` figure of that top was recorded. The trunk measured about 1 ps per um of wire, so a path between a partition register and a top register loses about 45 ps to the 5% OCV (the plan, Top clock distribution).
+
+Every clock pin at every level is held to 80 ps of slew. The fourth routed top reads 75.5 ps at worst over SS, TT and FF in both modes (``runs/civet_drp_route_4.rst``). The A0 slice reads 76.3 ps at SS (``runs/drp_slice_eco_1.rst``), and the front end passed the same check in ``make signoff`` (``runs/make_signoff_1.rst``).
+
+M7 and the DMA fabric
+---------------------
+
+M7 is vertical, with tracks at 0.016 + 0.064 k um. Every track with k divisible by 3 belongs to the chip's DMA fabric over the whole outline. The top's grid script puts a routing obstruction of the full height on each of them (2,228 tracks) before any strap is built, so the reservation holds for supplies and signals alike. The obstruction is half a wire wide, which still stops any wire on the track.
+
+In the fourth routed top, the top uses the other two tracks of each triple as follows:
+
+- Supply straps over the strips, channels and the east region, one single-track strap per net every 5.376 um, with VSS on k = 1 and VDD on k = 2 (mod 3).
+- Supply straps over each partition, a VSS strap on k = 1 and a VDD strap on k = 2 of every pair between reserved tracks, reaching 12 um past the partition's pins into the channels. A pair that holds a strap of the grid above is left out. There are 4,236 of these straps, and 4,395 M7 supply shapes in all (2,197 VDD, 2,198 VSS).
+- Signal wires, where the global router has M7 capacity. There 37 nets have M7 wire, 194.1 um in all, most of it short vertical runs in the west strip where the beat nets meet the front end's west pins. None lies on a reserved track or over a partition, and none of the clock trunk's nets uses M7.
+
+Global routing of the fourth routed top used 0.1% of M7 (``runs/civet_drp_route_4.rst``). Global routing gives M7 no capacity over a block-class master, so no top wire crosses a partition (``runs/civet_drp_clock_feeds.rst``), and over the partitions M7 carries supply straps only. The shape counts above were read from that top's database.
+
+The grid script has since been changed to a strap pair on every unreserved track pair over the whole core, with M5 and M6 straps of the top down to the rails. No top has been built with it yet. Such a top leaves no M7 track to signals, and the reserved tracks stay free.
+
+Supplies and IR drop
+--------------------
+
+Every level has the supply nets ``VDD`` and ``VSS``. The specification allows a static IR drop of 3% per rail. Because the drops of the levels add, the plan gives 1.5% to the top, up to the partition pins, and 1.5% to each partition. IR analysis takes 3 mW for each ``fakeram_256x64`` and 2 mW for each ``fakeregfile_64x64``, accessed every cycle. The top's analysis feeds its grid from the chip's supply mesh, taken as M8 straps every 43.2 um from y = 21.6 um, where they cross the M7 straps. The top's IR figures assume that mesh.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 34 8 30 16
+
+   * - level
+     - supply pins
+     - share
+     - measured (estimates)
+     - run
+   * - ``drp_slice``
+     - 18 M6 straps per net, 0.288 um wide, x 1.080 to 167.508 um, one pair every 5.4 um
+     - 1.5%
+     - 0.43%
+     - ``runs/drp_slice_signoff_1.rst``, and the A0 slice's ir check passed in ``make signoff`` (``runs/make_signoff_1.rst``)
+   * - ``drp_switch``
+     - 10 M6 straps per net, 0.288 um wide, x 1.080 to 257.094 um, one pair every 5.4 um
+     - 1.5%
+     - 0.94% with its pins held ideal
+     - the front end's own sign-off run, as quoted in ``runs/civet_drp_ir_1.rst``
+   * - ``civet_drp``
+     - the M7 straps of the section above, 0.032 um wide
+     - 1.5%
+     - 40.28% on VDD (282 mV, 66.9 mV on average) at the top's own cells in the east region (``u_stats``, x about 426 um). VSS was not read
+     - the ir tool's log in the sign-off of the fourth routed top, whose ir group had not ended (``runs/civet_drp_route_4.rst``)
+
+The top joins each partition's M6 straps with V6 vias wherever an M7 strap crosses them. Sign-off's ir check counts each partition with the power of its own run (front end 83.88 mW, slice 56.66 mW, estimates) and puts it on one node at the middle of the partition's pins, so it reads about 6% at the front end's middle whatever the top's grid. With the front end's power spread over its joins, our own estimate of the fourth routed top's grid laid onto the third routed top gives 0.74% at the front end, which with the front end's own 0.94% makes about 1.7% for the two levels (``runs/civet_drp_ir_1.rst``). On a floorplan probe of the same grid the top's own cells were worst, at 3.2% near (419.8, 129.3) um, where the grid is the single-track straps. Straps every 2.688 um gave 1.6% in a trial that is not in the flow.
+
+Timing views
+------------
+
+``make handoff REVISION=a0`` (or ``b0``) writes the views of every level into ``build/handoff/REVISION/LEVEL/`` from the routed databases that the builds left, and builds nothing. For A0 it takes the partitions' variant ``a0``. The top's A0 database is the result of its closing round, which has not been run, so the only routed A0 top is the fourth routed top in variant ``base``. For B0 it takes the variant ``b0`` of every level. The top's timing views are made on the partitions' views of its own build.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - file
+     - content
+   * - ``6_final.odb``, ``6_final.gds``
+     - routed database and GDS
+   * - ``LEVEL.lef``
+     - abstract (``write_abstract_lef -bloat_occupied_layers``), written in the slow session
+   * - ``LEVEL.v``
+     - netlist without physical-only cells, written in the slow session
+   * - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
+     - timing model of the functional mode under the revision's constraints, with propagated clocks and without driving cells
+   * - ``LEVEL_slow.spef``, ``LEVEL_typical.spef``, ``LEVEL_fast.spef``
+     - parasitics extracted in the session of that corner
+   * - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc`` (B0: ``LEVEL.func.b0.sdc``, ``LEVEL.shift.b0.sdc``)
+     - constraints of both modes
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - cells
+   * - slow
+     - SS, 0.63 V, 100 C
+   * - typical
+     - TT, 0.70 V, 25 C
+   * - fast
+     - FF, 0.77 V, 0 C
+
+Each corner is written in a session of its own. With several corners loaded, ``write_timing_model`` gives every view the slow clock-to-output, which would hide hold misses at the top. The kit has one set of extraction rules, so the three SPEF files of a level carry the same wires and only the cells differ between corners. The Liberty models cover the functional mode only, so shift mode must be timed on the netlist and SPEF with the shift SDC. Sign-off times setup and hold in both modes at SS and FF with 5% OCV on cells and nets, checks slew at SS, TT and FF, and derates the SRAMs by 10% because their views are typical only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 22 12 40
+
+   * - mode
+     - ``core_clk``
+     - ``cfg_clk``
+     - ``scan_en``
+     - budgets outside the top
+   * - func
+     - 909 ps
+     - generated, divided by 2 (1,818 ps)
+     - 0
+     - ``s_axis_*`` 410 ps, ``m_rec_*`` 360 ps, ``s_axil_*`` 900 ps on ``cfg_clk``, ``scan_in`` and ``scan_out`` 450 ps, ``scan_en`` 0
+   * - shift
+     - 10,000 ps
+     - generated, divided by 1, in phase
+     - 1
+     - scan ports 4,000 ps, functional ports as in func
+
+Both modes take uncertainties of 27 ps for setup and 5 ps for hold (10 ps in B0), a limit of 160 ps on data transitions (110 ps in B0) and 80 ps on clock paths, a BUFx4_ASAP7_75t_R driving every input and 4 fF on every output. Each reset port has a bound of 909 ps without clock latency to its synchronizer and no hold check. In the functional mode the paths into the partitions' ``scan_in`` pins are false, because with ``scan_en`` at 0 no flop reads them, and shift mode times them. Each partition keeps 300 ps of the period on its own side of a boundary, so every partition boundary port has 582 ps outside in both modes and the top's wire between two partition flops gets 282 ps. The partitions' scan ports have 5,000 ps outside in shift mode.
+
+The SDC files source the sign-off command's ``sdc.tcl`` from its installation (``/opt/signoff/sdc.tcl``) for ``at_mean_arrival``, which measures the mean register arrival on the loaded layout. A reader without that file must replace the reference of the port delays.
+
+What exists today:
+
+- ``make handoff REVISION=a0`` has not been run on the fourth routed top (``runs/civet_drp_route_4.rst``). The files directly under ``build/handoff/`` are the views of the third routed top, written by the earlier ``make top-handoff`` (``runs/civet_drp_route_3.rst``), and do not describe the present top.
+- The front end's ``a0`` in the build is still its second closing round, the 66 MB database that ``runs/drp_switch_eco_4.rst`` names as the released one. The third round (81 MB), which clears the slew misses, was made in a work area of its own and has not replaced it.
+- No level has a B0 database, so ``make handoff REVISION=b0`` stops at the slice.
+
+B0
+--
+
+B0 keeps every A0 constraint and changes two values, which each level's B0 SDC sets after sourcing the A0 file of the same mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - A0
+     - B0
+   * - hold uncertainty
+     - 5 ps
+     - 10 ps
+   * - max transition, data
+     - 160 ps
+     - 110 ps
+   * - setup uncertainty, clock transition, port budgets, derates
+     - as above
+     - unchanged
+
+The floorplan, macros, pins, power grid and clock tree are frozen. The B0 sign-off configurations start from each level's A0 database and keep ports, pins, pin order, outline, logic and clock tree. A count of our own compares the two databases, counts each instance once without fillers and taps, and fails over 4% or when a macro, a supply wire or a clock net has changed. The B0 goals are setup WNS of zero or better and at most 658 touched instances in the slice (of 16,466), 1,350 in the front end (of 33,765) and 1,351 at the top (of 33,794). A B0 level therefore keeps the A0 LEF, supply pins and clock pins, and only its netlist, Liberty, SPEF, SDC and GDS change.
+
+State of B0 by level:
+
+- Slice. The round (``make slice-eco-b0``) was run as far as global routing and judged there, on placement estimates for the 533 new and cleared nets (estimates). It touched 286 of 16,466 instances (1.74%), 263 added and 23 resized, and left setup +6.8 ps at SS, hold +1.16 ps at FF and no data pin over 110 ps. Timed flat at FF in the functional mode, hold slack inside each of the four placements differed from the slice alone by -0.01 to +1.64 ps (flat minus alone), with no path below zero. Detailed routing was not run, so no ``b0`` database exists (``runs/drp_slice_b0_1.rst``).
+- Front end. Under the B0 constraints the A0 front end has 1,518 data pins over 110 ps at SS (worst 166.2 ps), hold +1.0 ps and setup +8.5 ps (``runs/drp_slice_b0_1.rst``). No B0 round of the front end has been run.
+- Top. The A0 top of that time passed the checks sdc, exceptions and constrained under the B0 constraints (``runs/drp_slice_b0_1.rst``). No B0 round of the top has been run.
+
+Open items
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 56 22
+
+   * - item
+     - figure
+     - run
+   * - top setup and hold
+     - register-to-register setup passes. Output setup -50.8 ps at SS on 13 scan outputs (``u_switch/scan_out[6]`` to ``scan_out[38]``). Hold -10.1 ps at SS (3 endpoints, ``scan_in[4]`` to ``u_regs.records_hi[0]`` SI) and -14.0 ps at FF (116 endpoints, ``s_axis_tvalid`` to ``u_input.beat_number[1]`` D and scan inputs)
+     - ``runs/civet_drp_route_4.rst``
+   * - top port skew
+     - 88.4 ps against 45 ps at SS, 5 of 1,430 port registers over (``u_input.beat_code[127]`` at 621.4 ps against a mean of 533.1 ps)
+     - ``runs/civet_drp_route_4.rst``
+   * - top data slew
+     - 114 pins over 160 ps at SS, up to 338.8 ps (``wire13737/A``, ``scan_out[4]``), on the scan links and scan ports of the chains
+     - ``runs/civet_drp_route_4.rst``
+   * - top IR drop
+     - 40.3% on VDD (282 mV) at the top's own cells in the east region, 66.9 mV on average (an estimate). The sign-off's ir group and the groups after it (levels, goals, record) had not ended
+     - ``runs/civet_drp_route_4.rst``
+   * - top netlist fault
+     - ``scan_out[3]`` has two drivers, the port's net and a net left with the port's name that the 111th flop of chain 3 drives. Equivalence finds 9 of 7,767 registers different from the synthesized netlist (``g_lane[0].u_lane.g_entry[0..7].stored[0]``, ``g_lane[0].u_lane.m_rec_data[0]``), and the RTL comparison the same 10 registers of lane 0 with ``scan_en`` = 0. Cause not found
+     - ``runs/civet_drp_route_4.rst``
+   * - top scan and targets
+     - chain 3 forks (23,691 of 23,741 flops on chains) and shifts through 161 flops where 111 are on its counted path. 34, 13, 33 and 8 logic cells stand in the four channels, among them the record input registers of lanes 0 and 4, which the targets check does not yet admit as boundary registers
+     - ``runs/civet_drp_route_4.rst``
+   * - top routing and DRC
+     - 6 rectangle-only markers on M5 where the clock trunk's north leg bends (x 227.7 and 262.7 um). DRC has 6 M4.W.3, 2 M5.AUX.3 and 1 M5.W.3 markers, all on the trunk's double-width wire, with the deck on 250 of 1,247 windows. The trunk's rule now keeps minimum widths and doubles spacing only, which has not been run
+     - ``runs/civet_drp_route_4.rst``
+   * - flat timing
+     - setup -248.5 ps at SS in the functional mode on ``scan_in[58]`` to a scan input inside ``u_slice0``, which the top's SDC excludes by hierarchical pins that flat timing cannot name. Hold -12.1 ps at FF (``u_regs.overflow_hi[2]``)
+     - ``runs/civet_drp_route_4.rst``
+   * - top closing round
+     - ``make top-eco`` is written and has not been run, so the only routed A0 top is the fourth routed top in variant ``base``
+     - README, Status
+   * - front end against the RTL
+     - 688 of 3,780 registers differ from the RTL, because the front end was built before the RTL change that removed an unreachable branch (design review R9). Equivalence with its synthesized netlist passes. The next ``make signoff`` rebuilds it
+     - ``runs/drp_switch_eco_4.rst``
+   * - front end third round
+     - clears the 13 data pins over 160 ps (151.0 ps at worst) with 2 added instances of 35,065 and every clock wire unchanged, but is not the build's ``a0``. Its clock slew, scan shift and targets scripts were not run
+     - ``runs/drp_switch_eco_4.rst``
+   * - hand-off views
+     - not written for the fourth routed top
+     - ``runs/civet_drp_route_4.rst``
+   * - B0 hand-off constraints
+     - ``make handoff REVISION=b0`` copies only the B0 SDC files, which source the A0 file of the same mode from their own folder. That file is not copied beside them
+     - the hand-off rule as written, not run
+   * - B0
+     - no B0 database at any level. The slice's round was judged before detailed routing at 1.74% of instances touched. No B0 round of the front end or the top has been run
+     - ``runs/drp_slice_b0_1.rst``
+   * - performance model
+     - 7.143 codes per cycle on average over six generator seeds (7.089 to 7.195) against the 7.2 planned. The required 7.0 holds, and the testbench measures 7.153
+     - ``runs/perf_model.rst``
