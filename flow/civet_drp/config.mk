@@ -63,7 +63,7 @@ export MAX_ROUTING_LAYER = M7
 # PLACEMENT
 export PLACE_DENSITY = 0.55
 export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/scan_stitch.tcl
-export POST_DETAIL_PLACE_TCL = $(FLOW_LIB)/place_repair.tcl
+export POST_DETAIL_PLACE_TCL = $(LEVEL_DIR)/place_repair.tcl
 export SETUP_SLACK_MARGIN = 0
 export SCAN_CHAIN_LIMIT = 300
 

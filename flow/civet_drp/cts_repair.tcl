@@ -547,6 +547,12 @@ repair_timing_helper -hold -max_buffer_percent 30
 
 # With about 5,600 hold buffers the default reach of 100 rows left some of them unplaced (DPL-0036).
 detailed_placement -max_displacement {1500 300}
+
+# GATES OUT OF THE CHANNELS
+source [file join [file dirname [info script]] channels.tcl]
+if { [channel_evict] > 0 } {
+  detailed_placement -max_displacement {1500 300}
+}
 check_placement -verbose
 estimate_parasitics -placement
 
