@@ -7,9 +7,15 @@
 # 6_final and the GDS there, and 6_final.sdc is a copy, as in the base flow.
 variant_results = $(BUILD)/$(1)/results/asap7/$(1)/$(2)
 
+# An ECO round's incremental route took 26 GB on the front end and 21 GB on the slice, and the top's
+# detailed route 23 GB, so two of them side by side ran out of the machine's 47 GB (the front end's
+# first round was killed so). Each of them takes this lock, and make signoff's parallel steps wait
+# their turn.
+ROUTE_LOCK = flock $(BUILD)/.route.lock
+
 define eco
 @test -f $(call variant_results,$(1),$(3))/6_final.odb || { echo "$(1) has no routed database in $(3)"; exit 1; }
-$(call orfs,$(1),FLOW_VARIANT=$(2) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl \
+$(ROUTE_LOCK) $(call orfs,$(1),FLOW_VARIANT=$(2) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl \
 	RUN_LOG_NAME_STEM=6_0_eco ECO_SOURCE=$(call variant_results,$(1),$(3))/6_final.odb \
 	ECO_SETTINGS=$(CURDIR)/flow/$(1)/$(4).tcl)
 cp $(call variant_results,$(1),$(2))/6_1_fill.sdc $(call variant_results,$(1),$(2))/6_final.sdc
@@ -43,7 +49,7 @@ top-eco:
 # supply wire or clock net has changed.
 define eco_b0
 @test -f $(call variant_results,$(1),$(2))/6_final.odb || { echo "$(1) has no routed database in $(2)"; exit 1; }
-$(call orfs,$(1),FLOW_VARIANT=b0 run RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl \
+$(ROUTE_LOCK) $(call orfs,$(1),FLOW_VARIANT=b0 run RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl \
 	RUN_LOG_NAME_STEM=6_0_eco ECO_SOURCE=$(call variant_results,$(1),$(2))/6_final.odb \
 	ECO_SETTINGS=$(CURDIR)/flow/$(1)/$(3).tcl LEVEL_SDC=$(CURDIR)/sdc/$(1).func.b0.sdc $(4))
 cp $(call variant_results,$(1),b0)/6_1_fill.sdc $(call variant_results,$(1),b0)/6_final.sdc

@@ -49,4 +49,4 @@ top-clean:
 top-route:
 	$(call orfs,civet_drp,route VIEW_DIR=$(TOP_VIEWS))
 top-gds:
-	$(call orfs,civet_drp,finish VIEW_DIR=$(TOP_VIEWS))
+	$(ROUTE_LOCK) $(call orfs,civet_drp,finish VIEW_DIR=$(TOP_VIEWS))
