@@ -94,9 +94,10 @@ B0_ROUND_drp_slice := slice-eco-b0
 B0_ROUND_drp_switch := switch-eco-b0
 B0_ROUND_civet_drp := top-eco-b0
 
-# The front end's incremental route takes up to 26 GB and the top's detailed route 23 GB, so the
-# front end's B0 round waits for the top's build.
-signoff-build-drp_slice-b0: signoff-build-drp_slice
+# ECO rounds and the top's detailed route share one lock (flow/eco.mk). The slice's B0 round waits
+# for the front end's A0 rounds, so that it does not delay them, and runs while the top is placed;
+# the front end's B0 round waits for the top's build.
+signoff-build-drp_slice-b0: signoff-build-drp_slice signoff-build-drp_switch
 signoff-build-drp_switch-b0: signoff-build-drp_switch signoff-build-civet_drp
 signoff-build-civet_drp-b0: signoff-build-civet_drp signoff-build-drp_slice-b0 signoff-build-drp_switch-b0
 
