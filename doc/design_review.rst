@@ -230,7 +230,7 @@ A review of the first full pass (the README, the plan, the run records, the pict
    * - R2
      - The east halves of both channels were full of top cells, which took the tracks of the clock feeds and the west slices' records.
      - high
-     - Fixed: placement blockages over every channel, hard for global placement and soft after it, so only repeaters and clock buffers stand there. Result: see the targets check of the fourth routed top.
+     - Fixed: placement blockages over every channel, hard for global placement and soft after it, so only repeaters and clock buffers stand there. On the fourth routed top the targets check, which now admits boundary registers, found 78 lane capture registers and five reset gates in the channels, which legalization had left there. Gates found in a channel after placement and after the tree now go onto the register that they drive, and their repeater line is dropped (``flow/civet_drp/channels.tcl``). Result: see ``runs/make_signoff_2.rst``.
      - the targets check (cells in each channel); ``runs/civet_drp_place_4.rst``
    * - R3
      - The top's clock tree was balanced on placement estimates and routed round the partitions, and its south half had no path that did not cross the front end.
@@ -250,7 +250,7 @@ A review of the first full pass (the README, the plan, the run records, the pict
    * - R6
      - The top's static IR drop was 33.3% at the middle of the front end, its cause unread.
      - high
-     - The cause was read: one single-track M7 strap per net every 5.376 um is too weak for a partition's current, and sign-off puts each partition's whole power on one node at the middle of its pins. The grid now has straps on every free track pair over the partitions. Result at sign-off: see the fourth routed top.
+     - The cause was read: one single-track M7 strap per net every 5.376 um is too weak for a partition's current, and sign-off puts each partition's whole power on one node at the middle of its pins. The grid now has straps on every free track pair over the partitions. The fourth routed top then read 40.3% in the east region, whose own cells hung on the single-track straps, so every unreserved M7 track pair now carries a strap over the whole core, and M5 and M6 straps bring them down to the top's rails as in the partitions. Result: see ``runs/make_signoff_2.rst``.
      - sign-off's ir check at the top; ``runs/civet_drp_ir_1.rst``
    * - R7
      - Each ECO round routed the whole partition again (DRT-1231), which moved slack by up to 50 ps and rerouted the clock nets.

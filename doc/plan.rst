@@ -412,7 +412,7 @@ Partitions have M1 and M2 rails, M5 and M6 straps, and macro grids over their SR
 
 A single-track strap per net every 5.376 um (12.5 ohm/um) could carry neither a partition's current nor the top's own. The third routed top read 33.3% at the middle of the front end, and about 19% with the front end's current spread over its pins (``runs/civet_drp_ir_1.rst``). The fourth, with the dense straps over the partitions only, read 40.3% in the east region, whose record FIFOs hung on those single straps (``runs/civet_drp_route_4.rst``). Dense M7 leaves the top no M7 for signals, which costs little, since the top routes no signal over a partition and used 0.1% of M7 elsewhere.
 
-The 3% static IR limit is split as 1.5% for the top, to the partition pins, and 1.5% inside each partition, because the drops add. A partition's IR run feeds it over its M6 straps, which the top's M7 straps join on every unreserved track pair. The top's run takes the chip's supply mesh above it as M8 straps every 43.2 um, which join each M7 strap where they cross it, so the feed points are those crossings (``scripts/power_sources.py`` writes them into the top's sign-off configuration). IR runs take 3 mW for each ``fakeram_256x64`` and 2 mW for each ``fakeregfile_64x64``, accessed every cycle.
+The 3% static IR limit is split as 1.5% for the top, to the partition pins, and 1.5% inside each partition, because the drops add. A partition's IR run feeds it over its M6 straps, which the top's M7 straps join on every unreserved track pair. The top's run takes the chip's supply mesh above it as M8 straps every 43.2 um, which join each M7 strap where they cross it, so the feed points are those crossings (``scripts/power_sources.py`` writes them into the top's sign-off configuration). The solver has nodes on a strap only at its vias and silently drops a feed point that holds none, so each point stands on the strap's V6 via nearest to the crossing, at most 2.7 um from it. IR runs take 3 mW for each ``fakeram_256x64`` and 2 mW for each ``fakeregfile_64x64``, accessed every cycle.
 
 Timing budgets
 --------------
