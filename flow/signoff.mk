@@ -27,7 +27,7 @@ PARTITION_THREADS = $(shell echo $$(( $(THREADS) / 2 > 0 ? $(THREADS) / 2 : 1 ))
 CHECK_THREADS = $(shell echo $$(( $(THREADS) / 4 > 0 ? $(THREADS) / 4 : 1 )))
 SIGNOFF_STEPS := signoff-build-drp_slice signoff-build-drp_switch signoff-build-civet_drp \
 	$(foreach level,$(SIGNOFF_LEVELS),signoff-run-$(level) signoff-checks-$(level)) \
-	signoff-flat-timing signoff-fourstate signoff-handoff-a0 \
+	signoff-flat-timing signoff-fourstate signoff-handoff-a0 signoff-ir-top \
 	$(foreach level,$(SIGNOFF_LEVELS),signoff-build-$(level)-b0 signoff-run-$(level)-b0 signoff-checks-$(level)-b0) \
 	signoff-flat-timing-b0
 
@@ -77,6 +77,11 @@ signoff-checks-civet_drp:
 	$(call own_checks,civet_drp,$(CHECK_THREADS))
 signoff-flat-timing:
 	$(call signoff_step,flat-timing,THREADS=$(CHECK_THREADS) scripts/signoff/flat_timing.tcl)
+
+# The top's drop with each partition's power spread over its joins, which stands in for sign-off's ir
+# check at the top (one node per partition). It reads the power that the top's sign-off run leaves.
+signoff-ir-top: signoff-run-civet_drp
+	$(call signoff_step,ir-top,THREADS=$(CHECK_THREADS) scripts/signoff/ir_top.tcl)
 signoff-fourstate:
 	$(call signoff_step,fourstate,bash scripts/fourstate.sh)
 

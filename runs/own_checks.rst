@@ -98,6 +98,22 @@ Two later cases followed the fourth routed top.
   path group's endpoint; sorted by slack it is ``u_input.beat_code[157]``,
   -12.1 ps.
 
+``ir_top.tcl`` stands in for sign-off's ir check at the top, which puts
+each partition's power on one node. It spreads each partition's power evenly
+over the V6 joins of the top's M7 straps on that partition's M6 pins, gives
+the top's own cells sign-off's power (``power/instances.tsv``) and feeds
+both nets at the configuration's sources. On the fourth routed top with its
+own feed points it printed ``VDD: worst 56.8 mV (8.12%) at
+clock_pad_west_south_1_0_buffer_0 (17.604, 131.490) um`` and ``IR TOP FAIL:
+civet_drp, VDD 8.12% and VSS 8.49% over 1.5%``; with the configuration's
+new feed points, which that grid lacks, ``IR TOP FAIL: 4052 of 15561 VDD
+feed points ... lie on no M7 wire of VDD``; without the power file
+(``ir_top_missing_power.sh``), ``IR TOP FAIL: top cells' power
+.../power/instances.tsv is missing``. In its lumped mode with sign-off's
+32 nm feed boxes it gave sign-off's own 282.0 mV (40.28%) at ``u_stats``,
+which showed that sign-off's solver had dropped most VDD feed points, since
+they held none of its nodes.
+
 With a missing database or netlist every check stops before it measures
 anything, for example ``TARGETS FAIL: drp_slice: database
 build/checks/cases/none.odb is missing`` and ``SCAN SHIFT FAIL: missing
