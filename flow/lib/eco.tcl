@@ -689,6 +689,12 @@ if { $reroute_all } {
 set drc_report $::env(REPORTS_DIR)/6_0_eco_drc.rpt
 set arguments [list -output_drc $drc_report -output_maze $::env(RESULTS_DIR)/6_0_eco_maze.log -verbose 1]
 append_env_var arguments DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+
+# The memory of those passes grows with the router's threads: the front end's first round took 48.7 GB
+# on 6 threads and was killed, so the route runs on 4 at most.
+set route_threads [expr { min([cpu_count], $::env(NUM_CORES), 4) }]
+set_thread_count $route_threads
+utl::info FLW 925 "Detailed routing on $route_threads threads."
 detailed_route {*}$arguments
 set stream [open $drc_report]
 set markers [regexp -all -line {^\s*violation type} [read $stream]]
