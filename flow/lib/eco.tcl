@@ -688,10 +688,12 @@ if { $reroute_all } {
 # database judges the result.
 set drc_report $::env(REPORTS_DIR)/6_0_eco_drc.rpt
 set arguments [list -output_drc $drc_report -output_maze $::env(RESULTS_DIR)/6_0_eco_maze.log -verbose 1]
-append_env_var arguments DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+# Those passes begin at the 8th iteration, and the front end's first round was killed in them at
+# 48.7 GB on 6 threads and again at 49.0 GB on 4, with 92 markers left after the 7th. So the route
+# ends after the 7th, and the check below names any marker on a routed net.
+lappend arguments -droute_end_iter 7
 
-# The memory of those passes grows with the router's threads: the front end's first round took 48.7 GB
-# on 6 threads and was killed, so the route runs on 4 at most.
+# Their memory grows with the router's threads, so the route runs on 4 at most.
 set route_threads [expr { min([cpu_count], $::env(NUM_CORES), 4) }]
 set_thread_count $route_threads
 utl::info FLW 925 "Detailed routing on $route_threads threads."
