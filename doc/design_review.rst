@@ -255,7 +255,7 @@ A review of the first full pass (the README, the plan, the run records, the pict
    * - R7
      - Each ECO round routed the whole partition again (DRT-1231), which moved slack by up to 50 ps and rerouted the clock nets.
      - high
-     - See ``runs/drp_switch_eco_4.rst``.
+     - See ``runs/drp_switch_eco_4.rst``. With every round routed so (``runs/make_signoff_2.rst``), the front end's first round, with 460 new cells, ran out of memory twice in the router's stubborn-tile passes (48.7 GB on 6 threads, 49.0 GB on 4), and the slice's B0 round once. The ECO route now runs on 4 threads at most and ends after its 7th iteration, before those passes, and the rounds take one lock with the top's detailed route.
      - the front end's closing round for its 13 slew pins
    * - R8
      - The performance model reached 7.19 codes per cycle only with a window rule that the RTL lacks.

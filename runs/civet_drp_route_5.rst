@@ -1,0 +1,82 @@
+civet_drp, fifth routed top
+===========================
+
+The fifth routed top is the first with the dense grid (M7 straps on every
+unreserved track pair with M5 and M6 straps down to the rails), the port
+net names kept apart from inner nets, chains in their location order and
+gates kept out of the channels. It was built with the top's make targets
+on a clone of commit ``6846d6c`` (``top-synth`` to ``top-cts`` on 5
+threads, global route on 6, detailed route and ``finish`` on 12), outside
+``make signoff``, on the partitions of the second ``make signoff``
+(``runs/make_signoff_2.rst``): the slice's closing round ``a0`` and the
+front end's routed ``base``, whose closing rounds had run out of memory
+there. The top's closing round was not run, so this is variant ``base``.
+It was signed off with ``signoff run signoff/civet_drp.toml -D
+variant=base`` and every group but drc and the function groups.
+
+Route
+-----
+
+Placement moved seven gates out of the channels, among them the five reset
+gates of the fourth top::
+
+    [INFO FLW-0923] Moved _41844_ out of a channel onto g_lane\[0\].u_lane.in_valid$_SDFF_PP0_, past 4 repeaters.
+
+Global route ended with no overflow, and its repair left setup at
+-56.4 ps (``scan_out[36]``) and hold at +3.0 ps. The detailed route took
+40 minutes and 22.5 GB and ended with no marker. The trunk's rule, which
+now doubles spacing only, gave no rectangle-only or width marker, and
+sign-off's routing check passed.
+
+Sign-off
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - fourth routed top
+     - fifth routed top
+   * - structure, equivalence, RTL comparison
+     - fail on ``scan_out[3]`` (two drivers)
+     - pass
+   * - gate-level benches, LVS
+     - pass
+     - pass
+   * - port skew
+     - 88.4 ps
+     - passes (clocks group)
+   * - routing markers
+     - 6 (Rect_Only, M5)
+     - none
+   * - setup, SS
+     - register to register passes; output -50.8 ps on 13 ports
+     - -13.6 ps on 12 endpoints (``s_axis_tvalid`` to ``u_input.beat_number[23]``); output -49.0 ps on 11 (``u_switch/scan_out[4]`` to ``scan_out[36]``)
+   * - hold, SS / FF
+     - -10.1 / -14.0 ps
+     - -19.8 ps on 5 / -14.2 ps on 128 endpoints, all from scan_in ports to SI pins
+   * - data slew over 160 ps, SS
+     - 114 pins, up to 338.8 ps
+     - 74 pins, up to 491.8 ps (``wire13649/A``)
+   * - clock slew, own check
+     - 75.5 ps
+     - 74.5 ps, passes
+   * - targets, own check
+     - fail (channel cells, forked chain)
+     - pass: no logic in a channel beyond 76 boundary registers, 23,741 of 23,741 flops on 120 chains of at most 255
+   * - hold buffers
+     - 3.12% of cell area
+     - 7.52% (6,045 buffers)
+
+The hold buffers more than doubled without the chain reorder. That stays
+under the 10% target, but B0's 10 ps of hold uncertainty will add more.
+
+Flat timing with every partition inside (the slice's ``a0``, the front
+end's ``base``) cuts the 88 partition scan inputs in the functional mode
+and reads setup -35.1 ps at SS (``u_input.beat_number[23]``) and hold
+-6.0 ps at FF (``g_lane[2].u_lane.write_ptr[0]`` SI) in both modes.
+
+The remaining misses are the input stage's setup from ``s_axis_tvalid``,
+the front end's scan outputs through the top, hold from the scan inputs
+and the slew of long links. They are the closing round's work, which was
+not run.
