@@ -245,22 +245,14 @@ Port budgets are counted from the mean clock arrival at the registers of each cl
 
 The partition figures come from the Liberty timing models (``min_clock_tree_path`` and ``max_clock_tree_path`` of the rising edge). The tree stage log of the fourth routed top itself reads 625 to 649 ps after its balance on global routes. No ``cfg_clk`` figure of that top was recorded. The trunk measured about 1 ps per um of wire, so a path between a partition register and a top register loses about 45 ps to the 5% OCV (the plan, Top clock distribution).
 
-Every clock pin at every level is held to 80 ps of slew. The fourth routed top reads 75.5 ps at worst over SS, TT and FF in both modes (``runs/civet_drp_route_4.rst``). The A0 slice reads 76.3 ps at SS (``runs/drp_slice_eco_1.rst``), and the front end passed the same check in ``make signoff`` (``runs/make_signoff_1.rst``).
+Every clock pin at every level is held to 80 ps of slew. The fifth routed top reads 74.5 ps at worst over SS, TT and FF in both modes (``runs/civet_drp_route_5.rst``). The A0 slice reads 63.9 ps (``runs/make_signoff_2.rst``), and the front end passed the same check in ``make signoff`` (``runs/make_signoff_1.rst``).
 
 M7 and the DMA fabric
 ---------------------
 
 M7 is vertical, with tracks at 0.016 + 0.064 k um. Every track with k divisible by 3 belongs to the chip's DMA fabric over the whole outline. The top's grid script puts a routing obstruction of the full height on each of them (2,228 tracks) before any strap is built, so the reservation holds for supplies and signals alike. The obstruction is half a wire wide, which still stops any wire on the track.
 
-In the fourth routed top, the top uses the other two tracks of each triple as follows:
-
-- Supply straps over the strips, channels and the east region, one single-track strap per net every 5.376 um, with VSS on k = 1 and VDD on k = 2 (mod 3).
-- Supply straps over each partition, a VSS strap on k = 1 and a VDD strap on k = 2 of every pair between reserved tracks, reaching 12 um past the partition's pins into the channels. A pair that holds a strap of the grid above is left out. There are 4,236 of these straps, and 4,395 M7 supply shapes in all (2,197 VDD, 2,198 VSS).
-- Signal wires, where the global router has M7 capacity. There 37 nets have M7 wire, 194.1 um in all, most of it short vertical runs in the west strip where the beat nets meet the front end's west pins. None lies on a reserved track or over a partition, and none of the clock trunk's nets uses M7.
-
-Global routing of the fourth routed top used 0.1% of M7 (``runs/civet_drp_route_4.rst``). Global routing gives M7 no capacity over a block-class master, so no top wire crosses a partition (``runs/civet_drp_clock_feeds.rst``), and over the partitions M7 carries supply straps only. The shape counts above were read from that top's database.
-
-The grid script has since been changed to a strap pair on every unreserved track pair over the whole core, with M5 and M6 straps of the top down to the rails. No top has been built with it yet. Such a top leaves no M7 track to signals, and the reserved tracks stay free.
+The top uses the other two tracks of each triple for its supply straps alone: a VSS strap on k = 1 and a VDD strap on k = 2 of every pair between reserved tracks, over the whole core, 4,446 straps in all. They are the top's supply pins. Over a partition they join its M6 straps by V6 vias; elsewhere M6 straps of 0.288 um and M5 straps of 0.12 um every 5.4 um bring them down to the rails of the top's own cells. No top signal wire uses M7, and global routing of the fifth routed top gave M7 no capacity (``runs/civet_drp_route_5.rst``). No top wire crosses a partition.
 
 Supplies and IR drop
 --------------------
@@ -289,15 +281,15 @@ Every level has the supply nets ``VDD`` and ``VSS``. The specification allows a 
    * - ``civet_drp``
      - the M7 straps of the section above, 0.032 um wide
      - 1.5%
-     - 40.28% on VDD (282 mV, 66.9 mV on average) at the top's own cells in the east region (``u_stats``, x about 426 um). VSS was not read
-     - the ir tool's log in the sign-off of the fourth routed top, whose ir group had not ended (``runs/civet_drp_route_4.rst``)
+     - 0.63% on VDD and 0.75% on VSS with each partition's power spread over its joins; sign-off's model, with each partition on one node, is open (``signoff/pending``)
+     - ``scripts/signoff/ir_top.tcl`` on the fifth routed top (``runs/civet_drp_route_5.rst``)
 
-The top joins each partition's M6 straps with V6 vias wherever an M7 strap crosses them. Sign-off's ir check counts each partition with the power of its own run (front end 83.88 mW, slice 56.66 mW, estimates) and puts it on one node at the middle of the partition's pins, so it reads about 6% at the front end's middle whatever the top's grid. With the front end's power spread over its joins, our own estimate of the fourth routed top's grid laid onto the third routed top gives 0.74% at the front end, which with the front end's own 0.94% makes about 1.7% for the two levels (``runs/civet_drp_ir_1.rst``). On a floorplan probe of the same grid the top's own cells were worst, at 3.2% near (419.8, 129.3) um, where the grid is the single-track straps. Straps every 2.688 um gave 1.6% in a trial that is not in the flow.
+The top joins each partition's M6 straps with V6 vias wherever an M7 strap crosses them. Sign-off's ir check counts each partition with the power of its own run (front end 83.88 mW, slice 56.66 mW, estimates) and puts it on one node at the middle of the partition's pins, so it takes in the drop inside the partition's own M6 straps. The feed points stand on the V6 via of each strap nearest to an M8 crossing, at most 2.7 um from it, since the solver drops a point that holds none of its nodes.
 
 Timing views
 ------------
 
-``make handoff REVISION=a0`` (or ``b0``) writes the views of every level into ``build/handoff/REVISION/LEVEL/`` from the routed databases that the builds left, and builds nothing. For A0 it takes the partitions' variant ``a0``. The top's A0 database is the result of its closing round, which has not been run, so the only routed A0 top is the fourth routed top in variant ``base``. For B0 it takes the variant ``b0`` of every level. The top's timing views are made on the partitions' views of its own build.
+``make handoff REVISION=a0`` (or ``b0``) writes the views of every level into ``build/handoff/REVISION/LEVEL/`` from the routed databases that the builds left, and builds nothing. For A0 it takes the partitions' variant ``a0``. The top's A0 database is the result of its closing round, which has not been run to its end, so the only routed top is the fifth routed top in variant ``base``. For B0 it takes the variant ``b0`` of every level. The top's timing views are made on the partitions' views of its own build.
 
 .. list-table::
    :header-rows: 1
@@ -358,7 +350,7 @@ The SDC files source the sign-off command's ``sdc.tcl`` from its installation (`
 
 What exists today:
 
-- ``make handoff REVISION=a0`` has not been run on the fourth routed top (``runs/civet_drp_route_4.rst``). The files directly under ``build/handoff/`` are the views of the third routed top, written by the earlier ``make top-handoff`` (``runs/civet_drp_route_3.rst``), and do not describe the present top.
+- ``make handoff REVISION=a0`` has not been run on the current databases. A B0 folder now holds the A0 SDC that each B0 SDC reads.
 - The front end's ``a0`` in the build is still its second closing round, the 66 MB database that ``runs/drp_switch_eco_4.rst`` names as the released one. The third round (81 MB), which clears the slew misses, was made in a work area of its own and has not replaced it.
 - No level has a B0 database, so ``make handoff REVISION=b0`` stops at the slice.
 
@@ -402,47 +394,32 @@ Open items
      - figure
      - run
    * - top setup and hold
-     - register-to-register setup passes. Output setup -50.8 ps at SS on 13 scan outputs (``u_switch/scan_out[6]`` to ``scan_out[38]``). Hold -10.1 ps at SS (3 endpoints, ``scan_in[4]`` to ``u_regs.records_hi[0]`` SI) and -14.0 ps at FF (116 endpoints, ``s_axis_tvalid`` to ``u_input.beat_number[1]`` D and scan inputs)
-     - ``runs/civet_drp_route_4.rst``
-   * - top port skew
-     - 88.4 ps against 45 ps at SS, 5 of 1,430 port registers over (``u_input.beat_code[127]`` at 621.4 ps against a mean of 533.1 ps)
-     - ``runs/civet_drp_route_4.rst``
+     - before the top's closing round: setup -13.6 ps at SS on 12 endpoints (``s_axis_tvalid`` to ``u_input.beat_number[23]``), output setup -49.0 ps on 11 scan outputs (``u_switch/scan_out[4]`` to ``scan_out[36]``), hold -19.8 ps at SS and -14.2 ps at FF from scan inputs to SI pins
+     - ``runs/civet_drp_route_5.rst``
    * - top data slew
-     - 114 pins over 160 ps at SS, up to 338.8 ps (``wire13737/A``, ``scan_out[4]``), on the scan links and scan ports of the chains
-     - ``runs/civet_drp_route_4.rst``
+     - 74 pins over 160 ps at SS, up to 491.8 ps (``wire13649/A``), on long links of the chains and scan ports
+     - ``runs/civet_drp_route_5.rst``
    * - top IR drop
-     - 40.3% on VDD (282 mV) at the top's own cells in the east region, 66.9 mV on average (an estimate). The sign-off's ir group and the groups after it (levels, goals, record) had not ended
-     - ``runs/civet_drp_route_4.rst``
-   * - top netlist fault
-     - ``scan_out[3]`` has two drivers, the port's net and a net left with the port's name that the 111th flop of chain 3 drives. Equivalence finds 9 of 7,767 registers different from the synthesized netlist (``g_lane[0].u_lane.g_entry[0..7].stored[0]``, ``g_lane[0].u_lane.m_rec_data[0]``), and the RTL comparison the same 10 registers of lane 0 with ``scan_en`` = 0. Cause not found
-     - ``runs/civet_drp_route_4.rst``
-   * - top scan and targets
-     - chain 3 forks (23,691 of 23,741 flops on chains) and shifts through 161 flops where 111 are on its counted path. 34, 13, 33 and 8 logic cells stand in the four channels, among them the record input registers of lanes 0 and 4, which the targets check does not yet admit as boundary registers
-     - ``runs/civet_drp_route_4.rst``
-   * - top routing and DRC
-     - 6 rectangle-only markers on M5 where the clock trunk's north leg bends (x 227.7 and 262.7 um). DRC has 6 M4.W.3, 2 M5.AUX.3 and 1 M5.W.3 markers, all on the trunk's double-width wire, with the deck on 250 of 1,247 windows. The trunk's rule now keeps minimum widths and doubles spacing only, which has not been run
-     - ``runs/civet_drp_route_4.rst``
+     - sign-off's model of each partition as one node; our own check reads 0.63% on VDD and 0.75% on VSS (estimates)
+     - ``runs/civet_drp_route_5.rst``
+   * - top DRC
+     - not run on the fifth routed top; its routing check passes
+     - ``runs/civet_drp_route_5.rst``
    * - flat timing
-     - setup -248.5 ps at SS in the functional mode on ``scan_in[58]`` to a scan input inside ``u_slice0``, which the top's SDC excludes by hierarchical pins that flat timing cannot name. Hold -12.1 ps at FF (``u_regs.overflow_hi[2]``)
-     - ``runs/civet_drp_route_4.rst``
+     - setup -35.1 ps at SS in the functional mode (``u_input.beat_number[23]``), hold -6.0 ps at FF in both modes (``g_lane[2].u_lane.write_ptr[0]`` SI), with the front end's routed database before its closing rounds inside
+     - ``runs/civet_drp_route_5.rst``
    * - top closing round
-     - ``make top-eco`` is written and has not been run, so the only routed A0 top is the fourth routed top in variant ``base``
+     - ``make top-eco`` is a step of ``make signoff`` and has not been run to its end, so the only routed top is the fifth in variant ``base``
      - README, Status
-   * - front end against the RTL
-     - 688 of 3,780 registers differ from the RTL, because the front end was built before the RTL change that removed an unreachable branch (design review R9). Equivalence with its synthesized netlist passes. The next ``make signoff`` rebuilds it
-     - ``runs/drp_switch_eco_4.rst``
-   * - front end third round
-     - clears the 13 data pins over 160 ps (151.0 ps at worst) with 2 added instances of 35,065 and every clock wire unchanged, but is not the build's ``a0``. Its clock slew, scan shift and targets scripts were not run
-     - ``runs/drp_switch_eco_4.rst``
+   * - front end on the current RTL
+     - routed, with setup -14.0 ps, hold -3.5 ps at FF and 31 slew pins before its closing rounds, which ran out of memory in their incremental routes
+     - ``runs/make_signoff_2.rst``
    * - hand-off views
-     - not written for the fourth routed top
-     - ``runs/civet_drp_route_4.rst``
-   * - B0 hand-off constraints
-     - ``make handoff REVISION=b0`` copies only the B0 SDC files, which source the A0 file of the same mode from their own folder. That file is not copied beside them
-     - the hand-off rule as written, not run
+     - not written for the current databases
+     - ``runs/make_signoff_2.rst``
    * - B0
-     - no B0 database at any level. The slice's round was judged before detailed routing at 1.74% of instances touched. No B0 round of the front end or the top has been run
-     - ``runs/drp_slice_b0_1.rst``
+     - no B0 database at any level. The slice's round was judged before detailed routing at 1.74% of instances touched, and its first full run ran out of memory in ``make signoff``. No B0 round of the front end or the top has been run to its end
+     - ``runs/drp_slice_b0_1.rst``, ``runs/make_signoff_2.rst``
    * - performance model
      - 7.143 codes per cycle on average over six generator seeds (7.089 to 7.195) against the 7.2 planned. The required 7.0 holds, and the testbench measures 7.153
      - ``runs/perf_model.rst``

@@ -76,6 +76,25 @@ end's ``base``) cuts the 88 partition scan inputs in the functional mode
 and reads setup -35.1 ps at SS (``u_input.beat_number[23]``) and hold
 -6.0 ps at FF (``g_lane[2].u_lane.write_ptr[0]`` SI) in both modes.
 
+IR drop
+-------
+
+Sign-off's ir run of this top had no partition power, since the partitions
+had not been signed off in its build folder, and read 1.18% on VDD for the
+top's own 21.2 mW. Our own check, with each partition's power of its own run
+(slice 56.66 mW, front end 83.88 mW, estimates) spread over its V6 joins and
+the configuration's feed points::
+
+    VDD: worst 4.4 mV (0.63%) at clock_pad_east_9_1_buffer_0 (372.762, 101.790) um, average 1.1 mV
+    VSS: worst 5.3 mV (0.75%) at output459 (427.005, 176.580) um, average 1.1 mV
+    IR TOP PASS: civet_drp
+
+The east region, which read 40.3% on the fourth top, now reads under
+0.8%. Sign-off's own model, with each partition on one node, read 14.6% on
+VDD and 21.9% on VSS at the front end's node on a global-route database of
+the same grid (our run with sign-off's feed method), which is the front
+end's own M6 straps and not the top's grid.
+
 The remaining misses are the input stage's setup from ``s_axis_tvalid``,
 the front end's scan outputs through the top, hold from the scan inputs
 and the slew of long links. They are the closing round's work, which was

@@ -73,10 +73,25 @@ Sign-off passed every check. Against the first run (``runs/make_signoff_1.rst``)
      - 21.3%, 3.2%, 52.3%
      - 21.3%, 3.21%, 52.3%
 
+The front end by hand
+---------------------
+
+The front end's rounds were then run by hand in the same build
+(``make switch-eco``) on ``6576dfe``, with the route on 4 threads. The first
+round again reached the stubborn-tile passes and was killed at 49.0 GB.
+With the route ending after its 7th iteration (``0aa360f``) it routed in
+7 passes and left 92 markers, and was killed at 25.5 GB in the router's
+check after the route, while the top's sign-off shared the machine. Its
+figures before the round, on the current RTL::
+
+    [INFO FLW-0971] base: setup WNS -14.0 ps (slow), hold WNS -3.5 ps (fast), 14.1 ps (slow), 3 hold endpoints and 31 slew pins over, SRAM clock pins at most 0.0 ps
+    [INFO FLW-0975] Instances: 460 added, 30 resized, 0 changed in threshold voltage only, 0 moved, 0 removed, of 33284 without fillers. Wires of 470 nets destroyed.
+
 Fixes
 -----
 
 - The ECO rounds and the top's detailed route take one lock
   (``flow/eco.mk``), so no two of them share the machine's memory.
-- An ECO round routes on 4 threads at most (``flow/lib/eco.tcl``).
+- An ECO round routes on 4 threads at most and ends after the 7th
+  iteration (``flow/lib/eco.tcl``).
 - The slice's B0 round waits for the front end's A0 rounds.

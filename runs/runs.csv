@@ -49,3 +49,6 @@ civet_drp,civet_drp_place_4 run 3,global route (west strip 21.6 um; stopped on G
 civet_drp,civet_drp_place_4 run 4,global route (scan pins by side),-134.8,-620,5.0,0,-,-,2026-12-26,cccf2de
 civet_drp,civet_drp_route_4,detailed route and sign-off (scan chains by region),-50.8,-279,-14.0,0,6,5620,2026-12-26,8531ad1
 drp_switch,drp_switch_eco_4,third closing round (incremental route),8.45,0.0,6.03,0,0,-,2026-12-26,uncommitted
+drp_slice,make_signoff_2,closing round (incremental route) and sign-off,12.1,0.0,5.4,0,0,2584,2026-12-26,2dfb6d5
+drp_switch,make_signoff_2,routed base before its closing rounds (rounds out of memory),-14.0,-,-3.5,0,-,-,2026-12-26,2dfb6d5
+civet_drp,civet_drp_route_5,detailed route and sign-off without drc (dense grid; before its closing round),-49.0,-232.6,-19.8,0,-,5857,2026-12-26,6846d6c
