@@ -64,6 +64,9 @@ Sign-off
    * - targets, own check
      - fail (channel cells, forked chain)
      - pass: no logic in a channel beyond 76 boundary registers, 23,741 of 23,741 flops on 120 chains of at most 255
+   * - scan shift, own check
+     - fail (chain 3 forks)
+     - pass, 120 chains and 23,741 flops through the partitions
    * - hold buffers
      - 3.12% of cell area
      - 7.52% (6,045 buffers)
