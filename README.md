@@ -43,7 +43,7 @@ What is closed:
 
 - the specification, the models, the RTL of every level at full size, and the testbench; the performance model follows the RTL and agrees with the bench;
 - the slice: SIGNOFF PASS in `make_signoff_2`, with its closing round routed incrementally, and its own checks pass;
-- on the fifth routed top: the 3:2 floorplan with plain channels (the targets check passes), the clock distribution (clock slew and port skew pass), the dense grid, routing without a marker, LVS, equivalence, the RTL comparison, structure and the gate-level benches; the `scan_out[3]` double driver of the fourth top came from a net that kept a port's name inside a repair buffer chain, and such nets are now renamed (`runs/civet_drp_netnames_1.rst`).
+- on the fifth routed top: the 3:2 floorplan with plain channels (the targets check passes), the clock distribution (clock slew and port skew pass), the dense grid, routing without a marker, LVS, equivalence, the RTL comparison, structure, the gate-level benches and the scan shift through every chain; the `scan_out[3]` double driver of the fourth top came from a net that kept a port's name inside a repair buffer chain, and such nets are now renamed (`runs/civet_drp_netnames_1.rst`).
 
 What is open, each with its figure in `signoff/pending` where sign-off judges it:
 
