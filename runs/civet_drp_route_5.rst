@@ -12,7 +12,10 @@ threads, global route on 6, detailed route and ``finish`` on 12), outside
 front end's routed ``base``, whose closing rounds had run out of memory
 there. The top's closing round was not run, so this is variant ``base``.
 It was signed off with ``signoff run signoff/civet_drp.toml -D
-variant=base`` and every group but drc and the function groups.
+variant=base`` and every group but drc and the function groups. That run
+was stopped 49 minutes in, to free memory for the front end's round, with
+antenna, ir and goals not reported: its ir group had solved VDD in a
+minute and then held one core for over 40 minutes.
 
 Route
 -----
