@@ -81,7 +81,11 @@ The front end's rounds were then run by hand in the same build
 round again reached the stubborn-tile passes and was killed at 49.0 GB.
 With the route ending after its 7th iteration (``0aa360f``) it routed in
 7 passes and left 92 markers, and was killed at 25.5 GB in the router's
-check after the route, while the top's sign-off shared the machine. Its
+check after the route, while the top's sign-off shared the machine. Run
+once more with the machine to itself, it routed the same 7 passes and was
+killed again in that check, with the session at 32 GB before it: the
+session keeps the route's memory while the check builds its own copy of the
+design. The check has to run in a session of its own. Its
 figures before the round, on the current RTL::
 
     [INFO FLW-0971] base: setup WNS -14.0 ps (slow), hold WNS -3.5 ps (fast), 14.1 ps (slow), 3 hold endpoints and 31 slew pins over, SRAM clock pins at most 0.0 ps

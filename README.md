@@ -47,7 +47,7 @@ What is closed:
 
 What is open, each with its figure in `signoff/pending` where sign-off judges it:
 
-- the front end's closing rounds on the current RTL: each incremental route ran out of memory in `make_signoff_2` (48.7 GB on 6 threads, 49.0 GB on 4, and 25.5 GB in the check after the route while the top's sign-off shared the machine). The route now ends before the router's stubborn-tile passes and the rounds take a lock with the top's detailed route, but the check after the route is not under that lock. No A0 front end on the current RTL exists, so `make handoff` and the B0 rounds have not run;
+- the front end's closing rounds on the current RTL: each incremental route of the first round ran out of memory in `make_signoff_2` and after it (48.7 GB on 6 threads, 49.0 GB on 4, and twice in the router's check after the route, once with the machine to itself). The route now ends before the router's stubborn-tile passes and the rounds take a lock with the top's detailed route, but the check after the route still runs in the route's session, which keeps the route's memory. No A0 front end on the current RTL exists, so `make handoff` and the B0 rounds have not run;
 - the top's closing round, which was not run: setup on 12 input-stage endpoints and 11 scan outputs, hold on scan inputs, 74 slew pins, and flat timing (-35.1 ps setup, -6.0 ps hold);
 - the top's static IR drop on the new grid (see `runs/civet_drp_route_5.rst`), and sign-off's model of each partition as one node, for which the own check `scripts/signoff/ir_top.tcl` spreads each partition's power over its joins; the top's DRC on the new grid;
 - the B0 ECO: its constraints, configurations, rounds of all three levels, count of touched instances and make targets are written; the slice's B0 round ran out of memory in `make_signoff_2`, and no B0 database exists.
