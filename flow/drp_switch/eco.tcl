@@ -25,3 +25,12 @@ set eco_slew_margin 10
 set eco_setup_margin 10
 set eco_hold_margin 6
 
+
+# ROUTING
+# This round splits clock nets, so the tree changes anyway, and A0 freezes
+# nothing. Held as obstructions, the 27,395 kept wires near its 1,688 nets to
+# route took the incremental route to 26 GB on 4 threads and its rule check
+# past the machine's 47 GB (runs/make_signoff_2.rst). Every wire is therefore
+# routed again on the guides that it has, which took 13 GB in the stage
+# before.
+set eco_reroute_all 1

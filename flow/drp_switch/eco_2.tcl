@@ -12,3 +12,9 @@ set eco_slew_margin 10
 set eco_setup_margin 15
 set eco_hold_margin 10
 
+
+# ROUTING
+# As in the first round, every wire is routed again on its guides: this round
+# repairs setup, slew and hold all over the partition, so nearly every kept
+# wire would lie near a net to route. The margins above allow for it.
+set eco_reroute_all 1

@@ -691,10 +691,15 @@ set arguments [list -output_drc $drc_report -output_maze $::env(RESULTS_DIR)/6_0
 # Those passes begin at the 8th iteration, and the front end's first round was killed in them at
 # 48.7 GB on 6 threads and again at 49.0 GB on 4, with 92 markers left after the 7th. So the route
 # ends after the 7th, and the check below names any marker on a routed net.
-lappend arguments -droute_end_iter 7
+# A round that routes every wire again holds nothing, so it runs every pass, as the stage
+# before it did.
+if { !$reroute_all } {
+  lappend arguments -droute_end_iter 7
+}
 
-# Their memory grows with the router's threads, so the route runs on 4 at most.
-set route_threads [expr { min([cpu_count], $::env(NUM_CORES), 4) }]
+# In the incremental mode the memory grows with the router's threads, so the route runs on 4 at
+# most. Routing every wire again took 13 GB on the front end's 12 threads, as its first route did.
+set route_threads [expr { min([cpu_count], $::env(NUM_CORES), $reroute_all ? $::env(NUM_CORES) : 4) }]
 set_thread_count $route_threads
 utl::info FLW 925 "Detailed routing on $route_threads threads."
 detailed_route {*}$arguments
