@@ -13,11 +13,18 @@ variant_results = $(BUILD)/$(1)/results/asap7/$(1)/$(2)
 # their turn.
 ROUTE_LOCK = flock $(BUILD)/.route.lock
 
+# The router's check around the nets that a round routed, in a session of its
+# own once the round's session has ended: $(1) level, $(2) variant, $(3)
+# further settings of the flow.
+eco_check = $(ROUTE_LOCK) $(call orfs,$(1),FLOW_VARIANT=$(2) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco_check.tcl \
+	RUN_LOG_NAME_STEM=6_0_eco_check $(3))
+
 define eco
 @test -f $(call variant_results,$(1),$(3))/6_final.odb || { echo "$(1) has no routed database in $(3)"; exit 1; }
 $(ROUTE_LOCK) $(call orfs,$(1),FLOW_VARIANT=$(2) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl \
 	RUN_LOG_NAME_STEM=6_0_eco ECO_SOURCE=$(call variant_results,$(1),$(3))/6_final.odb \
 	ECO_SETTINGS=$(CURDIR)/flow/$(1)/$(4).tcl)
+$(call eco_check,$(1),$(2))
 cp $(call variant_results,$(1),$(2))/6_1_fill.sdc $(call variant_results,$(1),$(2))/6_final.sdc
 $(call orfs,$(1),FLOW_VARIANT=$(2) do-6_report do-gds)
 endef
@@ -52,6 +59,7 @@ define eco_b0
 $(ROUTE_LOCK) $(call orfs,$(1),FLOW_VARIANT=b0 run RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl \
 	RUN_LOG_NAME_STEM=6_0_eco ECO_SOURCE=$(call variant_results,$(1),$(2))/6_final.odb \
 	ECO_SETTINGS=$(CURDIR)/flow/$(1)/$(3).tcl LEVEL_SDC=$(CURDIR)/sdc/$(1).func.b0.sdc $(4))
+$(call eco_check,$(1),b0,$(4))
 cp $(call variant_results,$(1),b0)/6_1_fill.sdc $(call variant_results,$(1),b0)/6_final.sdc
 $(call orfs,$(1),FLOW_VARIANT=b0 do-6_report do-gds $(4))
 python3 scripts/signoff/touched.py $(1) --start $(call variant_results,$(1),$(2))/6_final.odb \

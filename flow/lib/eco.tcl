@@ -13,17 +13,6 @@ if { [info exists ::env(ECO_EXTRACT)] } {
   exit
 }
 
-# ROUTER CHECK SESSION
-# The router keeps the design that it read for every later command of a
-# session, so its rule check runs on the written database in a session of
-# its own.
-if { [info exists ::env(ECO_CHECK)] } {
-  lassign $::env(ECO_CHECK) odb_file report box
-  read_db $odb_file
-  drt::check_drc -box $box -output_file $report
-  exit
-}
-
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_SOURCE)
@@ -751,7 +740,14 @@ write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
 
 # RULES AROUND THE ROUTED NETS
 # Markers between untouched nets are the base database's own, so only those
-# that name a net routed in this round count.
+# that name a net routed in this round count. The router keeps the design
+# that it read, and the memory of its route, for every later command of a
+# session: on the front end the route held 26 GB and a check started from it
+# took the machine past 47 GB. So this session only writes the routed nets and
+# the box around their guides, and the check (flow/lib/eco_check.tcl) runs
+# after it has ended, as a make step of its own.
+set check_list $::env(RESULTS_DIR)/6_0_eco_routed_nets.txt
+set stream [open $check_list w]
 if { !$reroute_all && [dict size $routed_nets] > 0 } {
   set area {}
   dict for { name - } $routed_nets {
@@ -762,31 +758,18 @@ if { !$reroute_all && [dict size $routed_nets] > 0 } {
         [expr { max([lindex $area 3], [$box yMax]) }]] : [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] }]
     }
   }
-  set check_report $::env(REPORTS_DIR)/6_0_eco_check.rpt
-  file delete $check_report
-  set ::env(ECO_CHECK) [list $::env(RESULTS_DIR)/6_1_fill.odb $check_report $area]
-  exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) $::eco_script \
-    >@ stdout 2>@ stderr
-  unset ::env(ECO_CHECK)
-  set stream [open $check_report]
-  set found 0
-  set routed_markers 0
-  foreach marker [lrange [split [string map [list "violation type: " \x01] [read $stream]] \x01] 1 end] {
-    incr found
-    if { ![regexp {srcs:([^\n]*)} $marker -> sources] } {
-      utl::error FLW 993 "Unread marker in $check_report."
-    }
-    foreach source [split [string trim $sources] " "] {
-      if { [string match net:* $source] && [dict exists $routed_nets [string range $source 4 end]] } {
-        incr routed_markers
-        utl::warn FLW 994 "[lindex [split $marker \n] 0]: $sources"
-        break
-      }
-    }
+  puts $stream "box $area"
+  dict for { name - } $routed_nets {
+    puts $stream "net $name"
   }
-  close $stream
-  utl::info FLW 996 "$routed_markers of $found markers of the router's check name a routed net."
+} elseif { $reroute_all } {
+  # Every wire was routed again, so the route's own markers (FLW 972) are
+  # the whole design's and no box is checked.
+  puts $stream "all"
+} else {
+  puts $stream "none"
 }
+close $stream
 
 eco_extract 6_0_eco_final $::env(RESULTS_DIR)/6_1_fill.odb
 eco_figures "after the ECO"
