@@ -9,9 +9,21 @@ set eco_buffered_ports scan_out*
 set eco_port_buffer BUFx2_ASAP7_75t_L
 
 # REPAIR MARGINS
-# Wires that stay are not routed again, so slew and slack move only on the nets that the round changes.
-# The new nets are known to repair from placement only, so slew keeps 10 ps and setup 5 ps. Flat timing
-# of the fourth routed top read hold at FF 12.1 ps short at a register-block flop, so hold keeps 10 ps.
+# The new nets are known to repair from placement only, so slew keeps 10 ps
+# and setup 10 ps. Flat timing of the fourth routed top read hold at FF
+# 12.1 ps short at a register-block flop, so hold keeps 10 ps. Routing every
+# wire again (below) moved the front end's slack by up to 20 ps, mostly on
+# new nets, which these margins cover once the repair is read from the
+# routed wires.
 set eco_slew_margin 10
-set eco_setup_margin 5
+set eco_setup_margin 10
 set eco_hold_margin 10
+
+# ROUTING
+# A0 freezes nothing. The round repairs long chain links and scan port nets
+# that cross the whole top, so nearly every kept wire would lie near a net to
+# route, and held as obstructions such wires took the front end's
+# incremental route to 26 GB on a smaller level. Every wire is
+# therefore routed again on the guides that it has, as the top's detailed
+# route did (42 minutes and 23 GB on 12 threads on the fifth top).
+set eco_reroute_all 1
