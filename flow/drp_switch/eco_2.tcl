@@ -14,7 +14,7 @@ set eco_hold_margin 10
 
 
 # ROUTING
-# As in the first round, every wire is routed again on its guides: this round
-# repairs setup, slew and hold all over the partition, so nearly every kept
-# wire would lie near a net to route. The margins above allow for it.
-set eco_reroute_all 1
+# Only the nets that this round changes are routed again. Routing every wire
+# again in the first round moved setup from its repaired +10 ps to -38.8 ps,
+# so this round repairs on the routed wires of the first and keeps them.
+set eco_reroute_all 0

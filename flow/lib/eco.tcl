@@ -553,11 +553,12 @@ utl::info FLW 973 "Gave [expr { [llength $slow_leaves] / 2 }] clock leaves guide
 # bends on a gcell line inside a pin (the M2 D pin of SDFHx1) whose access
 # point lies just across that line. Each wire that stays is therefore held:
 # the net keeps its wire aside, without guides, until routing is done, and
-# the router sees only its shapes. Shapes within 1 to 2 um of the guides of
-# a net to route become routing obstructions. Farther shapes go to a special net
-# of their own with no pins, which costs the router far less memory, but it
-# skips the corner spacing rule against special nets, and a special net
-# with the pins crashes it as it stores access points. A level can still
+# the router sees only its shapes. They go to a special net of their own
+# with no pins, which costs the router far less memory than obstructions, but
+# it skips the corner spacing rule against special nets, and a special net
+# with the pins crashes it as it stores access points. A level may ask that
+# shapes within 1 to 2 um of the guides of a net to route become routing
+# obstructions instead, which keep that rule (see below). A level can still
 # ask for every wire to be routed again on the guides that it has.
 package require md5
 proc eco_wire_digest { wire } {
@@ -568,6 +569,15 @@ proc eco_wire_digest { wire } {
   return [md5::md5 -hex $data]
 }
 
+# Held as obstructions, the near shapes took the router far past the memory
+# of a full route: the slice's B0 round (1,061 nets to route among 13,773
+# near wires) went from 16 GB to 42 GB in its first stubborn-tile pass and was
+# killed, and the front end's first round reached 26 GB on 4 threads against
+# 13 GB on 12 for a full route. Every held shape therefore goes to its special
+# net unless a level asks for the obstructions (eco_near_obstructions 1). The
+# corner spacing rule that the router skips against special nets is judged
+# by the check after the round, on the real wires, and by sign-off.
+set near_obstructions [expr { [info exists eco_near_obstructions] && $eco_near_obstructions }]
 set held [dict create]
 if { $reroute_all } {
   set rerouted 0
@@ -632,7 +642,8 @@ if { $reroute_all } {
         lassign $shape - layer x1 y1 x2 y2
       }
       set near 0
-      for { set column [expr { $x1 / $route_bin }] } { !$near && $column <= $x2 / $route_bin } { incr column } {
+      for { set column [expr { $x1 / $route_bin }] } { $near_obstructions && !$near && $column <= $x2 / $route_bin } \
+          { incr column } {
         for { set row [expr { $y1 / $route_bin }] } { !$near && $row <= $y2 / $route_bin } { incr row } {
           set near [dict exists $route_bins $column,$row]
         }
@@ -666,7 +677,7 @@ if { $reroute_all } {
       incr held_clocks
     }
   }
-  utl::info FLW 984 "[dict size $held] wires held, $held_clocks of them clock nets and $obstructed of them near\
+  utl::info FLW 984 "[dict size $held] wires held, $held_clocks of them clock nets and $obstructed of them as obstructions near\
  the guides, and $routed nets to route, $routed_clocks of them clock nets."
 }
 # Obstructions do not merge into one shape as the wires of a net do, so the
