@@ -27,3 +27,12 @@ set eco_hold_margin 10
 # therefore routed again on the guides that it has, as the top's detailed
 # route did (42 minutes and 23 GB on 12 threads on the fifth top).
 set eco_reroute_all 1
+
+# PARASITICS OF CHANGED NETS
+# Without an estimate source the resizer takes each net that it adds or
+# splits as a bare pin load (EST-0027), so repair sees those paths too fast:
+# the front end's second round repaired setup to +15 ps and read -17.1 ps
+# once its new nets were routed. With placement as the source it estimates
+# exactly those nets from their pins, and every other net keeps the
+# extraction.
+est::set_parasitics_src placement

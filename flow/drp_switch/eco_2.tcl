@@ -18,3 +18,12 @@ set eco_hold_margin 10
 # again in the first round moved setup from its repaired +10 ps to -38.8 ps,
 # so this round repairs on the routed wires of the first and keeps them.
 set eco_reroute_all 0
+
+# PARASITICS OF CHANGED NETS
+# Without an estimate source the resizer takes each net that it adds or
+# splits as a bare pin load (EST-0027), so repair sees those paths too fast:
+# the front end's second round repaired setup to +15 ps and read -17.1 ps
+# once its new nets were routed. With placement as the source it estimates
+# exactly those nets from their pins, and every other net keeps the
+# extraction.
+est::set_parasitics_src placement
