@@ -569,15 +569,12 @@ proc eco_wire_digest { wire } {
   return [md5::md5 -hex $data]
 }
 
-# Held as obstructions, the near shapes took the router far past the memory
-# of a full route: the slice's B0 round (1,061 nets to route among 13,773
-# near wires) went from 16 GB to 42 GB in its first stubborn-tile pass and was
-# killed, and the front end's first round reached 26 GB on 4 threads against
-# 13 GB on 12 for a full route. Every held shape therefore goes to its special
-# net unless a level asks for the obstructions (eco_near_obstructions 1). The
-# corner spacing rule that the router skips against special nets is judged
-# by the check after the round, on the real wires, and by sign-off.
-set near_obstructions [expr { [info exists eco_near_obstructions] && $eco_near_obstructions }]
+# Near shapes are held as obstructions unless a level sets
+# eco_near_obstructions 0. Held on special nets alone, the slice's B0 round
+# routed in 8 GB, but the router left 379 markers on its routed nets against
+# the held wires (327 corner spacing, 42 end of line, 8 spacing, 2 shorts),
+# which the check after the round found on the real wires.
+set near_obstructions [expr { ![info exists eco_near_obstructions] || $eco_near_obstructions }]
 set held [dict create]
 if { $reroute_all } {
   set rerouted 0
@@ -682,19 +679,18 @@ if { $reroute_all } {
 }
 # Obstructions do not merge into one shape as the wires of a net do, so the
 # router sees line ends where two pieces of a held wire meet and chases
-# those markers to its last pass. On 4 threads its passes on stubborn
-# tiles took 26 GB on the front end, and the session keeps that memory
-# while the check below runs. The router's own check on the written
-# database judges the result.
+# those markers to its last pass. The router's own check on the written
+# database, after the round, judges the result on the real wires.
 set drc_report $::env(REPORTS_DIR)/6_0_eco_drc.rpt
 set arguments [list -output_drc $drc_report -output_maze $::env(RESULTS_DIR)/6_0_eco_maze.log -verbose 1]
-# Those passes begin at the 8th iteration, and the front end's first round was killed in them at
-# 48.7 GB on 6 threads and again at 49.0 GB on 4, with 92 markers left after the 7th. So the route
-# ends after the 7th, and the check below names any marker on a routed net.
-# A round that routes every wire again holds nothing, so it runs every pass, as the stage
-# before it did.
+# The router starts those passes once its markers stop falling after the 5th iteration (the 8th
+# on the front end's first round, the 6th on the slice's B0 round). The front end's first round
+# was killed in them at 48.7 GB on 6 threads and again at 49.0 GB on 4, and the slice's B0 round at
+# 42 GB. So the route ends after the 5th, and the check after the round names any marker on a
+# routed net. A round that routes every wire again holds nothing, so it runs every pass, as the
+# stage before it did.
 if { !$reroute_all } {
-  lappend arguments -droute_end_iter 7
+  lappend arguments -droute_end_iter 5
 }
 
 # In the incremental mode the memory grows with the router's threads, so the route runs on 4 at
