@@ -19,12 +19,32 @@ ROUTE_LOCK = flock $(BUILD)/.route.lock
 eco_check = $(ROUTE_LOCK) $(call orfs,$(1),FLOW_VARIANT=$(2) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco_check.tcl \
 	RUN_LOG_NAME_STEM=6_0_eco_check $(3))
 
+# Mending passes after a round: $(1) level, $(2) variant, $(3) settings file
+# in flow/$(1), $(4) further settings of the flow. While the check names a
+# routed net in a marker, each pass routes those nets again with every other
+# wire held, and the check runs again. An incremental route ends after its
+# 5th iteration, before the router's stubborn-tile passes, whose memory
+# killed the rounds, so a few markers can stay on the nets that it routed.
+ECO_MENDS = 3
+define eco_mend
+for pass in $$(seq $(ECO_MENDS)); do \
+	test -s $(call variant_results,$(1),$(2))/6_0_eco_marked_nets.txt || break; \
+	cp $(call variant_results,$(1),$(2))/6_0_eco_marked_nets.txt $(call variant_results,$(1),$(2))/6_0_eco_mend_$$pass.txt; \
+	$(ROUTE_LOCK) $(call orfs,$(1),FLOW_VARIANT=$(2) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl \
+		RUN_LOG_NAME_STEM=6_0_eco_mend_$$pass ECO_SOURCE=$(call variant_results,$(1),$(2))/6_1_fill.odb \
+		ECO_SETTINGS=$(CURDIR)/flow/$(1)/$(3).tcl ECO_MEND=$(call variant_results,$(1),$(2))/6_0_eco_mend_$$pass.txt $(4)) && \
+	$(ROUTE_LOCK) $(call orfs,$(1),FLOW_VARIANT=$(2) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco_check.tcl \
+		RUN_LOG_NAME_STEM=6_0_eco_check_$$pass $(4)) || exit 1; \
+done
+endef
+
 define eco
 @test -f $(call variant_results,$(1),$(3))/6_final.odb || { echo "$(1) has no routed database in $(3)"; exit 1; }
 $(ROUTE_LOCK) $(call orfs,$(1),FLOW_VARIANT=$(2) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl \
 	RUN_LOG_NAME_STEM=6_0_eco ECO_SOURCE=$(call variant_results,$(1),$(3))/6_final.odb \
 	ECO_SETTINGS=$(CURDIR)/flow/$(1)/$(4).tcl)
 $(call eco_check,$(1),$(2))
+$(call eco_mend,$(1),$(2),$(4))
 cp $(call variant_results,$(1),$(2))/6_1_fill.sdc $(call variant_results,$(1),$(2))/6_final.sdc
 $(call orfs,$(1),FLOW_VARIANT=$(2) do-6_report do-gds)
 endef
@@ -60,6 +80,7 @@ $(ROUTE_LOCK) $(call orfs,$(1),FLOW_VARIANT=b0 run RUN_SCRIPT=$(CURDIR)/flow/lib
 	RUN_LOG_NAME_STEM=6_0_eco ECO_SOURCE=$(call variant_results,$(1),$(2))/6_final.odb \
 	ECO_SETTINGS=$(CURDIR)/flow/$(1)/$(3).tcl LEVEL_SDC=$(CURDIR)/sdc/$(1).func.b0.sdc $(4))
 $(call eco_check,$(1),b0,$(4))
+$(call eco_mend,$(1),b0,$(3),LEVEL_SDC=$(CURDIR)/sdc/$(1).func.b0.sdc $(4))
 cp $(call variant_results,$(1),b0)/6_1_fill.sdc $(call variant_results,$(1),b0)/6_final.sdc
 $(call orfs,$(1),FLOW_VARIANT=b0 do-6_report do-gds $(4))
 python3 scripts/signoff/touched.py $(1) --start $(call variant_results,$(1),$(2))/6_final.odb \

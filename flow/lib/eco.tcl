@@ -78,14 +78,51 @@ proc eco_figures { label } {
     [sta::worst_slack -corner slow -min] $hold_misses [sta::max_slew_violation_count] $leaf_slew]
 }
 
-eco_extract 6_0_eco_base $::env(ECO_SOURCE)
-eco_figures "base"
+# MENDING PASS
+# With ECO_MEND set, the session is a mending pass after a round: it reads
+# the round's own 6_1_fill.odb, changes no cell, and routes again the routed
+# nets that the router's check after the round named in a marker (ECO_MEND:
+# lines 'net NAME' and 'box X1 Y1 X2 Y2' of each marker). The front end's
+# third round left its markers between neighbouring input port nets, and
+# routing those nets alone again left them, so every signal net (never a
+# clock net) with a wire within 1 um of a marker is routed again too. Every
+# other wire is held as in the round.
+set mend [info exists ::env(ECO_MEND)]
+set mend_nets [dict create]
+set mend_boxes {}
+if { $mend } {
+  set stream [open $::env(ECO_MEND)]
+  foreach line [split [string trim [read $stream]] \n] {
+    if { [regexp {^box (-?\d+) (-?\d+) (-?\d+) (-?\d+)$} $line -> x1 y1 x2 y2] } {
+      set margin [$block getDbUnitsPerMicron]
+      lappend mend_boxes [list [expr { $x1 - $margin }] [expr { $y1 - $margin }] [expr { $x2 + $margin }] \
+        [expr { $y2 + $margin }]]
+      continue
+    }
+    if { ![regexp {^net (\S+)$} $line -> name] } {
+      utl::error FLW 912 "Unread line in $::env(ECO_MEND): $line"
+    }
+    if { [$block findNet $name] == "NULL" } {
+      utl::error FLW 912 "Net $name of $::env(ECO_MEND) is not in the design."
+    }
+    dict set mend_nets $name 1
+  }
+  close $stream
+  if { [dict size $mend_nets] == 0 } {
+    utl::error FLW 913 "$::env(ECO_MEND) names no net to mend."
+  }
+  utl::info FLW 914 "Mending pass on [dict size $mend_nets] nets."
+}
 
 # SRAM CLOCK LEAVES OVER THE LIMIT
 set slow_leaves {}
-foreach { net sink pin } [eco_leaf_sinks] {
-  if { [get_property $pin slew_max] > $eco_leaf_slew } {
-    lappend slow_leaves $net $sink
+if { !$mend } {
+  eco_extract 6_0_eco_base $::env(ECO_SOURCE)
+  eco_figures "base"
+  foreach { net sink pin } [eco_leaf_sinks] {
+    if { [get_property $pin slew_max] > $eco_leaf_slew } {
+      lappend slow_leaves $net $sink
+    }
   }
 }
 
@@ -117,6 +154,9 @@ foreach net [$block getNets] {
 }
 
 global_route -start_incremental
+
+# A mending pass changes no cell.
+if { !$mend } {
 
 # OUTPUT PORT BUFFERS
 # Each matching output that is driven by anything but a buffer gets a buffer
@@ -268,6 +308,8 @@ foreach inst $locked {
 }
 check_placement -verbose
 
+}
+
 # TOUCHED INSTANCES AND NETS
 # A cell that only changed its threshold voltage keeps its place and its
 # pins, so its nets keep their wires.
@@ -333,6 +375,9 @@ dict for { name terminals } $wired {
   if { $net == "NULL" || [eco_terminals $net] != $terminals } {
     dict set touched_nets $name 1
   }
+}
+dict for { name - } $mend_nets {
+  dict set touched_nets $name 1
 }
 set destroyed 0
 foreach name [dict keys $touched_nets] {
@@ -404,11 +449,16 @@ foreach net [sta::find_all_clk_nets] {
 set tech [ord::get_db_tech]
 set bin 5000
 set cell_bins [dict create]
+set near_boxes $mend_boxes
 foreach inst $changed_insts {
   set box [$inst getBBox]
-  for { set column [expr { [$box xMin] / $bin }] } { $column <= [$box xMax] / $bin } { incr column } {
-    for { set row [expr { [$box yMin] / $bin }] } { $row <= [$box yMax] / $bin } { incr row } {
-      dict lappend cell_bins $column,$row [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  lappend near_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+foreach box $near_boxes {
+  lassign $box box_x1 box_y1 box_x2 box_y2
+  for { set column [expr { $box_x1 / $bin }] } { $column <= $box_x2 / $bin } { incr column } {
+    for { set row [expr { $box_y1 / $bin }] } { $row <= $box_y2 / $bin } { incr row } {
+      dict lappend cell_bins $column,$row $box
     }
   }
 }
@@ -437,7 +487,7 @@ foreach net [$block getNets] {
         set level [[$layer getLowerLayer] getRoutingLevel]
       }
     }
-    if { $level > 2 } {
+    if { $level > 2 && !$mend } {
       continue
     }
     for { set column [expr { $x1 / $bin }] } { !$crossing && $column <= $x2 / $bin } { incr column } {
@@ -609,6 +659,7 @@ if { $reroute_all } {
     }
   }
   set obstructed 0
+  set held_pins 0
   foreach net [$block getNets] {
     if { [$net isSpecial] } {
       continue
@@ -667,6 +718,22 @@ if { $reroute_all } {
         }
       }
     }
+    # A held net has no guides, so the router leaves it out, and with it the
+    # shapes of its port pins: the front end's third round and its mending
+    # passes routed input port nets across their neighbours' pins, which the
+    # check found as shorts between neighbouring port nets. The pins of each
+    # held port net are obstructions.
+    foreach bterm [$net getBTerms] {
+      foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+          set obstruction [odb::dbObstruction_create $block [$box getTechLayer] [$box xMin] [$box yMin] \
+            [$box xMax] [$box yMax]]
+          [$obstruction getBBox] setDesignRuleWidth [expr { min([$box getDX], [$box getDY]) }]
+          lappend obstructions $obstruction
+          incr held_pins
+        }
+      }
+    }
     incr obstructed [expr { [llength $obstructions] > 0 }]
     dict set held $net [list $wire [eco_wire_digest $wire] $guides $obstructions $holder]
     $wire detach
@@ -675,7 +742,7 @@ if { $reroute_all } {
     }
   }
   utl::info FLW 984 "[dict size $held] wires held, $held_clocks of them clock nets and $obstructed of them as obstructions near\
- the guides, and $routed nets to route, $routed_clocks of them clock nets."
+ the guides, $held_pins port pin shapes as obstructions, and $routed nets to route, $routed_clocks of them clock nets."
 }
 # Obstructions do not merge into one shape as the wires of a net do, so the
 # router sees line ends where two pieces of a held wire meet and chases
@@ -754,6 +821,16 @@ write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
 # the box around their guides, and the check (flow/lib/eco_check.tcl) runs
 # after it has ended, as a make step of its own.
 set check_list $::env(RESULTS_DIR)/6_0_eco_routed_nets.txt
+# A mending pass adds its nets to those of the round and the passes before.
+if { $mend } {
+  set stream [open $check_list]
+  foreach line [split [string trim [read $stream]] \n] {
+    if { [regexp {^net (\S+)$} $line -> name] } {
+      dict set routed_nets $name 1
+    }
+  }
+  close $stream
+}
 set stream [open $check_list w]
 if { !$reroute_all && [dict size $routed_nets] > 0 } {
   set area {}

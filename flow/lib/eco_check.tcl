@@ -12,6 +12,8 @@ if { ![file exists $check_list] } {
 set stream [open $check_list]
 set lines [split [string trim [read $stream]] \n]
 close $stream
+file delete $::env(RESULTS_DIR)/6_0_eco_marked_nets.txt
+close [open $::env(RESULTS_DIR)/6_0_eco_marked_nets.txt w]
 if { [lindex $lines 0] == "all" } {
   utl::info FLW 998 "Every wire was routed again in this round; the route's own markers stand."
   exit
@@ -41,18 +43,39 @@ if { ![file exists $check_report] } {
 set stream [open $check_report]
 set found 0
 set routed_markers 0
+set marked [dict create]
+set marked_boxes {}
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 foreach marker [lrange [split [string map [list "violation type: " \x01] [read $stream]] \x01] 1 end] {
   incr found
   if { ![regexp {srcs:([^\n]*)} $marker -> sources] } {
     utl::error FLW 993 "Unread marker in $check_report."
   }
+  set named 0
   foreach source [split [string trim $sources] " "] {
     if { [string match net:* $source] && [dict exists $routed_nets [string range $source 4 end]] } {
-      incr routed_markers
-      utl::warn FLW 994 "[lindex [split $marker \n] 0]: $sources"
-      break
+      set named 1
+      dict set marked [string range $source 4 end] 1
     }
   }
+  if { $named } {
+    if { ![regexp {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $marker -> bx1 by1 bx2 by2] } {
+      utl::error FLW 993 "Unread marker box in $check_report."
+    }
+    lappend marked_boxes [lmap value [list $bx1 $by1 $bx2 $by2] { expr { round($value * $dbu) } }]
+    incr routed_markers
+    utl::warn FLW 994 "[lindex [split $marker \n] 0]: $sources"
+  }
+}
+close $stream
+# The routed nets named in a marker and the markers' boxes, for a mending
+# pass (ECO_MEND).
+set stream [open $::env(RESULTS_DIR)/6_0_eco_marked_nets.txt w]
+dict for { name - } $marked {
+  puts $stream "net $name"
+}
+foreach box $marked_boxes {
+  puts $stream "box $box"
 }
 close $stream
 utl::info FLW 996 "$routed_markers of $found markers of the router's check name a routed net."
