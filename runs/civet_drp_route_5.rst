@@ -82,6 +82,22 @@ end's ``base``) cuts the 88 partition scan inputs in the functional mode
 and reads setup -35.1 ps at SS (``u_input.beat_number[23]``) and hold
 -6.0 ps at FF (``g_lane[2].u_lane.write_ptr[0]`` SI) in both modes.
 
+DRC
+---
+
+DRC was run afterwards on its own (``signoff run signoff/civet_drp.toml -D
+variant=base --only drc -j 3``, signoff 1.6d, 79 minutes)::
+
+    FAIL  drc          3 of 4 items passed, 4736 s
+            fail pending/*: nothing fails under the pending row civet_drp:drc: remove the row
+            note: the deck ran on 250 of the die's 1247 windows; --seed draws others
+            note: 73170 markers lie in 15 rules that stock blocks break too, and are not judged
+
+So the deck finds nothing beyond a stock block's markers in the 250 windows
+that it drew, and the pending row for the top's DRC is removed. The
+double-width trunk markers of the fourth top are gone with the
+spacing-only rule.
+
 IR drop
 -------
 
