@@ -69,35 +69,40 @@ top-eco:
 # ==== B0 stepping ============================================================
 
 # One B0 round of a routed level: $(1) level, $(2) variant read, $(3) settings
-# file in flow/$(1), $(4) further settings of the flow. It is the A0 round with the B0 constraints, which the
-# stage reads from LEVEL_SDC and writes into 6_1_fill.sdc, and it always
-# writes the variant b0. It fails when the instances touched since the
-# variant read exceed the specification's share, or when a frozen macro,
-# supply wire or clock net has changed.
+# file in flow/$(1), $(4) variant written, $(5) further settings of the flow.
+# It is the A0 round with the B0 constraints, which the stage reads from
+# LEVEL_SDC and writes into 6_1_fill.sdc. The last round of a level writes the
+# variant b0. Each round fails when the instances touched since A0 exceed the
+# specification's share, or when a frozen macro, supply wire or clock net has
+# changed since A0.
 define eco_b0
 @test -f $(call variant_results,$(1),$(2))/6_final.odb || { echo "$(1) has no routed database in $(2)"; exit 1; }
-$(ROUTE_LOCK) $(call orfs,$(1),FLOW_VARIANT=b0 run RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl \
+$(ROUTE_LOCK) $(call orfs,$(1),FLOW_VARIANT=$(4) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl \
 	RUN_LOG_NAME_STEM=6_0_eco ECO_SOURCE=$(call variant_results,$(1),$(2))/6_final.odb \
-	ECO_SETTINGS=$(CURDIR)/flow/$(1)/$(3).tcl LEVEL_SDC=$(CURDIR)/sdc/$(1).func.b0.sdc $(4))
-$(call eco_check,$(1),b0,$(4))
-$(call eco_mend,$(1),b0,$(3),LEVEL_SDC=$(CURDIR)/sdc/$(1).func.b0.sdc $(4))
-cp $(call variant_results,$(1),b0)/6_1_fill.sdc $(call variant_results,$(1),b0)/6_final.sdc
-$(call orfs,$(1),FLOW_VARIANT=b0 do-6_report do-gds $(4))
-python3 scripts/signoff/touched.py $(1) --start $(call variant_results,$(1),$(2))/6_final.odb \
-	--final $(call variant_results,$(1),b0)/6_final.odb
+	ECO_SETTINGS=$(CURDIR)/flow/$(1)/$(3).tcl LEVEL_SDC=$(CURDIR)/sdc/$(1).func.b0.sdc $(5))
+$(call eco_check,$(1),$(4),$(5))
+$(call eco_mend,$(1),$(4),$(3),LEVEL_SDC=$(CURDIR)/sdc/$(1).func.b0.sdc $(5))
+cp $(call variant_results,$(1),$(4))/6_1_fill.sdc $(call variant_results,$(1),$(4))/6_final.sdc
+$(call orfs,$(1),FLOW_VARIANT=$(4) do-6_report do-gds $(5))
+python3 scripts/signoff/touched.py $(1) --start $(call variant_results,$(1),a0)/6_final.odb \
+	--final $(call variant_results,$(1),$(4))/6_final.odb
 endef
 
 # The slice's round starts from its signed-off A0 database. Its detailed
 # route needs the incremental mode of the ECO stage, which keeps every
 # untouched wire.
 .PHONY: slice-eco-b0 switch-eco-b0 top-eco-b0
+# The slice's first round left 57 pins over 110 ps and hold at -0.3 ps once
+# its nets were routed; the second repairs them on the routed wires of the
+# first.
 slice-eco-b0:
-	$(call eco_b0,drp_slice,a0,eco_b0)
+	$(call eco_b0,drp_slice,a0,eco_b0,b0_1)
+	$(call eco_b0,drp_slice,b0_1,eco_b0_2,b0)
 
 switch-eco-b0:
-	$(call eco_b0,drp_switch,a0,eco_b0)
+	$(call eco_b0,drp_switch,a0,eco_b0,b0)
 
 # The top's round reads the partitions' B0 views, which their rounds write.
 top-eco-b0:
-	$(call eco_b0,civet_drp,a0,eco_b0,VIEW_DIR=$(BUILD)/views/b0 \
+	$(call eco_b0,civet_drp,a0,eco_b0,b0,VIEW_DIR=$(BUILD)/views/b0 \
 		ADDITIONAL_GDS='$(call variant_results,drp_slice,b0)/6_final.gds $(call variant_results,drp_switch,b0)/6_final.gds')

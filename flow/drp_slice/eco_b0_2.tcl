@@ -1,0 +1,43 @@
+# SECOND B0 ROUND OF THE SLICE
+# It reads the first round's routed database (b0_1) and writes b0.
+# The B0 constraints come from LEVEL_SDC, which the make target points at
+# sdc/drp_slice.func.b0.sdc.
+
+# FROZEN CLOCK TREE
+source $::env(FLOW_LIB)/eco_freeze.tcl
+eco_freeze_clock_tree core_clk
+
+# PARASITICS OF CHANGED NETS
+# The stage annotates every net from its own extraction. Without an estimate
+# source the resizer takes each net that it adds or splits as a bare pin load
+# (EST-0027), so hold and setup repair see those paths too fast. With
+# placement as the source it estimates exactly those nets from their pins,
+# and every other net keeps the extraction.
+est::set_parasitics_src placement
+
+# SRAM CLOCK LEAVES
+# The leaves keep the M5 runs that A0 gave them. No net is matched, so the
+# stage writes no new guides.
+set eco_leaf_nets {}
+set eco_leaf_layer M5
+set eco_leaf_slew 70
+
+# OUTPUT PORTS
+# A0 buffered every scan_out port, so no buffer is added.
+set eco_buffered_ports scan_out*
+set eco_port_buffer BUFx2_ASAP7_75t_L
+
+# REPAIR MARGINS
+# The first round, with no slew margin and 1 ps of hold margin, read 57 pins
+# over 110 ps, setup +1.1 ps and hold -0.3 ps at FF on one endpoint once its
+# nets were routed: the router makes the new nets longer than their
+# placement estimate. This round repairs on those routed wires and keeps
+# 10 ps of slew, 5 ps of setup and 3 ps of hold for the nets that it adds.
+set eco_slew_margin 10
+set eco_setup_margin 5
+set eco_hold_margin 3
+
+# ROUTING
+# Only the touched nets are routed again. Every other wire, clock and supply
+# wires included, stays as A0 has it.
+set eco_reroute_all 0
