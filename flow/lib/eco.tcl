@@ -80,21 +80,25 @@ proc eco_figures { label } {
 
 # MENDING PASS
 # With ECO_MEND set, the session is a mending pass after a round: it reads
-# the round's own 6_1_fill.odb, changes no cell, and routes again the routed
-# nets that the router's check after the round named in a marker (ECO_MEND:
-# lines 'net NAME' and 'box X1 Y1 X2 Y2' of each marker). The front end's
-# third round left its markers between neighbouring input port nets, and
-# routing those nets alone again left them, so every signal net (never a
-# clock net) with a wire within 1 um of a marker is routed again too. Every
-# other wire is held as in the round.
+# the round's own 6_1_fill.odb, changes no cell, and routes again the signal
+# nets (never a clock or supply net) of each marker of the router's check
+# after the round that names a routed net, and every signal net with a wire
+# within 50 nm of such a marker (ECO_MEND: lines 'net NAME' and 'box X1 Y1 X2
+# Y2'). Every other wire is held as in the round. With every signal net within
+# 1 um, the slice's B0 pass had 1,118 nets to route for 67 markers, as many
+# as its round.
 set mend [info exists ::env(ECO_MEND)]
 set mend_nets [dict create]
 set mend_boxes {}
 if { $mend } {
+  set mend_clock_nets [dict create]
+  foreach net [sta::find_all_clk_nets] {
+    dict set mend_clock_nets [$net getName] 1
+  }
   set stream [open $::env(ECO_MEND)]
   foreach line [split [string trim [read $stream]] \n] {
     if { [regexp {^box (-?\d+) (-?\d+) (-?\d+) (-?\d+)$} $line -> x1 y1 x2 y2] } {
-      set margin [$block getDbUnitsPerMicron]
+      set margin [expr { [$block getDbUnitsPerMicron] / 20 }]
       lappend mend_boxes [list [expr { $x1 - $margin }] [expr { $y1 - $margin }] [expr { $x2 + $margin }] \
         [expr { $y2 + $margin }]]
       continue
@@ -102,8 +106,12 @@ if { $mend } {
     if { ![regexp {^net (\S+)$} $line -> name] } {
       utl::error FLW 912 "Unread line in $::env(ECO_MEND): $line"
     }
-    if { [$block findNet $name] == "NULL" } {
+    set net [$block findNet $name]
+    if { $net == "NULL" } {
       utl::error FLW 912 "Net $name of $::env(ECO_MEND) is not in the design."
+    }
+    if { [$net isSpecial] || [dict exists $mend_clock_nets $name] } {
+      continue
     }
     dict set mend_nets $name 1
   }

@@ -55,10 +55,15 @@ foreach marker [lrange [split [string map [list "violation type: " \x01] [read $
   foreach source [split [string trim $sources] " "] {
     if { [string match net:* $source] && [dict exists $routed_nets [string range $source 4 end]] } {
       set named 1
-      dict set marked [string range $source 4 end] 1
     }
   }
   if { $named } {
+    # Every net of such a marker goes to the mending pass, the held one too.
+    foreach source [split [string trim $sources] " "] {
+      if { [string match net:* $source] } {
+        dict set marked [string range $source 4 end] 1
+      }
+    }
     if { ![regexp {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $marker -> bx1 by1 bx2 by2] } {
       utl::error FLW 993 "Unread marker box in $check_report."
     }
@@ -68,8 +73,8 @@ foreach marker [lrange [split [string map [list "violation type: " \x01] [read $
   }
 }
 close $stream
-# The routed nets named in a marker and the markers' boxes, for a mending
-# pass (ECO_MEND).
+# The nets of each marker that names a routed net, and the markers' boxes,
+# for a mending pass (ECO_MEND).
 set stream [open $::env(RESULTS_DIR)/6_0_eco_marked_nets.txt w]
 dict for { name - } $marked {
   puts $stream "net $name"
