@@ -119,6 +119,41 @@ if { $mend } {
   if { [dict size $mend_nets] == 0 } {
     utl::error FLW 913 "$::env(ECO_MEND) names no net to mend."
   }
+  # Port pins stand on every other track at the edge, so a port net routed
+  # again among held neighbours left its markers with them pass after pass
+  # (the front end's input ports after its third round). Every port net whose
+  # pin lies within 2 um of the pin of a port net to mend is routed again too.
+  set mend_pins {}
+  dict for { name - } $mend_nets {
+    foreach bterm [[$block findNet $name] getBTerms] {
+      foreach bpin [$bterm getBPins] {
+        set box [$bpin getBBox]
+        lappend mend_pins [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+      }
+    }
+  }
+  set pin_reach [expr { 2 * [$block getDbUnitsPerMicron] }]
+  set port_nets 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if { $net == "NULL" || [$net isSpecial] || [dict exists $mend_nets [$net getName]]
+         || [dict exists $mend_clock_nets [$net getName]] } {
+      continue
+    }
+    foreach bpin [$bterm getBPins] {
+      set box [$bpin getBBox]
+      set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+      set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+      foreach pin $mend_pins {
+        if { abs($x - [lindex $pin 0]) <= $pin_reach && abs($y - [lindex $pin 1]) <= $pin_reach } {
+          dict set mend_nets [$net getName] 1
+          incr port_nets
+          break
+        }
+      }
+    }
+  }
+  utl::info FLW 915 "$port_nets port nets beside the port nets to mend are routed again too."
   utl::info FLW 914 "Mending pass on [dict size $mend_nets] nets."
 }
 
