@@ -53,13 +53,16 @@ endef
 slice-eco:
 	$(call eco,drp_slice,a0,base,eco)
 
-# The front end takes three rounds. The first splits the long clock nets, the
-# second repairs setup, slew and hold on the wires of the first, and the third
-# puts repeaters on the two nets whose wire alone broke the slew limit.
+# The front end takes four rounds. The first splits the long clock nets, the
+# second repairs setup, slew and hold on the wires of the first, the third
+# puts repeaters on nets whose wire alone breaks the slew limit and repairs
+# setup on the routed wires, and the fourth pulls a split clock buffer toward
+# its driver.
 switch-eco:
 	$(call eco,drp_switch,a0_1,base,eco)
 	$(call eco,drp_switch,a0_2,a0_1,eco_2)
-	$(call eco,drp_switch,a0,a0_2,eco_3)
+	$(call eco,drp_switch,a0_3,a0_2,eco_3)
+	$(call eco,drp_switch,a0,a0_3,eco_4)
 
 # The top's closing round (variant a0), on the views of the partitions' final
 # rounds

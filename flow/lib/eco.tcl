@@ -242,6 +242,99 @@ if { [info exists eco_clock_slew] } {
   clock_split_slow_nets $eco_clock_slew
 }
 
+# CLOCK SINKS MOVED TO A NEARER LEAF
+# Each register that a level names (eco_clock_moves) leaves the clock net on
+# its CLK pin for the net of the same tree level (the same name but for the
+# index) whose driver is the nearest to it. The tree builder left such
+# registers tens of microns from the rest of their leaf.
+if { [info exists eco_clock_moves] } {
+  foreach name $eco_clock_moves {
+    set inst [$block findInst $name]
+    if { $inst == "NULL" || [$inst findITerm CLK] == "NULL" || [[$inst findITerm CLK] getNet] == "NULL" } {
+      utl::error FLW 918 "No clocked register $name to move to a nearer leaf."
+    }
+    set clk [$inst findITerm CLK]
+    set old_net [$clk getNet]
+    set family [regsub {_[0-9]+_} [$old_net getName] {_*_}]
+    lassign [$clk getAvgXY] - x y
+    set best ""
+    set best_distance 0
+    foreach net [$block getNets] {
+      if { [$net getSigType] != "CLOCK" || ![string match $family [$net getName]] } {
+        continue
+      }
+      foreach iterm [$net getITerms] {
+        if { [$iterm isOutputSignal] } {
+          lassign [$iterm getAvgXY] - driver_x driver_y
+          set distance [expr { abs($driver_x - $x) + abs($driver_y - $y) }]
+          if { $best == "" || $distance < $best_distance } {
+            set best $net
+            set best_distance $distance
+          }
+        }
+      }
+    }
+    if { $best == "" || $best == $old_net } {
+      utl::error FLW 918 "No nearer net of $family for $name."
+    }
+    $clk disconnect
+    $clk connect $best
+    utl::info FLW 919 [format "%s: clock pin moved from %s to %s, whose driver is %.1f um away." $name \
+      [$old_net getName] [$best getName] [ord::dbu_to_microns $best_distance]]
+  }
+}
+
+# CLOCK BUFFERS PULLED TOWARD THEIR DRIVER
+# Each clock buffer that a level names (eco_clock_pull) moves to the middle
+# between the driver of its input net and the centre of its own sinks, so
+# that the net into it, whose far end is too slow, and the net out of it
+# share the distance. Legalization below places it.
+if { [info exists eco_clock_pull] } {
+  foreach name $eco_clock_pull {
+    set inst [$block findInst $name]
+    if { $inst == "NULL" } {
+      utl::error FLW 916 "No clock buffer $name to pull."
+    }
+    set driver_xy {}
+    set sink_x 0.0
+    set sink_y 0.0
+    set sinks 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net == "NULL" || [$net isSpecial] } {
+        continue
+      }
+      if { [$iterm isInputSignal] } {
+        foreach other [$net getITerms] {
+          if { [$other isOutputSignal] } {
+            set driver_xy [lrange [$other getAvgXY] 1 2]
+          }
+        }
+      } elseif { [$iterm isOutputSignal] } {
+        foreach other [$net getITerms] {
+          if { [$other isInputSignal] } {
+            lassign [$other getAvgXY] - x y
+            set sink_x [expr { $sink_x + $x }]
+            set sink_y [expr { $sink_y + $y }]
+            incr sinks
+          }
+        }
+      }
+    }
+    if { [llength $driver_xy] != 2 || $sinks == 0 } {
+      utl::error FLW 916 "Clock buffer $name has no driver or no sinks."
+    }
+    set master [$inst getMaster]
+    set x [expr { int(([lindex $driver_xy 0] + $sink_x / $sinks) / 2) - [$master getWidth] / 2 }]
+    set y [expr { int(([lindex $driver_xy 1] + $sink_y / $sinks) / 2) - [$master getHeight] / 2 }]
+    lassign [$inst getLocation] old_x old_y
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    utl::info FLW 917 [format "Clock buffer %s pulled from (%.2f, %.2f) to (%.2f, %.2f) um." $name \
+      [ord::dbu_to_microns $old_x] [ord::dbu_to_microns $old_y] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  }
+}
+
 # LONG DATA WIRES
 # A net whose driver switches in under half the slew limit while its far
 # loads are over the limit is held back by its wire, which no driver size
@@ -340,7 +433,7 @@ set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if { [$inst getPlacementStatus] == "PLACED" && [dict exists $before $name]
-       && [lindex [dict get $before $name] 0] == [[$inst getMaster] getName] } {
+       && [lrange [dict get $before $name] 0 2] == [list [[$inst getMaster] getName] {*}[$inst getLocation]] } {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -864,19 +957,28 @@ write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
 # the box around their guides, and the check (flow/lib/eco_check.tcl) runs
 # after it has ended, as a make step of its own.
 set check_list $::env(RESULTS_DIR)/6_0_eco_routed_nets.txt
-# A mending pass adds its nets to those of the round and the passes before.
-if { $mend } {
-  set stream [open $check_list]
+# A mending pass adds its nets to those of the round and the passes before,
+# and a round adds those that the incremental rounds before it routed (the
+# list beside the database that it read), since their markers stay in the
+# wires that it holds: the front end's third round was checked on its own
+# nets only, and sign-off then found the second round's markers on port nets.
+set earlier_list [expr { $mend ? $check_list
+                         : [file join [file dirname $::env(ECO_SOURCE)] 6_0_eco_routed_nets.txt] }]
+set earlier_box {}
+if { [file exists $earlier_list] } {
+  set stream [open $earlier_list]
   foreach line [split [string trim [read $stream]] \n] {
-    if { [regexp {^net (\S+)$} $line -> name] } {
+    if { [regexp {^net (\S+)$} $line -> name] && [$block findNet $name] != "NULL" } {
       dict set routed_nets $name 1
+    } elseif { [regexp {^box (-?\d+) (-?\d+) (-?\d+) (-?\d+)$} $line -> x1 y1 x2 y2] } {
+      set earlier_box [list $x1 $y1 $x2 $y2]
     }
   }
   close $stream
 }
 set stream [open $check_list w]
 if { !$reroute_all && [dict size $routed_nets] > 0 } {
-  set area {}
+  set area $earlier_box
   dict for { name - } $routed_nets {
     foreach guide [[$block findNet $name] getGuides] {
       set box [$guide getBox]
