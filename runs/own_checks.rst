@@ -114,6 +114,15 @@ feed points ... lie on no M7 wire of VDD``; without the power file
 which showed that sign-off's solver had dropped most VDD feed points, since
 they held none of its nodes.
 
+``flow/lib/eco_check.tcl``, the router's check after an ECO round, was run
+by hand on a copy of the slice's A0 database: with no list of routed nets it
+stopped with ``[ERROR FLW-0997] No list of routed nets in
+.../6_0_eco_routed_nets.txt``, and with a line that is neither a box nor a
+net with ``[ERROR FLW-0999] Unread line in ...: bogus line``. Given the
+slice's whole box and one net that an earlier check had named, it printed
+``[WARNING FLW-0994] Metal Spacing:  net:u_window/net4295`` and ``5 of 190
+markers of the router's check name a routed net``.
+
 With a missing database or netlist every check stops before it measures
 anything, for example ``TARGETS FAIL: drp_slice: database
 build/checks/cases/none.odb is missing`` and ``SCAN SHIFT FAIL: missing
