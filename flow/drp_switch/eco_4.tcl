@@ -1,11 +1,10 @@
 # FOURTH ROUND
-# The tree and the wires of the third round stay but for two clock sinks.
+# The tree of the third round stays but for two clock sinks.
 # After the third round the project's clock-slew check read 81.6 ps at SS at
 # clock_split_buffer_1/A, over the 80 ps limit: the first round put that
 # split buffer at the centre of the sinks that it took over, 81 um
 # (Manhattan) from the BUFx24 that drives its input. This round moves it
-# halfway back toward that driver and routes only the nets that it changes,
-# the clock nets among them.
+# halfway back toward that driver.
 set eco_leaf_nets {}
 set eco_leaf_layer M5
 set eco_leaf_slew 70
@@ -21,11 +20,13 @@ set eco_clock_pull {clock_split_buffer_1}
 set eco_clock_moves [list {g_lane\[2\].u_lane/free_map\[60\]$_SDFF_PP1_}]
 
 # REPAIR MARGINS
-# As in the third round: the moved buffer changes the arrival at its nine
-# sinks by a few picoseconds, which repair reads from the new placement.
-set eco_slew_margin 0
-set eco_setup_margin 5
-set eco_hold_margin 6
+# The moved buffer changes the arrival at its nine sinks by a few
+# picoseconds, which repair reads from the new placement. Every wire is
+# routed again (below), which moves slack on every net, so setup keeps 10 ps,
+# hold 8 ps and slew 5 ps.
+set eco_slew_margin 5
+set eco_setup_margin 10
+set eco_hold_margin 8
 
 # PARASITICS OF CHANGED NETS
 # New and changed nets are estimated from placement, every other net keeps
@@ -33,4 +34,11 @@ set eco_hold_margin 6
 est::set_parasitics_src placement
 
 # ROUTING
-set eco_reroute_all 0
+# Sign-off's routing check found markers on port nets and on nets of the
+# second round after the third round's mending passes (shorts between
+# neighbouring input port nets, end-of-line spacing on M2), which three
+# kinds of mending pass moved from one net to the next without clearing
+# them (runs/drp_switch_eco_5.rst). A0 freezes nothing, so this last round
+# routes every wire again on its guides, as the first round did, which
+# ended with no marker.
+set eco_reroute_all 1
