@@ -1,12 +1,12 @@
 drp_switch, closing rounds on the current RTL (A0)
 ====================================================
 
-The front end's three closing rounds (``make switch-eco``) ran on the routed
+The front end's four closing rounds (``make switch-eco``) ran on the routed
 ``base`` of the second ``make signoff`` (``runs/make_signoff_2.rst``), in
 its build folder, on 12 threads, outside ``make signoff``: round 1 at commit ``e87ae11``,
 round 2 with the settings of ``ab9933c``, round 3 at ``f2acc98`` with the
-settings of ``93476c7``, and its mending passes with the scripts of
-``a8a378e`` to ``b0db80e``. Each line below is the
+settings of ``93476c7``, its mending passes with the scripts of
+``a8a378e`` to ``99faea3``, and round 4 at ``b01a047``. Each line below is the
 stage's own (``FLW-0971`` is the ECO stage's timing summary after
 extraction in a session of its own).
 
@@ -99,6 +99,39 @@ The third kind is what ``eco_mend`` in ``flow/eco.mk`` now runs, up to
 three passes after every round. Markers of the router's check that name no
 routed net are the base database's own; sign-off's routing check judges
 the whole database.
+
+Sign-off on that database (``signoff run signoff/drp_switch.toml``,
+stopped after its routing group) passed slack (36 of 36 items) but failed
+three groups: routing and LVS on markers and 4 shorts between port nets
+that the second round had routed (``beat_code[15]`` and ``[16]``,
+``[183]`` to ``[190]``, ``beat_code[255]`` and ``beat_valid``) and on
+M2 markers of its ``u_input`` and ``u_xbar`` nets, which the third
+round's check had not covered; and clocks, with 61.9 ps at TT against
+60 ps at ``g_lane[2].u_lane/free_map[60]`` CLK. The project's clock-slew
+check read 81.6 ps at SS at ``clock_split_buffer_1/A``. Each round's check
+now covers the nets that the incremental rounds before it routed. Mending
+passes on the third round with those nets (2,394) named 26, then 36
+markers on 130 and 160 nets and did not converge, so they were stopped.
+
+Round 4
+-------
+
+The fourth round (``eco_4``) reads the third round's database (``a0_3``),
+moves the far register to the nearest leaf, pulls the split buffer halfway
+to its driver, and routes every wire again, as A0 allows::
+
+    [INFO FLW-0919] g_lane\[2\].u_lane/free_map\[60\]$_SDFF_PP1_: clock pin moved from clknet_leaf_52_core_clk_regs to clknet_leaf_38_core_clk_regs, whose driver is 3.9 um away.
+    [INFO FLW-0917] Clock buffer clock_split_buffer_1 pulled from (152.44, 4.05) to (173.17, 25.17) um.
+    [INFO FLW-0975] Instances: 0 added, 22 resized, 0 changed in threshold voltage only, 1 moved, 0 removed, of 34170 without fillers. Wires of 0 nets destroyed.
+    [INFO FLW-0978] Wires of 33431 more nets destroyed, to be routed again on their guides.
+    [INFO FLW-0972] 0 routing violations after detailed routing.
+    [INFO FLW-0971] after the ECO: setup WNS 11.1 ps (slow), hold WNS 6.3 ps (fast), 19.4 ps (slow), 0 hold endpoints and 0 slew pins over, SRAM clock pins at most 0.0 ps
+
+Repair read setup at +10.2 ps before the route (9 endpoints under the
+10 ps margin, 26 cells resized) and found no hold miss under 8 ps. The
+route took 18 minutes and 16.6 GB on 12 threads, and setup came out at
++11.1 ps, where the first round's full route, with no estimate for its new
+nets, had lost 49 ps against its repair.
 
 Clock nets: rounds 2 and 3 and every pass routed none (``0 of them clock
 nets``) and held all 274 unchanged (``FLW-0992`` would have stopped the
