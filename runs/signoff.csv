@@ -30,15 +30,15 @@ drp_slice,timed_endpoints,12958
 drp_slice,wire_length_um,147236
 drp_switch,bench_codes_per_cycle,7.153
 drp_switch,bench_latency_cycles,13
-drp_switch,cell_area_um2,4488.22
+drp_switch,cell_area_um2,4359.43
 drp_switch,core_area_um2,13824.8
 drp_switch,die_area_um2,14499.1
 drp_switch,excepted_endpoints,0
 drp_switch,exceptions,2
-drp_switch,hold_slack_ns,0.006028
+drp_switch,hold_slack_ns,0.005254
 drp_switch,period_ns,0.909
-drp_switch,power_mw,83.8848
-drp_switch,setup_slack_ns,0.008483
-drp_switch,synth_cells,27939
+drp_switch,power_mw,83.718
+drp_switch,setup_slack_ns,0.011051
+drp_switch,synth_cells,26869
 drp_switch,timed_endpoints,20322
-drp_switch,wire_length_um,296208
+drp_switch,wire_length_um,291613
