@@ -5,7 +5,7 @@ The top's closing round (``make top-eco``, variant ``a0``) ran on the fifth
 routed top (``runs/civet_drp_route_5.rst``) in its build folder, on 12
 threads, at commit ``0cdb52b`` with the ECO stage of ``b0db80e``, on the
 views of the slice's ``a0`` and of the front end's third round (``a0_3``,
-``runs/drp_switch_eco_5.rst``). A first run was killed in its detailed route
+``runs/drp_switch_eco_5.rst``), and signed off there. A first run was killed in its detailed route
 (24 GB), when a partition's router check and a mending pass ran beside it;
 the second had the route to itself.
 
@@ -35,7 +35,27 @@ Sign-off
   both modes; the input stage's setup from ``s_axis_tvalid`` is met;
 - output setup fails at SS on 18 of 809 endpoints, -95.8 ps worst
   (``u_switch/scan_out[5]`` to ``scan_out[37]``), and at TT on 2 (-9.6 ps);
-- 48 pins over 160 ps at SS, up to 455.5 ps (``wire21424/A``).
+- 48 pins over 160 ps at SS, up to 455.5 ps (``wire21424/A``);
+- 22 groups pass, among them clocks (port skew), routing, power,
+  gate-level benches, equivalence, RTL comparison, coverage and mutants;
+- LVS and DRC fail inside the front end's third-round layout, which the top
+  had merged: 4 shorts (``beat_code[255]`` to ``beat_valid``,
+  ``beat_code[15]`` to ``[16]``, ``[183]`` to ``[185]``, ``[188]`` to
+  ``[190]``) and 3 markers at (21.6, 130.2) um on its west pins;
+- the ir group's solver read 2.28% on VDD with 248 mW (the front end's
+  power was missing: its sign-off folder had been emptied by a run of its
+  own), and its post-processing had held one core for over 80 minutes when
+  this record was written.
+
+With the front end's fourth round merged into the top's GDS and its views
+in place (``--only lvs,levels,slack,electrical,clocks``), LVS, levels and
+clocks pass, and output setup reads -98.3 ps on the same 18 endpoints. DRC
+was not run again.
+
+Flat timing (``scripts/signoff/flat_timing.tcl``, every partition inside,
+the front end's fourth round) reads setup -69.7 ps at SS in the functional
+mode at ``scan_out[37]`` and passes every other setup path and every hold
+path in both modes (hold +1.6 ps at FF).
 
 Diagnosis
 ---------

@@ -8,7 +8,7 @@ The picture is the fifth routed top (`runs/civet_drp_route_5.rst`): the west str
 
 ## Targets and results
 
-Figures that rest on the SRAMs' typical-only views (timing to and from the macros, power, IR drop) are estimates. Each figure names the run that made it. The slice's figures come from the second `make signoff` on a clean checkout of commit `2dfb6d5`, fast-forwarded to `6576dfe` while the partitions built (`runs/make_signoff_2.rst`). That run did not reach the top: the front end's first closing round ran out of memory. The front end's figures are therefore those of its routed database before its closing rounds in that run, and of its third closing round on the RTL before the change of design review R9 (`runs/drp_switch_eco_4.rst`). The top's come from the fifth routed top, built by the top's make targets on the partitions of that run and signed off without drc (`runs/civet_drp_route_5.rst`).
+Figures that rest on the SRAMs' typical-only views (timing to and from the macros, power, IR drop) are estimates. Each figure names the run that made it. The slice's figures come from the second `make signoff` on a clean checkout of commit `2dfb6d5`, fast-forwarded to `6576dfe` while the partitions built (`runs/make_signoff_2.rst`). The front end's come from its four closing rounds on the routed database of that run, made by its make targets outside `make signoff` at commits `e87ae11` to `b01a047`, and its sign-off at `b01a047` with its recorded figures of the next commit (`runs/drp_switch_eco_5.rst`). The top's come from its first closing round on the fifth routed top, with the front end's third round inside, signed off at `0cdb52b` (`runs/civet_drp_eco_1.rst`), and DRC of the fifth routed top (`runs/civet_drp_route_5.rst`). No `make signoff` from a clean checkout has run on the current scripts.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -17,23 +17,23 @@ Figures that rest on the SRAMs' typical-only views (timing to and from the macro
 | performance model, planned | 7.2 codes per cycle | 7.143, mean of six seeds; 7.153 on the bench's own stream, equal to the bench | `runs/perf_model.rst` |
 | slice setup, SS, 909 ps | slack at least 0 | +12.1 ps (estimate) | `make_signoff_2` |
 | slice hold, FF | slack at least 0 | +5.4 ps | `make_signoff_2` |
-| front-end setup, SS | slack at least 0 | -14.0 ps before its closing rounds (estimate); +8.45 ps after them on the earlier RTL | `make_signoff_2`; `drp_switch_eco_4` |
-| front-end hold, FF | slack at least 0 | -3.5 ps before its closing rounds; +6.03 ps after them on the earlier RTL | as above |
-| top setup, SS | slack at least 0 | -13.6 ps on 12 input-stage endpoints; output -49.0 ps on 11 scan outputs | `civet_drp_route_5`, before its closing round |
-| top hold | slack at least 0 | -19.8 ps at SS (5 endpoints), -14.2 ps at FF (128), all scan inputs | `civet_drp_route_5` |
-| top port skew | at most 45 ps | passes | `civet_drp_route_5` |
-| max transition, data | 160 ps | slice: none over; front end: 31 pins before its rounds; top: 74 pins up to 491.8 ps | `make_signoff_2`; `civet_drp_route_5` |
-| max transition, clock | 80 ps | slice 63.9 ps; top 74.5 ps, every pin at SS, TT and FF in both modes | own clock-slew check |
-| SLVT share | at most 35% per level | 21.3% slice, 3.6% top | own targets check |
-| hold buffers | under 10% of cell area | 3.21% slice, 7.52% top | own targets check |
-| static IR drop | 1.5% per level | slice 0.43% (estimate); top: see Status | slice sign-off |
-| utilization | slice 52%, front end 46% | 52.3% slice | own targets check |
+| front-end setup, SS | slack at least 0 | +11.1 ps (estimate) | `drp_switch_eco_5`, SIGNOFF PASS |
+| front-end hold, FF | slack at least 0 | +5.3 ps | `drp_switch_eco_5` |
+| top setup, SS | slack at least 0 | register to register passes; output -95.8 ps on 18 of 809 endpoints, all scan outputs | `civet_drp_eco_1` |
+| top hold | slack at least 0 | +11.0 ps at SS, +3.7 ps at FF, both modes | `civet_drp_eco_1` |
+| top port skew | at most 45 ps | passes (clocks group) | `civet_drp_eco_1` |
+| max transition, data | 160 ps | slice and front end: none over; top: 48 pins up to 455.5 ps, all on scan port nets | `make_signoff_2`; `drp_switch_eco_5`; `civet_drp_eco_1` |
+| max transition, clock | 80 ps | slice 63.9 ps; front end 64.6 ps; top 74.5 ps on the fifth routed top; every pin at SS, TT and FF in both modes | own clock-slew check |
+| SLVT share | at most 35% per level | 21.3% slice, 17.9% front end, 3.6% top (fifth routed top) | own targets check |
+| hold buffers | under 10% of cell area | 3.21% slice, 5.62% front end, 7.52% top (fifth routed top, before the 2,072 of its closing round) | own targets check |
+| static IR drop | 1.5% per level | slice 0.43%, front end 0.94% (estimates); top: see Status | sign-off `ir` |
+| utilization | slice 52%, front end 46% | 52.3% slice, 45.4% front end | own targets check |
 | top outline | 3:2 | 427.680 x 285.120 um, 1.500 | outline check in CI |
 | plain channels | at most 12 um, wires only | 10.8 to 11.99 um; only repeaters, taps, fill and 76 boundary registers in them | own targets check, `civet_drp_route_5` |
-| scan chains | at most 300 flops | 180 slice, 255 top; 23,741 of 23,741 top flops on unbroken chains | own targets check |
-| DRC and LVS | no marker beyond a stock block's | slice passes; top: LVS and routing pass, DRC not run | sign-off of each level |
+| scan chains | at most 300 flops | 180 slice, 189 front end, 255 top; 23,741 of 23,741 top flops on unbroken chains | own targets check |
+| DRC and LVS | no marker beyond a stock block's | slice and front end pass; top: DRC passes on the fifth routed top; after its closing round, 3 DRC markers and 4 LVS shorts, all inside the front end's third-round layout | sign-off of each level |
 | line and branch coverage | at least 90% | passes at every level | sign-off `coverage` |
-| mutants | 85% of 30, 70% of 20 in control | slice 27 and 19, top passes | sign-off `mutants` |
+| mutants | 85% of 30, 70% of 20 in control | slice 27 and 19, front end 90% and 90%, top passes | sign-off `mutants` |
 
 ## Status
 
