@@ -52,3 +52,7 @@ drp_switch,drp_switch_eco_4,third closing round (incremental route),8.45,0.0,6.0
 drp_slice,make_signoff_2,closing round (incremental route) and sign-off,12.1,0.0,5.4,0,0,2584,2026-12-26,2dfb6d5
 drp_switch,make_signoff_2,routed base before its closing rounds (rounds out of memory),-14.0,-,-3.5,0,-,-,2026-12-26,2dfb6d5
 civet_drp,civet_drp_route_5,detailed route and sign-off without drc (dense grid; before its closing round),-49.0,-232.6,-19.8,0,-,5857,2026-12-26,6846d6c
+civet_drp,civet_drp_route_5,drc of the fifth routed top (250 windows),-,-,-,-,0,-,2026-12-26,6846d6c
+drp_switch,drp_switch_eco_5,fourth closing round (every wire routed again) and sign-off,11.1,0.0,5.3,0,0,4359,2026-12-26,b01a047
+civet_drp,civet_drp_eco_1,first closing round (every wire routed again) and sign-off,-98.3,-460.4,3.7,0,3,-,2026-12-26,0cdb52b
+drp_slice,drp_slice_b0_2,first B0 round (incremental route; ECO figures),1.1,-,-0.3,0,18,-,2026-12-26,f2acc98

@@ -37,24 +37,27 @@ Figures that rest on the SRAMs' typical-only views (timing to and from the macro
 
 ## Status
 
-The design is not signed off. Only the slice gives SIGNOFF PASS on the current RTL and flow. The RTL was frozen at commit `dd0daaf`, and from then on an RTL change needs a reason from a report, a review or a failing test. One such change followed: the front end's branch for two matches of one queue in one cycle was proved unreachable and removed (design review R9). The outlines are in the plan's Floorplan section (slice 168.588 x 96.660 um, front end 258.174 x 56.160 um, top 427.680 x 285.120 um).
+The design is not signed off. The slice and the front end each give SIGNOFF PASS on the current RTL and flow; the top does not. The RTL was frozen at commit `dd0daaf`, and from then on an RTL change needs a reason from a report, a review or a failing test. One such change followed: the front end's branch for two matches of one queue in one cycle was proved unreachable and removed (design review R9). The outlines are in the plan's Floorplan section (slice 168.588 x 96.660 um, front end 258.174 x 56.160 um, top 427.680 x 285.120 um).
 
 What is closed:
 
 - the specification, the models, the RTL of every level at full size, and the testbench; the performance model follows the RTL and agrees with the bench;
 - the slice: SIGNOFF PASS in `make_signoff_2`, with its closing round routed incrementally, and its own checks pass;
-- on the fifth routed top: the 3:2 floorplan with plain channels (the targets check passes), the clock distribution (clock slew and port skew pass), the dense grid, routing without a marker, LVS, equivalence, the RTL comparison, structure, the gate-level benches and the scan shift through every chain; the `scan_out[3]` double driver of the fourth top came from a net that kept a port's name inside a repair buffer chain, and such nets are now renamed (`runs/civet_drp_netnames_1.rst`).
+- the front end: SIGNOFF PASS after four closing rounds (`runs/drp_switch_eco_5.rst`), with its own clock-slew, targets, scan-shift and scan-input checks passing. Its first and last rounds route every wire again, as A0 allows; the second and third route only their own nets, and the third's mending passes cleared its markers on the nets that it routed. The router's check after a round now runs in a session of its own, which took the memory fault of `make_signoff_2` away;
+- the top's closing round (`runs/civet_drp_eco_1.rst`): register-to-register setup, every hold check, the input stage's setup from `s_axis_tvalid`, port skew, routing, LVS with the final front end, equivalence, the RTL comparison, the gate-level benches, coverage and mutants pass; flat timing with every partition inside passes every path but the scan outputs; DRC passes on the fifth routed top (`runs/civet_drp_route_5.rst`).
 
 What is open, each with its figure in `signoff/pending` where sign-off judges it:
 
-- the front end's closing rounds on the current RTL: each incremental route of the first round ran out of memory in `make_signoff_2` and after it (48.7 GB on 6 threads, 49.0 GB on 4, and twice in the router's check after the route, once with the machine to itself). The route now ends before the router's stubborn-tile passes and the rounds take a lock with the top's detailed route, but the check after the route still runs in the route's session, which keeps the route's memory. No A0 front end on the current RTL exists, so `make handoff` and the B0 rounds have not run;
-- the top's closing round, which was not run: setup on 12 input-stage endpoints and 11 scan outputs, hold on scan inputs, 74 slew pins, and flat timing (-35.1 ps setup, -6.0 ps hold);
-- the top's static IR drop on the new grid (see `runs/civet_drp_route_5.rst`), and sign-off's model of each partition as one node, for which the own check `scripts/signoff/ir_top.tcl` spreads each partition's power over its joins; the top's DRC on the new grid;
-- the B0 ECO: its constraints, configurations, rounds of all three levels, count of touched instances and make targets are written; the slice's B0 round ran out of memory in `make_signoff_2`, and no B0 database exists.
+- the top's scan ports: 18 scan outputs miss setup by up to 98.3 ps at SS, and 48 pins on scan port nets are over 160 ps, up to 455.5 ps. Each such net leaves a partition's pin on the channel side and ends at a port on the partition's far edge, so its last hop crosses a whole slice, where no repeater can stand. The cause is the top's pin plan for the scan ports; its fix (ports at the channels' ends, or each chain ending on a top register beside its port) needs the top rebuilt from its floorplan, which was not done;
+- the top's DRC with the front end's last round inside, which was not run again;
+- the top's static IR drop: sign-off's ir group on the closing round read 2.28% on VDD without the front end's power, and its post-processing had not ended after 80 minutes; sign-off still models each partition as one node, so its pending row keeps its 'tool:' reason, and the own check `scripts/signoff/ir_top.tcl` read 0.63% on VDD and 0.75% on VSS on the fifth routed top (estimates);
+- `make signoff` from a clean checkout on the current scripts, which was not run;
+- the B0 ECO: the slice's first round touches 1.74% of its instances and keeps its clock and supply nets, but leaves 57 pins over 110 ps and hold 0.3 ps short once routed (`runs/drp_slice_b0_2.rst`); its second round was running when these figures were taken. The front end's and the top's B0 rounds, the B0 sign-offs, `make handoff` for both revisions and release 1.0 have not run.
 
 Known weaknesses:
 
-- An incremental ECO route holds every kept wire as obstructions, and the router's check and its late passes on them take 25 to 49 GB on the front end, so a round must have the machine to itself.
+- An incremental ECO route holds the kept wires near its nets as obstructions, which took the router to 26 GB on the front end and 42 GB on the slice in its stubborn-tile passes; the route therefore ends after its 5th iteration, and mending passes take the markers that stay. On the front end's third round such passes moved the markers from one net to the next without clearing them once the second round's nets were included, and its fourth round routed every wire again. On special nets instead, the held wires cost 8 GB but the router ignored corner spacing, end-of-line and even shorts against them.
+- The check after a round (`flow/lib/eco_check.tcl`) names more markers than sign-off's routing check (67 against 18 on the slice's first B0 round): sign-off leaves out the false markers that a bare router check reports at its tiles' edges, and this check does not.
 - Sign-off's ir solver has nodes on an M7 strap only at its vias and drops a feed point that holds none without a word; the top's feed points therefore stand on the nearest V6 via, up to 2.7 um from the M8 crossing (`scripts/power_sources.py`).
 - Without the chain reorder the top needs 6,045 hold buffers (7.52% of its cell area), which leaves little room for B0's larger hold uncertainty.
 - The top's clock trunk takes the clock to about 640 ps at SS, and about 390 ps of each path between a partition and a top register lies below the hub, where OCV counts.
@@ -72,16 +75,16 @@ The tools the project needs are the installed `signoff` command (the sign-off), 
 | `make slice-place`, `make switch-place` | a partition from RTL to a placed database under `build/` |
 | `make top-place` | the top on views of the partitions |
 | `make slice-gds`, `make switch-gds` | a partition to its routed database and GDS (variant `base`) |
-| `make slice-eco`, `make switch-eco` | the closing ECO on the routed partition, to the variant `a0` and its GDS |
+| `make slice-eco`, `make switch-eco` | the closing ECO rounds on the routed partition (one for the slice, four for the front end), each with the router's check in a session of its own and up to three mending passes, to the variant `a0` and its GDS |
 | `make slice-views FLOW_VARIANT=a0` | the views of a partition for the top (LEF, Liberty and SPEF per corner, netlist) |
 | `make top-synth`, `make top-gds` | the top on the partitions' views, to its routed database and GDS |
 | `make handoff REVISION=a0` | the hand-off views of every level for chip integration under `build/handoff/a0/`: routed database and GDS, LEF, netlist, Liberty and SPEF per corner (one corner per session) and the SDC of both modes; a step of `make signoff` |
-| `make top-eco` | the top's closing ECO round (variant `a0`), a step of `make signoff`; not yet run to its end |
+| `make top-eco` | the top's closing ECO round (variant `a0`), a step of `make signoff` |
 | `make model` | the reference model self-test and both Murphi models |
 | `make model-perf` | the performance model over chunk lengths |
 | `make model-bench` | the testbench's workload run and the performance model on its beats, which must agree within 0.02 codes per cycle |
 | `make formal` | the proof that no queue of the front end is matched twice in one cycle |
-| `make slice-eco-b0`, `make switch-eco-b0`, `make top-eco-b0` | the B0 round of a level on its A0 database (variant `b0`), with the count of instances touched |
+| `make slice-eco-b0`, `make switch-eco-b0`, `make top-eco-b0` | the B0 rounds of a level on its A0 database (two for the slice, `b0_1` then `b0`), each with its check and mending passes and the count of instances touched since A0 |
 | `make signoff` | every level from a clean checkout to GDS, the sign-off of each level and the project's own checks, as a graph of steps run three at a time (`THREADS` is the machine's share: each partition builds with half of it) |
 
 The documents are in `doc/`: the plan with its floorplan and clocking (`doc/plan.rst`), the interface (`doc/interface.rst`) and the design review (`doc/design_review.rst`). Run records are in `runs/`.
