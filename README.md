@@ -4,7 +4,7 @@ Civet-DRP is the dictionary-remapping partitioner of a data-lake ingest accelera
 
 ![civet_drp routed](runs/civet_drp_final.png)
 
-The picture is the fifth routed top (`runs/civet_drp_route_5.rst`): the west strip with the input stage, the two north slices, the front end, the two south slices mirrored in X, plain channels between them, and the east region with the record FIFOs, the register block and the sequencer.
+The picture is the top after its first closing round (`runs/civet_drp_eco_1.rst`): the west strip with the input stage, the two north slices, the front end, the two south slices mirrored in X, plain channels between them, and the east region with the record FIFOs, the register block and the sequencer; the cells east of the front end are the top's own logic and its closing round's hold buffers.
 
 ## Targets and results
 
