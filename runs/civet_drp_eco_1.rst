@@ -57,6 +57,13 @@ the front end's fourth round) reads setup -69.7 ps at SS in the functional
 mode at ``scan_out[37]`` and passes every other setup path and every hold
 path in both modes (hold +1.6 ps at FF).
 
+Own checks on this database: clock slew passes at 76.8 ps (SS,
+``clkbuf_leaf_9_clock_group_east_net_regs/A``), targets pass (SLVT 3.9%,
+hold buffers 9.81% of cell area with 8,116 buffers, channels at most
+11.99 um with only repeaters, taps, fill and 76 boundary registers, no M7
+track taken), and the scan shift passes through all 120 chains and 23,741
+flops.
+
 Diagnosis
 ---------
 

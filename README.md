@@ -23,13 +23,13 @@ Figures that rest on the SRAMs' typical-only views (timing to and from the macro
 | top hold | slack at least 0 | +11.0 ps at SS, +3.7 ps at FF, both modes | `civet_drp_eco_1` |
 | top port skew | at most 45 ps | passes (clocks group) | `civet_drp_eco_1` |
 | max transition, data | 160 ps | slice and front end: none over; top: 48 pins up to 455.5 ps, all on scan port nets | `make_signoff_2`; `drp_switch_eco_5`; `civet_drp_eco_1` |
-| max transition, clock | 80 ps | slice 63.9 ps; front end 64.6 ps; top 74.5 ps on the fifth routed top; every pin at SS, TT and FF in both modes | own clock-slew check |
-| SLVT share | at most 35% per level | 21.3% slice, 17.9% front end, 3.6% top (fifth routed top) | own targets check |
-| hold buffers | under 10% of cell area | 3.21% slice, 5.62% front end, 7.52% top (fifth routed top, before the 2,072 of its closing round) | own targets check |
+| max transition, clock | 80 ps | slice 63.9 ps; front end 64.6 ps; top 76.8 ps after its closing round; every pin at SS, TT and FF in both modes | own clock-slew check |
+| SLVT share | at most 35% per level | 21.3% slice, 17.9% front end, 3.9% top | own targets check |
+| hold buffers | under 10% of cell area | 3.21% slice, 5.62% front end, 9.81% top (8,116 buffers after its closing round) | own targets check |
 | static IR drop | 1.5% per level | slice 0.43%, front end 0.94% (estimates); top: see Status | sign-off `ir` |
 | utilization | slice 52%, front end 46% | 52.3% slice, 45.4% front end | own targets check |
 | top outline | 3:2 | 427.680 x 285.120 um, 1.500 | outline check in CI |
-| plain channels | at most 12 um, wires only | 10.8 to 11.99 um; only repeaters, taps, fill and 76 boundary registers in them | own targets check, `civet_drp_route_5` |
+| plain channels | at most 12 um, wires only | 10.8 to 11.99 um; only repeaters, taps, fill and 76 boundary registers in them | own targets check, `civet_drp_eco_1` |
 | scan chains | at most 300 flops | 180 slice, 189 front end, 255 top; 23,741 of 23,741 top flops on unbroken chains | own targets check |
 | DRC and LVS | no marker beyond a stock block's | slice and front end pass; top: DRC passes on the fifth routed top; after its closing round, 3 DRC markers and 4 LVS shorts, all inside the front end's third-round layout | sign-off of each level |
 | line and branch coverage | at least 90% | passes at every level | sign-off `coverage` |
@@ -44,7 +44,7 @@ What is closed:
 - the specification, the models, the RTL of every level at full size, and the testbench; the performance model follows the RTL and agrees with the bench;
 - the slice: SIGNOFF PASS in `make_signoff_2`, with its closing round routed incrementally, and its own checks pass;
 - the front end: SIGNOFF PASS after four closing rounds (`runs/drp_switch_eco_5.rst`), with its own clock-slew, targets, scan-shift and scan-input checks passing. Its first and last rounds route every wire again, as A0 allows; the second and third route only their own nets, and the third's mending passes cleared its markers on the nets that it routed. The router's check after a round now runs in a session of its own, which took the memory fault of `make_signoff_2` away;
-- the top's closing round (`runs/civet_drp_eco_1.rst`): register-to-register setup, every hold check, the input stage's setup from `s_axis_tvalid`, port skew, routing, LVS with the final front end, equivalence, the RTL comparison, the gate-level benches, coverage and mutants pass; flat timing with every partition inside passes every path but the scan outputs; DRC passes on the fifth routed top (`runs/civet_drp_route_5.rst`).
+- the top's closing round (`runs/civet_drp_eco_1.rst`): its own clock-slew, targets and scan-shift checks (120 chains, 23,741 flops), register-to-register setup, every hold check, the input stage's setup from `s_axis_tvalid`, port skew, routing, LVS with the final front end, equivalence, the RTL comparison, the gate-level benches, coverage and mutants pass; flat timing with every partition inside passes every path but the scan outputs; DRC passes on the fifth routed top (`runs/civet_drp_route_5.rst`).
 
 What is open, each with its figure in `signoff/pending` where sign-off judges it:
 
@@ -59,7 +59,7 @@ Known weaknesses:
 - An incremental ECO route holds the kept wires near its nets as obstructions, which took the router to 26 GB on the front end and 42 GB on the slice in its stubborn-tile passes; the route therefore ends after its 5th iteration, and mending passes take the markers that stay. On the front end's third round such passes moved the markers from one net to the next without clearing them once the second round's nets were included, and its fourth round routed every wire again. On special nets instead, the held wires cost 8 GB but the router ignored corner spacing, end-of-line and even shorts against them.
 - The check after a round (`flow/lib/eco_check.tcl`) names more markers than sign-off's routing check (67 against 18 on the slice's first B0 round): sign-off leaves out the false markers that a bare router check reports at its tiles' edges, and this check does not.
 - Sign-off's ir solver has nodes on an M7 strap only at its vias and drops a feed point that holds none without a word; the top's feed points therefore stand on the nearest V6 via, up to 2.7 um from the M8 crossing (`scripts/power_sources.py`).
-- Without the chain reorder the top needs 6,045 hold buffers (7.52% of its cell area), which leaves little room for B0's larger hold uncertainty.
+- Without the chain reorder the top needs 8,116 hold buffers after its closing round (9.81% of its cell area, against the 10% target), which leaves no room for B0's larger hold uncertainty; most of them stand on scan paths.
 - The top's clock trunk takes the clock to about 640 ps at SS, and about 390 ps of each path between a partition and a top register lies below the hub, where OCV counts.
 - `scripts/signoff/scan_shift.sh` takes the newest routed netlist that it finds, so with no closing round it judges the routed database before it.
 - Mutants survive in every draw: at the top the top bits of 64-bit counters, the sticky row-wrap flag (2^24 beats in one chunk) and one bit of a hash row; in the slice a high row-index bit, an unread partition field of a window entry and one bit of a hash row; in the front end an input FIFO clock-gate pin, the crossbar code while its valid is low, an arbiter mask bit and two allocator signals stuck at 1.
