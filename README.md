@@ -59,7 +59,7 @@ Known weaknesses:
 - An incremental ECO route holds the kept wires near its nets as obstructions, which took the router to 26 GB on the front end and 42 GB on the slice in its stubborn-tile passes; the route therefore ends after its 5th iteration, and mending passes take the markers that stay. On the front end's third round such passes moved the markers from one net to the next without clearing them once the second round's nets were included, and its fourth round routed every wire again. On special nets instead, the held wires cost 8 GB but the router ignored corner spacing, end-of-line and even shorts against them.
 - The check after a round (`flow/lib/eco_check.tcl`) names more markers than sign-off's routing check (67 against 18 on the slice's first B0 round): sign-off leaves out the false markers that a bare router check reports at its tiles' edges, and this check does not.
 - Sign-off's ir solver has nodes on an M7 strap only at its vias and drops a feed point that holds none without a word; the top's feed points therefore stand on the nearest V6 via, up to 2.7 um from the M8 crossing (`scripts/power_sources.py`).
-- Without the chain reorder the top needs 8,116 hold buffers after its closing round (9.81% of its cell area, against the 10% target), which leaves no room for B0's larger hold uncertainty; most of them stand on scan paths.
+- Without the chain reorder the top needs 8,116 hold buffers after its closing round (9.81% of its cell area, against the 10% target), which leaves no room for B0's larger hold uncertainty.
 - The top's clock trunk takes the clock to about 640 ps at SS, and about 390 ps of each path between a partition and a top register lies below the hub, where OCV counts.
 - `scripts/signoff/scan_shift.sh` takes the newest routed netlist that it finds, so with no closing round it judges the routed database before it.
 - Mutants survive in every draw: at the top the top bits of 64-bit counters, the sticky row-wrap flag (2^24 beats in one chunk) and one bit of a hash row; in the slice a high row-index bit, an unread partition field of a window entry and one bit of a hash row; in the front end an input FIFO clock-gate pin, the crossbar code while its valid is low, an arbiter mask bit and two allocator signals stuck at 1.
