@@ -225,8 +225,8 @@ Port budgets are counted from the mean clock arrival at the registers of each cl
    * - ``drp_switch``
      - ``core_clk``
      - north, x 174.012 um
-     - SS 213.8 and 260.3 ps (mean 237 ps), TT 166.7 and 208.1 ps, FF 140.0 and 178.8 ps
-     - the same views. The third closing round left every clock wire unchanged and wrote no views (``runs/drp_switch_eco_4.rst``)
+     - latest register clock arrival SS 251.4 ps, TT 193.0 ps, FF 161.0 ps, with 53.9 ps of skew (sign-off of the fourth closing round)
+     - the views of the fourth closing round (``runs/drp_switch_eco_5.rst``)
    * - ``civet_drp``
      - ``core_clk``
      - east, y 141.804 um
@@ -289,7 +289,7 @@ The top joins each partition's M6 straps with V6 vias wherever an M7 strap cross
 Timing views
 ------------
 
-``make handoff REVISION=a0`` (or ``b0``) writes the views of every level into ``build/handoff/REVISION/LEVEL/`` from the routed databases that the builds left, and builds nothing. For A0 it takes the partitions' variant ``a0``. The top's A0 database is the result of its closing round, which has not been run to its end, so the only routed top is the fifth routed top in variant ``base``. For B0 it takes the variant ``b0`` of every level. The top's timing views are made on the partitions' views of its own build.
+``make handoff REVISION=a0`` (or ``b0``) writes the views of every level into ``build/handoff/REVISION/LEVEL/`` from the routed databases that the builds left, and builds nothing. For A0 it takes the partitions' variant ``a0``. The top's A0 database is the result of its closing round. For B0 it takes the variant ``b0`` of every level. The top's timing views are made on the partitions' views of its own build.
 
 .. list-table::
    :header-rows: 1
@@ -351,7 +351,7 @@ The SDC files source the sign-off command's ``sdc.tcl`` from its installation (`
 What exists today:
 
 - ``make handoff REVISION=a0`` has not been run on the current databases. A B0 folder now holds the A0 SDC that each B0 SDC reads.
-- The front end's ``a0`` in the build is still its second closing round, the 66 MB database that ``runs/drp_switch_eco_4.rst`` names as the released one. The third round (81 MB), which clears the slew misses, was made in a work area of its own and has not replaced it.
+- The front end's ``a0`` is its fourth closing round on the current RTL, which signs off (``runs/drp_switch_eco_5.rst``); the top's ``a0`` is its first closing round (``runs/civet_drp_eco_1.rst``). Both were made outside ``make signoff``.
 - No level has a B0 database, so ``make handoff REVISION=b0`` stops at the slice.
 
 B0
@@ -393,33 +393,27 @@ Open items
    * - item
      - figure
      - run
-   * - top setup and hold
-     - before the top's closing round: setup -13.6 ps at SS on 12 endpoints (``s_axis_tvalid`` to ``u_input.beat_number[23]``), output setup -49.0 ps on 11 scan outputs (``u_switch/scan_out[4]`` to ``scan_out[36]``), hold -19.8 ps at SS and -14.2 ps at FF from scan inputs to SI pins
-     - ``runs/civet_drp_route_5.rst``
+   * - top setup
+     - after the top's closing round: register-to-register setup and every hold check pass; output setup -98.3 ps at SS on 18 of 809 endpoints, all scan outputs (``u_switch/scan_out[5]`` to ``scan_out[37]``), whose ports stand far from the chain ends that they serve
+     - ``runs/civet_drp_eco_1.rst``
    * - top data slew
-     - 74 pins over 160 ps at SS, up to 491.8 ps (``wire13649/A``), on long links of the chains and scan ports
-     - ``runs/civet_drp_route_5.rst``
+     - 48 pins over 160 ps at SS, up to 455.5 ps (``wire21424/A``), each on a scan port net whose last hop crosses a whole slice
+     - ``runs/civet_drp_eco_1.rst``
    * - top IR drop
-     - sign-off's model of each partition as one node; our own check reads 0.63% on VDD and 0.75% on VSS (estimates)
-     - ``runs/civet_drp_route_5.rst``
+     - sign-off's model of each partition as one node; its ir group on the closing round read 2.28% on VDD without the front end's power; our own check reads 0.63% on VDD and 0.75% on VSS on the fifth routed top (estimates)
+     - ``runs/civet_drp_eco_1.rst``, ``runs/civet_drp_route_5.rst``
    * - top DRC
-     - not run on the fifth routed top; its routing check passes
-     - ``runs/civet_drp_route_5.rst``
+     - passes on the fifth routed top; on the closing round, 3 markers inside the front end's third-round layout, not run again with its fourth round
+     - ``runs/civet_drp_route_5.rst``, ``runs/civet_drp_eco_1.rst``
    * - flat timing
-     - setup -35.1 ps at SS in the functional mode (``u_input.beat_number[23]``), hold -6.0 ps at FF in both modes (``g_lane[2].u_lane.write_ptr[0]`` SI), with the front end's routed database before its closing rounds inside
-     - ``runs/civet_drp_route_5.rst``
-   * - top closing round
-     - ``make top-eco`` is a step of ``make signoff`` and has not been run to its end, so the only routed top is the fifth in variant ``base``
-     - README, Status
-   * - front end on the current RTL
-     - routed, with setup -14.0 ps, hold -3.5 ps at FF and 31 slew pins before its closing rounds, which ran out of memory in their incremental routes
-     - ``runs/make_signoff_2.rst``
+     - setup -69.7 ps at SS in the functional mode at ``scan_out[37]``; every other path and every hold path pass (hold +1.6 ps at FF), with the slice's ``a0`` and the front end's fourth round inside
+     - ``runs/civet_drp_eco_1.rst``
    * - hand-off views
      - not written for the current databases
-     - ``runs/make_signoff_2.rst``
+     - README, Status
    * - B0
-     - no B0 database at any level. The slice's round was judged before detailed routing at 1.74% of instances touched, and its first full run ran out of memory in ``make signoff``. No B0 round of the front end or the top has been run to its end
-     - ``runs/drp_slice_b0_1.rst``, ``runs/make_signoff_2.rst``
+     - the slice's first round is routed (1.74% of instances touched, clock and supply nets unchanged) but leaves 57 pins over 110 ps and hold -0.3 ps; no B0 round of the front end or the top has been run
+     - ``runs/drp_slice_b0_2.rst``
    * - performance model
      - 7.143 codes per cycle on average over six generator seeds (7.089 to 7.195) against the 7.2 planned. The required 7.0 holds, and the testbench measures 7.153
      - ``runs/perf_model.rst``
