@@ -70,9 +70,9 @@ keep = ["ports", "pins", "pin_order", "outline", "logic", "clock_tree"]
 figure = "setup_slack_ns"
 min = 0.0
 
-# A0 has 33,765 instances without fillers and taps, so 4% is 1,350. A resized
+# A0 has 32,870 instances without fillers and taps, so 4% is 1,314. A resized
 # cell that also moves counts twice here, which makes the bound conservative.
 [[goal]]
 figure = "touched_instances"
 value = "cells_added + cells_removed + cells_resized + cells_moved"
-max = 1350
+max = 1314
