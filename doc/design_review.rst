@@ -255,7 +255,7 @@ A review of the first full pass (the README, the plan, the run records, the pict
    * - R7
      - Each ECO round routed the whole partition again (DRT-1231), which moved slack by up to 50 ps and rerouted the clock nets.
      - high
-     - See ``runs/drp_switch_eco_4.rst``. With every round routed so (``runs/make_signoff_2.rst``), the front end's first round, with 460 new cells, ran out of memory twice in the router's stubborn-tile passes (48.7 GB on 6 threads, 49.0 GB on 4), and the slice's B0 round once. Now (``runs/drp_switch_eco_5.rst``): the incremental route runs on 4 threads at most and ends after its 5th iteration, before those passes; the router's check runs in a session of its own after the round; and up to three mending passes route the nets of the markers that name a routed net again, with every port net beside a port net among them, until the check names none. The front end's first round, which splits clock nets, routes every wire again, as A0 allows. Its third round and passes routed 150 and 74 nets and no clock net, and the check after them names no marker on a routed net.
+     - See ``runs/drp_switch_eco_4.rst``. With every round routed so (``runs/make_signoff_2.rst``), the front end's first round, with 460 new cells, ran out of memory twice in the router's stubborn-tile passes (48.7 GB on 6 threads, 49.0 GB on 4), and the slice's B0 round once. Now (``runs/drp_switch_eco_5.rst``): the incremental route runs on 4 threads at most and ends after its 5th iteration, before those passes; the router's check runs in a session of its own after the round; and up to three mending passes route the nets of the markers that name a routed net again, with every port net beside a port net among them, until the check names none. The front end's first round, which splits clock nets, routes every wire again, as A0 allows. Its third round and passes routed 150 and 74 nets and no clock net, and held all 274 clock nets unchanged, and the check after them named no marker on those nets; but sign-off then found markers and 4 shorts on nets of the incremental second round, which that check had not covered and which later passes did not clear, so the fourth round routed every wire again. Each check now covers every net that the incremental rounds before it routed. Not closed for B0, which must route incrementally: the slice's first B0 round, routed so, left 18 markers for sign-off (``runs/drp_slice_b0_2.rst``).
      - the front end's closing round for its 13 slew pins
    * - R8
      - The performance model reached 7.19 codes per cycle only with a window rule that the RTL lacks.
