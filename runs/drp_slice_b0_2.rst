@@ -62,3 +62,14 @@ short at FF on one endpoint once the new nets are routed, and its routing
 has markers. The make target now renames this round ``b0_1``, mends its
 markers, and adds a second round (``eco_b0_2``) with 10 ps of slew, 5 ps of
 setup and 3 ps of hold margin on the routed wires of the first.
+
+The mending passes on this round (``b0_1``) then ran with the scripts of
+``0cdb52b`` to ``b0db80e``: the check named 67 of 238 markers on routed
+nets, then 16 of 184 after a pass on 28 nets, 16 of 184 after one on 8,
+and 4 of 172 after passes on 4 and on 1 net, which left those 4. The
+round then read setup +0.4 ps, hold +0.2 ps at FF and 48 pins over
+110 ps. The second round (``eco_b0_2``) reached its detailed route with
+1,784 nets to route among 15,784 held wires and was stopped there, at
+15.8 GB, when the front end's B0 route started beside it and the machine's
+memory ran out. It was not run again, so no ``b0`` database of the slice
+exists.
