@@ -44,8 +44,9 @@ Sign-off
   ``[190]``) and 3 markers at (21.6, 130.2) um on its west pins;
 - the ir group's solver read 2.28% on VDD with 248 mW (the front end's
   power was missing: its sign-off folder had been emptied by a run of its
-  own), and its post-processing had held one core for over 80 minutes when
-  this record was written.
+  own), and its post-processing then held one core for over two hours
+  without a verdict; the run was stopped there, so ir, levels, goals and
+  record have no result from it.
 
 With the front end's fourth round merged into the top's GDS and its views
 in place (``--only lvs,levels,slack,electrical,clocks``), LVS, levels and

@@ -50,7 +50,7 @@ What is open, each with its figure in `signoff/pending` where sign-off judges it
 
 - the top's scan ports: 18 scan outputs miss setup by up to 98.3 ps at SS, and 48 pins on scan port nets are over 160 ps, up to 455.5 ps. Each such net leaves a partition's pin on the channel side and ends at a port on the partition's far edge, so its last hop crosses a whole slice, where no repeater can stand. The cause is the top's pin plan for the scan ports; its fix (ports at the channels' ends, or each chain ending on a top register beside its port) needs the top rebuilt from its floorplan, which was not done;
 - the top's DRC with the front end's last round inside, which was not run again;
-- the top's static IR drop: sign-off's ir group on the closing round read 2.28% on VDD without the front end's power, and its post-processing had not ended after 80 minutes; sign-off still models each partition as one node, so its pending row keeps its 'tool:' reason, and the own check `scripts/signoff/ir_top.tcl` read 0.63% on VDD and 0.75% on VSS on the fifth routed top (estimates);
+- the top's static IR drop: sign-off's ir group on the closing round read 2.28% on VDD without the front end's power, and its post-processing had not ended after two hours, when the run was stopped; sign-off still models each partition as one node, so its pending row keeps its 'tool:' reason, and the own check `scripts/signoff/ir_top.tcl` read 0.63% on VDD and 0.75% on VSS on the fifth routed top (estimates);
 - `make signoff` from a clean checkout on the current scripts, which was not run;
 - the B0 ECO: the slice's first round touches 1.74% of its instances and keeps its clock and supply nets, but leaves 57 pins over 110 ps and hold 0.3 ps short once routed (`runs/drp_slice_b0_2.rst`); its second round was stopped in its route when the front end's B0 route started beside it and memory ran short, and was not run again. The front end's B0 round was stopped in its route too (`runs/drp_switch_b0_1.rst`: 1,482 pins over 110 ps before it, 569 instances touched, 1.7%). The top's B0 round, the B0 sign-offs, `make handoff` for both revisions and release 1.0 have not run.
 
