@@ -31,7 +31,7 @@ Figures that rest on the SRAMs' typical-only views (timing to and from the macro
 | top outline | 3:2 | 427.680 x 285.120 um, 1.500 | outline check in CI |
 | plain channels | at most 12 um, wires only | 10.8 to 11.99 um; only repeaters, taps, fill and 76 boundary registers in them | own targets check, `civet_drp_eco_1` |
 | scan chains | at most 300 flops | 180 slice, 189 front end, 255 top; 23,741 of 23,741 top flops on unbroken chains | own targets check |
-| DRC and LVS | no marker beyond a stock block's | slice and front end pass; top: DRC passes on the fifth routed top; after its closing round, 3 DRC markers and 4 LVS shorts, all inside the front end's third-round layout | sign-off of each level |
+| DRC and LVS | no marker beyond a stock block's | slice and front end pass; top: DRC passes on the fifth routed top; after its closing round LVS passes with the front end's fourth round inside, and DRC, run with the third round inside, found 3 markers in that round's layout and was not run again | sign-off of each level |
 | line and branch coverage | at least 90% | passes at every level | sign-off `coverage` |
 | mutants | 85% of 30, 70% of 20 in control | slice 27 and 19, front end 90% and 90%, top passes | sign-off `mutants` |
 
