@@ -73,3 +73,27 @@ round then read setup +0.4 ps, hold +0.2 ps at FF and 48 pins over
 15.8 GB, when the front end's B0 route started beside it and the machine's
 memory ran out. It was not run again, so no ``b0`` database of the slice
 exists.
+
+Sign-off of the mended first round
+----------------------------------
+
+``signoff run signoff/drp_slice_b0.toml -D variant=b0_1 -j 8`` on the
+mended ``b0_1`` (signoff 1.6d)::
+
+    FAIL  electrical   7 of 13 items passed, 48 s
+            fail slew/func/SS: 48 pins over; worst g_bank[0].u_bank/g_way[0].u_sram/u_ram/wd_in[40] 0.1218 ns (at most 0.11), ...
+            fail slew/func/TT: 2 pins over; worst g_bank[0].u_bank/g_way[0].u_sram/u_ram/wd_in[40] 0.1165 ns (at most 0.11), ...
+    PASS  slack        36 of 36 items passed, 50 s
+    PASS  frozen       6 of 6 items passed, 63 s
+    PASS  routing      6 of 6 items passed, 190 s
+    PASS  goals        3 of 3 items passed, 0 s
+    ERROR record       0 of 1 items passed, 0 s
+            error run: runs/signoff.csv has no row for drp_slice_b0: run once with --record, and commit it
+    figures: ... setup_slack_ns=0.000421 hold_slack_ns=0.000154 ...
+    SIGNOFF FAIL drp_slice_b0 (not signed off): 27 passed; failed: electrical, record; ...
+
+So the mending passes left routing clean for sign-off, the freeze holds,
+setup (+0.4 ps) and hold (+0.15 ps, with B0's 10 ps of uncertainty) meet,
+and the touch goal passes. B0's open work on the slice is 48 pins over
+110 ps at SS, up to 121.8 ps, on SRAM write-data pins, which the second
+round was to repair, and the record row, which waits for a passing run.

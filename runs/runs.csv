@@ -56,3 +56,4 @@ civet_drp,civet_drp_route_5,drc of the fifth routed top (250 windows),-,-,-,-,0,
 drp_switch,drp_switch_eco_5,fourth closing round (every wire routed again) and sign-off,11.1,0.0,5.3,0,0,4359,2026-12-26,b01a047
 civet_drp,civet_drp_eco_1,first closing round (every wire routed again) and sign-off,-98.3,-460.4,3.7,0,3,-,2026-12-26,0cdb52b
 drp_slice,drp_slice_b0_2,first B0 round (incremental route; ECO figures),1.1,-,-0.3,0,18,-,2026-12-26,f2acc98
+drp_slice,drp_slice_b0_2,first B0 round after its mending passes (sign-off with -D variant=b0_1),0.4,0.0,0.15,0,0,2619,2026-12-26,0cdb52b

@@ -52,7 +52,7 @@ What is open, each with its figure in `signoff/pending` where sign-off judges it
 - the top's DRC with the front end's last round inside, which was not run again;
 - the top's static IR drop: sign-off's ir group on the closing round read 2.28% on VDD without the front end's power, and its post-processing had not ended after two hours, when the run was stopped; sign-off still models each partition as one node, so its pending row keeps its 'tool:' reason, and the own check `scripts/signoff/ir_top.tcl` read 0.63% on VDD and 0.75% on VSS on the fifth routed top (estimates);
 - `make signoff` from a clean checkout on the current scripts, which was not run;
-- the B0 ECO: the slice's first round touches 1.74% of its instances and keeps its clock and supply nets, but leaves 57 pins over 110 ps and hold 0.3 ps short once routed (`runs/drp_slice_b0_2.rst`); its second round was stopped in its route when the front end's B0 route started beside it and memory ran short, and was not run again. The front end's B0 round was stopped in its route too (`runs/drp_switch_b0_1.rst`: 1,482 pins over 110 ps before it, 569 instances touched, 1.7%). The top's B0 round, the B0 sign-offs, `make handoff` for both revisions and release 1.0 have not run.
+- the B0 ECO: the slice's first round touches 1.74% of its instances and keeps its clock and supply nets; after its mending passes, its B0 sign-off passes routing, freeze, slack (setup +0.4 ps, hold +0.15 ps) and goals, and fails only on 48 pins over 110 ps at SS, up to 121.8 ps on SRAM write-data pins, and on its missing record row (`runs/drp_slice_b0_2.rst`); its second round was stopped in its route when the front end's B0 route started beside it and memory ran short, and was not run again. The front end's B0 round was stopped in its route too (`runs/drp_switch_b0_1.rst`: 1,482 pins over 110 ps before it, 569 instances touched, 1.7%). The top's B0 round, the B0 sign-offs, `make handoff` for both revisions and release 1.0 have not run.
 
 Known weaknesses:
 
