@@ -412,7 +412,7 @@ Open items
      - not written for the current databases
      - README, Status
    * - B0
-     - the slice's first round is routed (1.74% of instances touched, clock and supply nets unchanged) but leaves 57 pins over 110 ps and hold -0.3 ps; no B0 round of the front end or the top has been run
+     - the slice's first round is routed and mended (1.74% of instances touched, clock and supply nets unchanged); its B0 sign-off fails only on 48 pins over 110 ps at SS, up to 121.8 ps, and its missing record row; no B0 round of the front end or the top has been run to its end
      - ``runs/drp_slice_b0_2.rst``
    * - performance model
      - 7.143 codes per cycle on average over six generator seeds (7.089 to 7.195) against the 7.2 planned. The required 7.0 holds, and the testbench measures 7.153
