@@ -64,10 +64,13 @@ switch-eco:
 	$(call eco,drp_switch,a0_3,a0_2,eco_3)
 	$(call eco,drp_switch,a0,a0_3,eco_4)
 
-# The top's closing round (variant a0), on the views of the partitions' final
-# rounds
+# The top's closing rounds, on the views of the partitions' final rounds. The
+# first repairs setup, slew and hold and routes every wire again; the second
+# moves the partitions' scan ports to the channels' ends and buffers long hops
+# along the rows.
 top-eco:
-	$(call eco,civet_drp,a0,base,eco)
+	$(call eco,civet_drp,a0_1,base,eco)
+	$(call eco,civet_drp,a0,a0_1,eco_2)
 
 # ==== B0 stepping ============================================================
 

@@ -73,19 +73,18 @@ set axil_start [expr { $die_width - 2.0 - [llength $axil_pins] * $axil_pitch }]
 place_pin_row $axil_pins north M5 [on_track $axil_start] $axil_pitch
 
 # SCAN
-# The chains of the partitions that face a channel of the north half (u_slice0, u_slice1 and u_switch,
-# whose scan ports stand on its north edge) come out on the north edge, over the channel between the
-# north slices, and those of the south slices and scan_en on the south edge over the channel between
-# the south slices. With every scan pin on the south edge, a repair buffer on a north chain's net was
-# legalized south of the switch, and the global route of that net, which must go round the switch,
-# ended with overflow. The top's own chains stay in their region (scan.tcl): four come out on the west
-# edge below the stream for the input stage, the rest on the east edge below the record lanes.
+# The partitions' chains come out at the channels' ends on the west and east edges (scan_pins.tcl), and
+# scan_en on the south edge over the channel between the south slices. The top's own chains stay in
+# their region (scan.tcl): four come out on the west edge below the stream for the input stage, the rest
+# on the east edge below the record lanes. The partitions are not placed yet, so a partition pin's
+# position along its channel comes from the plan of places and its abstract.
+source [file join [file dirname [info script]] scan_pins.tcl]
 set block [ord::get_db_block]
-set north_scan {}
+set partition_scan {}
 set south_scan [list scan_en]
 set own_scan {}
 for { set chain 0 } { $chain < [llength [get_ports scan_in*]] } { incr chain } {
-  set side own
+  set partition_pins {}
   foreach port [list "scan_in\[$chain\]" "scan_out\[$chain\]"] {
     set net [[$block findBTerm $port] getNet]
     if { $net == "NULL" } {
@@ -93,24 +92,29 @@ for { set chain 0 } { $chain < [llength [get_ports scan_in*]] } { incr chain } {
     }
     foreach iterm [$net getITerms] {
       set name [[$iterm getInst] getName]
-      if { [lsearch {u_slice0 u_slice1 u_switch} $name] >= 0 } {
-        set side north
-      } elseif { [lsearch {u_slice2 u_slice3} $name] >= 0 } {
-        set side south
+      if { [dict exists $places $name] } {
+        set box [[$iterm getMTerm] getBBox]
+        set x [expr { [ord::microns_to_dbu [lindex [dict get $places $name] 0]] + ([$box xMin] + [$box xMax]) / 2 }]
+        lappend partition_pins [list $port $name $x]
       }
     }
   }
-  lappend ${side}_scan "scan_in\[$chain\]" "scan_out\[$chain\]"
+  if { [llength $partition_pins] == 2 } {
+    lappend partition_scan {*}$partition_pins
+  } else {
+    lappend own_scan "scan_in\[$chain\]" "scan_out\[$chain\]"
+  }
 }
+place_scan_ports_at_channels $partition_scan $outline
+
 set scan_pitch 0.192
-lassign [dict get $outline channels north_slices] channel_west north_y0 channel_east
+lassign [dict get $outline channels south_slices] channel_west - channel_east
 set channel_middle [expr { ($channel_west + $channel_east) / 2 }]
-place_pin_row $north_scan north M5 [on_track [expr { $channel_middle - [llength $north_scan] * $scan_pitch / 2 }]] $scan_pitch
 place_pin_row $south_scan south M5 [on_track [expr { $channel_middle - [llength $south_scan] * $scan_pitch / 2 }]] $scan_pitch
 
 set west_scan [lrange $own_scan 0 7]
 set east_scan [lrange $own_scan 8 end]
 place_pin_row $west_scan west M4 [on_track [expr { $stream_start - 2.0 - [llength $west_scan] * $stream_pitch }]] $stream_pitch
 place_pin_row $east_scan east M4 [on_track 2.0] $record_pitch
-utl::info FLW 949 [format "Scan pins: %d north, %d south, %d west, %d east." [llength $north_scan] \
-  [llength $south_scan] [llength $west_scan] [llength $east_scan]]
+utl::info FLW 949 [format "Scan pins: %d at the channels' ends, %d south, %d west, %d east." \
+  [llength $partition_scan] [llength $south_scan] [llength $west_scan] [llength $east_scan]]

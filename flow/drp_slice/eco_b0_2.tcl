@@ -31,11 +31,15 @@ set eco_port_buffer BUFx2_ASAP7_75t_L
 # The first round, with no slew margin and 1 ps of hold margin, read 57 pins
 # over 110 ps, setup +1.1 ps and hold -0.3 ps at FF on one endpoint once its
 # nets were routed: the router makes the new nets longer than their
-# placement estimate. This round repairs on those routed wires and keeps
-# 10 ps of slew, 5 ps of setup and 3 ps of hold for the nets that it adds.
-set eco_slew_margin 10
+# placement estimate. This round repairs on those routed wires. A first try
+# with 10 ps of slew margin and 3 ps of hold margin found 206 nets over
+# 100 ps and 125 hold endpoints under 3 ps, and added 473 cells, which with
+# the first round's 286 would have passed the 4% of the A0 instances (658);
+# it was stopped before its route. The margins are therefore 3 ps of slew,
+# 5 ps of setup and 1 ps of hold.
+set eco_slew_margin 3
 set eco_setup_margin 5
-set eco_hold_margin 3
+set eco_hold_margin 1
 
 # ROUTING
 # Only the touched nets are routed again. Every other wire, clock and supply
