@@ -26,3 +26,11 @@ set eco_hop_grid 2.16
 # leaves every kept path alone and repairs the new ones. Slew and setup keep
 # the first round's 10 ps.
 set eco_hold_margin 5
+
+# GLOBAL ROUTING
+# Repair in an incremental global-routing session stopped with GRT-0703 on
+# the first round's database, with or without this round's changes. The
+# round therefore routes the whole top globally again once its cells are
+# placed (78 seconds in the top's route stage), and every wire in detail, as
+# the first round did.
+set eco_global_route 1

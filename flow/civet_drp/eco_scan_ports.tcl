@@ -120,14 +120,15 @@ foreach bterm [$block getBTerms] {
 utl::info FLW 966 "[llength $chains] scan ports of partitions, $removed buffers between them and their pins removed."
 place_scan_ports_at_channels $chains $outline
 
-# Each moved port's net is routed again from its new pin: its wire goes, and the global router learns of
-# the change from the port leaving its net and joining it again.
+# Each moved port's net is routed again from its new pin: its wire goes, and the global router, which
+# does not follow a pin that moves, learns of the change from one of its cells' pins leaving the net and
+# joining it again.
 foreach chain $chains {
-  set bterm [$block findBTerm [lindex $chain 0]]
-  set net [$bterm getNet]
+  set net [[$block findBTerm [lindex $chain 0]] getNet]
   if { [$net getWire] != "NULL" } {
     odb::dbWire_destroy [$net getWire]
   }
-  $bterm disconnect
-  $bterm connect $net
+  set iterm [lindex [$net getITerms] 0]
+  $iterm disconnect
+  $iterm connect $net
 }

@@ -31,13 +31,22 @@ set eco_port_buffer BUFx2_ASAP7_75t_L
 # The first round, with no slew margin and 1 ps of hold margin, read 57 pins
 # over 110 ps, setup +1.1 ps and hold -0.3 ps at FF on one endpoint once its
 # nets were routed: the router makes the new nets longer than their
-# placement estimate. This round repairs on those routed wires. A first try
-# with 10 ps of slew margin and 3 ps of hold margin found 206 nets over
-# 100 ps and 125 hold endpoints under 3 ps, and added 473 cells, which with
-# the first round's 286 would have passed the 4% of the A0 instances (658);
-# it was stopped before its route. The margins are therefore 3 ps of slew,
-# 5 ps of setup and 1 ps of hold.
-set eco_slew_margin 3
+# placement estimate. After its mending passes 48 pins stayed over, up to
+# 121.8 ps, all SRAM write-data and address pins, at the end of wires that
+# run up the pin channel beside the SRAM. This round repairs on those routed
+# wires.
+# - A first try with 10 ps of slew margin and 3 ps of hold margin found 206
+#   nets over 100 ps and 125 hold endpoints under 3 ps, and added 473 cells,
+#   which with the first round's 286 would have passed the 4% of the A0
+#   instances (658); it was stopped before its route.
+# - A second, with 3 ps and 1 ps, added 87 cells and resized 4, and its
+#   incremental route, with 14,727 wires held as obstructions near its 414
+#   nets, grew to 49 GB and was killed for memory.
+# The drivers of the nets over the limit therefore first change to SLVT,
+# which keeps their footprint and pins and so routes nothing again; repair
+# then buffers only the nets that stay over, with no slew margin.
+set eco_slew_vt 1
+set eco_slew_margin 0
 set eco_setup_margin 5
 set eco_hold_margin 1
 

@@ -196,7 +196,19 @@ foreach net [$block getNets] {
   }
 }
 
-global_route -start_incremental
+# GLOBAL ROUTING OF THE WHOLE LEVEL
+# Where a level asks for it (eco_global_route, with eco_reroute_all), the
+# round runs no incremental global route: every net is routed globally again
+# once the changes are placed. A mending pass keeps the incremental session. On the top's first round's database, repair
+# in an incremental session stopped with GRT-0703 (no route segment at a pin
+# position), even with no change made before it.
+set global_all [expr { !$mend && [info exists eco_global_route] && $eco_global_route }]
+if { $global_all && !([info exists eco_reroute_all] && $eco_reroute_all) } {
+  utl::error FLW 967 "eco_global_route needs eco_reroute_all."
+}
+if { !$global_all } {
+  global_route -start_incremental
+}
 
 # A mending pass changes no cell.
 if { !$mend } {
@@ -783,7 +795,8 @@ proc eco_wire_shapes { wire } {
   return $shapes
 }
 
-set reroute_all [expr { [info exists eco_reroute_all] && $eco_reroute_all }]
+# A mending pass routes only its own nets again, whatever the round did.
+set reroute_all [expr { !$mend && [info exists eco_reroute_all] && $eco_reroute_all }]
 set clock_nets [dict create]
 foreach net [sta::find_all_clk_nets] {
   dict set clock_nets [$net getName] 1
@@ -863,7 +876,16 @@ if { !$reroute_all } {
  their pins."
 }
 
-global_route -end_incremental
+if { $global_all } {
+  foreach net [$block getNets] {
+    if { ![$net isSpecial] } {
+      $net clearGuides
+    }
+  }
+  global_route -congestion_report_file $::env(REPORTS_DIR)/6_0_eco_congestion.rpt -congestion_iterations 30 -verbose
+} else {
+  global_route -end_incremental
+}
 set unguided 0
 foreach net [$block getNets] {
   if { ![$net isSpecial] && [$net getWire] == "NULL" && [llength [$net getGuides]] == 0
