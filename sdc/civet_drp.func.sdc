@@ -77,9 +77,11 @@ set_output_delay {*}$core_clock -min 0 [get_ports scan_out*]
 # A partition's scan_in pins reach, through buffers, only the SI pin of one scan flop each, which
 # scripts/signoff/scan_inputs.py checks on each partition's final netlist in make signoff. With scan_en at 0
 # no flop reads SI, so no functional path ends on these pins. The partitions' timing views keep the SI
-# arcs without that condition, and the first routed top missed setup by up to 300 ps on them. The paths
-# are cut in this mode only; shift mode times them against the shift clock.
-set_false_path -to [get_pins {u_slice*/scan_in* u_switch/scan_in*}]
+# arcs without that condition, and the first routed top missed setup by up to 300 ps on them. Setup on
+# these paths is cut in this mode only; shift mode times it against the shift clock. Their hold check is
+# the same in both modes (the same clock edge, an input delay of 0 and the same uncertainty), so it stays,
+# and the implementation flow, which reads this file, repairs the shift mode's hold on them too.
+set_false_path -setup -to [get_pins {u_slice*/scan_in* u_switch/scan_in*}]
 
 # scan_en is held by case analysis in this mode. The implementation flow frees it, so that the scan
 # paths get hold repair. It changes only while the shift clock is stopped, so its tree is given the

@@ -877,8 +877,13 @@ if { !$reroute_all } {
 }
 
 if { $global_all } {
+  # The global router leaves out a net that has a wire, so every signal
+  # wire goes first.
   foreach net [$block getNets] {
     if { ![$net isSpecial] } {
+      if { [$net getWire] != "NULL" } {
+        odb::dbWire_destroy [$net getWire]
+      }
       $net clearGuides
     }
   }
