@@ -1,10 +1,11 @@
 # SCAN PORTS MOVED TO THE CHANNELS' ENDS
 # The top's second closing round applies the pin plan of scan_pins.tcl to a top whose floorplan put the
-# partitions' scan ports on the north and south edges. Each such port loses the buffers between it and
-# its partition pin, which led up the rowless channels between the slices, and its net then joins the
-# port and the partition pin directly. The pin plan then places the ports, and the long hops (eco.tcl)
+# partitions' scan ports on the north and south edges, with scan_en among them. Each such port loses the
+# buffers between it and its partition pin, which led up the rowless channels between the slices, and
+# its net then joins the port and the partition pin directly. The pin plan then places the ports, and the long hops (eco.tcl)
 # and repair buffer the new nets along the channels. On a top built with the current pin plan every
-# port already stands where the plan puts it, and no port is touched.
+# port already stands where the plan puts it, and no port is moved.
+source $::env(FLOW_LIB)/floorplan.tcl
 source [file join [file dirname [info script]] outline.tcl]
 source [file join [file dirname [info script]] scan_pins.tcl]
 
@@ -119,6 +120,7 @@ foreach bterm [$block getBTerms] {
 }
 utl::info FLW 966 "[llength $chains] scan ports of partitions, $removed buffers between them and their pins removed."
 place_scan_ports_at_channels $chains $outline
+place_scan_enable $outline
 
 # Each moved port's net is routed again from its new pin: its wire goes, and the global router, which
 # does not follow a pin that moves, learns of the change from one of its cells' pins leaving the net and

@@ -7,10 +7,8 @@ set die_height [dict get $outline die_height]
 set places [dict get $outline places]
 
 # Pins on the west and east edges are on M4 and on the north and south edges on M5, both at
-# 0.012 + 0.048 k um.
-proc on_track { position } {
-  return [expr { 0.012 + 0.048 * round(($position - 0.012) / 0.048) }]
-}
+# 0.012 + 0.048 k um (on_track, in scan_pins.tcl with the scan pin plan).
+source [file join [file dirname [info script]] scan_pins.tcl]
 
 # STREAM ON THE WEST EDGE
 # Lane 0 is northmost, and the stream is centred on the switch, whose lane inputs enter from the west.
@@ -78,10 +76,8 @@ place_pin_row $axil_pins north M5 [on_track $axil_start] $axil_pitch
 # their region (scan.tcl): four come out on the west edge below the stream for the input stage, the rest
 # on the east edge below the record lanes. The partitions are not placed yet, so a partition pin's
 # position along its channel comes from the plan of places and its abstract.
-source [file join [file dirname [info script]] scan_pins.tcl]
 set block [ord::get_db_block]
 set partition_scan {}
-set south_scan [list scan_en]
 set own_scan {}
 for { set chain 0 } { $chain < [llength [get_ports scan_in*]] } { incr chain } {
   set partition_pins {}
@@ -107,14 +103,11 @@ for { set chain 0 } { $chain < [llength [get_ports scan_in*]] } { incr chain } {
 }
 place_scan_ports_at_channels $partition_scan $outline
 
-set scan_pitch 0.192
-lassign [dict get $outline channels south_slices] channel_west - channel_east
-set channel_middle [expr { ($channel_west + $channel_east) / 2 }]
-place_pin_row $south_scan south M5 [on_track [expr { $channel_middle - [llength $south_scan] * $scan_pitch / 2 }]] $scan_pitch
+place_scan_enable $outline
 
 set west_scan [lrange $own_scan 0 7]
 set east_scan [lrange $own_scan 8 end]
 place_pin_row $west_scan west M4 [on_track [expr { $stream_start - 2.0 - [llength $west_scan] * $stream_pitch }]] $stream_pitch
 place_pin_row $east_scan east M4 [on_track 2.0] $record_pitch
-utl::info FLW 949 [format "Scan pins: %d at the channels' ends, %d south, %d west, %d east." \
-  [llength $partition_scan] [llength $south_scan] [llength $west_scan] [llength $east_scan]]
+utl::info FLW 949 [format "Scan pins: %d at the channels' ends, scan_en south, %d west, %d east." \
+  [llength $partition_scan] [llength $west_scan] [llength $east_scan]]

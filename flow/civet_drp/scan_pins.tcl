@@ -10,6 +10,17 @@
 # microns on the way. The ports go on M4 between the stream pins (west) or the record pins (east), on
 # the free tracks nearest to the channel's middle, at least three tracks from any other pin.
 
+proc on_track { position } {
+  return [expr { 0.012 + 0.048 * round(($position - 0.012) / 0.048) }]
+}
+
+# scan_en on the south edge, over the middle of the channel between the south slices
+proc place_scan_enable { outline } {
+  lassign [dict get $outline channels south_slices] channel_west - channel_east
+  set middle [expr { ($channel_west + $channel_east) / 2 }]
+  place_pin_row [list scan_en] south M5 [on_track [expr { $middle - 0.192 / 2 }]] 0.192
+}
+
 # The channel that a partition's pin edge faces
 proc scan_channel { partition } {
   if { [lsearch {u_slice0 u_slice1 u_switch} $partition] >= 0 } {
