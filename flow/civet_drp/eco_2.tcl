@@ -27,6 +27,14 @@ set eco_hop_grid 2.16
 # the first round's 10 ps.
 set eco_hold_margin 5
 
+# HOLD AT THE PARTITIONS' SCAN INPUTS
+# A first run of this round left 27 partition scan_in pins up to 33.4 ps
+# short of hold, on nets from the moved input ports, where repair added no
+# buffer (RSZ-0064). Each gets BUFx2 cells in front of its pin, counted at
+# 8 ps each (the cell gives about 10 ps at FF with its short wire).
+set eco_hold_buffer BUFx2_ASAP7_75t_R
+set eco_hold_step 8
+
 # GLOBAL ROUTING
 # Repair in an incremental global-routing session stopped with GRT-0703 on
 # the first round's database, with or without this round's changes. The

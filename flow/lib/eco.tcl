@@ -187,6 +187,35 @@ proc eco_terminals { net } {
   }
   return [lsort $names]
 }
+# A master's outline, pin shapes and obstructions on routing and cut
+# layers, each list sorted. The kit's threshold-voltage flavours of a cell
+# differ only in their implant layers (RVTN against SLVTN), which the
+# router does not read.
+proc eco_master_shapes { master } {
+  set pins {}
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend pins [list [$mterm getName] [[$box getTechLayer] getName] \
+          [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  set obstructions {}
+  foreach box [$master getObstructions] {
+    if { [lsearch {ROUTING CUT} [[$box getTechLayer] getType]] < 0 } {
+      continue
+    }
+    lappend obstructions [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  return [list [$master getWidth] [$master getHeight] [lsort $pins] [lsort $obstructions]]
+}
+proc eco_same_pins { old_name new_name } {
+  set old_master [[ord::get_db] findMaster $old_name]
+  set new_master [[ord::get_db] findMaster $new_name]
+  return [expr { [eco_master_shapes $old_master] == [eco_master_shapes $new_master] }]
+}
+
 remove_fillers
 set before [eco_instances]
 set wired [dict create]
@@ -650,13 +679,76 @@ repair_design -slew_margin $eco_slew_margin -verbose
 repair_timing -setup -setup_margin $eco_setup_margin -verbose
 repair_timing -hold -hold_margin $eco_hold_margin -verbose
 
+# HOLD BUFFERS AT THE LOADS THAT REPAIR LEAVES
+# Repair leaves an endpoint under the hold margin where it adds no buffer
+# (RSZ-0064): a first run of the top's second round left 27 partition
+# scan_in pins up to 33.4 ps short, each on a net from an input port, with
+# no buffer added. Where the level names a buffer (eco_hold_buffer, with
+# eco_hold_step ps of delay each at the fast corner, a low estimate), each
+# endpoint under the margin whose setup slack is at least 100 ps or which
+# has no setup check gets buffers in front of it, next to its pin, in up to
+# three passes.
+if { [info exists eco_hold_buffer] } {
+  set hold_report $::env(REPORTS_DIR)/6_0_eco_hold_left.rpt
+  set hold_buffers 0
+  for { set pass 1 } { $pass <= 3 } { incr pass } {
+    sta::redirect_file_begin $hold_report
+    report_checks -path_delay min -group_path_count 1000 -endpoint_path_count 1 -format end \
+      -slack_max $eco_hold_margin
+    sta::redirect_file_end
+    set stream [open $hold_report]
+    set short {}
+    foreach line [split [read $stream] \n] {
+      if { [regexp {^\s*(\S+/\S+)\s+(?:\(\S+\)\s+)?-?[\d.]+\s+-?[\d.]+\s+(-?[\d.]+)} $line -> pin_name slack] } {
+        lappend short $pin_name $slack
+      }
+    }
+    close $stream
+    set added 0
+    foreach { pin_name slack } $short {
+      set pin [get_pins -quiet $pin_name]
+      if { $pin == "" || [get_property $pin direction] != "input" } {
+        continue
+      }
+      set setup [get_property $pin slack_max]
+      if { [string is double -strict $setup] && $setup < 100 } {
+        continue
+      }
+      set count [expr { int(ceil(($eco_hold_margin - $slack) / $eco_hold_step)) }]
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] - x y
+      for { set index 0 } { $index < $count } { incr index } {
+        insert_buffer -buffer_cell $eco_hold_buffer -net [get_nets -of_objects $pin] -load_pins $pin \
+          -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+          -buffer_name eco_hold_$hold_buffers -net_name eco_hold_net_$hold_buffers
+        incr hold_buffers
+        incr added
+      }
+      utl::info FLW 968 [format "%s: hold %.1f ps, %d buffers (pass %d)." $pin_name $slack $count $pass]
+    }
+    if { $added == 0 } {
+      break
+    }
+  }
+  utl::info FLW 962 "$hold_buffers hold buffers at loads that repair left short."
+}
+
 # LEGALIZATION OF NEW AND RESIZED CELLS
-# Unchanged cells are locked, so that only the new and resized cells move.
+# Unchanged cells are locked, so that only the new and resized cells move,
+# and so are cells that changed only their threshold voltage in place: they
+# keep their footprint and pins, so their nets keep their wires. Unlocked,
+# the slice's second B0 round saw its 12 SLVT drivers, flops among them,
+# moved by legalization and their nets, two clock nets among them, routed
+# again.
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if { [$inst getPlacementStatus] == "PLACED" && [dict exists $before $name]
-       && [lrange [dict get $before $name] 0 2] == [list [[$inst getMaster] getName] {*}[$inst getLocation]] } {
+  if { [$inst getPlacementStatus] != "PLACED" || ![dict exists $before $name] } {
+    continue
+  }
+  set old_master [lindex [dict get $before $name] 0]
+  set new_master [[$inst getMaster] getName]
+  if { [lrange [dict get $before $name] 1 2] == [$inst getLocation]
+       && ($old_master == $new_master || [eco_same_pins $old_master $new_master]) } {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -672,27 +764,6 @@ check_placement -verbose
 # TOUCHED INSTANCES AND NETS
 # A cell that only changed its threshold voltage keeps its place and its
 # pins, so its nets keep their wires.
-proc eco_master_shapes { master } {
-  set shapes [list [$master getWidth] [$master getHeight]]
-  foreach mterm [$master getMTerms] {
-    foreach mpin [$mterm getMPins] {
-      foreach box [$mpin getGeometry] {
-        lappend shapes [list [$mterm getName] [[$box getTechLayer] getName] \
-          [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-      }
-    }
-  }
-  foreach box [$master getObstructions] {
-    lappend shapes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  }
-  return $shapes
-}
-proc eco_same_pins { old_name new_name } {
-  set old_master [[ord::get_db] findMaster $old_name]
-  set new_master [[ord::get_db] findMaster $new_name]
-  return [expr { [eco_master_shapes $old_master] == [eco_master_shapes $new_master] }]
-}
-
 set after [eco_instances]
 set added 0
 set resized 0

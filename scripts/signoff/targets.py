@@ -29,7 +29,7 @@ RESERVED_EVERY = 3
 CHAIN_LIMIT = 300
 
 PHYSICAL_ONLY = re.compile(r"^(TAPCELL|FILLER|DECAP)")
-HOLD_NAME = re.compile(r"(^|/)hold\d+$")
+HOLD_NAME = re.compile(r"(^|/)(hold\d+|eco_hold_\d+)$")
 DELAY_CELL = re.compile(r"^HB\d")
 REPEATER = re.compile(r"^(BUF|HB|INV|CKINV)")
 FLOP = re.compile(r"^(DFF|SDF|ASYNC_DFF)")
@@ -81,7 +81,9 @@ def check_vt(report, block):
                   f"{slvt} of {len(cells)} cells")
 
 
-# Hold repair names its buffers holdN, whatever master it picks. Delay cells
+# Hold repair names its buffers holdN, whatever master it picks, and the ECO
+# stage names the hold buffers that it adds where repair left an endpoint
+# short eco_hold_N. Delay cells
 # (HB*) are counted too, under any name, because nothing else inserts them.
 def check_hold_buffers(report, block):
     dbu = block.getDbUnitsPerMicron()
