@@ -235,6 +235,24 @@ set global_all [expr { !$mend && [info exists eco_global_route] && $eco_global_r
 if { $global_all && !([info exists eco_reroute_all] && $eco_reroute_all) } {
   utl::error FLW 967 "eco_global_route needs eco_reroute_all."
 }
+# CLOCK WIRES KEPT FROM THE GLOBAL ROUTER
+# In an incremental session the global router destroys the wires of every
+# net on a cell whose master changes, even where only its threshold voltage
+# does: the slice's second B0 round lost the wires of the clock nets of two
+# flops that it swapped to SLVT in place, and routed them again. Unless the
+# round routes every wire again, each clock net's wire is taken off its net
+# for the session and put back after it wherever no pin of the net changed.
+set kept_clock_wires [dict create]
+if { $mend || ![info exists eco_reroute_all] || !$eco_reroute_all } {
+  foreach net [sta::find_all_clk_nets] {
+    set wire [$net getWire]
+    if { ![$net isSpecial] && $wire != "NULL" } {
+      dict set kept_clock_wires [$net getName] [list $wire [eco_terminals $net]]
+      $wire detach
+    }
+  }
+}
+
 if { !$global_all } {
   global_route -start_incremental
 }
@@ -961,6 +979,43 @@ if { $global_all } {
   global_route -congestion_report_file $::env(REPORTS_DIR)/6_0_eco_congestion.rpt -congestion_iterations 30 -verbose
 } else {
   global_route -end_incremental
+}
+set kept_clocks 0
+set released_clocks {}
+dict for { name entry } $kept_clock_wires {
+  lassign $entry wire terminals
+  set net [$block findNet $name]
+  set same [expr { $net != "NULL" && [eco_terminals $net] == $terminals }]
+  if { $same } {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if { ![dict exists $before [$inst getName]] } {
+        set same 0
+        break
+      }
+      lassign [dict get $before [$inst getName]] old_master x y orient
+      set new_master [[$inst getMaster] getName]
+      if { [list $x $y] != [$inst getLocation] || $orient != [$inst getOrient]
+           || ($old_master != $new_master && ![eco_same_pins $old_master $new_master]) } {
+        set same 0
+        break
+      }
+    }
+  }
+  if { $same } {
+    if { [$net getWire] != "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+    $wire attach $net
+    incr kept_clocks
+  } else {
+    odb::dbWire_destroy $wire
+    lappend released_clocks $name
+  }
+}
+if { [dict size $kept_clock_wires] > 0 } {
+  utl::info FLW 910 "Clock wires: $kept_clocks kept through the global route, [llength $released_clocks] to route\
+ again for pins that changed: [join $released_clocks {, }]."
 }
 set unguided 0
 foreach net [$block getNets] {
