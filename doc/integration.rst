@@ -37,7 +37,7 @@ The partitions are placed LOCKED. The north channel is 10.80 um wide, the south 
 Pins
 ----
 
-Every signal pin is a FIRM rectangle of 0.024 x 0.192 um, on M4 on the west and east edges and on M5 on the north and south edges, centred on a track at 0.012 + 0.048 k um. The positions below are pin centres from the die's lower-left corner. They were read from the routed databases (the top's variant ``base``, the partitions' variant ``a0``) and agree with the pin scripts of each level. Pins are frozen for B0, so the same tables hold for both revisions.
+Every signal pin is a FIRM rectangle of 0.024 x 0.192 um, on M4 on the west and east edges and on M5 on the north and south edges, centred on a track at 0.012 + 0.048 k um. The positions below are pin centres from the die's lower-left corner. The partitions' were read from their routed databases (variant ``a0``) and agree with their pin scripts. The top's scan ports follow the scan pin plan (``flow/civet_drp/scan_pins.tcl``): each partition chain's ports stand at the end of the channel that its partition faces, on the edge nearer to its partition pin, between the stream or record pins; the top's second closing round moved them there from the north and south edges of its first floorplan. The other top pins were read from the routed database (variant ``base``). Pins are frozen for B0, so the same tables hold for both revisions.
 
 civet_drp
 ~~~~~~~~~
@@ -64,6 +64,18 @@ civet_drp
      - 291
      - y 86.700 to 198.060 um
      - 0.384 um
+   * - west
+     - M4
+     - scan chains of the south channel's west end, between the stream pins: 88 to 103 (``u_slice2``) and 104 (``u_slice3``), ``scan_in`` and ``scan_out`` of each chain next to the other
+     - 34
+     - y 102.684 to 115.260 um
+     - 0.384 um, offset 0.192 um from the stream pins
+   * - west
+     - M4
+     - scan chains of the north channel's west end, between the stream pins: 32 to 49 (front end), 56 to 71 (``u_slice0``) and 72 (``u_slice1``)
+     - 70
+     - y 162.972 to 189.372 um
+     - 0.384 um, offset 0.192 um from the stream pins
    * - east
      - M4
      - scan chains 4 to 31 of the east region
@@ -78,6 +90,12 @@ civet_drp
      - 0.288 um
    * - east
      - M4
+     - scan chains of the south channel's east end, between the record pins: 105 to 119 (``u_slice3``)
+     - 30
+     - y 104.700 to 113.052 um
+     - 0.288 um, offset 0.144 um from the record pins
+   * - east
+     - M4
      - ``core_rst_n``, ``core_clk``, ``cfg_rst_n``, ``cfg_clk``, ``m_rec_chunk_done``
      - 5
      - y 141.036 to 144.108 um
@@ -88,12 +106,12 @@ civet_drp
      - 328
      - y 144.540 to 238.716 um
      - 0.288 um
-   * - north
-     - M5
-     - scan chains 32 to 87 (front end 32 to 55, ``u_slice0`` 56 to 71, ``u_slice1`` 72 to 87)
-     - 112
-     - x 185.436 to 206.748 um
-     - 0.192 um
+   * - east
+     - M4
+     - scan chains of the north channel's east end, between the record pins: 50 to 55 (front end) and 73 to 87 (``u_slice1``)
+     - 42
+     - y 170.028 to 181.836 um
+     - 0.288 um, offset 0.144 um from the record pins
    * - north
      - M5
      - AXI4-Lite, in the order AW, W, B, AR, R
@@ -102,10 +120,10 @@ civet_drp
      - 0.192 um
    * - south
      - M5
-     - ``scan_en``, then scan chains 88 to 119 (``u_slice2`` 88 to 103, ``u_slice3`` 104 to 119)
-     - 65
-     - x 189.948 to 202.236 um
-     - 0.192 um
+     - ``scan_en``
+     - 1
+     - x 196.092 um
+     -
 
 That is 1,299 signal pins. Chain ``k`` uses ``scan_in[k]`` and ``scan_out[k]``. The chain order and polarity are given with the netlist.
 

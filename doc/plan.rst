@@ -375,7 +375,7 @@ The top places the two north slices, the front end and the two south slices in a
 
 The channels are kept for wires. The north channel (10.8 um) and the south channel (11.3 um) run the full length of the slices, from the west strip to x = 370.764 um, and the channels between the two slices of a row are 12.0 um wide. Each channel gets a placement blockage in the floorplan script, so the global placer puts no cell in it. The blockage turns soft after global placement, so that repeaters and clock buffers that a wire through a channel needs can still be legalized there. The targets check reports the cell area inside each channel.
 
-Track demand through the north channel, where it is highest (between x = 190 and 280 um): the 164 record nets of ``u_slice0``, about 10 control nets and the clock trunk, about 180 nets in all, since the scan nets of the front end and the north slices leave by the north edge. The channel has 280 horizontal tracks on M2, 225 on M4 and 168 on M6, about 500 after the global router's adjustment of 0.25, so the demand is about a third. The south channel carries the same for ``u_slice2``. A chain's scan pins stand on the edge on the side of its partition's scan ports, because a net between the halves must go round the front end: with every scan pin on the south edge, a repair buffer of a north chain was legalized south of the front end, and the incremental global route of its net ended with overflow.
+Track demand through the north channel, where it is highest (between x = 190 and 280 um): the 164 record nets of ``u_slice0``, about 10 control nets and the clock trunk, about 180 nets in all, besides the scan nets of the chains that leave at the channel's ends. The channel has 280 horizontal tracks on M2, 225 on M4 and 168 on M6, about 500 after the global router's adjustment of 0.25, so the demand is about a third. The south channel carries the same for ``u_slice2``. A partition chain's two ports stand at the end of the channel that its partition's pin edge faces, on the west or the east edge, whichever is nearer to its partition pin, between the stream or record pins there (``flow/civet_drp/scan_pins.tcl``). The channels between the slices of a row hold no row (each is 12 um wide, and a row beside a partition needs 14 um), so no repeater can stand on a net that runs up one; the first pin plan put these ports on the north and south edges over those channels, and its closing round kept 48 pins over the slew limit and 18 scan outputs short of setup on such nets (``runs/civet_drp_eco_1.rst``). Earlier still, with every scan pin on the south edge, a repair buffer of a north chain was legalized south of the front end, and the incremental global route of its net ended with overflow.
 
 Pins per edge:
 
@@ -387,21 +387,21 @@ Pins per edge:
      - layer and pitch
      - span
    * - west
-     - 291 (stream)
-     - M4, 0.384 um
-     - 112 um, centred on the front end
+     - 291 (stream); 8 (input stage's chains); 104 (chains at the channels' west ends)
+     - M4, 0.384 um (chains between the stream pins)
+     - 112 um, centred on the front end; chains 12.6 um and 26.4 um, centred on the south and north channels
    * - east
-     - 656 (record lanes), 5 (clocks, resets, chunk end)
-     - M4, 0.288 um (clocks 0.768 um)
+     - 656 (record lanes), 5 (clocks, resets, chunk end); 56 (east region's chains); 72 (chains at the channels' east ends)
+     - M4, 0.288 um (clocks 0.768 um; chains at the channels' ends between the record pins)
      - 94.5 um for each half, moved off its channel's centre as far as needed to leave the middle 4 um to the five clock and reset pins (north half y 144.6 to 239.0 um, south half 46.1 to 140.6 um)
    * - north
-     - 104 (AXI4-Lite); 112 (scan chains of the front end and the north slices)
+     - 106 (AXI4-Lite)
      - M5, 0.192 um
-     - 20 um at the north-east corner; 21.5 um over the channel between the north slices
+     - 20 um at the north-east corner
    * - south
-     - 129 (scan chains of the top and the south slices, ``scan_en``)
-     - M5, 0.192 um
-     - 24.8 um over the channel between the south slices
+     - 1 (``scan_en``)
+     - M5
+     - under the channel between the south slices
 
 Partitions route on M1 to M6 and the top on M1 to M7. M7 is vertical, so nothing at the top crosses a partition from east to west. East-west top wiring uses the two channels, and north-south top wiring was planned on M7 over the partitions. As built, global routing gives M7 no capacity over a partition (``runs/civet_drp_clock_feeds.rst``), so no top wire crosses one: a net between the north and south halves goes through the region east of the front end or through the west strip. The chip's DMA fabric takes every third M7 track over the whole outline, which the top blocks by script for signals and supplies alike.
 

@@ -1007,6 +1007,9 @@ dict for { name entry } $kept_clock_wires {
       odb::dbWire_destroy [$net getWire]
     }
     $wire attach $net
+    if { [info exists wire_shapes] } {
+      dict set wire_shapes $name [eco_wire_shapes $wire]
+    }
     incr kept_clocks
   } else {
     odb::dbWire_destroy $wire
