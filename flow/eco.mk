@@ -66,11 +66,13 @@ switch-eco:
 
 # The top's closing rounds, on the views of the partitions' final rounds. The
 # first repairs setup, slew and hold and routes every wire again; the second
-# moves the partitions' scan ports to the channels' ends and buffers long hops
-# along the rows.
+# moves the partitions' scan ports to the channels' ends, buffers long hops
+# along the rows and routes every wire again; the third repairs what the
+# second left and routes only its own nets.
 top-eco:
 	$(call eco,civet_drp,a0_1,base,eco)
-	$(call eco,civet_drp,a0,a0_1,eco_2)
+	$(call eco,civet_drp,a0_2,a0_1,eco_2)
+	$(call eco,civet_drp,a0,a0_2,eco_3)
 
 # ==== B0 stepping ============================================================
 

@@ -302,6 +302,45 @@ foreach bterm [$block getBTerms] {
 }
 utl::info FLW 974 "Buffered $ports output ports."
 
+# INPUT PORT BUFFERS
+# Where the level names inputs (eco_buffered_inputs), each that drives
+# anything but one buffer gets a buffer of its own at the pin, which drives
+# every old load. The top's second round joined moved scan_in ports straight
+# to their partition pins, and sign-off wants a buffer at every port.
+if { [info exists eco_buffered_inputs] } {
+  set inputs 0
+  foreach bterm [$block getBTerms] {
+    if { [$bterm getIoType] != "INPUT" || ![string match $eco_buffered_inputs [$bterm getName]] } {
+      continue
+    }
+    set net [$bterm getNet]
+    set loads [$net getITerms]
+    if { [llength $loads] == 1 && [string match "BUF*" [[[lindex $loads 0] getInst] getMaster] getName]] } {
+      continue
+    }
+    set buffer [odb::dbInst_create $block $buffer_master "eco_input_buffer_$inputs"]
+    set load_net [odb::dbNet_create $block "eco_input_net_$inputs"]
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $load_net
+    }
+    foreach iterm [$buffer getITerms] {
+      if { [$iterm isInputSignal] } {
+        $iterm connect $net
+      } elseif { [$iterm isOutputSignal] } {
+        $iterm connect $load_net
+      }
+    }
+    lassign [$bterm getFirstPinLocation] - x y
+    set x [expr { min(max($x, [$core xMin]), [$core xMax] - [$buffer_master getWidth]) }]
+    set y [expr { min(max($y, [$core yMin]), [$core yMax] - [$buffer_master getHeight]) }]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr inputs
+  }
+  utl::info FLW 948 "Buffered $inputs input ports."
+}
+
 # LONG CLOCK NETS
 if { [info exists eco_clock_slew] } {
   source $::env(FLOW_LIB)/clock.tcl
@@ -705,14 +744,16 @@ repair_timing -hold -hold_margin $eco_hold_margin -verbose
 # eco_hold_step ps of delay each at the fast corner, a low estimate), each
 # endpoint under the margin whose setup slack is at least 100 ps or which
 # has no setup check gets buffers in front of it, next to its pin, in up to
-# three passes.
+# three passes. A level may give these buffers a margin of their own
+# (eco_hold_pin_margin) and limit them to the pins that match eco_hold_pins.
 if { [info exists eco_hold_buffer] } {
+  set hold_pin_margin [expr { [info exists eco_hold_pin_margin] ? $eco_hold_pin_margin : $eco_hold_margin }]
   set hold_report $::env(REPORTS_DIR)/6_0_eco_hold_left.rpt
   set hold_buffers 0
   for { set pass 1 } { $pass <= 3 } { incr pass } {
     sta::redirect_file_begin $hold_report
     report_checks -path_delay min -group_path_count 1000 -endpoint_path_count 1 -format end \
-      -slack_max $eco_hold_margin
+      -slack_max $hold_pin_margin
     sta::redirect_file_end
     set stream [open $hold_report]
     set short {}
@@ -728,11 +769,20 @@ if { [info exists eco_hold_buffer] } {
       if { $pin == "" || [get_property $pin direction] != "input" } {
         continue
       }
+      if { [info exists eco_hold_pins] } {
+        set listed 0
+        foreach pattern $eco_hold_pins {
+          set listed [expr { $listed || [string match $pattern $pin_name] }]
+        }
+        if { !$listed } {
+          continue
+        }
+      }
       set setup [get_property $pin slack_max]
       if { [string is double -strict $setup] && $setup < 100 } {
         continue
       }
-      set count [expr { int(ceil(($eco_hold_margin - $slack) / $eco_hold_step)) }]
+      set count [expr { int(ceil(($hold_pin_margin - $slack) / $eco_hold_step)) }]
       lassign [[sta::sta_to_db_pin $pin] getAvgXY] - x y
       for { set index 0 } { $index < $count } { incr index } {
         insert_buffer -buffer_cell $eco_hold_buffer -net [get_nets -of_objects $pin] -load_pins $pin \
