@@ -68,7 +68,7 @@ switch-eco:
 # first repairs setup, slew and hold and routes every wire again; the second
 # moves the partitions' scan ports to the channels' ends, buffers long hops
 # along the rows and routes every wire again; the third repairs what the
-# second left and routes only its own nets.
+# second left and routes every wire again too.
 top-eco:
 	$(call eco,civet_drp,a0_1,base,eco)
 	$(call eco,civet_drp,a0_2,a0_1,eco_2)

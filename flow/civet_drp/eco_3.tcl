@@ -24,6 +24,8 @@ set eco_hold_pin_margin 10
 set eco_hold_pins {u_slice*/scan_in* u_switch/scan_in*}
 
 # ROUTING
-# Only the changed nets are routed again, with every other wire held, so
-# that slack stays where the round leaves it.
-set eco_reroute_all 0
+# A first start with an incremental route stopped in repair with GRT-0703, as
+# the second round's first start did, so this round too routes the whole top
+# globally again once its cells are placed, and every wire in detail.
+set eco_reroute_all 1
+set eco_global_route 1

@@ -315,7 +315,7 @@ if { [info exists eco_buffered_inputs] } {
     }
     set net [$bterm getNet]
     set loads [$net getITerms]
-    if { [llength $loads] == 1 && [string match "BUF*" [[[lindex $loads 0] getInst] getMaster] getName]] } {
+    if { [llength $loads] == 1 && [string match "BUF*" [[[[lindex $loads 0] getInst] getMaster] getName]] } {
       continue
     }
     set buffer [odb::dbInst_create $block $buffer_master "eco_input_buffer_$inputs"]
