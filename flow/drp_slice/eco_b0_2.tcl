@@ -43,14 +43,16 @@ set eco_port_buffer BUFx2_ASAP7_75t_L
 #   incremental route, with 14,727 wires held as obstructions near its 414
 #   nets, grew to 49 GB and was killed for memory.
 # The drivers of the nets over the limit therefore first change to SLVT,
-# which keeps their footprint and pins and so routes nothing again. A third
-# try did that with no slew margin: its 12 swaps and 4 new cells left 6 pins
-# over the limit once routed, and the global router destroyed the clock
-# wires of the two flops among the swapped drivers, which the stage now
-# keeps. Repair now buffers the nets that the swaps leave within 3 ps of the
-# limit.
+# which keeps their footprint and pins and so routes nothing again; repair
+# then buffers only the nets that stay over, with no slew margin. A third
+# try did so and left 6 pins over the limit in its own timing once routed,
+# and the global router destroyed the clock wires of the two flops among
+# the swapped drivers, which the stage now keeps. A fourth, with 3 ps of
+# slew margin, added 71 cells and had 367 nets to route with 14,683 held
+# wires as obstructions; it was stopped at 16 GB beside the top's route,
+# since the second try had grown to 49 GB with as many.
 set eco_slew_vt 1
-set eco_slew_margin 3
+set eco_slew_margin 0
 set eco_setup_margin 5
 set eco_hold_margin 1
 
