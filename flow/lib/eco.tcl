@@ -721,7 +721,13 @@ if { [info exists eco_slew_vt] && $eco_slew_vt } {
         continue
       }
       set master [[ord::get_db] findMaster ${stem}SL]
-      if { $master != "NULL" && [$inst swapMaster $master] } {
+      # The flow's don't-use list holds: it keeps the scan flops and clock
+      # gates, which are clock sinks that B0 freezes, out of the swap.
+      set banned 0
+      foreach pattern $::env(DONT_USE_CELLS) {
+        set banned [expr { $banned || [string match $pattern ${stem}SL] }]
+      }
+      if { $master != "NULL" && !$banned && [$inst swapMaster $master] } {
         dict set swapped [$inst getName] $master_name
       }
     }
