@@ -42,16 +42,24 @@ set eco_port_buffer BUFx2_ASAP7_75t_L
 # - A second, with 3 ps and 1 ps, added 87 cells and resized 4, and its
 #   incremental route, with 14,727 wires held as obstructions near its 414
 #   nets, grew to 49 GB and was killed for memory.
-# The drivers of the nets over the limit therefore first change to SLVT,
-# which keeps their footprint and pins and so routes nothing again; repair
-# then buffers only the nets that stay over, with no slew margin. A third
-# try did so and left 6 pins over the limit in its own timing once routed,
-# and the global router destroyed the clock wires of the two flops among
-# the swapped drivers, which the stage now keeps. A fourth, with 3 ps of
-# slew margin, added 71 cells and had 367 nets to route with 14,683 held
-# wires as obstructions; it was stopped at 16 GB beside the top's route,
-# since the second try had grown to 49 GB with as many.
+# The drivers of slow nets therefore first change to SLVT, which keeps
+# their footprint and pins and so routes nothing again, and repair then
+# buffers only the nets that stay over, with no slew margin.
+# - A third try swapped the drivers of the nets over 110 ps and left 6 pins
+#   over in its own timing once routed; the global router destroyed the
+#   clock wires of the two scan flops among them, which the stage now keeps.
+# - A fourth, with 3 ps of slew margin, added 71 cells and had 367 nets to
+#   route with 14,683 held wires as obstructions; it was stopped at 16 GB
+#   beside the top's route, since the second try had grown to 49 GB with as
+#   many.
+# - A fifth, as the third, routed 51 nets in 20 GB; sign-off read 8 pins up
+#   to 110.9 ps, slack met, and its touched-instance check found the clock
+#   nets of the two swapped scan flops changed.
+# This round swaps the drivers of every net over 100 ps, scan flops and
+# clock gates aside (the don't-use list), and repairs with no margin.
 set eco_slew_vt 1
+set eco_slew_vt_limit 100
+set eco_slew_limit 110
 set eco_slew_margin 0
 set eco_setup_margin 5
 set eco_hold_margin 1

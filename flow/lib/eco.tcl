@@ -702,11 +702,21 @@ if { [info exists eco_hop_repeater] } {
 # Drivers of nets over the slew limit first change to SLVT, which keeps the
 # footprint and the pins, where the level asks for it. Repair then buffers
 # only the nets that the stronger driver leaves over.
+# A level may swap the drivers of nets over a lower transition
+# (eco_slew_vt_limit, in ps, with its constraints' own limit in
+# eco_slew_limit), to keep repair's buffers, which need routing, for the
+# nets that the swap leaves over the limit itself.
 if { [info exists eco_slew_vt] && $eco_slew_vt } {
   set slew_report $::env(REPORTS_DIR)/6_0_eco_slew.rpt
+  if { [info exists eco_slew_vt_limit] } {
+    set_max_transition $eco_slew_vt_limit [current_design]
+  }
   sta::redirect_file_begin $slew_report
   report_check_types -max_slew -violators
   sta::redirect_file_end
+  if { [info exists eco_slew_vt_limit] } {
+    set_max_transition $eco_slew_limit [current_design]
+  }
   set stream [open $slew_report]
   set swapped [dict create]
   foreach line [split [read $stream] \n] {
