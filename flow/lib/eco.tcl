@@ -235,6 +235,56 @@ set global_all [expr { !$mend && [info exists eco_global_route] && $eco_global_r
 if { $global_all && !([info exists eco_reroute_all] && $eco_reroute_all) } {
   utl::error FLW 967 "eco_global_route needs eco_reroute_all."
 }
+# SLOW DRIVERS TO SLVT
+# Drivers of nets over the slew limit first change to SLVT, which keeps the
+# footprint and the pins, where the level asks for it. Repair then buffers
+# only the nets that the stronger driver leaves over.
+# A level may swap the drivers of nets over a lower transition
+# (eco_slew_vt_limit, in ps, with its constraints' own limit in
+# eco_slew_limit), to keep repair's buffers, which need routing, for the
+# nets that the swap leaves over the limit itself. The swaps come before the
+# incremental global-routing session, since the global router destroys the
+# wires of every net on a cell whose master changes in the session: the
+# slice's second B0 round then had 263 nets to route for 109 swaps.
+if { !$mend && [info exists eco_slew_vt] && $eco_slew_vt } {
+  set slew_report $::env(REPORTS_DIR)/6_0_eco_slew.rpt
+  if { [info exists eco_slew_vt_limit] } {
+    set_max_transition $eco_slew_vt_limit [current_design]
+  }
+  sta::redirect_file_begin $slew_report
+  report_check_types -max_slew -violators
+  sta::redirect_file_end
+  if { [info exists eco_slew_vt_limit] } {
+    set_max_transition $eco_slew_limit [current_design]
+  }
+  set stream [open $slew_report]
+  set swapped [dict create]
+  foreach line [split [read $stream] \n] {
+    if { ![regexp {^\s*(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+\s+\(VIOLATED\)} $line -> pin_name] } {
+      continue
+    }
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $pin_name]] \
+                      -filter "direction == output"] {
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+      set master_name [[$inst getMaster] getName]
+      if { [dict exists $swapped [$inst getName]] || ![regexp {^(.*_ASAP7_75t_)(R|L)$} $master_name -> stem] } {
+        continue
+      }
+      set master [[ord::get_db] findMaster ${stem}SL]
+      # The flow's don't-use list holds: it keeps the scan flops and clock
+      # gates, which are clock sinks that B0 freezes, out of the swap.
+      set banned 0
+      foreach pattern $::env(DONT_USE_CELLS) {
+        set banned [expr { $banned || [string match $pattern ${stem}SL] }]
+      }
+      if { $master != "NULL" && !$banned && [$inst swapMaster $master] } {
+        dict set swapped [$inst getName] $master_name
+      }
+    }
+  }
+  close $stream
+  utl::info FLW 979 "[dict size $swapped] drivers of nets over the slew limit changed to SLVT."
+}
 # CLOCK WIRES KEPT FROM THE GLOBAL ROUTER
 # In an incremental session the global router destroys the wires of every
 # net on a cell whose master changes, even where only its threshold voltage
@@ -699,52 +749,6 @@ if { [info exists eco_hop_repeater] } {
 }
 
 # SLEW, SETUP AND HOLD
-# Drivers of nets over the slew limit first change to SLVT, which keeps the
-# footprint and the pins, where the level asks for it. Repair then buffers
-# only the nets that the stronger driver leaves over.
-# A level may swap the drivers of nets over a lower transition
-# (eco_slew_vt_limit, in ps, with its constraints' own limit in
-# eco_slew_limit), to keep repair's buffers, which need routing, for the
-# nets that the swap leaves over the limit itself.
-if { [info exists eco_slew_vt] && $eco_slew_vt } {
-  set slew_report $::env(REPORTS_DIR)/6_0_eco_slew.rpt
-  if { [info exists eco_slew_vt_limit] } {
-    set_max_transition $eco_slew_vt_limit [current_design]
-  }
-  sta::redirect_file_begin $slew_report
-  report_check_types -max_slew -violators
-  sta::redirect_file_end
-  if { [info exists eco_slew_vt_limit] } {
-    set_max_transition $eco_slew_limit [current_design]
-  }
-  set stream [open $slew_report]
-  set swapped [dict create]
-  foreach line [split [read $stream] \n] {
-    if { ![regexp {^\s*(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+\s+\(VIOLATED\)} $line -> pin_name] } {
-      continue
-    }
-    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $pin_name]] \
-                      -filter "direction == output"] {
-      set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
-      set master_name [[$inst getMaster] getName]
-      if { [dict exists $swapped [$inst getName]] || ![regexp {^(.*_ASAP7_75t_)(R|L)$} $master_name -> stem] } {
-        continue
-      }
-      set master [[ord::get_db] findMaster ${stem}SL]
-      # The flow's don't-use list holds: it keeps the scan flops and clock
-      # gates, which are clock sinks that B0 freezes, out of the swap.
-      set banned 0
-      foreach pattern $::env(DONT_USE_CELLS) {
-        set banned [expr { $banned || [string match $pattern ${stem}SL] }]
-      }
-      if { $master != "NULL" && !$banned && [$inst swapMaster $master] } {
-        dict set swapped [$inst getName] $master_name
-      }
-    }
-  }
-  close $stream
-  utl::info FLW 979 "[dict size $swapped] drivers of nets over the slew limit changed to SLVT."
-}
 # New nets have no parasitics until they are routed, and repair estimates
 # them without wires. The clock leaves are rerouted after repair, so their
 # change is covered by the setup margin.
