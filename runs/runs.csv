@@ -57,3 +57,5 @@ drp_switch,drp_switch_eco_5,fourth closing round (every wire routed again) and s
 civet_drp,civet_drp_eco_1,first closing round (every wire routed again) and sign-off,-98.3,-460.4,3.7,0,3,-,2026-12-26,0cdb52b
 drp_slice,drp_slice_b0_2,first B0 round (incremental route; ECO figures),1.1,-,-0.3,0,18,-,2026-12-26,f2acc98
 drp_slice,drp_slice_b0_2,first B0 round after its mending passes (sign-off with -D variant=b0_1),0.4,0.0,0.15,0,0,2619,2026-12-26,0cdb52b
+civet_drp,civet_drp_eco_2,second closing round (scan ports at the channels' ends; every wire routed again; timing sign-off),-23.2,-,-9.3,0,0,-,2026-12-26,ebb1167
+drp_slice,drp_slice_b0_3,second B0 round (SLVT swaps before the session; incremental route) and B0 sign-off,7.1,0.0,0.6,0,0,2619,2026-12-26,79f59d4

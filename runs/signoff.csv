@@ -28,6 +28,21 @@ drp_slice,setup_slack_ns,0.008617
 drp_slice,synth_cells,14132
 drp_slice,timed_endpoints,12958
 drp_slice,wire_length_um,147236
+drp_slice_b0,bench_codes_per_cycle,7.153
+drp_slice_b0,bench_latency_cycles,13
+drp_slice_b0,cell_area_um2,2619.37
+drp_slice_b0,core_area_um2,15727.4
+drp_slice_b0,die_area_um2,16295.7
+drp_slice_b0,excepted_endpoints,0
+drp_slice_b0,exceptions,2
+drp_slice_b0,hold_slack_ns,0.0006
+drp_slice_b0,period_ns,0.909
+drp_slice_b0,power_mw,56.7047
+drp_slice_b0,setup_slack_ns,0.007147
+drp_slice_b0,synth_cells,14132
+drp_slice_b0,timed_endpoints,12958
+drp_slice_b0,touched_instances,409
+drp_slice_b0,wire_length_um,148537
 drp_switch,bench_codes_per_cycle,7.153
 drp_switch,bench_latency_cycles,13
 drp_switch,cell_area_um2,4359.43
