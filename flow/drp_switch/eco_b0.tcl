@@ -22,6 +22,17 @@ set eco_leaf_slew 70
 set eco_buffered_ports scan_out*
 set eco_port_buffer BUFx2_ASAP7_75t_L
 
+# SLOW DRIVERS
+# Before the round 1,482 pins on 327 nets are over 110 ps. A first start,
+# with repair alone, added 480 cells and resized 88, and had 2,059 nets to
+# route among 30,047 held wires; it was stopped in its route when memory ran
+# short (runs/drp_switch_b0_1.rst). As on the slice's second B0 round, the
+# drivers of every net over 100 ps first change to SLVT, which routes
+# nothing again, and repair buffers only what stays over.
+set eco_slew_vt 1
+set eco_slew_vt_limit 100
+set eco_slew_limit 110
+
 # REPAIR MARGINS
 # Untouched wires are not routed again, so no slew margin is kept. Setup keeps 5 ps for the routed
 # wires of new nets, which repair knows only from placement. Flat timing at the top reads hold inside a
