@@ -68,11 +68,13 @@ switch-eco:
 # first repairs setup, slew and hold and routes every wire again; the second
 # moves the partitions' scan ports to the channels' ends, buffers long hops
 # along the rows and routes every wire again; the third repairs what the
-# second left and routes every wire again too.
+# second left and routes every wire again too; the fourth changes the cells of
+# the paths that the third left short to SLVT and routes nothing again.
 top-eco:
 	$(call eco,civet_drp,a0_1,base,eco)
 	$(call eco,civet_drp,a0_2,a0_1,eco_2)
-	$(call eco,civet_drp,a0,a0_2,eco_3)
+	$(call eco,civet_drp,a0_3,a0_2,eco_3)
+	$(call eco,civet_drp,a0,a0_3,eco_4)
 
 # ==== B0 stepping ============================================================
 

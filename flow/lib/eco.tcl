@@ -285,6 +285,150 @@ if { !$mend && [info exists eco_slew_vt] && $eco_slew_vt } {
   close $stream
   utl::info FLW 979 "[dict size $swapped] drivers of nets over the slew limit changed to SLVT."
 }
+# SETUP BY THRESHOLD VOLTAGE
+# Where a level asks for it (eco_setup_vt_margin, in ps), the cells that
+# drive the nets of every path under that setup slack change to SLVT, worst
+# paths first, pass by pass until none is left or no cell can change. A swap
+# keeps the footprint and pins, so it routes nothing again; it comes before
+# the global router's session for the reason above. The flow's don't-use
+# list and the clock nets are kept.
+if { !$mend && [info exists eco_setup_vt_margin] } {
+  set setup_clock_nets [dict create]
+  foreach net [sta::find_all_clk_nets] {
+    dict set setup_clock_nets [$net getName] 1
+  }
+  set setup_swaps 0
+  for { set pass 1 } { $pass <= 20 } { incr pass } {
+    set ends [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+      -slack_max $eco_setup_vt_margin]
+    set swaps 0
+    foreach end $ends {
+      foreach pin [[$end path] pins] {
+        if { [get_property $pin direction] != "output" || [get_cells -quiet -of_objects $pin] == "" } {
+          continue
+        }
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        set iterm [sta::sta_to_db_pin $pin]
+        if { [$iterm getNet] == "NULL" || [dict exists $setup_clock_nets [[$iterm getNet] getName]]
+             || ![regexp {^(.*_ASAP7_75t_)(R|L)$} [[$inst getMaster] getName] -> stem] } {
+          continue
+        }
+        set banned 0
+        foreach pattern $::env(DONT_USE_CELLS) {
+          set banned [expr { $banned || [string match $pattern ${stem}SL] }]
+        }
+        set master [[ord::get_db] findMaster ${stem}SL]
+        if { $master != "NULL" && !$banned && ![$inst isDoNotTouch] && [$inst swapMaster $master] } {
+          incr swaps
+        }
+      }
+    }
+    incr setup_swaps $swaps
+    utl::info FLW 1001 [format "Setup pass %d: %d paths under %.1f ps, %d cells changed to SLVT." $pass \
+      [llength $ends] $eco_setup_vt_margin $swaps]
+    if { $swaps == 0 } {
+      break
+    }
+  }
+  utl::info FLW 1002 "$setup_swaps cells on slow paths changed to SLVT."
+}
+
+# A ROUND WITHOUT REPAIR
+# With eco_repair 0 the hold buffers at loads go in here, before the global
+# router's session, as the threshold-voltage swaps do; the session then
+# learns of every net whose pins changed (below).
+# HOLD BUFFERS AT THE LOADS THAT REPAIR LEAVES
+# Repair leaves an endpoint under the hold margin where it adds no buffer
+# (RSZ-0064): a first run of the top's second round left 27 partition
+# scan_in pins up to 33.4 ps short, each on a net from an input port, with
+# no buffer added. Where the level names a buffer (eco_hold_buffer, with
+# eco_hold_step ps of delay each at the fast corner, a low estimate), each
+# endpoint under the margin whose setup slack is at least 100 ps or which
+# has no setup check gets buffers in front of it, next to its pin, in up to
+# three passes. A level may give these buffers a margin of their own
+# (eco_hold_pin_margin) and limit them to the pins that match eco_hold_pins.
+set hold_load_step {
+if { [info exists eco_hold_buffer] } {
+  set hold_pin_margin [expr { [info exists eco_hold_pin_margin] ? $eco_hold_pin_margin : $eco_hold_margin }]
+  set hold_report $::env(REPORTS_DIR)/6_0_eco_hold_left.rpt
+  set hold_buffers 0
+  for { set pass 1 } { $pass <= 3 } { incr pass } {
+    sta::redirect_file_begin $hold_report
+    report_checks -path_delay min -group_path_count 1000 -endpoint_path_count 1 -format end \
+      -slack_max $hold_pin_margin
+    sta::redirect_file_end
+    set stream [open $hold_report]
+    set short {}
+    foreach line [split [read $stream] \n] {
+      if { [regexp {^\s*(\S+/\S+)\s+(?:\(\S+\)\s+)?-?[\d.]+\s+-?[\d.]+\s+(-?[\d.]+)} $line -> pin_name slack] } {
+        lappend short $pin_name $slack
+      }
+    }
+    close $stream
+    # Named pins are read one by one, since the report holds only the worst
+    # endpoints of each group.
+    # A level may give each named pin a number of buffers of its own
+    # (eco_hold_pin_buffers), where its own timing does not see the miss
+    # that sign-off reads, as at input ports, whose budgets sign-off takes
+    # from the clock at the port registers.
+    if { [info exists eco_hold_pins] } {
+      set short {}
+      foreach pattern $eco_hold_pins {
+        foreach pin [get_pins -quiet $pattern] {
+          set slack [get_property $pin slack_min]
+          if { [info exists eco_hold_pin_buffers] } {
+            if { $pass == 1 } {
+              lappend short [get_full_name $pin] [expr { $hold_pin_margin - $eco_hold_pin_buffers * $eco_hold_step }]
+            }
+          } elseif { [string is double -strict $slack] && $slack < $hold_pin_margin } {
+            lappend short [get_full_name $pin] $slack
+          }
+        }
+      }
+    }
+    set added 0
+    foreach { pin_name slack } $short {
+      set pin [get_pins -quiet $pin_name]
+      if { $pin == "" || [get_property $pin direction] != "input" } {
+        continue
+      }
+      if { [info exists eco_hold_pins] } {
+        set listed 0
+        foreach pattern $eco_hold_pins {
+          foreach named [get_pins -quiet $pattern] {
+            set listed [expr { $listed || [get_full_name $named] == [get_full_name $pin] }]
+          }
+        }
+        if { !$listed } {
+          continue
+        }
+      }
+      set setup [get_property $pin slack_max]
+      if { [string is double -strict $setup] && $setup < 100 } {
+        continue
+      }
+      set count [expr { int(ceil(($hold_pin_margin - $slack) / $eco_hold_step)) }]
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] - x y
+      for { set index 0 } { $index < $count } { incr index } {
+        insert_buffer -buffer_cell $eco_hold_buffer -net [get_nets -of_objects $pin] -load_pins $pin \
+          -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+          -buffer_name eco_hold_$hold_buffers -net_name eco_hold_net_$hold_buffers
+        incr hold_buffers
+        incr added
+      }
+      utl::info FLW 968 [format "%s: hold %.1f ps, %d buffers (pass %d)." $pin_name $slack $count $pass]
+    }
+    if { $added == 0 } {
+      break
+    }
+  }
+  utl::info FLW 962 "$hold_buffers hold buffers at loads that repair left short."
+}
+}
+if { !$mend && [info exists eco_repair] && !$eco_repair } {
+  eval $hold_load_step
+}
+
 # CLOCK WIRES KEPT FROM THE GLOBAL ROUTER
 # In an incremental session the global router destroys the wires of every
 # net on a cell whose master changes, even where only its threshold voltage
@@ -305,6 +449,21 @@ if { $mend || ![info exists eco_reroute_all] || !$eco_reroute_all } {
 
 if { !$global_all } {
   global_route -start_incremental
+}
+if { !$mend && [info exists eco_repair] && !$eco_repair } {
+  set marked 0
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if { [$net isSpecial] || [llength [$net getITerms]] == 0
+         || ([dict exists $wired $name] && [eco_terminals $net] == [dict get $wired $name]) } {
+      continue
+    }
+    set iterm [lindex [$net getITerms] 0]
+    $iterm disconnect
+    $iterm connect $net
+    incr marked
+  }
+  utl::info FLW 900 "$marked nets whose pins changed before the session marked for the global router."
 }
 
 # A mending pass changes no cell.
@@ -752,72 +911,17 @@ if { [info exists eco_hop_repeater] } {
 # New nets have no parasitics until they are routed, and repair estimates
 # them without wires. The clock leaves are rerouted after repair, so their
 # change is covered by the setup margin.
-repair_design -slew_margin $eco_slew_margin -verbose
-repair_timing -setup -setup_margin $eco_setup_margin -verbose
-repair_timing -hold -hold_margin $eco_hold_margin -verbose
+# A level may leave repair out (eco_repair 0), where its round changes only
+# threshold voltages before the session.
+if { ![info exists eco_repair] || $eco_repair } {
+  repair_design -slew_margin $eco_slew_margin -verbose
+  repair_timing -setup -setup_margin $eco_setup_margin -verbose
+  repair_timing -hold -hold_margin $eco_hold_margin -verbose
+}
 
-# HOLD BUFFERS AT THE LOADS THAT REPAIR LEAVES
-# Repair leaves an endpoint under the hold margin where it adds no buffer
-# (RSZ-0064): a first run of the top's second round left 27 partition
-# scan_in pins up to 33.4 ps short, each on a net from an input port, with
-# no buffer added. Where the level names a buffer (eco_hold_buffer, with
-# eco_hold_step ps of delay each at the fast corner, a low estimate), each
-# endpoint under the margin whose setup slack is at least 100 ps or which
-# has no setup check gets buffers in front of it, next to its pin, in up to
-# three passes. A level may give these buffers a margin of their own
-# (eco_hold_pin_margin) and limit them to the pins that match eco_hold_pins.
-if { [info exists eco_hold_buffer] } {
-  set hold_pin_margin [expr { [info exists eco_hold_pin_margin] ? $eco_hold_pin_margin : $eco_hold_margin }]
-  set hold_report $::env(REPORTS_DIR)/6_0_eco_hold_left.rpt
-  set hold_buffers 0
-  for { set pass 1 } { $pass <= 3 } { incr pass } {
-    sta::redirect_file_begin $hold_report
-    report_checks -path_delay min -group_path_count 1000 -endpoint_path_count 1 -format end \
-      -slack_max $hold_pin_margin
-    sta::redirect_file_end
-    set stream [open $hold_report]
-    set short {}
-    foreach line [split [read $stream] \n] {
-      if { [regexp {^\s*(\S+/\S+)\s+(?:\(\S+\)\s+)?-?[\d.]+\s+-?[\d.]+\s+(-?[\d.]+)} $line -> pin_name slack] } {
-        lappend short $pin_name $slack
-      }
-    }
-    close $stream
-    set added 0
-    foreach { pin_name slack } $short {
-      set pin [get_pins -quiet $pin_name]
-      if { $pin == "" || [get_property $pin direction] != "input" } {
-        continue
-      }
-      if { [info exists eco_hold_pins] } {
-        set listed 0
-        foreach pattern $eco_hold_pins {
-          set listed [expr { $listed || [string match $pattern $pin_name] }]
-        }
-        if { !$listed } {
-          continue
-        }
-      }
-      set setup [get_property $pin slack_max]
-      if { [string is double -strict $setup] && $setup < 100 } {
-        continue
-      }
-      set count [expr { int(ceil(($hold_pin_margin - $slack) / $eco_hold_step)) }]
-      lassign [[sta::sta_to_db_pin $pin] getAvgXY] - x y
-      for { set index 0 } { $index < $count } { incr index } {
-        insert_buffer -buffer_cell $eco_hold_buffer -net [get_nets -of_objects $pin] -load_pins $pin \
-          -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-          -buffer_name eco_hold_$hold_buffers -net_name eco_hold_net_$hold_buffers
-        incr hold_buffers
-        incr added
-      }
-      utl::info FLW 968 [format "%s: hold %.1f ps, %d buffers (pass %d)." $pin_name $slack $count $pass]
-    }
-    if { $added == 0 } {
-      break
-    }
-  }
-  utl::info FLW 962 "$hold_buffers hold buffers at loads that repair left short."
+# HOLD BUFFERS AT THE LOADS THAT REPAIR LEAVES (above)
+if { ![info exists eco_repair] || $eco_repair } {
+  eval $hold_load_step
 }
 
 # LEGALIZATION OF NEW AND RESIZED CELLS
