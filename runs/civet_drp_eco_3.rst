@@ -1,0 +1,64 @@
+civet_drp, third and fourth closing rounds (A0)
+===============================================
+
+Both rounds ran in the top's build folder on 12 threads, on the views of the
+slice's ``a0`` and the front end's fourth round, after the second round
+(``runs/civet_drp_eco_2.rst``, renamed ``a0_2``).
+
+Third round (``eco_3``, variant ``a0_3``)
+-----------------------------------------
+
+It repairs what timing sign-off of the second round left: setup -23.2 ps on
+3 endpoints, hold -9.3 ps on 5 partition scan_in pins, 2 pins at 161.6 ps
+and 8 scan_in ports with no buffer. A first start with an incremental route
+stopped in repair with GRT-0703, as the second round's first start did, so
+the round routed the whole top globally and in detail again (commits
+``8b9403a`` to ``c90eb93``)::
+
+    [INFO FLW-0971] base: setup WNS -23.2 ps (slow), hold WNS -4.1 ps (fast), 15.0 ps (slow), 2 hold endpoints and 2 slew pins over, SRAM clock pins at most 0.0 ps
+    [INFO FLW-0948] Buffered 8 input ports.
+    [INFO RSZ-0038] Inserted 3 buffers in 3 nets.
+    [WARNING RSZ-0062] Unable to repair all setup violations.
+    [INFO FLW-0962] 3 hold buffers at loads that repair left short.
+    [INFO FLW-0975] Instances: 16 added, 3 resized, 6 changed in threshold voltage only, 0 moved, 2 removed, of 46177 without fillers. Wires of 33 nets destroyed.
+    [INFO FLW-0972] 0 routing violations after detailed routing.
+    [INFO FLW-0971] after the ECO: setup WNS -5.3 ps (slow), hold WNS 4.8 ps (fast), 13.8 ps (slow), 0 hold endpoints and 0 slew pins over, SRAM clock pins at most 0.0 ps
+
+Repair had read setup at +6.5 ps before the route. Timing sign-off
+(``--only slack,electrical,clocks``) read:
+
+- electrical passes: no pin over 160 ps, every port buffered;
+- clocks (port skew) pass;
+- setup -5.3 ps at SS on 34 endpoints, all behind the core reset's fan-out
+  (``u_core_reset.logic_rst`` to ``u_stats.chunks[16]``);
+- hold -0.5 ps at SS at ``g_lane[2].u_lane.g_entry[5].stored[19]/SI``
+  from ``scan_in[25]``, and -0.1 ps at FF at ``u_slice2/scan_in[7]``. Sign-off
+  takes an input's budget from the clock at the port registers (0.489 ns at
+  SS for ``scan_in[25]``); the stage's own timing read both pins over 15 ps.
+
+Fourth round (``eco_4``, variant ``a0``)
+----------------------------------------
+
+Another whole-level route moves slack again, and repair in an incremental
+session stops with GRT-0703 on these databases. The round therefore ran no
+repair: before the global router's session it changed the cells of every
+path under 10 ps of setup slack to SLVT, which keeps their footprint and
+pins, and put two BUFx2 cells in front of each of the two short pins; it
+then routed only the nets of those buffers (commit ``4a8e4f4``)::
+
+    [INFO FLW-1001] Setup pass 1: 184 paths under 10.0 ps, 215 cells changed to SLVT.
+    [INFO FLW-1001] Setup pass 2: 10 paths under 10.0 ps, 4 cells changed to SLVT.
+    [INFO FLW-1001] Setup pass 3: 7 paths under 10.0 ps, 2 cells changed to SLVT.
+    [INFO FLW-1001] Setup pass 4: 2 paths under 10.0 ps, 1 cells changed to SLVT.
+    [INFO FLW-1001] Setup pass 5: 1 paths under 10.0 ps, 0 cells changed to SLVT.
+    [INFO FLW-1002] 222 cells on slow paths changed to SLVT.
+    [INFO FLW-0962] 4 hold buffers at loads that repair left short.
+    [INFO FLW-0975] Instances: 4 added, 0 resized, 222 changed in threshold voltage only, 0 moved, 0 removed, of 46191 without fillers. Wires of 2 nets destroyed.
+    [INFO FLW-0984] 41043 wires held, 1245 of them clock nets and 3788 of them as obstructions near the guides, 1266 port pin shapes as obstructions, and 16 nets to route, 0 of them clock nets.
+    [INFO FLW-0972] 10 routing violations after detailed routing.
+    [INFO FLW-0971] after the ECO: setup WNS 8.9 ps (slow), hold WNS 4.1 ps (fast), 18.9 ps (slow), 0 hold endpoints and 0 slew pins over, SRAM clock pins at most 0.0 ps
+
+For the two named pins the stage's line ``FLW-0968`` prints the margin less
+the named buffers' delay (-1.0 ps), not a slack. The router's check named 4
+of 93 markers on routed nets; one mending pass on 2 nets left none (0 of 94).
+The incremental route took about 10 GB.
