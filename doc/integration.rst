@@ -411,27 +411,15 @@ Open items
    * - item
      - figure
      - run
-   * - top setup
-     - after the top's closing round: register-to-register setup and every hold check pass; output setup -98.3 ps at SS on 18 of 809 endpoints, all scan outputs (``u_switch/scan_out[5]`` to ``scan_out[37]``), whose ports stand far from the chain ends that they serve
-     - ``runs/civet_drp_eco_1.rst``
-   * - top data slew
-     - 48 pins over 160 ps at SS, up to 455.5 ps (``wire21424/A``), each on a scan port net whose last hop crosses a whole slice
-     - ``runs/civet_drp_eco_1.rst``
    * - top IR drop
-     - sign-off's model of each partition as one node; its ir group on the closing round read 2.28% on VDD without the front end's power; our own check reads 0.63% on VDD and 0.75% on VSS on the fifth routed top (estimates)
+     - sign-off's model of each partition as one node; its ir group on the first closing round read 2.28% on VDD without the front end's power and then did not end; our own check reads 0.63% on VDD and 0.75% on VSS on the fifth routed top (estimates)
      - ``runs/civet_drp_eco_1.rst``, ``runs/civet_drp_route_5.rst``
-   * - top DRC
-     - passes on the fifth routed top; on the closing round, 3 markers inside the front end's third-round layout, not run again with its fourth round
-     - ``runs/civet_drp_route_5.rst``, ``runs/civet_drp_eco_1.rst``
-   * - flat timing
-     - setup -69.7 ps at SS in the functional mode at ``scan_out[37]``; every other path and every hold path pass (hold +1.6 ps at FF), with the slice's ``a0`` and the front end's fourth round inside
-     - ``runs/civet_drp_eco_1.rst``
    * - hand-off views
      - not written for the current databases
      - README, Status
    * - B0
-     - the slice's first round is routed and mended (1.74% of instances touched, clock and supply nets unchanged); its B0 sign-off fails only on 48 pins over 110 ps at SS, up to 121.8 ps, and its missing record row; no B0 round of the front end or the top has been run to its end
-     - ``runs/drp_slice_b0_2.rst``
+     - the slice's B0 database gives SIGNOFF PASS against its B0 configuration (setup +7.1 ps, hold +0.6 ps, no pin over 110 ps, 409 instances touched, clock and supply nets unchanged); the front end's and the top's B0 rounds have not closed
+     - ``runs/drp_slice_b0_3.rst``
    * - performance model
      - 7.143 codes per cycle on average over six generator seeds (7.089 to 7.195) against the 7.2 planned. The required 7.0 holds, and the testbench measures 7.153
      - ``runs/perf_model.rst``

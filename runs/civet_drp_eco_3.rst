@@ -62,3 +62,38 @@ For the two named pins the stage's line ``FLW-0968`` prints the margin less
 the named buffers' delay (-1.0 ps), not a slack. The router's check named 4
 of 93 markers on routed nets; one mending pass on 2 nets left none (0 of 94).
 The incremental route took about 10 GB.
+
+Sign-off of the fourth round
+----------------------------
+
+``signoff run signoff/civet_drp.toml --only`` every group but ``ir``
+``--record -j 5`` (signoff 1.6d), on this database with the slice's ``a0``
+and the front end's fourth round inside, with the scripts of ``4a8e4f4``::
+
+    PASS  electrical   13 of 13 items passed, 241 s
+    PASS  slack        30 of 30 items passed, 243 s
+    PASS  clocks       16 of 16 items passed, 586 s
+    PASS  lvs          7 of 7 items passed, 739 s
+    PASS  routing      6 of 6 items passed, 741 s
+    PASS  mutants      2 of 2 items passed, 2142 s
+    PASS  drc          3 of 3 items passed, 3221 s
+    PASS  levels       2 of 2 items passed, 0 s
+    PASS  goals        3 of 3 items passed, 0 s
+    SIGNOFF PARTIAL civet_drp (not signed off): 27 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record; not run: ir
+
+Its figures: setup +12.5 ps at SS (estimate: the front end's register files
+and the slices' SRAMs have typical views only), hold +10.9 ps at SS and
++3.1 ps at FF in both modes, port skew 33.3 ps, power 331.7 mW (estimate),
+DRC and LVS clean. They are in ``runs/signoff.csv``.
+
+Own checks on this database: clock slew passes at 74.5 ps (SS,
+``clkbuf_leaf_9_clock_group_east_net_regs/A``); targets pass (SLVT 4.3%,
+hold buffers 9.92% of cell area with 8,153 buffers, channels at most
+11.99 um with only repeaters, taps, fill and 76 boundary registers, no M7
+track taken); the scan shift passes through all 120 chains and 23,741
+flops; flat timing with every partition inside passes (setup +4.4 ps at SS,
+hold +4.1 ps at FF, both modes).
+
+The ir group, run apart (``--only ir``), read 14.59% on VDD at 332 mW in
+its solver, with each partition's power on one node, and its
+post-processing had not ended after 90 minutes, when it was stopped.

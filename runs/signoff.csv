@@ -1,19 +1,19 @@
 name,figure,value
 civet_drp,bench_codes_per_cycle,7.153
 civet_drp,bench_latency_cycles,13
-civet_drp,cell_area_um2,5518.17
-civet_drp,core_area_um2,108226
-civet_drp,die_area_um2,108884
+civet_drp,cell_area_um2,5988.79
+civet_drp,core_area_um2,121233
+civet_drp,die_area_um2,121940
 civet_drp,excepted_endpoints,96
 civet_drp,exceptions,7
-civet_drp,hold_slack_ns,-0.686703
+civet_drp,hold_slack_ns,0.003111
 civet_drp,max_delays_ns,0.909
 civet_drp,period_ns,0.909
-civet_drp,power_mw,335.773
-civet_drp,setup_slack_ns,-1.24948
+civet_drp,power_mw,331.736
+civet_drp,setup_slack_ns,0.012489
 civet_drp,synth_cells,26064
 civet_drp,timed_endpoints,34490
-civet_drp,wire_length_um,418689
+civet_drp,wire_length_um,329139
 drp_slice,bench_codes_per_cycle,7.153
 drp_slice,bench_latency_cycles,13
 drp_slice,cell_area_um2,2584.38

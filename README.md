@@ -4,11 +4,11 @@ Civet-DRP is the dictionary-remapping partitioner of a data-lake ingest accelera
 
 ![civet_drp routed](runs/civet_drp_final.png)
 
-The picture is the top after its first closing round (`runs/civet_drp_eco_1.rst`): the west strip with the input stage, the two north slices, the front end, the two south slices mirrored in X, plain channels between them, and the east region with the record FIFOs, the register block and the sequencer; the cells east of the front end are the top's own logic and its closing round's hold buffers.
+The picture is the top after its fourth closing round (`runs/civet_drp_eco_3.rst`): the west strip with the input stage, the two north slices, the front end, the two south slices mirrored in X, plain channels between them, and the east region with the record FIFOs, the register block and the sequencer; the cells east of the front end are the top's own logic and its closing rounds' hold buffers. The partitions' scan ports stand at the channels' ends on the west and east edges.
 
 ## Targets and results
 
-Figures that rest on the SRAMs' typical-only views (timing to and from the macros, power, IR drop) are estimates. Each figure names the run that made it. The slice's figures come from the second `make signoff` on a clean checkout of commit `2dfb6d5`, fast-forwarded to `6576dfe` while the partitions built (`runs/make_signoff_2.rst`). The front end's come from its four closing rounds on the routed database of that run, made by its make targets outside `make signoff` at commits `e87ae11` to `b01a047`, and its sign-off at `b01a047` with its recorded figures of the next commit (`runs/drp_switch_eco_5.rst`). The top's come from its first closing round on the fifth routed top, with the front end's third round inside, signed off at `0cdb52b` (`runs/civet_drp_eco_1.rst`), and DRC of the fifth routed top (`runs/civet_drp_route_5.rst`). No `make signoff` from a clean checkout has run on the current scripts.
+Figures that rest on the SRAMs' typical-only views (timing to and from the macros, power, IR drop) are estimates. Each figure names the run that made it. The slice's figures come from the second `make signoff` on a clean checkout of commit `2dfb6d5`, fast-forwarded to `6576dfe` while the partitions built (`runs/make_signoff_2.rst`). The front end's come from its four closing rounds on the routed database of that run, made by its make targets outside `make signoff` at commits `e87ae11` to `b01a047`, and its sign-off at `b01a047` with its recorded figures of the next commit (`runs/drp_switch_eco_5.rst`). The top's come from its four closing rounds on the fifth routed top, made by its make targets outside `make signoff` with the scripts of `b227757` to `4a8e4f4`, and from its sign-off with the scripts of `4a8e4f4` (`runs/civet_drp_eco_2.rst`, `runs/civet_drp_eco_3.rst`). The slice's B0 figures come from its two B0 rounds and B0 sign-off with the scripts of `79f59d4` (`runs/drp_slice_b0_3.rst`). No `make signoff` from a clean checkout has run on the current scripts.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -19,47 +19,51 @@ Figures that rest on the SRAMs' typical-only views (timing to and from the macro
 | slice hold, FF | slack at least 0 | +5.4 ps | `make_signoff_2` |
 | front-end setup, SS | slack at least 0 | +11.1 ps (estimate) | `drp_switch_eco_5`, SIGNOFF PASS |
 | front-end hold, FF | slack at least 0 | +5.3 ps | `drp_switch_eco_5` |
-| top setup, SS | slack at least 0 | register to register passes; output -95.8 ps on 18 of 809 endpoints, all scan outputs | `civet_drp_eco_1` |
-| top hold | slack at least 0 | +11.0 ps at SS, +3.7 ps at FF, both modes | `civet_drp_eco_1` |
-| top port skew | at most 45 ps | passes (clocks group) | `civet_drp_eco_1` |
-| max transition, data | 160 ps | slice and front end: none over; top: 48 pins up to 455.5 ps, all on scan port nets | `make_signoff_2`; `drp_switch_eco_5`; `civet_drp_eco_1` |
-| max transition, clock | 80 ps | slice 63.9 ps; front end 64.6 ps; top 76.8 ps after its closing round; every pin at SS, TT and FF in both modes | own clock-slew check |
-| SLVT share | at most 35% per level | 21.3% slice, 17.9% front end, 3.9% top | own targets check |
-| hold buffers | under 10% of cell area | 3.21% slice, 5.62% front end, 9.81% top (8,116 buffers after its closing round) | own targets check |
+| top setup, SS | slack at least 0 | +12.5 ps (estimate), both modes; flat timing with every partition inside +4.4 ps | `civet_drp_eco_3`; own flat-timing check |
+| top hold | slack at least 0 | +10.9 ps at SS, +3.1 ps at FF, both modes; flat +4.1 ps at FF | `civet_drp_eco_3`; own flat-timing check |
+| top port skew | at most 45 ps | passes (clocks group) | `civet_drp_eco_3` |
+| max transition, data | 160 ps | none over at any level | `make_signoff_2`; `drp_switch_eco_5`; `civet_drp_eco_3` |
+| max transition, clock | 80 ps | slice 63.9 ps; front end 64.6 ps; top 74.5 ps after its fourth closing round; every pin at SS, TT and FF in both modes | own clock-slew check |
+| SLVT share | at most 35% per level | 21.3% slice, 17.9% front end, 4.3% top | own targets check |
+| hold buffers | under 10% of cell area | 3.21% slice, 5.62% front end, 9.92% top (8,153 buffers after its fourth closing round) | own targets check |
 | static IR drop | 1.5% per level | slice 0.43%, front end 0.94% (estimates); top: see Status | sign-off `ir` |
 | utilization | slice 52%, front end 46% | 52.3% slice, 45.4% front end | own targets check |
 | top outline | 3:2 | 427.680 x 285.120 um, 1.500 | outline check in CI |
-| plain channels | at most 12 um, wires only | 10.8 to 11.99 um; only repeaters, taps, fill and 76 boundary registers in them | own targets check, `civet_drp_eco_1` |
+| plain channels | at most 12 um, wires only | 10.8 to 11.99 um; only repeaters, taps, fill and 76 boundary registers in them | own targets check, `civet_drp_eco_3` |
 | scan chains | at most 300 flops | 180 slice, 189 front end, 255 top; 23,741 of 23,741 top flops on unbroken chains | own targets check |
-| DRC and LVS | no marker beyond a stock block's | slice and front end pass; top: DRC passes on the fifth routed top; after its closing round LVS passes with the front end's fourth round inside, and DRC, run with the third round inside, found 3 markers in that round's layout and was not run again | sign-off of each level |
+| DRC and LVS | no marker beyond a stock block's | pass at every level, the top with the final partitions' layouts inside | sign-off of each level |
 | line and branch coverage | at least 90% | passes at every level | sign-off `coverage` |
-| mutants | 85% of 30, 70% of 20 in control | slice 27 and 19, front end 90% and 90%, top passes | sign-off `mutants` |
+| mutants | 85% of 30, 70% of 20 in control | slice 27 and 19, front end 90% and 90%, top 90% and 85% | sign-off `mutants` |
+| B0 slice: hold uncertainty 10 ps, transition 110 ps, at most 4% touched, setup at least 0 | SIGNOFF PASS against `signoff/drp_slice_b0.toml` | setup +7.1 ps, hold +0.6 ps, no pin over 110 ps, 409 instances touched (2.5%), clock and supply nets unchanged | `drp_slice_b0_3` |
 
 ## Status
 
-The design is not signed off. The slice and the front end each give SIGNOFF PASS on the current RTL and flow; the top does not. The RTL was frozen at commit `dd0daaf`, and from then on an RTL change needs a reason from a report, a review or a failing test. One such change followed: the front end's branch for two matches of one queue in one cycle was proved unreachable and removed (design review R9). The outlines are in the plan's Floorplan section (slice 168.588 x 96.660 um, front end 258.174 x 56.160 um, top 427.680 x 285.120 um).
+The design is not signed off. The slice and the front end each give SIGNOFF PASS on the current RTL and flow. The top passes every check of its sign-off but the static IR drop, which was run apart and stays pending with a 'tool:' reason, so its verdict is SIGNOFF PARTIAL; no `make signoff` from a clean checkout has run on the current scripts. The RTL was frozen at commit `dd0daaf`, and from then on an RTL change needs a reason from a report, a review or a failing test. One such change followed: the front end's branch for two matches of one queue in one cycle was proved unreachable and removed (design review R9). The outlines are in the plan's Floorplan section (slice 168.588 x 96.660 um, front end 258.174 x 56.160 um, top 427.680 x 285.120 um).
 
 What is closed:
 
 - the specification, the models, the RTL of every level at full size, and the testbench; the performance model follows the RTL and agrees with the bench;
 - the slice: SIGNOFF PASS in `make_signoff_2`, with its closing round routed incrementally, and its own checks pass;
-- the front end: SIGNOFF PASS after four closing rounds (`runs/drp_switch_eco_5.rst`), with its own clock-slew, targets, scan-shift and scan-input checks passing. Its first and last rounds route every wire again, as A0 allows; the second and third route only their own nets, and the third's mending passes cleared its markers on the nets that it routed. The router's check after a round now runs in a session of its own, which took the memory fault of `make_signoff_2` away;
-- the top's closing round (`runs/civet_drp_eco_1.rst`): its own clock-slew, targets and scan-shift checks (120 chains, 23,741 flops), register-to-register setup, every hold check, the input stage's setup from `s_axis_tvalid`, port skew, routing, LVS with the final front end, equivalence, the RTL comparison, the gate-level benches, coverage and mutants pass; flat timing with every partition inside passes every path but the scan outputs; DRC passes on the fifth routed top (`runs/civet_drp_route_5.rst`).
+- the front end: SIGNOFF PASS after four closing rounds (`runs/drp_switch_eco_5.rst`), with its own clock-slew, targets, scan-shift and scan-input checks passing;
+- the top after four closing rounds (`runs/civet_drp_eco_2.rst`, `runs/civet_drp_eco_3.rst`): the partitions' scan ports moved to the channels' ends, where repeaters can stand on their nets; sign-off (every group but `ir`) passes, among them slack (setup +12.5 ps, hold +3.1 ps), electrical, clocks (port skew), routing, DRC and LVS with the final partitions inside, levels, equivalence, the RTL comparison, the gate-level benches, coverage, mutants and goals; its own clock-slew (74.5 ps), targets (SLVT 4.3%, hold buffers 9.92%), scan-shift (120 chains, 23,741 flops) and flat-timing checks pass;
+- B0 of the slice: its two rounds touch 409 instances and keep its clock and supply nets, and its B0 sign-off gives SIGNOFF PASS (`runs/drp_slice_b0_3.rst`); its own targets, clock-slew, scan-shift and scan-input checks pass on it.
 
 What is open, each with its figure in `signoff/pending` where sign-off judges it:
 
-- the top's scan ports: 18 scan outputs miss setup by up to 98.3 ps at SS, and 48 pins on scan port nets are over 160 ps, up to 455.5 ps. Each such net leaves a partition's pin on the channel side and ends at a port on the partition's far edge, so its last hop crosses a whole slice, where no repeater can stand. The cause is the top's pin plan for the scan ports; its fix (ports at the channels' ends, or each chain ending on a top register beside its port) needs the top rebuilt from its floorplan, which was not done;
-- the top's DRC with the front end's last round inside, which was not run again;
-- the top's static IR drop: sign-off's ir group on the closing round read 2.28% on VDD without the front end's power, and its post-processing had not ended after two hours, when the run was stopped; sign-off still models each partition as one node, so its pending row keeps its 'tool:' reason, and the own check `scripts/signoff/ir_top.tcl` read 0.63% on VDD and 0.75% on VSS on the fifth routed top (estimates);
-- `make signoff` from a clean checkout on the current scripts, which was not run;
-- the B0 ECO: the slice's first round touches 1.74% of its instances and keeps its clock and supply nets; after its mending passes, its B0 sign-off passes routing, freeze, slack (setup +0.4 ps, hold +0.15 ps) and goals, and fails only on 48 pins over 110 ps at SS, up to 121.8 ps on SRAM write-data pins, and on its missing record row (`runs/drp_slice_b0_2.rst`); its second round was stopped in its route when the front end's B0 route started beside it and memory ran short, and was not run again. The front end's B0 round was stopped in its route too (`runs/drp_switch_b0_1.rst`: 1,482 pins over 110 ps before it, 569 instances touched, 1.7%). The top's B0 round, the B0 sign-offs, `make handoff` for both revisions and release 1.0 have not run.
+- the top's static IR drop: sign-off still models each partition as one node. Its ir group on the fourth round, run apart, read 14.59% on VDD at 332 mW in its solver, and its post-processing had not ended when the run was stopped; the pending row keeps its 'tool:' reason, and the own check `scripts/signoff/ir_top.tcl` read 0.63% on VDD and 0.75% on VSS on the fifth routed top (estimates), not yet run on the fourth round;
+- `make signoff` from a clean checkout on the current scripts, which was not run; the top's rounds were run by their make targets in a build folder of their own;
+- the B0 ECO of the front end: its round with SLVT swaps first touches 736 instances (2.2%), and in its own timing leaves 159 pins over 110 ps and setup at -8.9 ps once routed (`runs/drp_switch_b0_2.rst`); a second round on its routed wires was not run. The top's B0 round, the B0 sign-offs of the front end and the top, `make handoff` for both revisions and release 1.0 have not run.
 
 Known weaknesses:
 
 - An incremental ECO route holds the kept wires near its nets as obstructions, which took the router to 26 GB on the front end and 42 GB on the slice in its stubborn-tile passes; the route therefore ends after its 5th iteration, and mending passes take the markers that stay. On the front end's third round such passes moved the markers from one net to the next without clearing them once the second round's nets were included, and its fourth round routed every wire again. On special nets instead, the held wires cost 8 GB but the router ignored corner spacing, end-of-line and even shorts against them.
 - The check after a round (`flow/lib/eco_check.tcl`) names more markers than sign-off's routing check (67 against 18 on the slice's first B0 round): sign-off leaves out the false markers that a bare router check reports at its tiles' edges, and this check does not.
 - Sign-off's ir solver has nodes on an M7 strap only at its vias and drops a feed point that holds none without a word; the top's feed points therefore stand on the nearest V6 via, up to 2.7 um from the M8 crossing (`scripts/power_sources.py`).
-- Without the chain reorder the top needs 8,116 hold buffers after its closing round (9.81% of its cell area, against the 10% target), which leaves no room for B0's larger hold uncertainty.
+- Without the chain reorder the top needs 8,153 hold buffers after its fourth closing round (9.92% of its cell area, against the 10% target), which leaves no room for B0's larger hold uncertainty.
+- Repair in an incremental global-routing session stops with GRT-0703 (no route segment at a pin position) on the top's routed databases, with or without any change before it, and the cause was not found; the top's second and third rounds therefore route the whole top again, and its fourth changes only threshold voltages and adds four buffers before the session.
+- The ECO stage's long-hop step buffers every hop over its limit, functional nets that met their limits too; on one path across the top that cost about 20 ps, which the later rounds took back.
+- The ECO stage's own timing takes input ports' budgets from the ideal clock, sign-off from the clock at the port registers, so a hold miss behind an input port shows only in sign-off; the top's fourth round names such pins and gives them a fixed number of buffers.
+- The front end's B0 route, with about 30,000 held wires as obstructions, took 27.7 GB and was killed once for memory beside the top's sign-off.
 - The top's clock trunk takes the clock to about 640 ps at SS, and about 390 ps of each path between a partition and a top register lies below the hub, where OCV counts.
 - `scripts/signoff/scan_shift.sh` takes the newest routed netlist that it finds, so with no closing round it judges the routed database before it.
 - Mutants survive in every draw: at the top the top bits of 64-bit counters, the sticky row-wrap flag (2^24 beats in one chunk) and one bit of a hash row; in the slice a high row-index bit, an unread partition field of a window entry and one bit of a hash row; in the front end an input FIFO clock-gate pin, the crossbar code while its valid is low, an arbiter mask bit and two allocator signals stuck at 1.
@@ -79,7 +83,7 @@ The tools the project needs are the installed `signoff` command (the sign-off), 
 | `make slice-views FLOW_VARIANT=a0` | the views of a partition for the top (LEF, Liberty and SPEF per corner, netlist) |
 | `make top-synth`, `make top-gds` | the top on the partitions' views, to its routed database and GDS |
 | `make handoff REVISION=a0` | the hand-off views of every level for chip integration under `build/handoff/a0/`: routed database and GDS, LEF, netlist, Liberty and SPEF per corner (one corner per session) and the SDC of both modes; a step of `make signoff` |
-| `make top-eco` | the top's closing ECO round (variant `a0`), a step of `make signoff` |
+| `make top-eco` | the top's four closing ECO rounds (variants `a0_1` to `a0_3`, then `a0`), a step of `make signoff` |
 | `make model` | the reference model self-test and both Murphi models |
 | `make model-perf` | the performance model over chunk lengths |
 | `make model-bench` | the testbench's workload run and the performance model on its beats, which must agree within 0.02 codes per cycle |
