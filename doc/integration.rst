@@ -415,8 +415,8 @@ Open items
      - sign-off's model of each partition as one node; its ir group on the first closing round read 2.28% on VDD without the front end's power and then did not end; our own check reads 0.63% on VDD and 0.75% on VSS on the fifth routed top (estimates)
      - ``runs/civet_drp_eco_1.rst``, ``runs/civet_drp_route_5.rst``
    * - hand-off views
-     - not written for the current databases
-     - README, Status
+     - A0 written by ``make handoff REVISION=a0`` from the databases of the slice's ``a0``, the front end's fourth round and the top's fourth round; B0 not written
+     - ``runs/civet_drp_eco_3.rst``
    * - B0
      - the slice's B0 database gives SIGNOFF PASS against its B0 configuration (setup +7.1 ps, hold +0.6 ps, no pin over 110 ps, 409 instances touched, clock and supply nets unchanged); the front end's and the top's B0 rounds have not closed
      - ``runs/drp_slice_b0_3.rst``

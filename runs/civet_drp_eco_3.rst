@@ -97,3 +97,14 @@ hold +4.1 ps at FF, both modes).
 The ir group, run apart (``--only ir``), read 14.59% on VDD at 332 mW in
 its solver, with each partition's power on one node, and its
 post-processing had not ended after 90 minutes, when it was stopped.
+
+A0 hand-off
+-----------
+
+``make handoff REVISION=a0 THREADS=4`` then ran in the same build folder
+(about five minutes) and wrote, for each of the three levels, the routed
+database and GDS, the LEF, the netlist, Liberty and SPEF for the slow,
+typical and fast corners (one session a corner) and the SDC of both modes
+into ``build/handoff/a0/``. The top's clock-to-output at ``m_rec_valid[0]``
+reads 706 ps in its slow view and 424 ps in its fast view at the smallest
+load.

@@ -26,7 +26,10 @@ lines below.
     [INFO FLW-0971] after the ECO: setup WNS -8.9 ps (slow), hold WNS 1.9 ps (fast), 13.2 ps (slow), 0 hold endpoints and 159 slew pins over, SRAM clock pins at most 0.0 ps
     [INFO FLW-0996] 86 of 409 markers of the router's check name a routed net.
 
-The route took up to 27.7 GB. The round touches 736 instances (322 added,
+The route took up to 27.7 GB. The first mending pass, on 33 nets, ended
+with 87 markers of its own, and the check after it named 107 of 415 markers
+on routed nets; the second pass, on 37 nets, was stopped, since the passes
+were not converging, as on the front end's third A0 round. The round touches 736 instances (322 added,
 17 resized, 397 swapped), 2.2% of the 32,870 that the budget counts, and
 keeps every clock net's wire.
 
