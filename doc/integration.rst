@@ -412,7 +412,7 @@ Open items
      - figure
      - run
    * - top IR drop
-     - sign-off's model of each partition as one node; its ir group on the first closing round read 2.28% on VDD without the front end's power and then did not end; our own check reads 0.63% on VDD and 0.75% on VSS on the fifth routed top (estimates)
+     - sign-off's model of each partition as one node; its ir group on the first closing round read 2.28% on VDD without the front end's power and then did not end; its ir group on the fourth closing round read 14.59% on VDD in its solver and did not end; our own check reads 0.63% on VDD and 0.75% on VSS on the fourth closing round (estimates)
      - ``runs/civet_drp_eco_1.rst``, ``runs/civet_drp_route_5.rst``
    * - hand-off views
      - A0 written by ``make handoff REVISION=a0`` from the databases of the slice's ``a0``, the front end's fourth round and the top's fourth round; B0 not written

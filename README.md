@@ -26,7 +26,7 @@ Figures that rest on the SRAMs' typical-only views (timing to and from the macro
 | max transition, clock | 80 ps | slice 63.9 ps; front end 64.6 ps; top 74.5 ps after its fourth closing round; every pin at SS, TT and FF in both modes | own clock-slew check |
 | SLVT share | at most 35% per level | 21.3% slice, 17.9% front end, 4.3% top | own targets check |
 | hold buffers | under 10% of cell area | 3.21% slice, 5.62% front end, 9.92% top (8,153 buffers after its fourth closing round) | own targets check |
-| static IR drop | 1.5% per level | slice 0.43%, front end 0.94% (estimates); top: see Status | sign-off `ir` |
+| static IR drop | 1.5% per level | slice 0.43%, front end 0.94%, B0 slice 0.43% (estimates); top 0.63% VDD, 0.75% VSS by the own check (estimates), sign-off's ir pending: see Status | sign-off `ir`; own `ir_top` check |
 | utilization | slice 52%, front end 46% | 52.3% slice, 45.4% front end | own targets check |
 | top outline | 3:2 | 427.680 x 285.120 um, 1.500 | outline check in CI |
 | plain channels | at most 12 um, wires only | 10.8 to 11.99 um; only repeaters, taps, fill and 76 boundary registers in them | own targets check, `civet_drp_eco_3` |
@@ -50,7 +50,7 @@ What is closed:
 
 What is open, each with its figure in `signoff/pending` where sign-off judges it:
 
-- the top's static IR drop: sign-off still models each partition as one node. Its ir group on the fourth round, run apart, read 14.59% on VDD at 332 mW in its solver, and its post-processing had not ended when the run was stopped; the pending row keeps its 'tool:' reason, and the own check `scripts/signoff/ir_top.tcl` read 0.63% on VDD and 0.75% on VSS on the fifth routed top (estimates), not yet run on the fourth round;
+- the top's static IR drop: sign-off still models each partition as one node. Its ir group on the fourth round, run apart, read 14.59% on VDD at 332 mW in its solver, and its post-processing had not ended when the run was stopped; the pending row keeps its 'tool:' reason, and the own check `scripts/signoff/ir_top.tcl`, which spreads each partition's power over its V6 joins, reads 0.63% on VDD and 0.75% on VSS on the fourth round (estimates);
 - `make signoff` from a clean checkout on the current scripts, which was not run; the top's rounds were run by their make targets in a build folder of their own;
 - the B0 ECO of the front end: its round with SLVT swaps first touches 736 instances (2.2%), and in its own timing leaves 159 pins over 110 ps and setup at -8.9 ps once routed (`runs/drp_switch_b0_2.rst`); a second round on its routed wires was not run. The top's B0 round, the B0 sign-offs of the front end and the top, `make handoff REVISION=b0` and release 1.0 have not run; `make handoff REVISION=a0` wrote the A0 views of every level from the databases above (`runs/civet_drp_eco_3.rst`).
 
