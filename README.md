@@ -51,7 +51,7 @@ What is closed:
 What is open, each with its figure in `signoff/pending` where sign-off judges it:
 
 - the top's static IR drop: sign-off still models each partition as one node. Its ir group on the fourth round, run apart, read 14.59% on VDD at 332 mW in its solver, and its post-processing had not ended when the run was stopped; the pending row keeps its 'tool:' reason, and the own check `scripts/signoff/ir_top.tcl`, which spreads each partition's power over its V6 joins, reads 0.63% on VDD and 0.75% on VSS on the fourth round (estimates);
-- `make signoff` from a clean checkout on the current scripts, which was not run; the top's rounds were run by their make targets in a build folder of their own;
+- `make signoff` from a clean checkout on the current scripts, which was not run; the top's rounds, the slice's B0 rounds and the front end's B0 round ran as the commands that their make targets print, in build folders of their own, with the shared route lock left out or held across folders;
 - the B0 ECO of the front end: its round with SLVT swaps first touches 736 instances (2.2%), and in its own timing leaves 159 pins over 110 ps and setup at -8.9 ps once routed (`runs/drp_switch_b0_2.rst`); a second round on its routed wires was not run. The top's B0 round, the B0 sign-offs of the front end and the top, `make handoff REVISION=b0` and release 1.0 have not run; `make handoff REVISION=a0` wrote the A0 views of every level from the databases above (`runs/civet_drp_eco_3.rst`).
 
 Known weaknesses:
