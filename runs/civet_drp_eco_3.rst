@@ -96,7 +96,7 @@ hold +4.1 ps at FF, both modes).
 
 The ir group, run apart (``--only ir``), read 14.59% on VDD at 332 mW in
 its solver, with each partition's power on one node, and its
-post-processing had not ended after 90 minutes, when it was stopped. The
+post-processing had not ended after an hour, when it was stopped. The
 own check ``scripts/signoff/ir_top.tcl``, with each partition's power spread
 over its V6 joins and sign-off's power of this run, reads 0.63% on VDD
 (4.4 mV at ``clock_pad_east_9_1_buffer_0``) and 0.75% on VSS (5.3 mV at
