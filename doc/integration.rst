@@ -248,8 +248,13 @@ Port budgets are counted from the mean clock arrival at the registers of each cl
    * - ``civet_drp``
      - ``core_clk``
      - east, y 141.804 um
-     - at SS, mean arrival at the registers 533.1 ps, latest port register ``u_input.beat_code[127]`` at 621.4 ps, port skew 88.4 ps against 45 ps
-     - sign-off of the fourth routed top (``runs/civet_drp_route_4.rst``)
+     - mean arrival at the registers SS 529.0 ps, TT 399.7 ps, FF 327.1 ps; port skew 33.3 ps against 45 ps
+     - sign-off of the fourth closing round (``runs/civet_drp_eco_3.rst``)
+   * - ``civet_drp``
+     - ``cfg_clk``
+     - east, y 143.340 um
+     - mean arrival at the registers SS 594.7 ps, TT 449.3 ps, FF 368.2 ps
+     - sign-off of the fourth closing round (``runs/civet_drp_eco_3.rst``)
    * - ``civet_drp``
      - ``core_clk``
      - east, y 141.804 um
@@ -263,7 +268,7 @@ Port budgets are counted from the mean clock arrival at the registers of each cl
 
 The partition figures come from the Liberty timing models (``min_clock_tree_path`` and ``max_clock_tree_path`` of the rising edge). The tree stage log of the fourth routed top itself reads 625 to 649 ps after its balance on global routes. No ``cfg_clk`` figure of that top was recorded. The trunk measured about 1 ps per um of wire, so a path between a partition register and a top register loses about 45 ps to the 5% OCV (the plan, Top clock distribution).
 
-Every clock pin at every level is held to 80 ps of slew. The fifth routed top reads 74.5 ps at worst over SS, TT and FF in both modes (``runs/civet_drp_route_5.rst``). The A0 slice reads 63.9 ps (``runs/make_signoff_2.rst``), and the front end passed the same check in ``make signoff`` (``runs/make_signoff_1.rst``).
+Every clock pin at every level is held to 80 ps of slew. The top's fourth closing round reads 74.5 ps at worst over SS, TT and FF in both modes (``runs/civet_drp_eco_3.rst``), as the fifth routed top did (``runs/civet_drp_route_5.rst``). The A0 slice reads 63.9 ps (``runs/make_signoff_2.rst``), and the front end passed the same check in ``make signoff`` (``runs/make_signoff_1.rst``).
 
 M7 and the DMA fabric
 ---------------------
