@@ -87,15 +87,29 @@ proc eco_figures { label } {
 # Y2'). Every other wire is held as in the round. With every signal net within
 # 1 um, the slice's B0 pass had 1,118 nets to route for 67 markers, as many
 # as its round.
+# A round may also be given the check's list of the round before it
+# (ECO_CARRY), whose nets it then routes again with its own, as a mending
+# pass would; an empty list adds none.
 set mend [info exists ::env(ECO_MEND)]
 set mend_nets [dict create]
 set mend_boxes {}
+set mend_file ""
 if { $mend } {
+  set mend_file $::env(ECO_MEND)
+} elseif { [info exists ::env(ECO_CARRY)] } {
+  if { ![file exists $::env(ECO_CARRY)] } {
+    utl::error FLW 1004 "$::env(ECO_CARRY) is missing."
+  }
+  if { [file size $::env(ECO_CARRY)] > 0 } {
+    set mend_file $::env(ECO_CARRY)
+  }
+}
+if { $mend_file != "" } {
   set mend_clock_nets [dict create]
   foreach net [sta::find_all_clk_nets] {
     dict set mend_clock_nets [$net getName] 1
   }
-  set stream [open $::env(ECO_MEND)]
+  set stream [open $mend_file]
   foreach line [split [string trim [read $stream]] \n] {
     if { [regexp {^box (-?\d+) (-?\d+) (-?\d+) (-?\d+)$} $line -> x1 y1 x2 y2] } {
       set margin [expr { [$block getDbUnitsPerMicron] / 20 }]
@@ -104,11 +118,11 @@ if { $mend } {
       continue
     }
     if { ![regexp {^net (\S+)$} $line -> name] } {
-      utl::error FLW 912 "Unread line in $::env(ECO_MEND): $line"
+      utl::error FLW 912 "Unread line in $mend_file: $line"
     }
     set net [$block findNet $name]
     if { $net == "NULL" } {
-      utl::error FLW 912 "Net $name of $::env(ECO_MEND) is not in the design."
+      utl::error FLW 912 "Net $name of $mend_file is not in the design."
     }
     if { [$net isSpecial] || [dict exists $mend_clock_nets $name] } {
       continue
@@ -116,8 +130,8 @@ if { $mend } {
     dict set mend_nets $name 1
   }
   close $stream
-  if { [dict size $mend_nets] == 0 } {
-    utl::error FLW 913 "$::env(ECO_MEND) names no net to mend."
+  if { $mend && [dict size $mend_nets] == 0 } {
+    utl::error FLW 913 "$mend_file names no net to mend."
   }
   # Port pins stand on every other track at the edge, so a port net routed
   # again among held neighbours left its markers with them pass after pass
@@ -154,7 +168,11 @@ if { $mend } {
     }
   }
   utl::info FLW 915 "$port_nets port nets beside the port nets to mend are routed again too."
-  utl::info FLW 914 "Mending pass on [dict size $mend_nets] nets."
+  if { $mend } {
+    utl::info FLW 914 "Mending pass on [dict size $mend_nets] nets."
+  } else {
+    utl::info FLW 1005 "[dict size $mend_nets] nets that the check of the round before named are routed again too."
+  }
 }
 
 # SRAM CLOCK LEAVES OVER THE LIMIT
@@ -285,6 +303,160 @@ if { !$mend && [info exists eco_slew_vt] && $eco_slew_vt } {
   close $stream
   utl::info FLW 979 "[dict size $swapped] drivers of nets over the slew limit changed to SLVT."
 }
+# SLOW DRIVERS SIZED UP
+# Where the level asks for it (eco_slew_size), the driver of each net that
+# stays over the slew limit after the swaps above changes to the smallest
+# stronger SLVT cell of its own function that brings every pin of the net
+# under the limit, at most eco_slew_size_width times its width. A driver that
+# no such cell mends keeps its cell, and repair buffers its net. A stronger
+# cell adds no net, where a buffer adds one and splits another: on the front
+# end's B0 round the 225 buffers of repair, with the cells around them, left
+# 1,345 nets to route in its crossbar, and the route did not end clean. The
+# cell grows in place and legalization below moves it alone; its own nets
+# and those across it are routed again.
+proc eco_net_slew { net { ports 0 } } {
+  set worst 0.0
+  set terminals [get_pins -quiet -of_objects $net]
+  if { $ports } {
+    lappend terminals {*}[get_ports -quiet -of_objects $net]
+  }
+  foreach pin $terminals {
+    set slew [get_property $pin slew_max]
+    if { [string is double -strict $slew] && $slew > $worst } {
+      set worst $slew
+    }
+  }
+  return $worst
+}
+if { !$mend && [info exists eco_slew_size] && $eco_slew_size } {
+  set width_limit [expr { [info exists eco_slew_size_width] ? $eco_slew_size_width : 3.0 }]
+  set size_ports [expr { [info exists eco_slew_size_ports] ? $eco_slew_size_ports : 1 }]
+  set size_inputs [expr { [info exists eco_slew_size_inputs] ? $eco_slew_size_inputs : 1 }]
+  # A sized net is routed again, so a level may ask for a margin under the
+  # limit (eco_slew_size_margin, in ps).
+  set size_target [expr { $eco_slew_limit - ([info exists eco_slew_size_margin] ? $eco_slew_size_margin : 0) }]
+  set size_clock_nets [dict create]
+  foreach net [sta::find_all_clk_nets] {
+    dict set size_clock_nets [$net getName] 1
+  }
+  set size_report $::env(REPORTS_DIR)/6_0_eco_slew_size.rpt
+  sta::redirect_file_begin $size_report
+  report_check_types -max_slew -violators
+  sta::redirect_file_end
+  set stream [open $size_report]
+  set size_nets [dict create]
+  foreach line [split [read $stream] \n] {
+    if { [regexp {^\s*(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+\s+\(VIOLATED\)} $line -> pin_name] } {
+      # An output port's net is named by the port (unless eco_slew_size_ports
+      # is 0).
+      set pin [get_pins -quiet $pin_name]
+      if { $pin != "" } {
+        set net [get_nets -of_objects $pin]
+        dict set size_nets [get_full_name $net] $net
+      } elseif { $size_ports && [get_ports -quiet $pin_name] != "" } {
+        set net [get_nets -quiet [get_full_name [get_ports $pin_name]]]
+        if { $net != "" } {
+          dict set size_nets [get_full_name $net] $net
+        }
+      }
+    }
+  }
+  close $stream
+  set sized 0
+  set unsized 0
+  dict for { net_name net } $size_nets {
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if { [llength $driver] != 1 || [get_cells -quiet -of_objects $driver] == ""
+         || [dict exists $size_clock_nets $net_name] } {
+      incr unsized
+      continue
+    }
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+    set master [$inst getMaster]
+    # A clock sink keeps its cell: a larger one moves its clock pin, and the
+    # clock nets are frozen.
+    set on_clock 0
+    foreach iterm [$inst getITerms] {
+      if { [$iterm getNet] != "NULL" && [dict exists $size_clock_nets [[$iterm getNet] getName]] } {
+        set on_clock 1
+      }
+    }
+    if { $on_clock || [$inst isDoNotTouch] || [$master isBlock]
+         || ![regexp {^(.+?)x\d+(p\d+)?f?_ASAP7_75t_(SL|L|R)$} [$master getName] -> family] } {
+      incr unsized
+      continue
+    }
+    set terms [lsort [lmap mterm [$master getMTerms] { $mterm getName }]]
+    set candidates {}
+    foreach lib [[ord::get_db] getLibs] {
+      foreach other [$lib getMasters] {
+        set name [$other getName]
+        if { ![regexp "^${family}x\\d+(p\\d+)?f?_ASAP7_75t_SL\$" $name]
+             || [$other getWidth] <= [$master getWidth]
+             || [$other getWidth] > $width_limit * [$master getWidth]
+             || [lsort [lmap mterm [$other getMTerms] { $mterm getName }]] != $terms } {
+          continue
+        }
+        set banned 0
+        foreach pattern $::env(DONT_USE_CELLS) {
+          set banned [expr { $banned || [string match $pattern $name] }]
+        }
+        if { !$banned } {
+          lappend candidates [list [$other getWidth] $name $other]
+        }
+      }
+    }
+    # A stronger cell loads its own inputs more: a candidate must keep each
+    # input net under the limit, or no worse than it was (unless
+    # eco_slew_size_inputs is 0).
+    set input_nets {}
+    foreach input [get_pins -quiet -of_objects [get_cells -of_objects $driver] -filter "direction == input"] {
+      set input_net [get_nets -quiet -of_objects $input]
+      if { $input_net != "" && $size_inputs } {
+        lappend input_nets $input_net [expr { max($eco_slew_limit, [eco_net_slew $input_net]) }]
+      }
+    }
+    # The smallest candidate that meets the target wins; failing that, the
+    # smallest that meets the limit.
+    set fixed 0
+    set fallback ""
+    foreach candidate [lsort -integer -index 0 [lsort -index 1 $candidates]] {
+      if { ![$inst swapMaster [lindex $candidate 2]] } {
+        continue
+      }
+      set slew [eco_net_slew $net $size_ports]
+      if { $slew > $eco_slew_limit } {
+        continue
+      }
+      set inputs_kept 1
+      foreach { input_net bound } $input_nets {
+        set inputs_kept [expr { $inputs_kept && [eco_net_slew $input_net] <= $bound }]
+      }
+      if { !$inputs_kept } {
+        continue
+      }
+      if { $slew <= $size_target } {
+        set fixed 1
+        break
+      }
+      if { $fallback == "" } {
+        set fallback [lindex $candidate 2]
+      }
+    }
+    if { !$fixed && $fallback != "" } {
+      $inst swapMaster $fallback
+      set fixed 1
+    }
+    if { $fixed } {
+      incr sized
+    } else {
+      $inst swapMaster $master
+      incr unsized
+    }
+  }
+  utl::info FLW 1003 "$sized drivers of nets over the slew limit sized up, $unsized left to repair."
+}
+
 # SETUP BY THRESHOLD VOLTAGE
 # Where a level asks for it (eco_setup_vt_margin, in ps), the cells that
 # drive the nets of every path under that setup slack change to SLVT, worst
@@ -1433,8 +1605,12 @@ set arguments [list -output_drc $drc_report -output_maze $::env(RESULTS_DIR)/6_0
 # 42 GB. So the route ends after the 5th, and the check after the round names any marker on a
 # routed net. A round that routes every wire again holds nothing, so it runs every pass, as the
 # stage before it did.
+# A level may let the router run longer (eco_route_end_iter): on the front
+# end's first B0 round its markers fell from 6,622 to 52 over the five
+# iterations, still falling, at 27 GB, and mending passes on the nets that
+# they named did not converge.
 if { !$reroute_all } {
-  lappend arguments -droute_end_iter 5
+  lappend arguments -droute_end_iter [expr { [info exists eco_route_end_iter] ? $eco_route_end_iter : 5 }]
 }
 
 # In the incremental mode the memory grows with the router's threads, so the route runs on 4 at
