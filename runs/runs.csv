@@ -61,3 +61,4 @@ civet_drp,civet_drp_eco_2,second closing round (scan ports at the channels' ends
 drp_slice,drp_slice_b0_3,second B0 round (SLVT swaps before the session; incremental route) and B0 sign-off,7.1,0.0,0.6,0,0,2619,2026-12-26,79f59d4
 civet_drp,civet_drp_eco_3,third (every wire routed again) and fourth (SLVT swaps; incremental route) closing rounds and sign-off,12.5,0.0,3.1,0,0,5989,2026-12-26,4a8e4f4
 drp_switch,drp_switch_b0_2,B0 round with SLVT swaps first (incremental route; ECO figures; not closed),-8.9,-,1.9,0,46,-,2026-12-26,fa0ef2c
+civet_drp,civet_drp_grt_3,committed base flow to global route in a fresh folder (scan pin plan in the floorplan),-74.8,-469.3,-,0,-,-,2026-12-26,a673db3
