@@ -373,9 +373,8 @@ The SDC files source the sign-off command's ``sdc.tcl`` from its installation (`
 
 What exists today:
 
-- ``make handoff REVISION=a0`` has not been run on the current databases. A B0 folder now holds the A0 SDC that each B0 SDC reads.
-- The front end's ``a0`` is its fourth closing round on the current RTL, which signs off (``runs/drp_switch_eco_5.rst``); the top's ``a0`` is its first closing round (``runs/civet_drp_eco_1.rst``). Both were made outside ``make signoff``.
-- No level has a B0 database, so ``make handoff REVISION=b0`` stops at the slice.
+- ``make handoff REVISION=a0`` was run on the current A0 databases of every level: the slice's ``a0`` (``runs/make_signoff_2.rst``), the front end's fourth closing round (``runs/drp_switch_eco_5.rst``) and the top's fourth closing round (``runs/civet_drp_eco_3.rst``). They were made by their make targets outside ``make signoff``.
+- The slice has a B0 database that gives SIGNOFF PASS (``runs/drp_slice_b0_3.rst``). The front end's and the top's B0 rounds have not closed, so ``make handoff REVISION=b0`` has not been run.
 
 B0
 --
@@ -398,7 +397,7 @@ B0 keeps every A0 constraint and changes two values, which each level's B0 SDC s
      - as above
      - unchanged
 
-The floorplan, macros, pins, power grid and clock tree are frozen. The B0 sign-off configurations start from each level's A0 database and keep ports, pins, pin order, outline, logic and clock tree. A count of our own compares the two databases, counts each instance once without fillers and taps, and fails over 4% or when a macro, a supply wire or a clock net has changed. The B0 goals are setup WNS of zero or better and at most 658 touched instances in the slice (of 16,466), 1,350 in the front end (of 33,765) and 1,351 at the top (of 33,794). A B0 level therefore keeps the A0 LEF, supply pins and clock pins, and only its netlist, Liberty, SPEF, SDC and GDS change.
+The floorplan, macros, pins, power grid and clock tree are frozen. The B0 sign-off configurations start from each level's A0 database and keep ports, pins, pin order, outline, logic and clock tree. A count of our own compares the two databases, counts each instance once without fillers and taps, and fails over 4% or when a macro, a supply wire or a clock net has changed. The B0 goals are setup WNS of zero or better and at most 658 touched instances in the slice (of 16,466), 1,314 in the front end (of 32,870) and 1,607 at the top (of 40,199), each count without fillers and taps. A B0 level therefore keeps the A0 LEF, supply pins and clock pins, and only its netlist, Liberty, SPEF, SDC and GDS change.
 
 State of B0 by level:
 

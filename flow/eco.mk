@@ -109,8 +109,12 @@ slice-eco-b0:
 	$(call eco_b0,drp_slice,a0,eco_b0,b0_1)
 	$(call eco_b0,drp_slice,b0_1,eco_b0_2,b0)
 
+# The front end's first round left pins over 110 ps, setup short and markers
+# on its routed nets; the second repairs them on its routed wires and routes
+# again the nets that the first round's last check named.
 switch-eco-b0:
-	$(call eco_b0,drp_switch,a0,eco_b0,b0)
+	$(call eco_b0,drp_switch,a0,eco_b0,b0_1)
+	$(call eco_b0,drp_switch,b0_1,eco_b0_2,b0,ECO_CARRY=$(call variant_results,drp_switch,b0_1)/6_0_eco_marked_nets.txt)
 
 # The top's round reads the partitions' B0 views, which their rounds write.
 top-eco-b0:

@@ -55,3 +55,10 @@ set eco_hold_pins [list {u_slice0/scan_in[5]} {u_slice2/scan_in[4]} {u_slice2/sc
 set eco_slew_margin 0
 set eco_setup_margin 5
 set eco_hold_margin 1
+
+# ROUTING
+# The first start's incremental route on 4 threads grew past 22.7 GB with 421
+# nets to route, and was killed for memory beside the front end's route
+# (runs/civet_drp_b0_1.rst). The router's memory grows with its threads, so
+# the top's B0 route runs on 2.
+set eco_route_threads 2

@@ -328,6 +328,41 @@ proc eco_net_slew { net { ports 0 } } {
   }
   return $worst
 }
+# Whether an instance, with the width of another master, would overlap
+# another cell (fillers are removed by then) or leave the row.
+proc eco_fits_in_place { inst master bins bin } {
+  set box [$inst getBBox]
+  set x1 [$box xMin]
+  set y1 [$box yMin]
+  set x2 [expr { $x1 + [$master getWidth] }]
+  set y2 [$box yMax]
+  set core [[ord::get_db_block] getCoreArea]
+  if { $x2 > [$core xMax] } {
+    return 0
+  }
+  foreach macro_box $::eco_macro_boxes {
+    lassign $macro_box mx1 my1 mx2 my2
+    if { $mx1 < $x2 && $mx2 > $x1 && $my1 < $y2 && $my2 > $y1 } {
+      return 0
+    }
+  }
+  for { set column [expr { $x1 / $bin }] } { $column <= $x2 / $bin } { incr column } {
+    set key $column,[expr { $y1 / $bin }]
+    if { ![dict exists $bins $key] } {
+      continue
+    }
+    foreach other [dict get $bins $key] {
+      if { $other == $inst } {
+        continue
+      }
+      set other_box [$other getBBox]
+      if { [$other_box xMin] < $x2 && [$other_box xMax] > $x1 && [$other_box yMin] < $y2 && [$other_box yMax] > $y1 } {
+        return 0
+      }
+    }
+  }
+  return 1
+}
 if { !$mend && [info exists eco_slew_size] && $eco_slew_size } {
   set width_limit [expr { [info exists eco_slew_size_width] ? $eco_slew_size_width : 3.0 }]
   set size_ports [expr { [info exists eco_slew_size_ports] ? $eco_slew_size_ports : 1 }]
@@ -335,6 +370,25 @@ if { !$mend && [info exists eco_slew_size] && $eco_slew_size } {
   # A sized net is routed again, so a level may ask for a margin under the
   # limit (eco_slew_size_margin, in ps).
   set size_target [expr { $eco_slew_limit - ([info exists eco_slew_size_margin] ? $eco_slew_size_margin : 0) }]
+  # A level may size a cell only where its larger footprint fits into the
+  # free sites beside it (eco_slew_size_in_place), so that legalization moves
+  # no cell and the change stays within the cell's own row.
+  set size_in_place [expr { [info exists eco_slew_size_in_place] && $eco_slew_size_in_place }]
+  set place_bin 5000
+  set place_bins [dict create]
+  set ::eco_macro_boxes {}
+  if { $size_in_place } {
+    foreach placed [$block getInsts] {
+      if { [[$placed getMaster] isBlock] } {
+        set box [$placed getBBox]
+        lappend ::eco_macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+      set box [$placed getBBox]
+      for { set column [expr { [$box xMin] / $place_bin }] } { $column <= [$box xMax] / $place_bin } { incr column } {
+        dict lappend place_bins $column,[expr { [$box yMin] / $place_bin }] $placed
+      }
+    }
+  }
   set size_clock_nets [dict create]
   foreach net [sta::find_all_clk_nets] {
     dict set size_clock_nets [$net getName] 1
@@ -421,6 +475,9 @@ if { !$mend && [info exists eco_slew_size] && $eco_slew_size } {
     set fixed 0
     set fallback ""
     foreach candidate [lsort -integer -index 0 [lsort -index 1 $candidates]] {
+      if { $size_in_place && ![eco_fits_in_place $inst [lindex $candidate 2] $place_bins $place_bin] } {
+        continue
+      }
       if { ![$inst swapMaster [lindex $candidate 2]] } {
         continue
       }
@@ -446,6 +503,12 @@ if { !$mend && [info exists eco_slew_size] && $eco_slew_size } {
     if { !$fixed && $fallback != "" } {
       $inst swapMaster $fallback
       set fixed 1
+    }
+    if { $fixed && $size_in_place } {
+      set box [$inst getBBox]
+      for { set column [expr { [$box xMin] / $place_bin }] } { $column <= [$box xMax] / $place_bin } { incr column } {
+        dict lappend place_bins $column,[expr { [$box yMin] / $place_bin }] $inst
+      }
     }
     if { $fixed } {
       incr sized
@@ -1615,7 +1678,11 @@ if { !$reroute_all } {
 
 # In the incremental mode the memory grows with the router's threads, so the route runs on 4 at
 # most. Routing every wire again took 13 GB on the front end's 12 threads, as its first route did.
+# A level may set fewer (eco_route_threads).
 set route_threads [expr { min([cpu_count], $::env(NUM_CORES), $reroute_all ? $::env(NUM_CORES) : 4) }]
+if { !$reroute_all && [info exists eco_route_threads] } {
+  set route_threads [expr { min($route_threads, $eco_route_threads) }]
+}
 set_thread_count $route_threads
 utl::info FLW 925 "Detailed routing on $route_threads threads."
 detailed_route {*}$arguments
