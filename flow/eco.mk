@@ -20,14 +20,15 @@ eco_check = $(ROUTE_LOCK) $(call orfs,$(1),FLOW_VARIANT=$(2) run RUN_SCRIPT=$(CU
 	RUN_LOG_NAME_STEM=6_0_eco_check $(3))
 
 # Mending passes after a round: $(1) level, $(2) variant, $(3) settings file
-# in flow/$(1), $(4) further settings of the flow. While the check names a
+# in flow/$(1), $(4) further settings of the flow, $(5) number of passes if
+# not ECO_MENDS. While the check names a
 # routed net in a marker, each pass routes those nets again with every other
 # wire held, and the check runs again. An incremental route ends after its
 # 5th iteration, before the router's stubborn-tile passes, whose memory
 # killed the rounds, so a few markers can stay on the nets that it routed.
 ECO_MENDS = 3
 define eco_mend
-for pass in $$(seq $(ECO_MENDS)); do \
+for pass in $$(seq $(or $(5),$(ECO_MENDS))); do \
 	test -s $(call variant_results,$(1),$(2))/6_0_eco_marked_nets.txt || break; \
 	cp $(call variant_results,$(1),$(2))/6_0_eco_marked_nets.txt $(call variant_results,$(1),$(2))/6_0_eco_mend_$$pass.txt; \
 	$(ROUTE_LOCK) $(call orfs,$(1),FLOW_VARIANT=$(2) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl \
@@ -79,7 +80,8 @@ top-eco:
 # ==== B0 stepping ============================================================
 
 # One B0 round of a routed level: $(1) level, $(2) variant read, $(3) settings
-# file in flow/$(1), $(4) variant written, $(5) further settings of the flow.
+# file in flow/$(1), $(4) variant written, $(5) further settings of the flow,
+# $(6) number of mending passes if not ECO_MENDS.
 # It is the A0 round with the B0 constraints, which the stage reads from
 # LEVEL_SDC and writes into 6_1_fill.sdc. The last round of a level writes the
 # variant b0. Each round fails when the instances touched since A0 exceed the
@@ -91,7 +93,7 @@ $(ROUTE_LOCK) $(call orfs,$(1),FLOW_VARIANT=$(4) run RUN_SCRIPT=$(CURDIR)/flow/l
 	RUN_LOG_NAME_STEM=6_0_eco ECO_SOURCE=$(call variant_results,$(1),$(2))/6_final.odb \
 	ECO_SETTINGS=$(CURDIR)/flow/$(1)/$(3).tcl LEVEL_SDC=$(CURDIR)/sdc/$(1).func.b0.sdc $(5))
 $(call eco_check,$(1),$(4),$(5))
-$(call eco_mend,$(1),$(4),$(3),LEVEL_SDC=$(CURDIR)/sdc/$(1).func.b0.sdc $(5))
+$(call eco_mend,$(1),$(4),$(3),LEVEL_SDC=$(CURDIR)/sdc/$(1).func.b0.sdc $(5),$(6))
 cp $(call variant_results,$(1),$(4))/6_1_fill.sdc $(call variant_results,$(1),$(4))/6_final.sdc
 $(call orfs,$(1),FLOW_VARIANT=$(4) do-6_report do-gds $(5))
 python3 scripts/signoff/touched.py $(1) --start $(call variant_results,$(1),a0)/6_final.odb \
@@ -109,11 +111,13 @@ slice-eco-b0:
 	$(call eco_b0,drp_slice,a0,eco_b0,b0_1)
 	$(call eco_b0,drp_slice,b0_1,eco_b0_2,b0)
 
-# The front end's first round left pins over 110 ps, setup short and markers
+# The front end's first round left pins over 110 ps, hold short and markers
 # on its routed nets; the second repairs them on its routed wires and routes
-# again the nets that the first round's last check named.
+# again the nets that the first round's check named. The first round has no
+# mending pass: on the front end they did not converge and each raised the
+# slew of the nets that it routed again (runs/drp_switch_b0_3.rst).
 switch-eco-b0:
-	$(call eco_b0,drp_switch,a0,eco_b0,b0_1)
+	$(call eco_b0,drp_switch,a0,eco_b0,b0_1,,0)
 	$(call eco_b0,drp_switch,b0_1,eco_b0_2,b0,ECO_CARRY=$(call variant_results,drp_switch,b0_1)/6_0_eco_marked_nets.txt)
 
 # The top's round reads the partitions' B0 views, which their rounds write.

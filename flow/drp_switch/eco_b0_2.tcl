@@ -21,20 +21,24 @@ set eco_buffered_ports scan_out*
 set eco_port_buffer BUFx2_ASAP7_75t_L
 
 # WHAT THE FIRST ROUND LEFT
-# Once its nets were routed, 156 pins on 46 nets stayed over 110 ps and
-# setup was -7.0 ps at SS, hold +0.7 ps at FF (runs/drp_switch_b0_3.rst).
-# Of the 46 nets, 26 were routed by the round, on wires longer than repair's
-# placement estimate; most of the others feed cells that the round sized up
-# or are xbar_row output ports, whose nets the first round's sizing did not
-# read. This round works on the routed wires: the drivers of nets over
-# 100 ps change to SLVT, drivers of nets still over are sized up (output
-# ports too, and no sized cell may push its own inputs over), and repair
-# buffers what is left.
+# Once its nets were routed, 138 pins on 24 nets stayed over 110 ps, setup
+# was +7.0 ps at SS and hold -0.7 ps at FF on one endpoint, and the router's
+# check named 100 markers on routed nets (runs/drp_switch_b0_4.rst). Of the
+# 24 nets, 15 were routed by the round, on wires longer than repair's
+# placement estimate; the others kept their wires and rose with their new
+# neighbours or loads. This round works on the routed wires, as the first
+# did on A0's: the drivers of nets over 100 ps change to SLVT, drivers of
+# nets still over are sized up where the larger cell fits in place, and
+# repair buffers what is left. The first round touched 967 instances of the
+# 1,314 that the budget allows, its 729 SLVT swaps among them, so this round
+# swaps from 100 ps, not 90.
 set eco_slew_vt 1
 set eco_slew_vt_limit 100
 set eco_slew_limit 110
 set eco_slew_size 1
 set eco_slew_size_width 3.0
+set eco_slew_size_margin 10
+set eco_slew_size_in_place 1
 
 # SETUP BY THRESHOLD VOLTAGE
 # Every cell on a path under 5 ps of setup slack changes to SLVT before the
@@ -48,10 +52,7 @@ set eco_setup_margin 5
 set eco_hold_margin 3
 
 # ROUTING
-# The first round's route ended after its 5th iteration with 52 markers,
-# still falling (6,622, 1,112, 1,124, 215, 64, 52), at 27 GB; its three
-# mending passes, which route the named nets again with the others held,
-# went from 75 markers on routed nets to 47 and then 91, and the pins over
-# the limit rose from 156 to 242. This round lets the router run to its
-# 10th iteration.
-set eco_route_end_iter 10
+# As in the first round: the route ends after its 6th iteration, since its
+# 7th, the first stubborn-tile pass, was killed at 49 GB on the front end.
+# The make target gives this round the first round's marked nets too.
+set eco_route_end_iter 6
