@@ -45,3 +45,26 @@ extraction and the B0 constraints at SS, 138 pins on 24 nets stay over
 were routed by the round, on wires longer than repair's estimate, and 9
 kept their wires and rose with new neighbours or loads (four OR5x1 nets
 among them, up to 119.8 ps, whose larger cell did not fit in place).
+
+Second round
+------------
+
+The second round (settings ``eco_b0_2``, variant ``b0_2``) ran on the first
+round's routed database, with the 38 nets that the first round's check
+named carried into its route:
+
+::
+
+    [INFO FLW-1005] 38 nets that the check of the round before named are routed again too.
+    [INFO FLW-0971] base: setup WNS 7.0 ps (slow), hold WNS -0.7 ps (fast), 4.1 ps (slow), 1 hold endpoints and 138 slew pins over, SRAM clock pins at most 0.0 ps
+    [INFO FLW-0979] 3 drivers of nets over the slew limit changed to SLVT.
+    [INFO FLW-1003] 12 drivers of nets over the slew limit sized up, 12 left to repair.
+    [INFO FLW-0975] Instances: 16 added, 12 resized, 3 changed in threshold voltage only, 0 moved, 0 removed, of 34334 without fillers. Wires of 85 nets destroyed.
+    [INFO FLW-0983] Wires of 92 untouched signal nets across changed cells destroyed, to give the router their pins.
+    [INFO FLW-0984] 33473 wires held, 274 of them clock nets and 18275 of them as obstructions near the guides, 818 port pin shapes as obstructions, and 193 nets to route, 0 of them clock nets.
+    [INFO FLW-0972] 35 routing violations after detailed routing.
+    [INFO FLW-0971] after the ECO: setup WNS 6.8 ps (slow), hold WNS 2.9 ps (fast), 11.9 ps (slow), 0 hold endpoints and 38 slew pins over, SRAM clock pins at most 0.0 ps
+    [INFO FLW-0996] 81 of 397 markers of the router's check name a routed net.
+
+Its route took about 19 GB. A mending pass started after it was stopped,
+and the make target now runs a third round in its place.
