@@ -68,3 +68,47 @@ named carried into its route:
 
 Its route took about 19 GB. A mending pass started after it was stopped,
 and the make target now runs a third round in its place.
+
+Third round
+-----------
+
+The third round (settings ``eco_b0_3``, the second's, variant ``b0_3``)
+ran on the second round's routed database with its 38 marked nets::
+
+    [INFO FLW-1003] 3 drivers of nets over the slew limit sized up, 5 left to repair.
+    [INFO FLW-0975] Instances: 3 added, 3 resized, 0 changed in threshold voltage only, 0 moved, 0 removed, of 34350 without fillers. Wires of 50 nets destroyed.
+    [INFO FLW-0984] 33579 wires held, 274 of them clock nets and 11713 of them as obstructions near the guides, 818 port pin shapes as obstructions, and 90 nets to route, 0 of them clock nets.
+    [INFO FLW-0972] 8 routing violations after detailed routing.
+    [INFO FLW-0971] after the ECO: setup WNS 5.5 ps (slow), hold WNS 3.2 ps (fast), 11.9 ps (slow), 0 hold endpoints and 18 slew pins over, SRAM clock pins at most 0.0 ps
+    [INFO FLW-0996] 40 of 351 markers of the router's check name a routed net.
+
+Its markers went 2,440, 745, 616, 135, 40 and 40; the router then started
+its stubborn-tile pass as the 6th iteration, which took it to 44.5 GB with
+nothing else running, and ended with 8. Sign-off's routing, DRC, slack and
+frozen groups passed on it (setup +5.5 ps, hold +1.6 ps, 1,000 instances
+touched of the 1,314 allowed); electrical failed on 18 pins over 110 ps at
+SS on 5 nets, up to 127.5 ps. Three of the five are driven by BUFx12 and
+BUFx12f SLVT cells that switch in 14 to 23 ps and reach two or three loads
+at 115 to 126 ps over a long wire, unchanged since the first round.
+
+Fourth round
+------------
+
+The fourth round (settings ``eco_b0_4``: the second's, and a repeater
+halfway along each net whose driver switches in under half the limit while
+its far loads are over it; variant ``b0_4``)::
+
+    [INFO FLW-1005] 20 nets that the check of the round before named are routed again too.
+    [INFO FLW-1003] 1 drivers of nets over the slew limit sized up, 4 left to repair.
+    [INFO FLW-0980] net8590: driver 15.0 ps, 2 loads up to 126.0 ps, repeater eco_wire_repeater_012557 at (85.87, 9.65).
+    [INFO FLW-0980] u_input/net6457: driver 22.8 ps, 2 loads up to 124.8 ps, repeater u_input/eco_wire_repeater_112558 at (77.92, 17.36).
+    [INFO FLW-0980] g_lane[2].u_lane/net12373: driver 14.1 ps, 2 loads up to 114.6 ps, repeater g_lane[2].u_lane/eco_wire_repeater_212559 at (111.23, 8.91).
+    [INFO FLW-0975] Instances: 4 added, 1 resized, 0 changed in threshold voltage only, 0 moved, 0 removed, of 34353 without fillers. Wires of 26 nets destroyed.
+    [INFO FLW-0984] 33621 wires held, 274 of them clock nets and 10613 of them as obstructions near the guides, 818 port pin shapes as obstructions, and 52 nets to route, 0 of them clock nets.
+    [INFO FLW-0972] 2 routing violations after detailed routing.
+    [INFO FLW-0971] after the ECO: setup WNS 7.0 ps (slow), hold WNS 3.2 ps (fast), 11.9 ps (slow), 0 hold endpoints and 4 slew pins over, SRAM clock pins at most 0.0 ps
+
+Its markers went 1,420, 274, 212, 98, 37 and, in the stubborn-tile pass, 2.
+Four pins on two nets stay over, neither of them routed by the round: an
+OR5x1 net at 120.0 ps and a BUFx2 net at 111.9 ps, whose slew rose with the
+wires routed beside them. The rounds so far touch 998 instances (3.04%).

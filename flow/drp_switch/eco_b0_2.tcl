@@ -1,5 +1,5 @@
 # SECOND B0 ROUND OF THE FRONT END
-# It reads the first round's routed database (b0_1) and writes b0.
+# It reads the first round's routed database (b0_1) and writes b0_2.
 # The B0 constraints come from LEVEL_SDC, which the make target points at
 # sdc/drp_switch.func.b0.sdc.
 
