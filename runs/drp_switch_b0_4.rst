@@ -112,3 +112,50 @@ Its markers went 1,420, 274, 212, 98, 37 and, in the stubborn-tile pass, 2.
 Four pins on two nets stay over, neither of them routed by the round: an
 OR5x1 net at 120.0 ps and a BUFx2 net at 111.9 ps, whose slew rose with the
 wires routed beside them. The rounds so far touch 998 instances (3.04%).
+
+Fifth round and B0 sign-off
+---------------------------
+
+The fifth round (settings ``eco_b0_5``, the fourth's, variant ``b0``)::
+
+    [INFO FLW-1003] 2 drivers of nets over the slew limit sized up, 0 left to repair.
+    [INFO FLW-0975] Instances: 0 added, 2 resized, 1 changed in threshold voltage only, 0 moved, 0 removed, of 34357 without fillers. Wires of 27 nets destroyed.
+    [INFO FLW-0984] 33632 wires held, 274 of them clock nets and 8174 of them as obstructions near the guides, 818 port pin shapes as obstructions, and 41 nets to route, 0 of them clock nets.
+    [INFO FLW-0972] 1 routing violations after detailed routing.
+    [INFO FLW-0971] after the ECO: setup WNS 7.1 ps (slow), hold WNS 3.2 ps (fast), 11.9 ps (slow), 0 hold endpoints and 0 slew pins over, SRAM clock pins at most 0.0 ps
+
+``touched.py`` counts 1,000 of 32,870 instances touched (3.04%) over the five
+rounds, with the 8 macros, both supply nets and all 274 clock nets
+unchanged.
+
+Sign-off of the B0 database (``signoff run signoff/drp_switch_b0.toml
+--record``, with the scripts of ``87d41c2``, in the partitions' build folder,
+where ``lock`` has no lock folder to compare and is N/A)::
+
+    SIGNOFF PASS drp_switch_b0: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+Its figures: setup +7.1 ps at SS, hold +0.9 ps at FF, no pin over 110 ps
+at any corner, 1,006 instances touched by its own count (a resized cell
+that moved counts twice), routing, DRC and LVS passing, power 83.8 mW
+(estimate). The project's own checks pass on it (``--revision b0``): clock
+slew 64.5 ps at worst, SLVT 20.2%, hold buffers 5.63% of the cell area,
+utilization 45.5%, 24 chains of at most 189 flops unbroken, scan shift, and
+24 of 24 scan inputs reaching one SI pin.
+
+Rounds, and what each left
+--------------------------
+
+=====  ==========  =======  =======  ======  ===========  =================
+round  touched     nets     pins     setup   hold at FF   router markers
+       (all)       routed   over     (ps)    (ps)         after the route
+=====  ==========  =======  =======  ======  ===========  =================
+A0     -           -        1,482    +11.1   +1.3         -
+1      967         ~1,000   138      +7.0    -0.7         79
+2      990         193      38       +6.8    +2.9         35
+3      994         90       18       +5.5    +3.2         8
+4      998         52       4        +7.0    +3.2         2
+5      1,000       41       0        +7.1    +3.2         1
+=====  ==========  =======  =======  ======  ===========  =================
+
+The figures are the stage's own timing at SS (setup, pins over) and FF
+(hold), on its own extraction after each route.

@@ -57,3 +57,18 @@ drp_switch,setup_slack_ns,0.011051
 drp_switch,synth_cells,26869
 drp_switch,timed_endpoints,20322
 drp_switch,wire_length_um,291613
+drp_switch_b0,bench_codes_per_cycle,7.153
+drp_switch_b0,bench_latency_cycles,13
+drp_switch_b0,cell_area_um2,4382.53
+drp_switch_b0,core_area_um2,13824.8
+drp_switch_b0,die_area_um2,14499.1
+drp_switch_b0,excepted_endpoints,0
+drp_switch_b0,exceptions,2
+drp_switch_b0,hold_slack_ns,0.000894
+drp_switch_b0,period_ns,0.909
+drp_switch_b0,power_mw,83.8488
+drp_switch_b0,setup_slack_ns,0.007076
+drp_switch_b0,synth_cells,26869
+drp_switch_b0,timed_endpoints,20322
+drp_switch_b0,touched_instances,1006
+drp_switch_b0,wire_length_um,292242
