@@ -150,7 +150,7 @@ round  touched     nets     pins     setup   hold at FF   router markers
        (all)       routed   over     (ps)    (ps)         after the route
 =====  ==========  =======  =======  ======  ===========  =================
 A0     -           -        1,482    +11.1   +1.3         -
-1      967         ~1,000   138      +7.0    -0.7         79
+1      967         1,015    138      +7.0    -0.7         79
 2      990         193      38       +6.8    +2.9         35
 3      994         90       18       +5.5    +3.2         8
 4      998         52       4        +7.0    +3.2         2
