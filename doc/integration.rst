@@ -401,9 +401,9 @@ The floorplan, macros, pins, power grid and clock tree are frozen. The B0 sign-o
 
 State of B0 by level:
 
-- Slice. The round (``make slice-eco-b0``) was run as far as global routing and judged there, on placement estimates for the 533 new and cleared nets (estimates). It touched 286 of 16,466 instances (1.74%), 263 added and 23 resized, and left setup +6.8 ps at SS, hold +1.16 ps at FF and no data pin over 110 ps. Timed flat at FF in the functional mode, hold slack inside each of the four placements differed from the slice alone by -0.01 to +1.64 ps (flat minus alone), with no path below zero. Detailed routing was not run, so no ``b0`` database exists (``runs/drp_slice_b0_1.rst``).
-- Front end. Under the B0 constraints the A0 front end has 1,518 data pins over 110 ps at SS (worst 166.2 ps), hold +1.0 ps and setup +8.5 ps (``runs/drp_slice_b0_1.rst``). No B0 round of the front end has been run.
-- Top. The A0 top of that time passed the checks sdc, exceptions and constrained under the B0 constraints (``runs/drp_slice_b0_1.rst``). No B0 round of the top has been run.
+- Slice. Two rounds (``make slice-eco-b0``) touch 409 instances (2.5%) and keep every clock and supply net. B0 sign-off gives SIGNOFF PASS: setup +7.1 ps at SS, hold +0.6 ps at FF, no data pin over 110 ps (``runs/drp_slice_b0_3.rst``).
+- Front end. Five rounds (``make switch-eco-b0``) touch 1,000 instances (3.04%; sign-off counts 1,006) and keep every clock and supply net. B0 sign-off gives SIGNOFF PASS: setup +7.1 ps, hold +0.9 ps, no data pin over 110 ps, power 83.8 mW (estimate) (``runs/drp_switch_b0_4.rst``).
+- Top. Under the B0 constraints the A0 top has 560 data pins over 110 ps at SS and 5 endpoints short of hold at FF by up to 1.9 ps, behind the scan_in ports and two top registers, with setup +12.5 ps (sign-off's slack and electrical groups). Its B0 round has not finished (``runs/civet_drp_b0_1.rst``), so no B0 views of the top exist.
 
 Open items
 ----------

@@ -23,4 +23,4 @@ at -49.2 ps after its detailed route with the ports in their old places
 (``runs/civet_drp_eco_1.rst``). A base run therefore still needs closing
 rounds; with four of them, as ``make top-eco`` has, the top alone takes about
 five hours on this machine, which with the partitions before it and the
-sign-offs after it is longer than one session. The run was not routed further.
+sign-offs after it adds up to more than eight hours. The run was not routed further.

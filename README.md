@@ -8,7 +8,7 @@ The picture is the top after its fourth closing round (`runs/civet_drp_eco_3.rst
 
 ## Targets and results
 
-Figures that rest on the SRAMs' typical-only views (timing to and from the macros, power, IR drop) are estimates. Each figure names the run that made it. The slice's figures come from the second `make signoff` on a clean checkout of commit `2dfb6d5`, fast-forwarded to `6576dfe` while the partitions built (`runs/make_signoff_2.rst`). The front end's come from its four closing rounds on the routed database of that run, made by its make targets outside `make signoff` at commits `e87ae11` to `b01a047`, and its sign-off at `b01a047` with its recorded figures of the next commit (`runs/drp_switch_eco_5.rst`). The top's come from its four closing rounds on the fifth routed top, made by its make targets outside `make signoff` with the scripts of `b227757` to `4a8e4f4`, and from its sign-off with the scripts of `4a8e4f4` (`runs/civet_drp_eco_2.rst`, `runs/civet_drp_eco_3.rst`). The slice's B0 figures come from its two B0 rounds and B0 sign-off with the scripts of `79f59d4` (`runs/drp_slice_b0_3.rst`). No `make signoff` from a clean checkout has run on the current scripts.
+Figures that rest on the SRAMs' typical-only views (timing to and from the macros, power, IR drop) are estimates. Each figure names the run that made it. The slice's figures come from the second `make signoff` on a clean checkout of commit `2dfb6d5`, fast-forwarded to `6576dfe` while the partitions built (`runs/make_signoff_2.rst`). The front end's come from its four closing rounds on the routed database of that run, made by its make targets outside `make signoff` at commits `e87ae11` to `b01a047`, and its sign-off at `b01a047` with its recorded figures of the next commit (`runs/drp_switch_eco_5.rst`). The top's come from its four closing rounds on the fifth routed top, made by its make targets outside `make signoff` with the scripts of `b227757` to `4a8e4f4`, and from its sign-off with the scripts of `4a8e4f4` (`runs/civet_drp_eco_2.rst`, `runs/civet_drp_eco_3.rst`). The slice's B0 figures come from its two B0 rounds and B0 sign-off with the scripts of `79f59d4` (`runs/drp_slice_b0_3.rst`), the front end's from its five B0 rounds and B0 sign-off with the scripts of `87d41c2` (`runs/drp_switch_b0_4.rst`), each made by its make target outside `make signoff`. No `make signoff` from a clean checkout has run on the current scripts.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -35,10 +35,11 @@ Figures that rest on the SRAMs' typical-only views (timing to and from the macro
 | line and branch coverage | at least 90% | passes at every level | sign-off `coverage` |
 | mutants | 85% of 30, 70% of 20 in control | slice 27 and 19, front end 90% and 90%, top 90% and 85% | sign-off `mutants` |
 | B0 slice: hold uncertainty 10 ps, transition 110 ps, at most 4% touched, setup at least 0 | SIGNOFF PASS against `signoff/drp_slice_b0.toml` | setup +7.1 ps, hold +0.6 ps, no pin over 110 ps, 409 instances touched (2.5%), clock and supply nets unchanged | `drp_slice_b0_3` |
+| B0 front end: the same | SIGNOFF PASS against `signoff/drp_switch_b0.toml` | setup +7.1 ps, hold +0.9 ps, no pin over 110 ps, 1,006 instances touched (3.1%), clock and supply nets unchanged; own checks pass (clock slew 64.5 ps, SLVT 20.2%, hold buffers 5.63%) | `drp_switch_b0_4` |
 
 ## Status
 
-The design is not signed off. The slice and the front end each give SIGNOFF PASS on the current RTL and flow. The top passes every check of its sign-off but the static IR drop, which was run apart and stays pending with a 'tool:' reason, so its verdict is SIGNOFF PARTIAL; no `make signoff` from a clean checkout has run on the current scripts. The RTL was frozen at commit `dd0daaf`, and from then on an RTL change needs a reason from a report, a review or a failing test. One such change followed: the front end's branch for two matches of one queue in one cycle was proved unreachable and removed (design review R9). The outlines are in the plan's Floorplan section (slice 168.588 x 96.660 um, front end 258.174 x 56.160 um, top 427.680 x 285.120 um).
+The design is not signed off. The slice and the front end each give SIGNOFF PASS on the current RTL and flow, for A0 and for B0. The top passes every check of its sign-off but the static IR drop, which was run apart and stays pending with a 'tool:' reason, so its verdict is SIGNOFF PARTIAL; no `make signoff` from a clean checkout has run on the current scripts. The RTL was frozen at commit `dd0daaf`, and from then on an RTL change needs a reason from a report, a review or a failing test. One such change followed: the front end's branch for two matches of one queue in one cycle was proved unreachable and removed (design review R9). The outlines are in the plan's Floorplan section (slice 168.588 x 96.660 um, front end 258.174 x 56.160 um, top 427.680 x 285.120 um).
 
 What is closed:
 
@@ -46,13 +47,14 @@ What is closed:
 - the slice: SIGNOFF PASS in `make_signoff_2`, with its closing round routed incrementally, and its own checks pass;
 - the front end: SIGNOFF PASS after four closing rounds (`runs/drp_switch_eco_5.rst`), with its own clock-slew, targets, scan-shift and scan-input checks passing;
 - the top after four closing rounds (`runs/civet_drp_eco_2.rst`, `runs/civet_drp_eco_3.rst`): the partitions' scan ports moved to the channels' ends, where repeaters can stand on their nets; sign-off (every group but `ir`) passes, among them slack (setup +12.5 ps, hold +3.1 ps), electrical, clocks (port skew), routing, DRC and LVS with the final partitions inside, levels, equivalence, the RTL comparison, the gate-level benches, coverage, mutants and goals; its own clock-slew (74.5 ps), targets (SLVT 4.3%, hold buffers 9.92%), scan-shift (120 chains, 23,741 flops) and flat-timing checks pass;
-- B0 of the slice: its two rounds touch 409 instances and keep its clock and supply nets, and its B0 sign-off gives SIGNOFF PASS (`runs/drp_slice_b0_3.rst`); its own targets, clock-slew, scan-shift and scan-input checks pass on it.
+- B0 of the slice: its two rounds touch 409 instances and keep its clock and supply nets, and its B0 sign-off gives SIGNOFF PASS (`runs/drp_slice_b0_3.rst`); its own targets, clock-slew, scan-shift and scan-input checks pass on it;
+- B0 of the front end: five rounds touch 1,000 instances (3.04% by the project's count, 1,006 by sign-off's) and keep its clock and supply nets; each round after the first repairs what the one before left on its routed wires and routes the nets of its markers again, and the fifth leaves no pin over 110 ps; its B0 sign-off gives SIGNOFF PASS (`runs/drp_switch_b0_4.rst`), and its own targets, clock-slew, scan-shift and scan-input checks pass on it.
 
 What is open, each with its figure in `signoff/pending` where sign-off judges it:
 
 - the top's static IR drop: sign-off still models each partition as one node. Its ir group on the fourth round, run apart, read 14.59% on VDD at 332 mW in its solver, and its post-processing had not ended when the run was stopped; the pending row keeps its 'tool:' reason, and the own check `scripts/signoff/ir_top.tcl`, which spreads each partition's power over its V6 joins, reads 0.63% on VDD and 0.75% on VSS on the fourth round (estimates);
-- `make signoff` from a clean checkout on the current scripts, which was not run; the top's rounds, the slice's B0 rounds and the front end's B0 round ran as the commands that their make targets print, in build folders of their own, with the shared route lock left out or held across folders;
-- the B0 ECO of the front end: its round with SLVT swaps first touches 736 instances (2.2%), and in its own timing leaves 159 pins over 110 ps and setup at -8.9 ps once routed (`runs/drp_switch_b0_2.rst`); a second round on its routed wires was not run. The top's B0 round, the B0 sign-offs of the front end and the top, `make handoff REVISION=b0` and release 1.0 have not run; `make handoff REVISION=a0` wrote the A0 views of every level from the databases above (`runs/civet_drp_eco_3.rst`).
+- `make signoff` from a clean checkout on the current scripts, which was not run. Its steps, at the times that their builds took on this machine, add up to more than eight hours: the front end's base build and four closing rounds (about 2.5 h) come before the top, whose base build and four closing rounds take about 5 h (`runs/civet_drp_grt_3.rst`: the committed base flow still starts the top at -74.8 ps of setup at global route), and the top's sign-off about 1.5 h after them, before the B0 rounds. The top's closing work has to move into its base flow, or the steps have to resume, before one run can finish;
+- the top's B0 round: a first start on the slice's B0 views touched 274 instances and had 421 nets to route, and its incremental route was killed for memory at 22.7 GB beside the front end's (`runs/civet_drp_b0_1.rst`); a second start on both partitions' B0 views has not finished. The B0 sign-off of the top, flat timing of the B0 top, `make handoff REVISION=b0` and release 1.0 have not run; `make handoff REVISION=a0` wrote the A0 views of every level from the databases above (`runs/civet_drp_eco_3.rst`).
 
 Known weaknesses:
 
@@ -63,7 +65,8 @@ Known weaknesses:
 - Repair in an incremental global-routing session stops with GRT-0703 (no route segment at a pin position) on the top's routed databases, with or without any change before it, and the cause was not found; the top's second and third rounds therefore route the whole top again, and its fourth changes only threshold voltages and adds four buffers before the session.
 - The ECO stage's long-hop step buffers every hop over its limit, functional nets that met their limits too; on one path across the top that cost about 20 ps, which the later rounds took back.
 - The ECO stage's own timing takes input ports' budgets from the ideal clock, sign-off from the clock at the port registers, so a hold miss behind an input port shows only in sign-off; the top's fourth round names such pins and gives them a fixed number of buffers.
-- The front end's B0 route, with about 30,000 held wires as obstructions, took 27.7 GB and was killed once for memory beside the top's sign-off.
+- The front end's B0 route, with about 30,000 held wires as obstructions, took 27.7 GB and was killed once for memory beside the top's sign-off. The router's first stubborn-tile pass took one B0 route to 44.5 GB alone on the machine and killed another at 49 GB, so the front end's B0 routes end after their 6th iteration; mending passes on the front end diverged (markers on routed nets 75, 47, 91, 252, with the pins over 110 ps rising from 156 to 262), so its B0 rounds have none, and each next round routes the marked nets again with its own. The top's incremental route grew past 22 GB on 4 threads and on 2.
+- Each ECO round raises the slew of some nets that it does not touch, by a few ps, through the new wires beside them: the front end's B0 needed five rounds for the last nets.
 - The top's clock trunk takes the clock to about 640 ps at SS, and about 390 ps of each path between a partition and a top register lies below the hub, where OCV counts.
 - `scripts/signoff/scan_shift.sh` takes the newest routed netlist that it finds, so with no closing round it judges the routed database before it.
 - Mutants survive in every draw: at the top the top bits of 64-bit counters, the sticky row-wrap flag (2^24 beats in one chunk) and one bit of a hash row; in the slice a high row-index bit, an unread partition field of a window entry and one bit of a hash row; in the front end an input FIFO clock-gate pin, the crossbar code while its valid is low, an arbiter mask bit and two allocator signals stuck at 1.
@@ -88,7 +91,7 @@ The tools the project needs are the installed `signoff` command (the sign-off), 
 | `make model-perf` | the performance model over chunk lengths |
 | `make model-bench` | the testbench's workload run and the performance model on its beats, which must agree within 0.02 codes per cycle |
 | `make formal` | the proof that no queue of the front end is matched twice in one cycle |
-| `make slice-eco-b0`, `make switch-eco-b0`, `make top-eco-b0` | the B0 rounds of a level on its A0 database (two for the slice, `b0_1` then `b0`), each with its check and mending passes and the count of instances touched since A0 |
+| `make slice-eco-b0`, `make switch-eco-b0`, `make top-eco-b0` | the B0 rounds of a level on its A0 database (two for the slice, `b0_1` then `b0`; five for the front end, `b0_1` to `b0_4` then `b0`, without mending passes), each with its check and the count of instances touched since A0 |
 | `make signoff` | every level from a clean checkout to GDS, the sign-off of each level and the project's own checks, as a graph of steps run three at a time (`THREADS` is the machine's share: each partition builds with half of it) |
 
 The documents are in `doc/`: the plan with its floorplan and clocking (`doc/plan.rst`), the interface (`doc/interface.rst`) and the design review (`doc/design_review.rst`). Run records are in `runs/`.
