@@ -16,6 +16,10 @@ handoff_variant_b0_drp_slice := b0
 handoff_variant_b0_drp_switch := b0
 handoff_variant_b0_civet_drp := b0
 
+# Partition views that the top's timing views read in each revision
+handoff_views_a0 := $(TOP_VIEWS)
+handoff_views_b0 := $(BUILD)/views/b0
+
 # A B0 SDC reads the A0 SDC beside it, so both go into a B0 folder.
 handoff_sdc = sdc/$(1).$(3).sdc $(if $(filter a0,$(2)),,sdc/$(1).$(3).$(2).sdc)
 
@@ -26,7 +30,7 @@ define handoff_level
 mkdir -p $(HANDOFF_ROOT)/$(2)/$(1)
 $(foreach corner,slow typical fast,$(call orfs,$(1),FLOW_VARIANT=$(handoff_variant_$(2)_$(1)) \
 	run RUN_SCRIPT=$(CURDIR)/flow/lib/views.tcl RUN_LOG_NAME_STEM=7_handoff_$(2)_$(corner) \
-	VIEW_CORNER=$(corner) VIEW_REVISION=$(2) VIEW_DIR=$(TOP_VIEWS) HANDOFF_DIR=$(HANDOFF_ROOT)/$(2)/$(1)) &&) true
+	VIEW_CORNER=$(corner) VIEW_REVISION=$(2) VIEW_DIR=$(handoff_views_$(2)) HANDOFF_DIR=$(HANDOFF_ROOT)/$(2)/$(1)) &&) true
 cp $(BUILD)/$(1)/results/asap7/$(1)/$(handoff_variant_$(2)_$(1))/6_final.odb \
 	$(BUILD)/$(1)/results/asap7/$(1)/$(handoff_variant_$(2)_$(1))/6_final.gds $(HANDOFF_ROOT)/$(2)/$(1)/
 cp $(call handoff_sdc,$(1),$(2),func) $(call handoff_sdc,$(1),$(2),shift) $(HANDOFF_ROOT)/$(2)/$(1)/

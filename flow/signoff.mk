@@ -27,7 +27,7 @@ PARTITION_THREADS = $(shell echo $$(( $(THREADS) / 2 > 0 ? $(THREADS) / 2 : 1 ))
 CHECK_THREADS = $(shell echo $$(( $(THREADS) / 4 > 0 ? $(THREADS) / 4 : 1 )))
 SIGNOFF_STEPS := signoff-build-drp_slice signoff-build-drp_switch signoff-build-civet_drp \
 	$(foreach level,$(SIGNOFF_LEVELS),signoff-run-$(level) signoff-checks-$(level)) \
-	signoff-flat-timing signoff-fourstate signoff-handoff-a0 signoff-ir-top \
+	signoff-flat-timing signoff-fourstate signoff-handoff-a0 signoff-handoff-b0 signoff-ir-top \
 	$(foreach level,$(SIGNOFF_LEVELS),signoff-build-$(level)-b0 signoff-run-$(level)-b0 signoff-checks-$(level)-b0) \
 	signoff-flat-timing-b0
 
@@ -88,6 +88,8 @@ signoff-fourstate:
 # Hand-off views of every level, once every level is built.
 signoff-handoff-a0: signoff-build-civet_drp
 	$(call signoff_step,handoff-a0,$(MAKE) -j1 --no-print-directory THREADS=$(CHECK_THREADS) handoff REVISION=a0)
+signoff-handoff-b0: signoff-build-civet_drp-b0
+	$(call signoff_step,handoff-b0,$(MAKE) -j1 --no-print-directory THREADS=$(CHECK_THREADS) handoff REVISION=b0)
 
 # ==== B0 stepping in make signoff ============================================
 # Each level's B0 round starts from its A0 build and writes the variant b0.
