@@ -374,7 +374,7 @@ The SDC files source the sign-off command's ``sdc.tcl`` from its installation (`
 What exists today:
 
 - ``make handoff REVISION=a0`` was run on the current A0 databases of every level: the slice's ``a0`` (``runs/make_signoff_2.rst``), the front end's fourth closing round (``runs/drp_switch_eco_5.rst``) and the top's fourth closing round (``runs/civet_drp_eco_3.rst``). They were made by their make targets outside ``make signoff``.
-- The slice has a B0 database that gives SIGNOFF PASS (``runs/drp_slice_b0_3.rst``). The front end's and the top's B0 rounds have not closed, so ``make handoff REVISION=b0`` has not been run.
+- The slice and the front end have B0 databases that give SIGNOFF PASS (``runs/drp_slice_b0_3.rst``, ``runs/drp_switch_b0_4.rst``). ``make handoff REVISION=b0`` wrote both partitions' B0 views and stopped at the top, which has no B0 database yet.
 
 B0
 --

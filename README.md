@@ -54,7 +54,7 @@ What is open, each with its figure in `signoff/pending` where sign-off judges it
 
 - the top's static IR drop: sign-off still models each partition as one node. Its ir group on the fourth round, run apart, read 14.59% on VDD at 332 mW in its solver, and its post-processing had not ended when the run was stopped; the pending row keeps its 'tool:' reason, and the own check `scripts/signoff/ir_top.tcl`, which spreads each partition's power over its V6 joins, reads 0.63% on VDD and 0.75% on VSS on the fourth round (estimates);
 - `make signoff` from a clean checkout on the current scripts, which was not run. Its steps, at the times that their builds took on this machine, add up to more than eight hours: the front end's base build and four closing rounds (about 2.5 h) come before the top, whose base build and four closing rounds take about 5 h (`runs/civet_drp_grt_3.rst`: the committed base flow still starts the top at -74.8 ps of setup at global route), and the top's sign-off about 1.5 h after them, before the B0 rounds. The top's closing work has to move into its base flow, or the steps have to resume, before one run can finish;
-- the top's B0 round: a first start on the slice's B0 views touched 274 instances and had 421 nets to route, and its incremental route was killed for memory at 22.7 GB beside the front end's (`runs/civet_drp_b0_1.rst`); a second start on both partitions' B0 views has not finished. The B0 sign-off of the top, flat timing of the B0 top, `make handoff REVISION=b0` and release 1.0 have not run; `make handoff REVISION=a0` wrote the A0 views of every level from the databases above (`runs/civet_drp_eco_3.rst`).
+- the top's B0 round: a first start on the slice's B0 views touched 274 instances and had 421 nets to route, and its incremental route was killed for memory at 22.7 GB beside the front end's (`runs/civet_drp_b0_1.rst`); a second start on both partitions' B0 views has not finished. The B0 sign-off of the top, flat timing of the B0 top and release 1.0 have not run; `make handoff REVISION=a0` wrote the A0 views of every level from the databases above (`runs/civet_drp_eco_3.rst`), and `make handoff REVISION=b0` wrote the B0 views of both partitions and stopped at the top, which has no B0 database.
 
 Known weaknesses:
 
@@ -85,7 +85,7 @@ The tools the project needs are the installed `signoff` command (the sign-off), 
 | `make slice-eco`, `make switch-eco` | the closing ECO rounds on the routed partition (one for the slice, four for the front end), each with the router's check in a session of its own and up to three mending passes, to the variant `a0` and its GDS |
 | `make slice-views FLOW_VARIANT=a0` | the views of a partition for the top (LEF, Liberty and SPEF per corner, netlist) |
 | `make top-synth`, `make top-gds` | the top on the partitions' views, to its routed database and GDS |
-| `make handoff REVISION=a0` | the hand-off views of every level for chip integration under `build/handoff/a0/`: routed database and GDS, LEF, netlist, Liberty and SPEF per corner (one corner per session) and the SDC of both modes; a step of `make signoff` |
+| `make handoff REVISION=a0` (or `b0`) | the hand-off views of every level for chip integration under `build/handoff/a0/` (or `b0/`): routed database and GDS, LEF, netlist, Liberty and SPEF per corner (one corner per session) and the SDC of both modes; both are steps of `make signoff` |
 | `make top-eco` | the top's four closing ECO rounds (variants `a0_1` to `a0_3`, then `a0`), a step of `make signoff` |
 | `make model` | the reference model self-test and both Murphi models |
 | `make model-perf` | the performance model over chunk lengths |
