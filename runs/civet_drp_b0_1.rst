@@ -27,3 +27,16 @@ Its detailed route was killed for memory at 22.7 GB, still growing, while
 the front end's route held 25 GB; it had been started with the lower
 priority for that case. The round needs the machine to itself, and the
 front end's B0 views.
+
+Second start
+------------
+
+The round ran again on the B0 views of both partitions, with its route on 2
+threads, alone on the machine but for the front end's B0 sign-off and own
+checks. Before its route it read the same figures as the first start
+(setup +8.9 ps, hold -0.9 ps at FF on 1 endpoint, 570 pins over 110 ps), so
+the partitions' B0 changes leave the top's boundary timing as it was. Its
+route held 22.4 GB, ended its first iteration after about 11 minutes with
+1,602 markers, and had not ended its second after 11 more, when it was
+stopped so that the work could land. The settings go back to the stage's 4
+route threads; the round needs the machine to itself.

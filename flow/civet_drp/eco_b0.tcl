@@ -59,6 +59,8 @@ set eco_hold_margin 1
 # ROUTING
 # The first start's incremental route on 4 threads grew past 22.7 GB with 421
 # nets to route, and was killed for memory beside the front end's route
-# (runs/civet_drp_b0_1.rst). The router's memory grows with its threads, so
-# the top's B0 route runs on 2.
-set eco_route_threads 2
+# (runs/civet_drp_b0_1.rst). A second start on 2 threads, alone on the
+# machine, held 22.4 GB as well, and took 11 minutes for its first
+# iteration and more than 11 for its second, so the thread count does not
+# bound the top's route memory; it runs on the stage's 4 and needs the
+# machine to itself.
