@@ -403,7 +403,7 @@ State of B0 by level:
 
 - Slice. Two rounds (``make slice-eco-b0``) touch 409 instances (2.5%) and keep every clock and supply net. B0 sign-off gives SIGNOFF PASS: setup +7.1 ps at SS, hold +0.6 ps at FF, no data pin over 110 ps (``runs/drp_slice_b0_3.rst``).
 - Front end. Five rounds (``make switch-eco-b0``) touch 1,000 instances (3.04%; sign-off counts 1,006) and keep every clock and supply net. B0 sign-off gives SIGNOFF PASS: setup +7.1 ps, hold +0.9 ps, no data pin over 110 ps, power 83.8 mW (estimate) (``runs/drp_switch_b0_4.rst``).
-- Top. Under the B0 constraints the A0 top has 560 data pins over 110 ps at SS and 5 endpoints short of hold at FF by up to 1.9 ps, behind the scan_in ports and two top registers, with setup +12.5 ps (sign-off's slack and electrical groups). Its B0 round has not finished (``runs/civet_drp_b0_1.rst``), so no B0 views of the top exist.
+- Top. Under the B0 constraints the A0 top has 560 data pins over 110 ps at SS and 5 endpoints short of hold at FF by up to 1.9 ps, behind the scan_in ports and two top registers, with setup +12.5 ps (sign-off's slack and electrical groups). Its B0 round has been started twice and stopped in its route both times (``runs/civet_drp_b0_1.rst``), so no B0 views of the top exist.
 
 Open items
 ----------

@@ -54,7 +54,7 @@ What is open, each with its figure in `signoff/pending` where sign-off judges it
 
 - the top's static IR drop: sign-off still models each partition as one node. Its ir group on the fourth round, run apart, read 14.59% on VDD at 332 mW in its solver, and its post-processing had not ended when the run was stopped; the pending row keeps its 'tool:' reason, and the own check `scripts/signoff/ir_top.tcl`, which spreads each partition's power over its V6 joins, reads 0.63% on VDD and 0.75% on VSS on the fourth round (estimates);
 - `make signoff` from a clean checkout on the current scripts, which was not run. Its steps, at the times that their builds took on this machine, add up to more than eight hours: the front end's base build and four closing rounds (about 2.5 h) come before the top, whose base build and four closing rounds take about 5 h (`runs/civet_drp_grt_3.rst`: the committed base flow still starts the top at -74.8 ps of setup at global route), and the top's sign-off about 1.5 h after them, before the B0 rounds. The top's closing work has to move into its base flow, or the steps have to resume, before one run can finish;
-- the top's B0 round: a first start on the slice's B0 views touched 274 instances and had 421 nets to route, and its incremental route was killed for memory at 22.7 GB beside the front end's (`runs/civet_drp_b0_1.rst`); a second start on both partitions' B0 views has not finished. The B0 sign-off of the top, flat timing of the B0 top and release 1.0 have not run; `make handoff REVISION=a0` wrote the A0 views of every level from the databases above (`runs/civet_drp_eco_3.rst`), and `make handoff REVISION=b0` wrote the B0 views of both partitions and stopped at the top, which has no B0 database.
+- the top's B0 round: a first start on the slice's B0 views touched 274 instances and had 421 nets to route, and its incremental route was killed for memory at 22.7 GB beside the front end's (`runs/civet_drp_b0_1.rst`); a second start on both partitions' B0 views, alone on the machine with its route on 2 threads, held 22.4 GB as well and was stopped in its second route iteration. The B0 sign-off of the top, flat timing of the B0 top and release 1.0 have not run; `make handoff REVISION=a0` wrote the A0 views of every level from the databases above (`runs/civet_drp_eco_3.rst`), and `make handoff REVISION=b0` wrote the B0 views of both partitions and stopped at the top, which has no B0 database.
 
 Known weaknesses:
 
@@ -65,7 +65,7 @@ Known weaknesses:
 - Repair in an incremental global-routing session stops with GRT-0703 (no route segment at a pin position) on the top's routed databases, with or without any change before it, and the cause was not found; the top's second and third rounds therefore route the whole top again, and its fourth changes only threshold voltages and adds four buffers before the session.
 - The ECO stage's long-hop step buffers every hop over its limit, functional nets that met their limits too; on one path across the top that cost about 20 ps, which the later rounds took back.
 - The ECO stage's own timing takes input ports' budgets from the ideal clock, sign-off from the clock at the port registers, so a hold miss behind an input port shows only in sign-off; the top's fourth round names such pins and gives them a fixed number of buffers.
-- The front end's B0 route, with about 30,000 held wires as obstructions, took 27.7 GB and was killed once for memory beside the top's sign-off. The router's first stubborn-tile pass took one B0 route to 44.5 GB alone on the machine and killed another at 49 GB, so the front end's B0 routes end after their 6th iteration; mending passes on the front end diverged (markers on routed nets 75, 47, 91, 252, with the pins over 110 ps rising from 156 to 262), so its B0 rounds have none, and each next round routes the marked nets again with its own. The top's incremental route grew past 22 GB on 4 threads and on 2.
+- The front end's B0 route, with about 30,000 held wires as obstructions, took 27.7 GB and was killed once for memory beside the top's sign-off. The router's first stubborn-tile pass took one B0 route to 44.5 GB alone on the machine and killed another at 49 GB, so the front end's B0 routes end after their 6th iteration; mending passes on the front end diverged (markers on routed nets 75, 47, 91, 252, with the pins over 110 ps rising from 156 to 262), so its B0 rounds have none, and each next round routes the marked nets again with its own. The top's incremental route grew past 22 GB on 4 threads and on 2, and took about 11 minutes an iteration on 2.
 - Each ECO round raises the slew of some nets that it does not touch, by a few ps, through the new wires beside them: the front end's B0 needed five rounds for the last nets.
 - The top's clock trunk takes the clock to about 640 ps at SS, and about 390 ps of each path between a partition and a top register lies below the hub, where OCV counts.
 - `scripts/signoff/scan_shift.sh` takes the newest routed netlist that it finds, so with no closing round it judges the routed database before it.
