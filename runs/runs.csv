@@ -62,3 +62,6 @@ drp_slice,drp_slice_b0_3,second B0 round (SLVT swaps before the session; increme
 civet_drp,civet_drp_eco_3,third (every wire routed again) and fourth (SLVT swaps; incremental route) closing rounds and sign-off,12.5,0.0,3.1,0,0,5989,2026-12-26,4a8e4f4
 drp_switch,drp_switch_b0_2,B0 round with SLVT swaps first (incremental route; ECO figures; not closed),-8.9,-,1.9,0,46,-,2026-12-26,fa0ef2c
 civet_drp,civet_drp_grt_3,committed base flow to global route in a fresh folder (scan pin plan in the floorplan),-74.8,-469.3,-,0,-,-,2026-12-26,a673db3
+drp_switch,drp_switch_b0_3,B0 first round with drivers sized up (third start; sign-off's slack electrical routing drc groups after its mending passes),-8.6,-,-0.6,0,110,-,2026-12-26,6130431
+drp_switch,drp_switch_b0_4,five B0 rounds (sizing in place; marked nets carried; no mending passes) and B0 sign-off,7.1,0.0,0.9,0,0,4383,2026-12-26,87d41c2
+civet_drp,civet_drp_b0_1,B0 round up to its route (two starts; stopped in the route),8.9,-,-0.9,-,-,-,2026-12-26,77cdc3f
