@@ -34,8 +34,8 @@ Figures that rest on the SRAMs' typical-only views (timing to and from the macro
 | DRC and LVS | no marker beyond a stock block's | pass at every level, the top with the final partitions' layouts inside | sign-off of each level |
 | line and branch coverage | at least 90% | passes at every level | sign-off `coverage` |
 | mutants | 85% of 30, 70% of 20 in control | slice 27 and 19, front end 90% and 90%, top 90% and 85% | sign-off `mutants` |
-| B0 slice: hold uncertainty 10 ps, transition 110 ps, at most 4% touched, setup at least 0 | SIGNOFF PASS against `signoff/drp_slice_b0.toml` | setup +7.1 ps, hold +0.6 ps, no pin over 110 ps, 409 instances touched (2.5%), clock and supply nets unchanged | `drp_slice_b0_3` |
-| B0 front end: the same | SIGNOFF PASS against `signoff/drp_switch_b0.toml` | setup +7.1 ps, hold +0.9 ps, no pin over 110 ps, 1,006 instances touched (3.1%), clock and supply nets unchanged; own checks pass (clock slew 64.5 ps, SLVT 20.2%, hold buffers 5.63%) | `drp_switch_b0_4` |
+| B0 slice: hold uncertainty 10 ps, transition 110 ps, at most 4% touched, setup at least 0 | SIGNOFF PASS against `signoff/drp_slice_b0.toml` | setup +7.1 ps (estimate), hold +0.6 ps, no pin over 110 ps, 409 instances touched (2.5%), clock and supply nets unchanged | `drp_slice_b0_3` |
+| B0 front end: the same | SIGNOFF PASS against `signoff/drp_switch_b0.toml` | setup +7.1 ps (estimate), hold +0.9 ps, no pin over 110 ps, 1,006 instances touched (3.1%), clock and supply nets unchanged; own checks pass (clock slew 64.5 ps, SLVT 20.2%, hold buffers 5.63%) | `drp_switch_b0_4` |
 
 ## Status
 
