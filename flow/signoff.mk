@@ -8,11 +8,36 @@ SIGNOFF_SUMMARY := $(CHECK_BUILD)/summary.txt
 # One step of make signoff: $(1) name, $(2) command. The step always
 # succeeds, so that every later step still runs, and its verdict goes to the
 # summary with the last line of its log.
+#
+# RESUMING
+# A session can end in the middle of make signoff, and the build folder
+# outlives it. Each step that completes therefore leaves a stamp in
+# $(CHECK_BUILD)/stamps: the key of its inputs and its summary line. The key
+# (scripts/signoff_key.sh) hashes the content of every tracked file outside
+# runs/, doc/ and the README, THREADS, and the versions of OpenROAD, Yosys
+# and signoff, so a clean checkout of the same content has the same key. A later make signoff
+# takes a step that passed under the same key from its stamp, marked
+# "(resumed)" in the summary, and does not run it again, unless a step that
+# it depends on ran in this make signoff. A step that failed, or whose
+# stamp is missing, runs. SIGNOFF_FRESH=1 runs every step.
+SIGNOFF_KEY = $(shell scripts/signoff_key.sh $(THREADS))
+SIGNOFF_STAMPS := $(CHECK_BUILD)/stamps
+SIGNOFF_RAN := $(CHECK_BUILD)/ran
 define signoff_step
-@mkdir -p $(CHECK_LOGS)
-@echo "$(1): $(CHECK_LOGS)/$(1).log"
-@if ( $(2) ) > $(CHECK_LOGS)/$(1).log 2>&1; then verdict=PASS; else verdict=FAIL; fi; \
-	printf '%-24s %s  %s\n' "$(1)" $$verdict "$$(tail -n 1 $(CHECK_LOGS)/$(1).log)" >> $(SIGNOFF_SUMMARY)
+@mkdir -p $(CHECK_LOGS) $(SIGNOFF_STAMPS) $(SIGNOFF_RAN)
+@key=$(SIGNOFF_KEY); stamp=$(SIGNOFF_STAMPS)/$(1); resume=$(if $(SIGNOFF_FRESH),no,yes); \
+	for step in $^; do test ! -e $(SIGNOFF_RAN)/$$step || resume=no; done; \
+	test -f $$stamp && test "$$(sed -n 1p $$stamp)" = "$$key" && \
+		sed -n 2p $$stamp | awk '$$2 == "PASS" { found = 1 } END { exit !found }' || resume=no; \
+	if [ $$resume = yes ]; then \
+		echo "$(1): resumed from $$stamp"; \
+		printf '%s (resumed)\n' "$$(sed -n 2p $$stamp)" >> $(SIGNOFF_SUMMARY); \
+	else \
+		echo "$(1): $(CHECK_LOGS)/$(1).log"; touch $(SIGNOFF_RAN)/$@; rm -f $$stamp; \
+		if ( $(2) ) > $(CHECK_LOGS)/$(1).log 2>&1; then verdict=PASS; else verdict=FAIL; fi; \
+		line="$$(printf '%-24s %s  %s' "$(1)" $$verdict "$$(tail -n 1 $(CHECK_LOGS)/$(1).log)")"; \
+		echo "$$line" >> $(SIGNOFF_SUMMARY); printf '%s\n%s\n' "$$key" "$$line" > $$stamp; \
+	fi
 
 endef
 
@@ -35,6 +60,8 @@ SIGNOFF_STEPS := signoff-build-drp_slice signoff-build-drp_switch signoff-build-
 signoff:
 	@mkdir -p $(CHECK_BUILD)
 	@: > $(SIGNOFF_SUMMARY)
+	@rm -rf $(SIGNOFF_RAN)
+	@echo "make signoff: key $(SIGNOFF_KEY)"
 	@$(MAKE) --no-print-directory -j3 $(SIGNOFF_STEPS)
 	@echo "==== make signoff ===="
 	@sort -s -k1,1 $(SIGNOFF_SUMMARY)

@@ -27,6 +27,8 @@ STAGES = [
         ("early civet_drp", "make early-top"),
         ("four-state", "bash scripts/fourstate.sh"),
         ("reference model", "python3 model/drp_ref.py --selftest"),
+        ("signoff resume", "bash scripts/signoff_resume_test.sh && "
+         "! bash scripts/signoff_resume_test.sh tests/cases/signoff_step_stale_resume.mk"),
         ("top outline", "python3 scripts/check_top_outline.py && "
          "! python3 scripts/check_top_outline.py --outline tests/cases/top_outline_narrow.tcl"),
     ],
