@@ -15,17 +15,21 @@ SIGNOFF_SUMMARY := $(CHECK_BUILD)/summary.txt
 # $(CHECK_BUILD)/stamps: the key of its inputs and its summary line. The key
 # (scripts/signoff_key.sh) hashes the content of every tracked file outside
 # runs/, doc/ and the README, THREADS, and the versions of OpenROAD, Yosys
-# and signoff, so a clean checkout of the same content has the same key. A later make signoff
+# and signoff, so a clean checkout of the same content has the same key. A
+# partition's steps leave the other levels' files out of their key. A later make signoff
 # takes a step that passed under the same key from its stamp, marked
 # "(resumed)" in the summary, and does not run it again, unless a step that
 # it depends on ran in this make signoff. A step that failed, or whose
 # stamp is missing, runs. SIGNOFF_FRESH=1 runs every step.
-SIGNOFF_KEY = $(shell scripts/signoff_key.sh $(THREADS))
+SIGNOFF_KEY = $(shell scripts/signoff_key.sh $(THREADS) $(1))
+# The level of a step, from its name; steps of the top and of the whole design have none.
+signoff_level = $(firstword $(foreach level,drp_slice drp_switch,$(if $(findstring $(level),$(1)),$(level))))
 SIGNOFF_STAMPS := $(CHECK_BUILD)/stamps
 SIGNOFF_RAN := $(CHECK_BUILD)/ran
 define signoff_step
 @mkdir -p $(CHECK_LOGS) $(SIGNOFF_STAMPS) $(SIGNOFF_RAN)
-@key=$(SIGNOFF_KEY); stamp=$(SIGNOFF_STAMPS)/$(1); resume=$(if $(SIGNOFF_FRESH),no,yes); \
+@key=$(call SIGNOFF_KEY,$(call signoff_level,$(1))); stamp=$(SIGNOFF_STAMPS)/$(1); resume=$(if $(SIGNOFF_FRESH),no,yes); \
+	test -n "$$key" || resume=no; \
 	for step in $^; do test ! -e $(SIGNOFF_RAN)/$$step || resume=no; done; \
 	test -f $$stamp && test "$$(sed -n 1p $$stamp)" = "$$key" && \
 		sed -n 2p $$stamp | awk '$$2 == "PASS" { found = 1 } END { exit !found }' || resume=no; \
@@ -50,7 +54,7 @@ endef
 # a quarter.
 PARTITION_THREADS = $(shell echo $$(( $(THREADS) / 2 > 0 ? $(THREADS) / 2 : 1 )))
 CHECK_THREADS = $(shell echo $$(( $(THREADS) / 4 > 0 ? $(THREADS) / 4 : 1 )))
-SIGNOFF_STEPS := signoff-build-drp_slice signoff-build-drp_switch signoff-build-civet_drp \
+SIGNOFF_STEPS := $(foreach level,$(SIGNOFF_LEVELS),signoff-build-$(level) signoff-close-$(level)) \
 	$(foreach level,$(SIGNOFF_LEVELS),signoff-run-$(level) signoff-checks-$(level)) \
 	signoff-flat-timing signoff-fourstate signoff-handoff-a0 signoff-handoff-b0 signoff-ir-top \
 	$(foreach level,$(SIGNOFF_LEVELS),signoff-build-$(level)-b0 signoff-run-$(level)-b0 signoff-checks-$(level)-b0) \
@@ -61,26 +65,34 @@ signoff:
 	@mkdir -p $(CHECK_BUILD)
 	@: > $(SIGNOFF_SUMMARY)
 	@rm -rf $(SIGNOFF_RAN)
-	@echo "make signoff: key $(SIGNOFF_KEY)"
+	@echo "make signoff: keys $(call SIGNOFF_KEY,drp_slice) $(call SIGNOFF_KEY,drp_switch) $(call SIGNOFF_KEY)"
 	@$(MAKE) --no-print-directory -j3 $(SIGNOFF_STEPS)
 	@echo "==== make signoff ===="
 	@sort -s -k1,1 $(SIGNOFF_SUMMARY)
 	@! awk '$$2 == "FAIL"' $(SIGNOFF_SUMMARY) | grep -q .
 
+# Each level builds in two steps, so that a make signoff that stops loses
+# less: its base flow to GDS, then its closing rounds and views.
 signoff-build-drp_slice:
 	$(call signoff_step,build-drp_slice,$(MAKE) -j1 --no-print-directory THREADS=$(PARTITION_THREADS) \
-		slice-clean slice-gds slice-eco && \
+		slice-clean slice-gds)
+signoff-close-drp_slice: signoff-build-drp_slice
+	$(call signoff_step,close-drp_slice,$(MAKE) -j1 --no-print-directory THREADS=$(PARTITION_THREADS) slice-eco && \
 		$(MAKE) -j1 --no-print-directory THREADS=$(PARTITION_THREADS) slice-views FLOW_VARIANT=a0)
 signoff-build-drp_switch:
 	$(call signoff_step,build-drp_switch,$(MAKE) -j1 --no-print-directory THREADS=$(PARTITION_THREADS) \
-		switch-clean switch-gds switch-eco && \
+		switch-clean switch-gds)
+signoff-close-drp_switch: signoff-build-drp_switch
+	$(call signoff_step,close-drp_switch,$(MAKE) -j1 --no-print-directory THREADS=$(PARTITION_THREADS) switch-eco && \
 		$(MAKE) -j1 --no-print-directory THREADS=$(PARTITION_THREADS) switch-views FLOW_VARIANT=a0)
-signoff-build-civet_drp: signoff-build-drp_slice signoff-build-drp_switch
-	$(call signoff_step,build-civet_drp,$(MAKE) -j1 --no-print-directory top-clean top-synth top-gds top-eco)
+signoff-build-civet_drp: signoff-close-drp_slice signoff-close-drp_switch
+	$(call signoff_step,build-civet_drp,$(MAKE) -j1 --no-print-directory top-clean top-synth top-gds)
+signoff-close-civet_drp: signoff-build-civet_drp
+	$(call signoff_step,close-civet_drp,$(MAKE) -j1 --no-print-directory top-eco)
 
-signoff-run-drp_slice signoff-checks-drp_slice: signoff-build-drp_slice
-signoff-run-drp_switch signoff-checks-drp_switch: signoff-build-drp_switch
-signoff-run-civet_drp signoff-checks-civet_drp signoff-flat-timing: signoff-build-civet_drp
+signoff-run-drp_slice signoff-checks-drp_slice: signoff-close-drp_slice
+signoff-run-drp_switch signoff-checks-drp_switch: signoff-close-drp_switch
+signoff-run-civet_drp signoff-checks-civet_drp signoff-flat-timing: signoff-close-civet_drp
 
 signoff-run-drp_slice signoff-run-drp_switch:
 	$(call signoff_step,$(patsubst signoff-run-%,signoff-%,$@),\
@@ -113,7 +125,7 @@ signoff-fourstate:
 	$(call signoff_step,fourstate,bash scripts/fourstate.sh)
 
 # Hand-off views of every level, once every level is built.
-signoff-handoff-a0: signoff-build-civet_drp
+signoff-handoff-a0: signoff-close-civet_drp
 	$(call signoff_step,handoff-a0,$(MAKE) -j1 --no-print-directory THREADS=$(CHECK_THREADS) handoff REVISION=a0)
 signoff-handoff-b0: signoff-build-civet_drp-b0
 	$(call signoff_step,handoff-b0,$(MAKE) -j1 --no-print-directory THREADS=$(CHECK_THREADS) handoff REVISION=b0)
@@ -131,9 +143,9 @@ B0_ROUND_civet_drp := top-eco-b0
 # ECO rounds and the top's detailed route share one lock (flow/eco.mk). The slice's B0 round waits
 # for the front end's A0 rounds, so that it does not delay them, and runs while the top is placed;
 # the front end's B0 round waits for the top's build.
-signoff-build-drp_slice-b0: signoff-build-drp_slice signoff-build-drp_switch
-signoff-build-drp_switch-b0: signoff-build-drp_switch signoff-build-civet_drp
-signoff-build-civet_drp-b0: signoff-build-civet_drp signoff-build-drp_slice-b0 signoff-build-drp_switch-b0
+signoff-build-drp_slice-b0: signoff-close-drp_slice signoff-close-drp_switch
+signoff-build-drp_switch-b0: signoff-close-drp_switch signoff-close-civet_drp
+signoff-build-civet_drp-b0: signoff-close-civet_drp signoff-build-drp_slice-b0 signoff-build-drp_switch-b0
 
 signoff-build-drp_slice-b0 signoff-build-drp_switch-b0:
 	$(call signoff_step,$(patsubst signoff-%,%,$@),\

@@ -2,17 +2,29 @@
 # Key of the inputs of make signoff (flow/signoff.mk, RESUMING): a hash of
 # the content of every tracked file outside runs/, doc/ and the README, of
 # the thread count (runs repeat exactly only at a fixed one), and of the
-# versions of OpenROAD, Yosys and signoff.
-# Usage: scripts/signoff_key.sh THREADS
+# versions of OpenROAD, Yosys and signoff. A partition's key leaves out the
+# flow, constraints and sign-off files of the other levels, so that work on
+# the top does not make the partitions build again.
+# Usage: scripts/signoff_key.sh THREADS [drp_slice|drp_switch]
 # Where no checkout can be read (no git, a tracked file missing), the key is
 # one that no stamp has, so that every step runs.
 set -o pipefail
 cd "$(dirname "$0")/.." || exit 1
-threads=${1:?usage: signoff_key.sh THREADS}
-if ! files=$(git ls-files -z -- . ':!runs' ':!doc' ':!README.md' 2>/dev/null | xargs -0 -r sha256sum 2>/dev/null) \
+threads=${1:?usage: signoff_key.sh THREADS [LEVEL]}
+level=${2:-}
+excluded=(':!runs' ':!doc' ':!README.md')
+case $level in
+  '') ;;
+  drp_slice|drp_switch)
+    for other in drp_slice drp_switch civet_drp; do
+      [ "$other" = "$level" ] || excluded+=(":!flow/$other" ":!sdc/$other.*" ":!signoff/$other*")
+    done ;;
+  *) echo "signoff_key.sh: no level $level" >&2; exit 1 ;;
+esac
+if ! files=$(git ls-files -z -- . "${excluded[@]}" 2>/dev/null | xargs -0 -r sha256sum 2>/dev/null) \
     || [ -z "$files" ]; then
   echo "unkeyed-$(date +%s%N)-$$"
   exit 0
 fi
-{ echo "$files"; echo "threads $threads"; openroad -version; yosys -V; signoff --version; } 2>&1 \
+{ echo "$files"; echo "threads $threads level $level"; openroad -version; yosys -V; signoff --version; } 2>&1 \
   | sha256sum | cut -c1-16

@@ -48,16 +48,23 @@ case_run "SIGNOFF_FRESH runs both" "a b" SIGNOFF_KEY=k3 SIGNOFF_FRESH=1
 # copy without git gets a key that no stamp has.
 clone="$build/clone"
 git clone -q . "$clone" && cp scripts/signoff_key.sh "$clone/scripts/"
-key_of() { (cd "$clone" && scripts/signoff_key.sh "$1"); }
+key_of() { (cd "$clone" && scripts/signoff_key.sh $1); }
 first=$(key_of 4)
 touch "$clone/Makefile"
 [ "$(key_of 4)" = "$first" ] || { echo "FAIL key: a new date changed the key"; failures=$((failures + 1)); }
 [ "$(key_of 8)" != "$first" ] || { echo "FAIL key: THREADS is not in the key"; failures=$((failures + 1)); }
+slice_key=$(key_of "4 drp_slice")
+echo "# changed" >> "$clone/flow/civet_drp/config.mk"
+[ "$(key_of "4 drp_slice")" = "$slice_key" ] || { echo "FAIL key: the top's flow changed the slice's key"; failures=$((failures + 1)); }
+[ "$(key_of 4)" != "$first" ] || { echo "FAIL key: the top's flow kept the top's key"; failures=$((failures + 1)); }
+echo "# changed" >> "$clone/flow/lib/eco.tcl"
+[ "$(key_of "4 drp_slice")" != "$slice_key" ] || { echo "FAIL key: the shared flow kept the slice's key"; failures=$((failures + 1)); }
 echo "# changed" >> "$clone/Makefile"
 [ "$(key_of 4)" != "$first" ] || { echo "FAIL key: a changed file kept the key"; failures=$((failures + 1)); }
+[ -z "$(key_of "4 no_such_level" 2>/dev/null)" ] || { echo "FAIL key: an unknown level got a key"; failures=$((failures + 1)); }
 rm -rf "$clone/.git"
 case $(key_of 4) in
-  unkeyed-*) echo "ok   key: content, THREADS, and no checkout" ;;
+  unkeyed-*) echo "ok   key: content, THREADS, levels, and no checkout" ;;
   *) echo "FAIL key: a copy without git got a content key"; failures=$((failures + 1)) ;;
 esac
 
