@@ -538,6 +538,27 @@ repair_design_helper
 detailed_placement
 estimate_parasitics -placement
 
+# LONG HOPS ROUND THE PARTITIONS
+# Legalization leaves repair's buffers at the partitions' edges, so a hop
+# between two of them can run round a whole partition. The committed flow's
+# global route read setup at -74.8 ps on such a hop: scan_in[10] to a record
+# lane's flop, whose buffer at (300.7, 5.1) um, south of the south-east
+# slice, drove one at (252.2, 104.2) um in the south channel through 572 ps
+# of slew (runs/civet_drp_grt_3.rst). The top's second closing round put
+# repeaters on such hops of the routed top; here they go in before timing
+# repair, with the same settings: hops of over 90 um get BUFx6f repeaters
+# at most 45 um apart. At global route this took the worst setup slack from
+# -74.8 to -55.3 ps, now on s_axis_tvalid to the sequencer's state across
+# the top, and the total from -469 to -1,102 ps (runs/civet_drp_grt_4.rst).
+source $::env(FLOW_LIB)/hops.tcl
+if { [hop_repeat BUFx6f_ASAP7_75t_L 90 45 2.16 hop] > 0 } {
+  detailed_placement
+  estimate_parasitics -placement
+  repair_design_helper
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 # SETUP AND HOLD REPAIR
 repair_timing_helper -setup
 
