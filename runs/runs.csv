@@ -65,3 +65,4 @@ civet_drp,civet_drp_grt_3,committed base flow to global route in a fresh folder 
 drp_switch,drp_switch_b0_3,B0 first round with drivers sized up (third start; sign-off's slack electrical routing drc groups after its mending passes),-8.6,-,-0.6,0,110,-,2026-12-26,6130431
 drp_switch,drp_switch_b0_4,five B0 rounds (sizing in place; marked nets carried; no mending passes) and B0 sign-off,7.1,0.0,0.9,0,0,4383,2026-12-26,87d41c2
 civet_drp,civet_drp_b0_1,B0 round up to its route (two starts; stopped in the route),8.9,-,-0.9,-,-,-,2026-12-26,77cdc3f
+civet_drp,civet_drp_grt_4,base flow with long-hop repeaters in the clock stage to global route,-55.3,-1101.9,-,0,-,-,2026-12-27,befdee8
