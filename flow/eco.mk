@@ -124,6 +124,13 @@ switch-eco-b0:
 	$(call eco_b0,drp_switch,b0_4,eco_b0_5,b0,ECO_CARRY=$(call variant_results,drp_switch,b0_4)/6_0_eco_marked_nets.txt,0)
 
 # The top's round reads the partitions' B0 views, which their rounds write.
+# The top's first round left 26 pins over 110 ps, one endpoint short of hold
+# behind an input port and one short against a clock leaf
+# (runs/civet_drp_b0_2.rst); the second repairs them on the first's routed
+# wires and routes the first's marked nets again.
+TOP_B0_VIEWS = VIEW_DIR=$(BUILD)/views/b0 \
+	ADDITIONAL_GDS='$(call variant_results,drp_slice,b0)/6_final.gds $(call variant_results,drp_switch,b0)/6_final.gds'
 top-eco-b0:
-	$(call eco_b0,civet_drp,a0,eco_b0,b0,VIEW_DIR=$(BUILD)/views/b0 \
-		ADDITIONAL_GDS='$(call variant_results,drp_slice,b0)/6_final.gds $(call variant_results,drp_switch,b0)/6_final.gds')
+	$(call eco_b0,civet_drp,a0,eco_b0,b0_1,$(TOP_B0_VIEWS))
+	$(call eco_b0,civet_drp,b0_1,eco_b0_2,b0,$(TOP_B0_VIEWS) \
+		ECO_CARRY=$(call variant_results,civet_drp,b0_1)/6_0_eco_marked_nets.txt)
