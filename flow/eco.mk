@@ -50,7 +50,7 @@ cp $(call variant_results,$(1),$(2))/6_1_fill.sdc $(call variant_results,$(1),$(
 $(call orfs,$(1),FLOW_VARIANT=$(2) do-6_report do-gds)
 endef
 
-.PHONY: slice-eco switch-eco top-eco
+.PHONY: slice-eco switch-eco
 slice-eco:
 	$(call eco,drp_slice,a0,base,eco)
 
@@ -64,18 +64,6 @@ switch-eco:
 	$(call eco,drp_switch,a0_2,a0_1,eco_2)
 	$(call eco,drp_switch,a0_3,a0_2,eco_3)
 	$(call eco,drp_switch,a0,a0_3,eco_4)
-
-# The top's closing rounds, on the views of the partitions' final rounds. The
-# first repairs setup, slew and hold and routes every wire again; the second
-# moves the partitions' scan ports to the channels' ends, buffers long hops
-# along the rows and routes every wire again; the third repairs what the
-# second left and routes every wire again too; the fourth changes the cells of
-# the paths that the third left short to SLVT and routes nothing again.
-top-eco:
-	$(call eco,civet_drp,a0_1,base,eco)
-	$(call eco,civet_drp,a0_2,a0_1,eco_2)
-	$(call eco,civet_drp,a0_3,a0_2,eco_3)
-	$(call eco,civet_drp,a0,a0_3,eco_4)
 
 # ==== B0 stepping ============================================================
 
@@ -103,7 +91,7 @@ endef
 # The slice's round starts from its signed-off A0 database. Its detailed
 # route needs the incremental mode of the ECO stage, which keeps every
 # untouched wire.
-.PHONY: slice-eco-b0 switch-eco-b0 top-eco-b0
+.PHONY: slice-eco-b0 switch-eco-b0
 # The slice's first round left 57 pins over 110 ps and hold at -0.3 ps once
 # its nets were routed; the second repairs them on the routed wires of the
 # first.
@@ -124,13 +112,3 @@ switch-eco-b0:
 	$(call eco_b0,drp_switch,b0_4,eco_b0_5,b0,ECO_CARRY=$(call variant_results,drp_switch,b0_4)/6_0_eco_marked_nets.txt,0)
 
 # The top's round reads the partitions' B0 views, which their rounds write.
-# The top's first round left 26 pins over 110 ps, one endpoint short of hold
-# behind an input port and one short against a clock leaf
-# (runs/civet_drp_b0_2.rst); the second repairs them on the first's routed
-# wires and routes the first's marked nets again.
-TOP_B0_VIEWS = VIEW_DIR=$(BUILD)/views/b0 \
-	ADDITIONAL_GDS='$(call variant_results,drp_slice,b0)/6_final.gds $(call variant_results,drp_switch,b0)/6_final.gds'
-top-eco-b0:
-	$(call eco_b0,civet_drp,a0,eco_b0,b0_1,$(TOP_B0_VIEWS))
-	$(call eco_b0,civet_drp,b0_1,eco_b0_2,b0,$(TOP_B0_VIEWS) \
-		ECO_CARRY=$(call variant_results,civet_drp,b0_1)/6_0_eco_marked_nets.txt)

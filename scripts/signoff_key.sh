@@ -3,8 +3,10 @@
 # the content of every tracked file outside runs/, doc/ and the README, of
 # the thread count (runs repeat exactly only at a fixed one), and of the
 # versions of OpenROAD, Yosys and signoff. A partition's key leaves out the
-# flow, constraints and sign-off files of the other levels, so that work on
-# the top does not make the partitions build again.
+# flow, constraints and sign-off files of the other levels, and the step
+# graph and hand-off (flow/signoff.mk, flow/handoff.mk), so that work on the
+# top does not make the partitions build again; a change to a partition's
+# own step in those two files needs SIGNOFF_FRESH=1.
 # Usage: scripts/signoff_key.sh THREADS [drp_slice|drp_switch]
 # Where no checkout can be read (no git, a tracked file missing), the key is
 # one that no stamp has, so that every step runs.
@@ -18,7 +20,8 @@ case $level in
   drp_slice|drp_switch)
     for other in drp_slice drp_switch civet_drp; do
       [ "$other" = "$level" ] || excluded+=(":!flow/$other" ":!sdc/$other.*" ":!signoff/$other*")
-    done ;;
+    done
+    excluded+=(':!flow/signoff.mk' ':!flow/handoff.mk') ;;
   *) echo "signoff_key.sh: no level $level" >&2; exit 1 ;;
 esac
 if ! files=$(git ls-files -z -- . "${excluded[@]}" 2>/dev/null | xargs -0 -r sha256sum 2>/dev/null) \

@@ -50,3 +50,31 @@ top-route:
 	$(call orfs,civet_drp,route VIEW_DIR=$(TOP_VIEWS))
 top-gds:
 	$(ROUTE_LOCK) $(call orfs,civet_drp,finish VIEW_DIR=$(TOP_VIEWS))
+
+# ==== closing rounds of the top ==============================================
+# The macros eco and eco_b0 are those of flow/eco.mk.
+
+.PHONY: top-eco top-eco-b0
+# The top's closing rounds, on the views of the partitions' final rounds. The
+# first repairs setup, slew and hold and routes every wire again; the second
+# moves the partitions' scan ports to the channels' ends, buffers long hops
+# along the rows and routes every wire again; the third repairs what the
+# second left and routes every wire again too; the fourth changes the cells of
+# the paths that the third left short to SLVT and routes nothing again.
+top-eco:
+	$(call eco,civet_drp,a0_1,base,eco)
+	$(call eco,civet_drp,a0_2,a0_1,eco_2)
+	$(call eco,civet_drp,a0_3,a0_2,eco_3)
+	$(call eco,civet_drp,a0,a0_3,eco_4)
+
+# The top's first round left 26 pins over 110 ps, one endpoint short of hold
+# behind an input port and one short against a clock leaf
+# (runs/civet_drp_b0_2.rst); the second repairs them on the first's routed
+# wires and routes the first's marked nets again.
+TOP_B0_VIEWS = VIEW_DIR=$(BUILD)/views/b0 \
+	ADDITIONAL_GDS='$(call variant_results,drp_slice,b0)/6_final.gds $(call variant_results,drp_switch,b0)/6_final.gds'
+top-eco-b0:
+	$(call eco_b0,civet_drp,a0,eco_b0,b0_1,$(TOP_B0_VIEWS))
+	$(call eco_b0,civet_drp,b0_1,eco_b0_2,b0,$(TOP_B0_VIEWS) \
+		ECO_CARRY=$(call variant_results,civet_drp,b0_1)/6_0_eco_marked_nets.txt)
+

@@ -91,7 +91,7 @@ The tools the project needs are the installed `signoff` command (the sign-off), 
 | `make model-perf` | the performance model over chunk lengths |
 | `make model-bench` | the testbench's workload run and the performance model on its beats, which must agree within 0.02 codes per cycle |
 | `make formal` | the proof that no queue of the front end is matched twice in one cycle |
-| `make slice-eco-b0`, `make switch-eco-b0`, `make top-eco-b0` | the B0 rounds of a level on its A0 database (two for the slice, `b0_1` then `b0`; five for the front end, `b0_1` to `b0_4` then `b0`, without mending passes), each with its check and the count of instances touched since A0 |
-| `make signoff` | every level from a clean checkout to GDS, the sign-off of each level and the project's own checks, as a graph of steps run three at a time (`THREADS` is the machine's share: each partition builds with half of it) |
+| `make slice-eco-b0`, `make switch-eco-b0`, `make top-eco-b0` | the B0 rounds of a level on its A0 database (two for the slice, `b0_1` then `b0`; five for the front end, `b0_1` to `b0_4` then `b0`, without mending passes; two for the top, `b0_1` then `b0`), each with its check and the count of instances touched since A0 |
+| `make signoff` | every level from a clean checkout to GDS, the sign-off of each level and the project's own checks, as a graph of steps run three at a time (`THREADS` is the machine's share: each partition builds with half of it); each level builds in two steps, its base flow and then its closing rounds with its views. Each step that completes leaves a stamp under `build/checks/stamps` with the key of its inputs (`scripts/signoff_key.sh`: the content of the tracked files, `THREADS` and the tool versions; a partition's key leaves out the other levels' files), and a later `make signoff` takes a step that passed under the same key from its stamp, marked "(resumed)", unless a step that it depends on ran again; `SIGNOFF_FRESH=1` runs every step |
 
 The documents are in `doc/`: the plan with its floorplan and clocking (`doc/plan.rst`), the interface (`doc/interface.rst`) and the design review (`doc/design_review.rst`). Run records are in `runs/`.
