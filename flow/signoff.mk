@@ -16,6 +16,7 @@ SIGNOFF_SUMMARY := $(CHECK_BUILD)/summary.txt
 # (scripts/signoff_key.sh) hashes the content of every tracked file outside
 # runs/, doc/ and the README, THREADS, and the versions of OpenROAD, Yosys
 # and signoff, so a clean checkout of the same content has the same key. A
+# build step's key leaves out the benches, tests and checks. A
 # partition's steps leave the other levels' files out of their key, and the
 # step graph and hand-off themselves (flow/signoff.mk, flow/handoff.mk): a
 # change to a partition's own step there needs SIGNOFF_FRESH=1. A later make signoff
@@ -23,14 +24,15 @@ SIGNOFF_SUMMARY := $(CHECK_BUILD)/summary.txt
 # "(resumed)" in the summary, and does not run it again, unless a step that
 # it depends on ran in this make signoff. A step that failed, or whose
 # stamp is missing, runs. SIGNOFF_FRESH=1 runs every step.
-SIGNOFF_KEY = $(shell scripts/signoff_key.sh $(THREADS) $(1))
-# The level of a step, from its name; steps of the top and of the whole design have none.
+SIGNOFF_KEY = $(shell scripts/signoff_key.sh $(THREADS) '$(1)' $(2))
+# The level of a step, from its name; steps of the top and of the whole design have none. Build
+# steps (build-*, close-*) have keys of their own kind.
 signoff_level = $(firstword $(foreach level,drp_slice drp_switch,$(if $(findstring $(level),$(1)),$(level))))
 SIGNOFF_STAMPS := $(CHECK_BUILD)/stamps
 SIGNOFF_RAN := $(CHECK_BUILD)/ran
 define signoff_step
 @mkdir -p $(CHECK_LOGS) $(SIGNOFF_STAMPS) $(SIGNOFF_RAN)
-@key=$(call SIGNOFF_KEY,$(call signoff_level,$(1))); stamp=$(SIGNOFF_STAMPS)/$(1); resume=$(if $(SIGNOFF_FRESH),no,yes); \
+@key=$(call SIGNOFF_KEY,$(call signoff_level,$(1)),$(if $(filter build-% close-%,$(1)),build,check)); stamp=$(SIGNOFF_STAMPS)/$(1); resume=$(if $(SIGNOFF_FRESH),no,yes); \
 	test -n "$$key" || resume=no; \
 	for step in $^; do test ! -e $(SIGNOFF_RAN)/$$step || resume=no; done; \
 	test -f $$stamp && test "$$(sed -n 1p $$stamp)" = "$$key" && \

@@ -7,14 +7,27 @@
 # graph and hand-off (flow/signoff.mk, flow/handoff.mk), so that work on the
 # top does not make the partitions build again; a change to a partition's
 # own step in those two files needs SIGNOFF_FRESH=1.
-# Usage: scripts/signoff_key.sh THREADS [drp_slice|drp_switch]
+# A build step's key (KIND build) leaves out what only judges a database: the
+# benches, tests, models, proofs, sign-off configurations and the own checks
+# but the count of touched instances, which the B0 rounds run.
+# Usage: scripts/signoff_key.sh THREADS [drp_slice|drp_switch|''] [build|check]
 # Where no checkout can be read (no git, a tracked file missing), the key is
 # one that no stamp has, so that every step runs.
 set -o pipefail
 cd "$(dirname "$0")/.." || exit 1
 threads=${1:?usage: signoff_key.sh THREADS [LEVEL]}
 level=${2:-}
+kind=${3:-check}
 excluded=(':!runs' ':!doc' ':!README.md')
+included=()
+case $kind in
+  check) ;;
+  build)
+    excluded+=(':!tb' ':!tests' ':!model' ':!formal' ':!designs' ':!signoff' ':!.ci' ':!scripts/signoff'
+      ':!scripts/ci.py' ':!scripts/signoff_resume_test.sh')
+    included+=(scripts/signoff/touched.py) ;;
+  *) echo "signoff_key.sh: no kind $kind" >&2; exit 1 ;;
+esac
 case $level in
   '') ;;
   drp_slice|drp_switch)
@@ -24,10 +37,11 @@ case $level in
     excluded+=(':!flow/signoff.mk' ':!flow/handoff.mk') ;;
   *) echo "signoff_key.sh: no level $level" >&2; exit 1 ;;
 esac
-if ! files=$(git ls-files -z -- . "${excluded[@]}" 2>/dev/null | xargs -0 -r sha256sum 2>/dev/null) \
+if ! files=$({ git ls-files -z -- . "${excluded[@]}" && { [ ${#included[@]} -eq 0 ] || git ls-files -z -- "${included[@]}"; }; } 2>/dev/null \
+    | xargs -0 -r sha256sum 2>/dev/null) \
     || [ -z "$files" ]; then
   echo "unkeyed-$(date +%s%N)-$$"
   exit 0
 fi
-{ echo "$files"; echo "threads $threads level $level"; openroad -version; yosys -V; signoff --version; } 2>&1 \
+{ echo "$files"; echo "threads $threads level $level kind $kind"; openroad -version; yosys -V; signoff --version; } 2>&1 \
   | sha256sum | cut -c1-16

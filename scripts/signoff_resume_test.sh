@@ -57,7 +57,12 @@ slice_key=$(key_of "4 drp_slice")
 echo "# changed" >> "$clone/flow/civet_drp/config.mk"
 [ "$(key_of "4 drp_slice")" = "$slice_key" ] || { echo "FAIL key: the top's flow changed the slice's key"; failures=$((failures + 1)); }
 [ "$(key_of 4)" != "$first" ] || { echo "FAIL key: the top's flow kept the top's key"; failures=$((failures + 1)); }
+build_key=$(key_of "4 drp_slice build")
+echo "// changed" >> "$clone/tb/civet_drp_tb.sv"
+[ "$(key_of "4 drp_slice build")" = "$build_key" ] || { echo "FAIL key: a bench changed a build key"; failures=$((failures + 1)); }
+[ "$(key_of "4 drp_slice")" != "$slice_key" ] || { echo "FAIL key: a bench kept the slice's check key"; failures=$((failures + 1)); }
 echo "# changed" >> "$clone/flow/lib/eco.tcl"
+[ "$(key_of "4 drp_slice build")" != "$build_key" ] || { echo "FAIL key: the shared flow kept a build key"; failures=$((failures + 1)); }
 [ "$(key_of "4 drp_slice")" != "$slice_key" ] || { echo "FAIL key: the shared flow kept the slice's key"; failures=$((failures + 1)); }
 echo "# changed" >> "$clone/Makefile"
 [ "$(key_of 4)" != "$first" ] || { echo "FAIL key: a changed file kept the key"; failures=$((failures + 1)); }
