@@ -64,3 +64,10 @@ set eco_hold_margin 1
 # iteration and more than 11 for its second, so the thread count does not
 # bound the top's route memory; it runs on the stage's 4 and needs the
 # machine to itself.
+# A third start, alone on the machine on 4 threads, routed its 421 nets in
+# 18 minutes: 20 markers after the 4th iteration and 16 after the 5th, the
+# first stubborn-tile pass, which took the router from 23 to 47.8 GB, the
+# machine's whole memory (runs/civet_drp_b0_2.rst). The route therefore
+# ends after its 4th iteration, as the second round's does (12.8 GB), and the
+# mending passes take the markers that stay.
+set eco_route_end_iter 4
