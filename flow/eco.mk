@@ -67,6 +67,18 @@ switch-eco:
 
 # ==== B0 stepping ============================================================
 
+# B0's change to the RTL's own checks (eco/b0_checkers.patch), applied to a
+# copy of rtl/ in build/eco, which the B0 sign-off configurations read
+# (designs/*_b0.json). The A0 RTL stays as it is. The checks, which no
+# synthesis reads, armed on any cycle of reset, and a gate-level run of the B0
+# top from a random start tripped the slice's credit check three cycles in,
+# on reset cycles that the top's synchronizer gave from its own random state.
+.PHONY: eco-rtl
+eco-rtl:
+	rm -rf $(BUILD)/eco/rtl && mkdir -p $(BUILD)/eco && cp -r rtl $(BUILD)/eco/
+	patch -s -p1 -d $(BUILD)/eco < eco/b0_checkers.patch
+
+
 # One B0 round of a routed level: $(1) level, $(2) variant read, $(3) settings
 # file in flow/$(1), $(4) variant written, $(5) further settings of the flow,
 # $(6) number of mending passes if not ECO_MENDS.

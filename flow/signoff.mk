@@ -172,11 +172,12 @@ signoff-run-drp_switch-b0 signoff-checks-drp_switch-b0: signoff-build-drp_switch
 signoff-run-civet_drp-b0 signoff-checks-civet_drp-b0 signoff-flat-timing-b0: signoff-build-civet_drp-b0
 
 signoff-run-drp_slice-b0 signoff-run-drp_switch-b0:
-	$(call signoff_step,$(patsubst signoff-run-%,signoff-%,$@),\
+	$(call signoff_step,$(patsubst signoff-run-%,signoff-%,$@),$(MAKE) --no-print-directory eco-rtl && \
 		signoff run signoff/$(patsubst signoff-run-%-b0,%,$@)_b0.toml \
 		--out build/signoff/$(patsubst signoff-run-%-b0,%,$@)_b0 -j $(CHECK_THREADS))
 signoff-run-civet_drp-b0:
-	$(call signoff_step,signoff-civet_drp-b0,signoff run signoff/civet_drp_b0.toml --only $(TOP_SIGNOFF_GROUPS) \
+	$(call signoff_step,signoff-civet_drp-b0,$(MAKE) --no-print-directory eco-rtl && \
+		signoff run signoff/civet_drp_b0.toml --only $(TOP_SIGNOFF_GROUPS) \
 		--out build/signoff/civet_drp_b0 -j $(THREADS))
 
 # B0 own checks of a level: $(1) level, $(2) threads

@@ -1,5 +1,5 @@
 include = "signoff/drp_slice.limits.toml"
-design = "designs/drp_slice.json"
+design = "designs/drp_slice_b0.json"
 patience = 3
 
 # The B0 round writes the variant b0. A run with -D variant=a0 judges the A0

@@ -1,5 +1,5 @@
 include = "signoff/drp_switch.limits.toml"
-design = "designs/drp_switch.json"
+design = "designs/drp_switch_b0.json"
 patience = 3
 
 # The B0 rounds write the variant b0. A run with -D variant=a0 judges the A0
