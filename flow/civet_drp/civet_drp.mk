@@ -70,11 +70,14 @@ top-eco:
 # The top's first round left 26 pins over 110 ps, one endpoint short of hold
 # behind an input port and one short against a clock leaf
 # (runs/civet_drp_b0_2.rst); the second repairs them on the first's routed
-# wires and routes the first's marked nets again.
+# wires and routes the first's marked nets again; the third buffers the hold
+# of eight lane inputs that flat timing of the second read under 1 ps.
 TOP_B0_VIEWS = VIEW_DIR=$(BUILD)/views/b0 \
 	ADDITIONAL_GDS='$(call variant_results,drp_slice,b0)/6_final.gds $(call variant_results,drp_switch,b0)/6_final.gds'
 top-eco-b0:
 	$(call eco_b0,civet_drp,a0,eco_b0,b0_1,$(TOP_B0_VIEWS))
-	$(call eco_b0,civet_drp,b0_1,eco_b0_2,b0,$(TOP_B0_VIEWS) \
+	$(call eco_b0,civet_drp,b0_1,eco_b0_2,b0_2,$(TOP_B0_VIEWS) \
 		ECO_CARRY=$(call variant_results,civet_drp,b0_1)/6_0_eco_marked_nets.txt)
+	$(call eco_b0,civet_drp,b0_2,eco_b0_3,b0,$(TOP_B0_VIEWS) \
+		ECO_CARRY=$(call variant_results,civet_drp,b0_2)/6_0_eco_marked_nets.txt)
 
