@@ -29,7 +29,7 @@ RESERVED_EVERY = 3
 CHAIN_LIMIT = 300
 
 PHYSICAL_ONLY = re.compile(r"^(TAPCELL|FILLER|DECAP)")
-HOLD_NAME = re.compile(r"(^|/)(hold\d+|eco_hold_\d+)$")
+HOLD_NAME = re.compile(r"(^|/)(hold\d+|eco_hold_\d+|eco_hold_b0_\d+_\d+)$")
 DELAY_CELL = re.compile(r"^HB\d")
 REPEATER = re.compile(r"^(BUF|HB|INV|CKINV)")
 FLOP = re.compile(r"^(DFF|SDF|ASYNC_DFF)")
@@ -83,7 +83,7 @@ def check_vt(report, block):
 
 # Hold repair names its buffers holdN, whatever master it picks, and the ECO
 # stage names the hold buffers that it adds where repair left an endpoint
-# short eco_hold_N. Delay cells
+# short eco_hold_N, and the top's B0 edits name theirs eco_hold_b0_R_N. Delay cells
 # (HB*) are counted too, under any name, because nothing else inserts them.
 def check_hold_buffers(report, block):
     dbu = block.getDbUnitsPerMicron()
