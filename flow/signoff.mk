@@ -102,13 +102,15 @@ signoff-run-drp_slice signoff-run-drp_switch:
 	$(call signoff_step,$(patsubst signoff-run-%,signoff-%,$@),\
 		signoff run signoff/$(patsubst signoff-run-%,%,$@).toml \
 		--out build/signoff/$(patsubst signoff-run-%,%,$@) -j $(CHECK_THREADS))
+comma := ,
 # The top's sign-off runs every group but ir. Its ir group models each
 # partition as one node and its post-processing ran for over an hour without
 # a verdict on the top's closing rounds (signoff/pending, 'tool:'); the own
 # check of signoff-ir-top stands in for it.
-TOP_SIGNOFF_GROUPS := lock,design,bench,coverage,mutants,gatesim,size,equiv,rtl,structure,crossings,frozen,\
-	placement,macros,grid,routing,antenna,power,drc,lvs,corners,parasitics,slack,clocks,electrical,sdc,constrained,\
-	exceptions,rebuilt,levels,goals,faults,record
+# The list is built from words, since a continued line would put spaces into it.
+TOP_SIGNOFF_GROUPS := $(subst $(eval) ,$(comma),lock design bench coverage mutants gatesim size equiv rtl structure \
+	crossings frozen placement macros grid routing antenna power drc lvs corners parasitics slack clocks electrical \
+	sdc constrained exceptions rebuilt levels goals faults record)
 signoff-run-civet_drp:
 	$(call signoff_step,signoff-civet_drp,signoff run signoff/civet_drp.toml --only $(TOP_SIGNOFF_GROUPS) \
 		--out build/signoff/civet_drp -j $(THREADS))
