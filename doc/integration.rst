@@ -374,7 +374,8 @@ The SDC files source the sign-off command's ``sdc.tcl`` from its installation (`
 What exists today:
 
 - ``make handoff REVISION=a0`` was run on the current A0 databases of every level: the slice's ``a0`` (``runs/make_signoff_2.rst``), the front end's fourth closing round (``runs/drp_switch_eco_5.rst``) and the top's fourth closing round (``runs/civet_drp_eco_3.rst``). They were made by their make targets outside ``make signoff``.
-- The slice and the front end have B0 databases that give SIGNOFF PASS (``runs/drp_slice_b0_3.rst``, ``runs/drp_switch_b0_4.rst``). ``make handoff REVISION=b0`` wrote both partitions' B0 views and stopped at the top, which has no B0 database yet.
+- The partitions' B0 databases give SIGNOFF PASS against their B0 configurations, and the top's passes every group of its B0 configuration but ``ir`` (``runs/drp_slice_b0_3.rst``, ``runs/drp_switch_b0_4.rst``, ``runs/civet_drp_b0_2.rst``). ``make handoff REVISION=b0`` wrote the B0 views of every level from them. They were made by their make targets outside ``make signoff``.
+- ``make signoff`` does not rebuild these databases yet: on a clean checkout its front end's second closing round stopped on GRT-0703 (``runs/make_signoff_3.rst``), and the top's base flow has changed since its A0 database was made.
 
 B0
 --
@@ -403,7 +404,8 @@ State of B0 by level:
 
 - Slice. Two rounds (``make slice-eco-b0``) touch 409 instances (2.5%) and keep every clock and supply net. B0 sign-off gives SIGNOFF PASS: setup +7.1 ps at SS, hold +0.6 ps at FF, no data pin over 110 ps (``runs/drp_slice_b0_3.rst``).
 - Front end. Five rounds (``make switch-eco-b0``) touch 1,000 instances (3.04%; sign-off counts 1,006) and keep every clock and supply net. B0 sign-off gives SIGNOFF PASS: setup +7.1 ps, hold +0.9 ps, no data pin over 110 ps, power 83.8 mW (estimate) (``runs/drp_switch_b0_4.rst``).
-- Top. Under the B0 constraints the A0 top has 560 data pins over 110 ps at SS and 5 endpoints short of hold at FF by up to 1.9 ps, behind the scan_in ports and two top registers, with setup +12.5 ps (sign-off's slack and electrical groups). Its B0 round has been started twice and stopped in its route both times (``runs/civet_drp_b0_1.rst``), so no B0 views of the top exist.
+- Top. Under the B0 constraints the A0 top has 560 data pins over 110 ps at SS and 5 endpoints short of hold at FF by up to 1.9 ps, behind the scan_in ports and two top registers, with setup +12.5 ps (sign-off's slack and electrical groups). Three rounds (``make top-eco-b0``) touch 293 instances (0.73%) and keep every clock and supply net; the second moves one repair buffer from under a clock leaf's wire and the third buffers eight lane inputs that flat timing read short. B0 sign-off passes every group but ``ir``: setup +9.0 ps at SS (estimate), hold +0.5 ps at FF, no data pin over 110 ps, port skew 33.5 ps, power 332.1 mW (estimate); flat timing with every partition inside reads setup +1.8 ps and hold +1.1 ps, the slice in all four placements (``runs/civet_drp_b0_2.rst``).
+- The B0 sign-off configurations read the RTL through ``designs/*_b0.json``, whose RTL's own checks carry B0's patch (``eco/b0_checkers.patch``, applied by ``make eco-rtl``); the checks are left out of synthesis, so the netlists are the same as with the A0 RTL.
 
 Open items
 ----------
@@ -419,11 +421,11 @@ Open items
      - sign-off's model of each partition as one node; its ir group on the first closing round read 2.28% on VDD without the front end's power and then did not end; its ir group on the fourth closing round read 14.59% on VDD in its solver and did not end; our own check reads 0.63% on VDD and 0.75% on VSS on the fourth closing round (estimates)
      - ``runs/civet_drp_eco_1.rst``, ``runs/civet_drp_route_5.rst``
    * - hand-off views
-     - A0 written by ``make handoff REVISION=a0`` from the databases of the slice's ``a0``, the front end's fourth round and the top's fourth round; B0 not written
-     - ``runs/civet_drp_eco_3.rst``
+     - A0 written by ``make handoff REVISION=a0`` from the databases of the slice's ``a0``, the front end's fourth round and the top's fourth round; B0 written by ``make handoff REVISION=b0`` from every level's B0 database; neither from a ``make signoff``
+     - ``runs/civet_drp_eco_3.rst``, ``runs/civet_drp_b0_2.rst``
    * - B0
-     - the slice's B0 database gives SIGNOFF PASS against its B0 configuration (setup +7.1 ps, hold +0.6 ps, no pin over 110 ps, 409 instances touched, clock and supply nets unchanged); the front end's and the top's B0 rounds have not closed
-     - ``runs/drp_slice_b0_3.rst``
+     - the partitions' B0 databases give SIGNOFF PASS against their B0 configurations and the top's passes every group but ir; a ``make signoff`` does not rebuild them yet, and the top's B0 rounds name instances and pins of its hand-made A0 database
+     - ``runs/civet_drp_b0_2.rst``, ``runs/make_signoff_3.rst``
    * - performance model
      - 7.143 codes per cycle on average over six generator seeds (7.089 to 7.195) against the 7.2 planned. The required 7.0 holds, and the testbench measures 7.153
      - ``runs/perf_model.rst``

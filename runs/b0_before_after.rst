@@ -49,20 +49,29 @@ constraints, in an OpenSTA session of the project's.
 before its first round; setup at FF is the A0 sign-off's, which the B0
 constraints do not change.
 
-civet_drp
----------
+civet_drp (``runs/civet_drp_b0_1.rst``, ``runs/civet_drp_b0_2.rst``)
+----------------------------------------------------------------------
 
 ==================================  ========================  ========================
 figure                              A0, B0 constraints        B0
 ==================================  ========================  ========================
-hold-buffer area                    9.92% (own targets        not built
-                                    check, A0)
-data pins over 110 ps at SS         560, worst 143.9 ps       not built
-instances added, resized, moved     none                      not built
-setup WNS, SS                       +12.5 ps                  not built
-hold WNS, FF                        -1.9 ps, 5 endpoints      not built
+hold-buffer area                    9.92% (own targets        595.7 of 6,001.1 um2,
+                                    check, A0)                9.93% (own targets
+                                                              check)
+data pins over 110 ps at SS         560, worst 143.9 ps       0
+instances added, resized, moved     none                      117, 176, 0: 293 of
+                                                              39,971 (0.73%) (4)
+setup WNS, SS                       +12.5 ps                  +9.0 ps (estimate);
+                                                              flat +1.8 ps
+hold WNS, FF                        -1.9 ps, 5 endpoints      +0.5 ps; flat +1.1 ps
 ==================================  ========================  ========================
 
 The top's A0 figures come from sign-off's slack and electrical groups on
-its fourth closing round with the A0 views of the partitions. Its B0 round
-has not finished (``runs/civet_drp_b0_1.rst``).
+its fourth closing round with the A0 views of the partitions; its B0
+figures from sign-off of its third B0 round with the partitions' B0 views,
+and flat timing from the own check with every partition's B0 netlist and
+parasitics inside, the slice in all four placements.
+
+(4) The project's count (``scripts/signoff/touched.py``) against the A0
+instances without fillers and taps; a cell that changed only its threshold
+voltage counts as resized. Sign-off counts 299.

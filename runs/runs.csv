@@ -66,3 +66,7 @@ drp_switch,drp_switch_b0_3,B0 first round with drivers sized up (third start; si
 drp_switch,drp_switch_b0_4,five B0 rounds (sizing in place; marked nets carried; no mending passes) and B0 sign-off,7.1,0.0,0.9,0,0,4383,2026-12-26,87d41c2
 civet_drp,civet_drp_b0_1,B0 round up to its route (two starts; stopped in the route),8.9,-,-0.9,-,-,-,2026-12-26,77cdc3f
 civet_drp,civet_drp_grt_4,base flow with long-hop repeaters in the clock stage to global route,-55.3,-1101.9,-,0,-,-,2026-12-27,befdee8
+civet_drp,civet_drp_b0_2,three B0 rounds and B0 sign-off (every group but ir; SIGNOFF PARTIAL),9.0,0.0,0.5,0,0,6001.1,2026-12-27,253a840
+drp_slice,civet_drp_b0_2,B0 sign-off again with the B0 checks' patch (SIGNOFF PASS),7.1,0.0,0.6,0,0,-,2026-12-27,18a126e
+drp_switch,civet_drp_b0_2,B0 sign-off again with the B0 checks' patch (SIGNOFF PASS),7.1,0.0,0.9,0,0,-,2026-12-27,18a126e
+all,make_signoff_3,make signoff THREADS=12 on a clean checkout (resuming steps; front end's second closing round stopped on GRT-0703),-,-,-,-,-,-,2026-12-27,18a126e

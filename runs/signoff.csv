@@ -14,6 +14,22 @@ civet_drp,setup_slack_ns,0.012489
 civet_drp,synth_cells,26064
 civet_drp,timed_endpoints,34490
 civet_drp,wire_length_um,329139
+civet_drp_b0,bench_codes_per_cycle,7.153
+civet_drp_b0,bench_latency_cycles,13
+civet_drp_b0,cell_area_um2,6001.1
+civet_drp_b0,core_area_um2,121233
+civet_drp_b0,die_area_um2,121940
+civet_drp_b0,excepted_endpoints,96
+civet_drp_b0,exceptions,7
+civet_drp_b0,hold_slack_ns,0.000524
+civet_drp_b0,max_delays_ns,0.909
+civet_drp_b0,period_ns,0.909
+civet_drp_b0,power_mw,332.106
+civet_drp_b0,setup_slack_ns,0.009013
+civet_drp_b0,synth_cells,26064
+civet_drp_b0,timed_endpoints,34490
+civet_drp_b0,touched_instances,299
+civet_drp_b0,wire_length_um,329246
 drp_slice,bench_codes_per_cycle,7.153
 drp_slice,bench_latency_cycles,13
 drp_slice,cell_area_um2,2584.38

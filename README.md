@@ -8,7 +8,7 @@ The picture is the top after its fourth closing round (`runs/civet_drp_eco_3.rst
 
 ## Targets and results
 
-Figures that rest on the SRAMs' typical-only views (timing to and from the macros, power, IR drop) are estimates. Each figure names the run that made it. The slice's figures come from the second `make signoff` on a clean checkout of commit `2dfb6d5`, fast-forwarded to `6576dfe` while the partitions built (`runs/make_signoff_2.rst`). The front end's come from its four closing rounds on the routed database of that run, made by its make targets outside `make signoff` at commits `e87ae11` to `b01a047`, and its sign-off at `b01a047` with its recorded figures of the next commit (`runs/drp_switch_eco_5.rst`). The top's come from its four closing rounds on the fifth routed top, made by its make targets outside `make signoff` with the scripts of `b227757` to `4a8e4f4`, and from its sign-off with the scripts of `4a8e4f4` (`runs/civet_drp_eco_2.rst`, `runs/civet_drp_eco_3.rst`). The slice's B0 figures come from its two B0 rounds and B0 sign-off with the scripts of `79f59d4` (`runs/drp_slice_b0_3.rst`), the front end's from its five B0 rounds and B0 sign-off with the scripts of `87d41c2` (`runs/drp_switch_b0_4.rst`), each made by its make target outside `make signoff`. No `make signoff` from a clean checkout has run on the current scripts.
+Figures that rest on the SRAMs' typical-only views (timing to and from the macros, power, IR drop) are estimates. Each figure names the run that made it. The slice's figures come from the second `make signoff` on a clean checkout of commit `2dfb6d5`, fast-forwarded to `6576dfe` while the partitions built (`runs/make_signoff_2.rst`). The front end's come from its four closing rounds on the routed database of that run, made by its make targets outside `make signoff` at commits `e87ae11` to `b01a047`, and its sign-off at `b01a047` with its recorded figures of the next commit (`runs/drp_switch_eco_5.rst`). The top's come from its four closing rounds on the fifth routed top, made by its make targets outside `make signoff` with the scripts of `b227757` to `4a8e4f4`, and from its sign-off with the scripts of `4a8e4f4` (`runs/civet_drp_eco_2.rst`, `runs/civet_drp_eco_3.rst`). The slice's B0 figures come from its two B0 rounds and B0 sign-off with the scripts of `79f59d4` (`runs/drp_slice_b0_3.rst`), the front end's from its five B0 rounds and B0 sign-off with the scripts of `87d41c2` (`runs/drp_switch_b0_4.rst`), each made by its make target outside `make signoff`, and both were signed off again with B0's patch of the RTL's checks at `18a126e`. The top's B0 figures come from its three B0 rounds, made by the commands of `make top-eco-b0` outside `make signoff` with the settings of `74ef493` (first round), `2046e6c` and `27061e8`, and from its B0 sign-off and own checks with the scripts of `253a840`, the targets check of `03ffd9c` (`runs/civet_drp_b0_2.rst`). No `make signoff` from a clean checkout has finished (`runs/make_signoff_3.rst`).
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -36,10 +36,11 @@ Figures that rest on the SRAMs' typical-only views (timing to and from the macro
 | mutants | 85% of 30, 70% of 20 in control | slice 27 and 19, front end 90% and 90%, top 90% and 85% | sign-off `mutants` |
 | B0 slice: hold uncertainty 10 ps, transition 110 ps, at most 4% touched, setup at least 0 | SIGNOFF PASS against `signoff/drp_slice_b0.toml` | setup +7.1 ps (estimate), hold +0.6 ps, no pin over 110 ps, 409 instances touched (2.5%), clock and supply nets unchanged | `drp_slice_b0_3` |
 | B0 front end: the same | SIGNOFF PASS against `signoff/drp_switch_b0.toml` | setup +7.1 ps (estimate), hold +0.9 ps, no pin over 110 ps, 1,006 instances touched (3.1%), clock and supply nets unchanged; own checks pass (clock slew 64.5 ps, SLVT 20.2%, hold buffers 5.63%) | `drp_switch_b0_4` |
+| B0 top: the same, the slice in all four placements | every group of `signoff/civet_drp_b0.toml` passes | every group but `ir` passes (SIGNOFF PARTIAL, `ir` pending as at A0): setup +9.0 ps at SS (estimate), hold +0.5 ps at FF, no pin over 110 ps, 299 instances touched by sign-off's count (293, 0.73%, by the project's), clock and supply nets unchanged; flat timing with every partition inside setup +1.8 ps, hold +1.1 ps; clock slew 74.5 ps, SLVT 4.8%, hold buffers 9.93% | `civet_drp_b0_2`; own checks |
 
 ## Status
 
-The design is not signed off. The slice and the front end each give SIGNOFF PASS on the current RTL and flow, for A0 and for B0. The top passes every check of its sign-off but the static IR drop, which was run apart and stays pending with a 'tool:' reason, so its verdict is SIGNOFF PARTIAL; no `make signoff` from a clean checkout has run on the current scripts. The RTL was frozen at commit `dd0daaf`, and from then on an RTL change needs a reason from a report, a review or a failing test. One such change followed: the front end's branch for two matches of one queue in one cycle was proved unreachable and removed (design review R9). The outlines are in the plan's Floorplan section (slice 168.588 x 96.660 um, front end 258.174 x 56.160 um, top 427.680 x 285.120 um).
+The design is not signed off. The slice and the front end give SIGNOFF PASS for A0 and for B0. The top passes every check of its sign-off but the static IR drop for A0 and for B0; that check stays pending with a 'tool:' reason, so both its verdicts are SIGNOFF PARTIAL. These databases were made by their make targets outside `make signoff`. No `make signoff` from a clean checkout has finished: a run on commit `18a126e`, the first whose steps resume, stopped short at the front end's closing rounds (`runs/make_signoff_3.rst`). The RTL was frozen at commit `dd0daaf`, and from then on an RTL change needs a reason from a report, a review or a failing test. One such change followed: the front end's branch for two matches of one queue in one cycle was proved unreachable and removed (design review R9). B0 changes the RTL's own checks, which no synthesis reads, by a patch in `eco/` (see the B0 items below). The outlines are in the plan's Floorplan section (slice 168.588 x 96.660 um, front end 258.174 x 56.160 um, top 427.680 x 285.120 um).
 
 What is closed:
 
@@ -47,21 +48,23 @@ What is closed:
 - the slice: SIGNOFF PASS in `make_signoff_2`, with its closing round routed incrementally, and its own checks pass;
 - the front end: SIGNOFF PASS after four closing rounds (`runs/drp_switch_eco_5.rst`), with its own clock-slew, targets, scan-shift and scan-input checks passing;
 - the top after four closing rounds (`runs/civet_drp_eco_2.rst`, `runs/civet_drp_eco_3.rst`): the partitions' scan ports moved to the channels' ends, where repeaters can stand on their nets; sign-off (every group but `ir`) passes, among them slack (setup +12.5 ps, hold +3.1 ps), electrical, clocks (port skew), routing, DRC and LVS with the final partitions inside, levels, equivalence, the RTL comparison, the gate-level benches, coverage, mutants and goals; its own clock-slew (74.5 ps), targets (SLVT 4.3%, hold buffers 9.92%), scan-shift (120 chains, 23,741 flops) and flat-timing checks pass;
-- B0 of the slice: its two rounds touch 409 instances and keep its clock and supply nets, and its B0 sign-off gives SIGNOFF PASS (`runs/drp_slice_b0_3.rst`); its own targets, clock-slew, scan-shift and scan-input checks pass on it;
-- B0 of the front end: five rounds touch 1,000 instances (3.04% by the project's count, 1,006 by sign-off's) and keep its clock and supply nets; each round after the first repairs what the one before left on its routed wires and routes the nets of its markers again, and the fifth leaves no pin over 110 ps; its B0 sign-off gives SIGNOFF PASS (`runs/drp_switch_b0_4.rst`), and its own targets, clock-slew, scan-shift and scan-input checks pass on it.
+- B0 of the slice: its two rounds touch 409 instances and keep its clock and supply nets, and its B0 sign-off gives SIGNOFF PASS (`runs/drp_slice_b0_3.rst`), again with the B0 checks' patch (`runs/civet_drp_b0_2.rst`); its own targets, clock-slew, scan-shift and scan-input checks pass on it;
+- B0 of the front end: five rounds touch 1,000 instances (3.04% by the project's count, 1,006 by sign-off's) and keep its clock and supply nets; each round after the first repairs what the one before left on its routed wires and routes the nets of its markers again, and the fifth leaves no pin over 110 ps; its B0 sign-off gives SIGNOFF PASS (`runs/drp_switch_b0_4.rst`), again with the B0 checks' patch, and its own targets, clock-slew, scan-shift and scan-input checks pass on it;
+- B0 of the top: three rounds touch 293 instances (0.73%) and keep its clock and supply nets; the second moves a repair buffer of the first from under a clock leaf's wire and the third buffers eight lane inputs that flat timing read short; its B0 sign-off passes every group but `ir` (SIGNOFF PARTIAL, as at A0: setup +9.0 ps, hold +0.5 ps), and its own flat-timing (the slice in all four placements), clock-slew, targets and scan-shift checks pass (`runs/civet_drp_b0_2.rst`); `make handoff REVISION=b0` wrote the B0 views of every level from these databases;
+- `make signoff` resumes: each step that completes leaves a stamp keyed on the content of its inputs, and a later run takes the steps that passed under the same key from their stamps (`flow/signoff.mk`, tested in CI).
 
 What is open, each with its figure in `signoff/pending` where sign-off judges it:
 
-- the top's static IR drop: sign-off still models each partition as one node. Its ir group on the fourth round, run apart, read 14.59% on VDD at 332 mW in its solver, and its post-processing had not ended when the run was stopped; the pending row keeps its 'tool:' reason, and the own check `scripts/signoff/ir_top.tcl`, which spreads each partition's power over its V6 joins, reads 0.63% on VDD and 0.75% on VSS on the fourth round (estimates);
-- `make signoff` from a clean checkout on the current scripts, which was not run. Its steps, at the times that their builds took on this machine, add up to more than eight hours: the front end's base build and four closing rounds (about 2.5 h) come before the top, whose base build and four closing rounds take about 5 h (`runs/civet_drp_grt_3.rst`: the committed base flow still starts the top at -74.8 ps of setup at global route), and the top's sign-off about 1.5 h after them, before the B0 rounds. The top's closing work has to move into its base flow, or the steps have to resume, before one run can finish;
-- the top's B0 round: a first start on the slice's B0 views touched 274 instances and had 421 nets to route, and its incremental route was killed for memory at 22.7 GB beside the front end's (`runs/civet_drp_b0_1.rst`); a second start on both partitions' B0 views, alone on the machine with its route on 2 threads, held 22.4 GB as well and was stopped in its second route iteration. The B0 sign-off of the top, flat timing of the B0 top and release 1.0 have not run; `make handoff REVISION=a0` wrote the A0 views of every level from the databases above (`runs/civet_drp_eco_3.rst`), and `make handoff REVISION=b0` wrote the B0 views of both partitions and stopped at the top, which has no B0 database.
+- the top's static IR drop: sign-off still models each partition as one node. Its ir group on the fourth round, run apart, read 14.59% on VDD at 332 mW in its solver, and its post-processing had not ended when the run was stopped; the pending row keeps its 'tool:' reason, and the own check `scripts/signoff/ir_top.tcl`, which spreads each partition's power over its V6 joins, reads 0.63% on VDD and 0.75% on VSS on the fourth round (estimates). `make signoff` runs the top's sign-off without its `ir` group for that reason, and the own check in its place;
+- `make signoff` from a clean checkout. The run on `18a126e` rebuilt both partitions' base flows as before, and the slice's closing round and A0 sign-off passed; the front end's first closing round ended at -30.6 ps of setup and its second stopped on GRT-0703, so `make` does not rebuild the signed-off front end, and every step after it failed on missing databases (`runs/make_signoff_3.rst`). The front end's closing rounds have to be made again on the current ECO stage. The top's base flow is not the one that made the signed-off A0 top: it places the scan ports by the pin plan and puts repeaters on long hops in its clock stage, and at global route it reads -55.3 ps of setup (`runs/civet_drp_grt_4.rst`), which its four closing rounds have to take; these have run only on the older base. The top's B0 rounds two and three name instances and pins of the hand-made A0 top, and stop (FLW-1006, FLW-1011) on any other, so a rebuilt A0 top needs B0 rounds written for it;
+- release 1.0, which waits for that run.
 
 Known weaknesses:
 
 - An incremental ECO route holds the kept wires near its nets as obstructions, which took the router to 26 GB on the front end and 42 GB on the slice in its stubborn-tile passes; the route therefore ends after its 5th iteration, and mending passes take the markers that stay. On the front end's third round such passes moved the markers from one net to the next without clearing them once the second round's nets were included, and its fourth round routed every wire again. On special nets instead, the held wires cost 8 GB but the router ignored corner spacing, end-of-line and even shorts against them.
 - The check after a round (`flow/lib/eco_check.tcl`) names more markers than sign-off's routing check (67 against 18 on the slice's first B0 round): sign-off leaves out the false markers that a bare router check reports at its tiles' edges, and this check does not.
 - Sign-off's ir solver has nodes on an M7 strap only at its vias and drops a feed point that holds none without a word; the top's feed points therefore stand on the nearest V6 via, up to 2.7 um from the M8 crossing (`scripts/power_sources.py`).
-- Without the chain reorder the top needs 8,153 hold buffers after its fourth closing round (9.92% of its cell area, against the 10% target), which leaves no room for B0's larger hold uncertainty.
+- Without the chain reorder the top needs 8,153 hold buffers after its fourth closing round (9.92% of its cell area, against the 10% target), which leaves little room for B0's larger hold uncertainty: the B0 top has 9.93%.
 - Repair in an incremental global-routing session stops with GRT-0703 (no route segment at a pin position) on the top's routed databases, with or without any change before it, and the cause was not found; the top's second and third rounds therefore route the whole top again, and its fourth changes only threshold voltages and adds four buffers before the session.
 - The ECO stage's long-hop step buffers every hop over its limit, functional nets that met their limits too; on one path across the top that cost about 20 ps, which the later rounds took back.
 - The ECO stage's own timing takes input ports' budgets from the ideal clock, sign-off from the clock at the port registers, so a hold miss behind an input port shows only in sign-off; the top's fourth round names such pins and gives them a fixed number of buffers.
@@ -71,6 +74,10 @@ Known weaknesses:
 - `scripts/signoff/scan_shift.sh` takes the newest routed netlist that it finds, so with no closing round it judges the routed database before it.
 - Mutants survive in every draw: at the top the top bits of 64-bit counters, the sticky row-wrap flag (2^24 beats in one chunk) and one bit of a hash row; in the slice a high row-index bit, an unread partition field of a window entry and one bit of a hash row; in the front end an input FIFO clock-gate pin, the crossbar code while its valid is low, an arbiter mask bit and two allocator signals stuck at 1.
 - The top's scan stitching script repeats part of the partitions' script.
+- A partition's timing view gives each output one clock-to-output arc, its latest, so the ECO stage's own timing and sign-off with the views read hold on paths from a partition's outputs too well: after the top's second B0 round they read about +22 ps at five lane inputs behind `u_slice0` that flat timing read at up to -0.65 ps. Flat timing is the judge there, and the top's third B0 round names those pins.
+- The A0 RTL's own checks (`checks_armed` in the slice, its FIFO and window, and the front end's lanes) arm on any cycle of reset, and the reset synchronizer can give one to three such cycles from its own random start; the A0 databases pass the three random starts of their gate-level runs, but another draw can trip a check before the first full reset. B0 patches the checks (`eco/b0_checkers.patch`) and leaves the A0 RTL as it is.
+- The top's B0 rounds name instances and pins of the hand-made A0 top (the second moves the buffer `wire23752` from under a clock leaf's wire, the third buffers eight named lane inputs), and stop on another A0 top.
+- The top's first B0 round's route reached 47.8 GB, the machine's whole memory, in the router's stubborn-tile pass; the make target's rounds now end their route before it.
 
 ## Using it
 
@@ -91,7 +98,8 @@ The tools the project needs are the installed `signoff` command (the sign-off), 
 | `make model-perf` | the performance model over chunk lengths |
 | `make model-bench` | the testbench's workload run and the performance model on its beats, which must agree within 0.02 codes per cycle |
 | `make formal` | the proof that no queue of the front end is matched twice in one cycle |
-| `make slice-eco-b0`, `make switch-eco-b0`, `make top-eco-b0` | the B0 rounds of a level on its A0 database (two for the slice, `b0_1` then `b0`; five for the front end, `b0_1` to `b0_4` then `b0`, without mending passes; two for the top, `b0_1` then `b0`), each with its check and the count of instances touched since A0 |
+| `make slice-eco-b0`, `make switch-eco-b0`, `make top-eco-b0` | the B0 rounds of a level on its A0 database (two for the slice, `b0_1` then `b0`; five for the front end, `b0_1` to `b0_4` then `b0`, without mending passes; three for the top, `b0_1`, `b0_2` then `b0`), each with its check and the count of instances touched since A0 |
+| `make eco-rtl` | B0's patch of the RTL's own checks (`eco/b0_checkers.patch`) applied to a copy in `build/eco/rtl`, which the B0 sign-off configurations read (`designs/*_b0.json`); a step of `make signoff` before each B0 sign-off |
 | `make signoff` | every level from a clean checkout to GDS, the sign-off of each level and the project's own checks, as a graph of steps run three at a time (`THREADS` is the machine's share: each partition builds with half of it); each level builds in two steps, its base flow and then its closing rounds with its views. Each step that completes leaves a stamp under `build/checks/stamps` with the key of its inputs (`scripts/signoff_key.sh`: the content of the tracked files, `THREADS` and the tool versions; a partition's key leaves out the other levels' files), and a later `make signoff` takes a step that passed under the same key from its stamp, marked "(resumed)", unless a step that it depends on ran again; `SIGNOFF_FRESH=1` runs every step |
 
 The documents are in `doc/`: the plan with its floorplan and clocking (`doc/plan.rst`), the interface (`doc/interface.rst`) and the design review (`doc/design_review.rst`). Run records are in `runs/`.
