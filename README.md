@@ -77,6 +77,7 @@ Known weaknesses:
 - A partition's timing view gives each output one clock-to-output arc, its latest, so the ECO stage's own timing and sign-off with the views read hold on paths from a partition's outputs too well: after the top's second B0 round they read about +22 ps at five lane inputs behind `u_slice0` that flat timing read at up to -0.65 ps. Flat timing is the judge there, and the top's third B0 round names those pins.
 - The A0 RTL's own checks (`checks_armed` in the slice, its FIFO and window, and the front end's lanes) arm on any cycle of reset, and the reset synchronizer can give one to three such cycles from its own random start; the A0 databases pass the three random starts of their gate-level runs, but another draw can trip a check before the first full reset. B0 patches the checks (`eco/b0_checkers.patch`) and leaves the A0 RTL as it is.
 - The top's B0 rounds name instances and pins of the hand-made A0 top (the second moves the buffer `wire23752` from under a clock leaf's wire, the third buffers eight named lane inputs), and stop on another A0 top.
+- The top's second and third B0 edit scripts each carry their own copy of the hold-buffer step, and each round's settings file repeats most of the one before it.
 - The top's first B0 round's route reached 47.8 GB, the machine's whole memory, in the router's stubborn-tile pass; the make target's rounds now end their route before it.
 
 ## Using it
