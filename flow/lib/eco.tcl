@@ -19,17 +19,6 @@ read_db $::env(ECO_SOURCE)
 source $::env(ECO_SETTINGS)
 set block [ord::get_db_block]
 
-# CONSTRAINTS ON THE BUILT TREE
-# As in the clock tree stage, scan_en is left free so that the shift paths
-# get hold repair too, and setup from it is left out of repair.
-set ::clock_tree_built 1
-source $::env(LEVEL_SDC)
-unset_case_analysis [get_ports scan_en]
-set_false_path -setup -from [get_ports scan_en]
-set_propagated_clock [all_clocks]
-source $::env(PLATFORM_DIR)/setRC.tcl
-set_dont_use $::env(DONT_USE_CELLS)
-
 # ROUTING SETTINGS OF THE LEVEL
 source $::env(FASTROUTE_TCL)
 if { [env_var_exists_and_non_empty PRE_GLOBAL_ROUTE_TCL] } {
@@ -49,6 +38,30 @@ proc eco_extract { name odb_file } {
     read_spef -corner $corner $spef
   }
 }
+
+# The round reads the routed wires of its database before its constraints
+# (a mending pass times nothing and reads none).
+if { ![info exists ::env(ECO_MEND)] } {
+  eco_extract 6_0_eco_base $::env(ECO_SOURCE)
+}
+
+# CONSTRAINTS ON THE BUILT TREE
+# The SDC sets the ports' budgets from the register whose clock arrives
+# nearest the mean (at_mean_arrival), and keeps that register. Sourced before
+# the routed wires were read, it picked on the front end's first round's
+# database a register whose clock, once the wires were read, came 44 ps after
+# the one that sign-off picks with them, so the round read every input's hold
+# 44 ps too well and its setup 44 ps too badly. It is therefore sourced once
+# the wires are read, as sign-off does.
+# As in the clock tree stage, scan_en is left free so that the shift paths
+# get hold repair too, and setup from it is left out of repair.
+set ::clock_tree_built 1
+source $::env(LEVEL_SDC)
+unset_case_analysis [get_ports scan_en]
+set_false_path -setup -from [get_ports scan_en]
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
 
 proc eco_leaf_sinks {} {
   set sinks {}
@@ -178,7 +191,6 @@ if { $mend_file != "" } {
 # SRAM CLOCK LEAVES OVER THE LIMIT
 set slow_leaves {}
 if { !$mend } {
-  eco_extract 6_0_eco_base $::env(ECO_SOURCE)
   eco_figures "base"
   foreach { net sink pin } [eco_leaf_sinks] {
     if { [get_property $pin slew_max] > $eco_leaf_slew } {
@@ -582,6 +594,39 @@ if { !$mend && [info exists eco_setup_vt_margin] } {
 # has no setup check gets buffers in front of it, next to its pin, in up to
 # three passes. A level may give these buffers a margin of their own
 # (eco_hold_pin_margin) and limit them to the pins that match eco_hold_pins.
+# A level may instead give a file of pins with the hold slack in ps that
+# another timing read at each (eco_hold_pin_file: lines 'PIN SLACK', as the
+# flat-timing check writes them), where the round's own timing does not see
+# the miss: a partition's timing view gives each output one clock-to-output
+# arc, its latest, so paths from a partition read hold too well at the top.
+# Each pin of the level in the file under the pin margin gets buffers for
+# that slack, once; pins inside the partitions are left out.
+if { [info exists eco_hold_pin_file] } {
+  if { [info exists eco_hold_pins] } {
+    utl::error FLW 1014 "eco_hold_pin_file and eco_hold_pins exclude each other."
+  }
+  set hold_file_pins [dict create]
+  set stream [open $eco_hold_pin_file]
+  foreach line [split [read $stream] \n] {
+    if { [string trim $line] eq "" } {
+      continue
+    }
+    if { ![regexp {^(\S+)\s+(-?[\d.]+)$} [string trim $line] -> pin_name slack] } {
+      utl::error FLW 1015 "$eco_hold_pin_file: unread line '$line'."
+    }
+    set pin [get_pins -quiet $pin_name]
+    if { [llength $pin] != 1 } {
+      continue
+    }
+    set pin_name [get_full_name $pin]
+    if { ![dict exists $hold_file_pins $pin_name] || $slack < [dict get $hold_file_pins $pin_name] } {
+      dict set hold_file_pins $pin_name $slack
+    }
+  }
+  close $stream
+  utl::info FLW 1016 "[dict size $hold_file_pins] pins of the level in $eco_hold_pin_file."
+  set eco_hold_pins [dict keys $hold_file_pins]
+}
 set hold_load_step {
 if { [info exists eco_hold_buffer] } {
   set hold_pin_margin [expr { [info exists eco_hold_pin_margin] ? $eco_hold_pin_margin : $eco_hold_margin }]
@@ -611,7 +656,12 @@ if { [info exists eco_hold_buffer] } {
       foreach pattern $eco_hold_pins {
         foreach pin [get_pins -quiet $pattern] {
           set slack [get_property $pin slack_min]
-          if { [info exists eco_hold_pin_buffers] } {
+          if { [info exists hold_file_pins] } {
+            set slack [dict get $hold_file_pins [get_full_name $pin]]
+            if { $pass == 1 && $slack < $hold_pin_margin } {
+              lappend short [get_full_name $pin] $slack
+            }
+          } elseif { [info exists eco_hold_pin_buffers] } {
             if { $pass == 1 } {
               lappend short [get_full_name $pin] [expr { $hold_pin_margin - $eco_hold_pin_buffers * $eco_hold_step }]
             }
@@ -640,6 +690,9 @@ if { [info exists eco_hold_buffer] } {
       }
       set setup [get_property $pin slack_max]
       if { [string is double -strict $setup] && $setup < 100 } {
+        if { $pass == 1 } {
+          utl::info FLW 1017 [format "%s: hold %.1f ps, setup %.1f ps, no buffer." $pin_name $slack $setup]
+        }
         continue
       }
       set count [expr { int(ceil(($hold_pin_margin - $slack) / $eco_hold_step)) }]
@@ -953,9 +1006,14 @@ if { [info exists eco_hop_repeater] } {
 # change is covered by the setup margin.
 # A level may leave repair out (eco_repair 0), where its round changes only
 # threshold voltages before the session.
+# In an incremental global-routing session, setup repair removes no buffer:
+# on the front end's second round it stopped with GRT-0703 (no route segment
+# at a pin position) in the pass that removed its first buffer, the one move
+# that joins two routed nets into one, and the same round with the whole
+# level routed globally again removed 76 buffers without an error.
 if { ![info exists eco_repair] || $eco_repair } {
   repair_design -slew_margin $eco_slew_margin -verbose
-  repair_timing -setup -setup_margin $eco_setup_margin -verbose
+  repair_timing -setup -setup_margin $eco_setup_margin -verbose {*}[expr { $global_all ? {} : {-skip_buffer_removal} }]
   repair_timing -hold -hold_margin $eco_hold_margin -verbose
 }
 
