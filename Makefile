@@ -146,6 +146,8 @@ ci-place:
 # ==== models, top level and sign-off =========================================
 
 include model/model.mk
+include flow/drp_slice/drp_slice.mk
+include flow/drp_switch/drp_switch.mk
 include flow/civet_drp/civet_drp.mk
 -include flow/signoff.mk
 -include flow/eco.mk

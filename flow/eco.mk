@@ -50,21 +50,6 @@ cp $(call variant_results,$(1),$(2))/6_1_fill.sdc $(call variant_results,$(1),$(
 $(call orfs,$(1),FLOW_VARIANT=$(2) do-6_report do-gds)
 endef
 
-.PHONY: slice-eco switch-eco
-slice-eco:
-	$(call eco,drp_slice,a0,base,eco)
-
-# The front end takes four rounds. The first splits the long clock nets, the
-# second repairs setup, slew and hold on the wires of the first, the third
-# puts repeaters on nets whose wire alone breaks the slew limit and repairs
-# setup on the routed wires, and the fourth pulls a split clock buffer toward
-# its driver.
-switch-eco:
-	$(call eco,drp_switch,a0_1,base,eco)
-	$(call eco,drp_switch,a0_2,a0_1,eco_2)
-	$(call eco,drp_switch,a0_3,a0_2,eco_3)
-	$(call eco,drp_switch,a0,a0_3,eco_4)
-
 # ==== B0 stepping ============================================================
 
 # B0's change to the RTL's own checks (eco/b0_checkers.patch), applied to a
@@ -99,28 +84,5 @@ $(call orfs,$(1),FLOW_VARIANT=$(4) do-6_report do-gds $(5))
 python3 scripts/signoff/touched.py $(1) --start $(call variant_results,$(1),a0)/6_final.odb \
 	--final $(call variant_results,$(1),$(4))/6_final.odb
 endef
-
-# The slice's round starts from its signed-off A0 database. Its detailed
-# route needs the incremental mode of the ECO stage, which keeps every
-# untouched wire.
-.PHONY: slice-eco-b0 switch-eco-b0
-# The slice's first round left 57 pins over 110 ps and hold at -0.3 ps once
-# its nets were routed; the second repairs them on the routed wires of the
-# first.
-slice-eco-b0:
-	$(call eco_b0,drp_slice,a0,eco_b0,b0_1)
-	$(call eco_b0,drp_slice,b0_1,eco_b0_2,b0)
-
-# The front end's first round left pins over 110 ps, hold short and markers
-# on its routed nets; the second to fifth repair them on the routed wires of
-# the round before and route again the nets that its check named. No round
-# has a mending pass: on the front end they did not converge and each raised
-# the slew of the nets that it routed again (runs/drp_switch_b0_3.rst).
-switch-eco-b0:
-	$(call eco_b0,drp_switch,a0,eco_b0,b0_1,,0)
-	$(call eco_b0,drp_switch,b0_1,eco_b0_2,b0_2,ECO_CARRY=$(call variant_results,drp_switch,b0_1)/6_0_eco_marked_nets.txt,0)
-	$(call eco_b0,drp_switch,b0_2,eco_b0_3,b0_3,ECO_CARRY=$(call variant_results,drp_switch,b0_2)/6_0_eco_marked_nets.txt,0)
-	$(call eco_b0,drp_switch,b0_3,eco_b0_4,b0_4,ECO_CARRY=$(call variant_results,drp_switch,b0_3)/6_0_eco_marked_nets.txt,0)
-	$(call eco_b0,drp_switch,b0_4,eco_b0_5,b0,ECO_CARRY=$(call variant_results,drp_switch,b0_4)/6_0_eco_marked_nets.txt,0)
 
 # The top's round reads the partitions' B0 views, which their rounds write.

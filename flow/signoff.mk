@@ -26,13 +26,14 @@ SIGNOFF_SUMMARY := $(CHECK_BUILD)/summary.txt
 # stamp is missing, runs. SIGNOFF_FRESH=1 runs every step.
 SIGNOFF_KEY = $(shell scripts/signoff_key.sh $(THREADS) '$(1)' $(2))
 # The level of a step, from its name; steps of the top and of the whole design have none. Build
-# steps (build-*, close-*) have keys of their own kind.
+# steps have keys of their own kind: a level's base flow (build-LEVEL) that of kind base, and its
+# closing rounds (close-LEVEL) and B0 rounds (build-LEVEL-b0) that of kind build.
 signoff_level = $(firstword $(foreach level,drp_slice drp_switch,$(if $(findstring $(level),$(1)),$(level))))
 SIGNOFF_STAMPS := $(CHECK_BUILD)/stamps
 SIGNOFF_RAN := $(CHECK_BUILD)/ran
 define signoff_step
 @mkdir -p $(CHECK_LOGS) $(SIGNOFF_STAMPS) $(SIGNOFF_RAN)
-@key=$(call SIGNOFF_KEY,$(call signoff_level,$(1)),$(if $(filter build-% close-%,$(1)),build,check)); stamp=$(SIGNOFF_STAMPS)/$(1); resume=$(if $(SIGNOFF_FRESH),no,yes); \
+@key=$(call SIGNOFF_KEY,$(call signoff_level,$(1)),$(if $(filter build-%,$(filter-out %-b0,$(1))),base,$(if $(filter build-% close-%,$(1)),build,check))); stamp=$(SIGNOFF_STAMPS)/$(1); resume=$(if $(SIGNOFF_FRESH),no,yes); \
 	test -n "$$key" || resume=no; \
 	for step in $^; do test ! -e $(SIGNOFF_RAN)/$$step || resume=no; done; \
 	test -f $$stamp && test "$$(sed -n 1p $$stamp)" = "$$key" && \

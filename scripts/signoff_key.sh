@@ -9,8 +9,14 @@
 # own step in those two files needs SIGNOFF_FRESH=1.
 # A build step's key (KIND build) leaves out what only judges a database: the
 # benches, tests, models, proofs, sign-off configurations and the own checks
-# but the count of touched instances, which the B0 rounds run.
-# Usage: scripts/signoff_key.sh THREADS [drp_slice|drp_switch|''] [build|check]
+# but the count of touched instances and the flat-timing check, which the B0
+# rounds run.
+# A base flow's key (KIND base) also leaves out the closing and B0 rounds,
+# which only read the base database: the ECO stage and its check
+# (flow/lib/eco*.tcl), the rounds' settings and make files (flow/*/eco*.tcl,
+# flow/eco.mk and the partitions' own make files), the B0 patch (eco/) and
+# the count of touched instances.
+# Usage: scripts/signoff_key.sh THREADS [drp_slice|drp_switch|''] [base|build|check]
 # Where no checkout can be read (no git, a tracked file missing), the key is
 # one that no stamp has, so that every step runs.
 set -o pipefail
@@ -25,7 +31,11 @@ case $kind in
   build)
     excluded+=(':!tb' ':!tests' ':!model' ':!formal' ':!designs' ':!signoff' ':!.ci' ':!scripts/signoff'
       ':!scripts/ci.py' ':!scripts/signoff_resume_test.sh')
-    included+=(scripts/signoff/touched.py) ;;
+    included+=(scripts/signoff/touched.py scripts/signoff/flat_timing.tcl scripts/signoff/common.tcl) ;;
+  base)
+    excluded+=(':!tb' ':!tests' ':!model' ':!formal' ':!designs' ':!signoff' ':!.ci' ':!scripts/signoff'
+      ':!scripts/ci.py' ':!scripts/signoff_resume_test.sh' ':!eco' ':!flow/eco.mk' ':!flow/lib/eco*.tcl'
+      ':!flow/*/eco*.tcl' ':!flow/drp_slice/drp_slice.mk' ':!flow/drp_switch/drp_switch.mk') ;;
   *) echo "signoff_key.sh: no kind $kind" >&2; exit 1 ;;
 esac
 case $level in

@@ -58,6 +58,14 @@ echo "# changed" >> "$clone/flow/civet_drp/config.mk"
 [ "$(key_of "4 drp_slice")" = "$slice_key" ] || { echo "FAIL key: the top's flow changed the slice's key"; failures=$((failures + 1)); }
 [ "$(key_of 4)" != "$first" ] || { echo "FAIL key: the top's flow kept the top's key"; failures=$((failures + 1)); }
 build_key=$(key_of "4 drp_slice build")
+base_key=$(key_of "4 drp_slice base")
+echo "# changed" >> "$clone/flow/drp_slice/eco.tcl"
+[ "$(key_of "4 drp_slice base")" = "$base_key" ] || { echo "FAIL key: a closing round changed the slice's base key"; failures=$((failures + 1)); }
+[ "$(key_of "4 drp_slice build")" != "$build_key" ] || { echo "FAIL key: a closing round kept the slice's build key"; failures=$((failures + 1)); }
+build_key=$(key_of "4 drp_slice build")
+echo "# changed" >> "$clone/flow/drp_slice/config.mk"
+[ "$(key_of "4 drp_slice base")" != "$base_key" ] || { echo "FAIL key: the slice's flow kept its base key"; failures=$((failures + 1)); }
+build_key=$(key_of "4 drp_slice build")
 echo "// changed" >> "$clone/tb/civet_drp_tb.sv"
 [ "$(key_of "4 drp_slice build")" = "$build_key" ] || { echo "FAIL key: a bench changed a build key"; failures=$((failures + 1)); }
 [ "$(key_of "4 drp_slice")" != "$slice_key" ] || { echo "FAIL key: a bench kept the slice's check key"; failures=$((failures + 1)); }
