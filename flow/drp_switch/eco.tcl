@@ -34,3 +34,11 @@ set eco_hold_margin 6
 # routed again on the guides that it has, which took 13 GB in the stage
 # before.
 set eco_reroute_all 1
+
+# PARASITICS OF CHANGED NETS
+# Without an estimate source the resizer takes each net that it adds or
+# splits as a bare pin load (EST-0027): this round's repair read setup at
+# +11 ps, and -24.3 ps once its new nets were routed. With placement as the
+# source it estimates exactly those nets from their pins, and every other net
+# keeps the extraction.
+est::set_parasitics_src placement
