@@ -1,7 +1,8 @@
-# CLOSING ROUND OF THE TOP
-# The top has no SRAM of its own, so no clock leaf is matched. The scan_out
-# ports are driven from the last flop of each top chain or from a partition's
-# scan_out, and each gets a port buffer.
+# FIRST CLOSING ROUND OF THE TOP
+# It reads the routed base database and writes a0_1. The top has no SRAM of
+# its own, so no clock leaf is matched. The scan_out ports are driven from
+# the last flop of each top chain or from a partition's scan_out, and each
+# gets a port buffer.
 set eco_leaf_nets {}
 set eco_leaf_layer M5
 set eco_leaf_slew 70
@@ -9,30 +10,38 @@ set eco_buffered_ports scan_out*
 set eco_port_buffer BUFx2_ASAP7_75t_L
 
 # REPAIR MARGINS
-# The new nets are known to repair from placement only, so slew keeps 10 ps
-# and setup 10 ps. Flat timing of the fourth routed top read hold at FF
-# 12.1 ps short at a register-block flop, so hold keeps 10 ps. Routing every
-# wire again (below) moved the front end's slack by up to 20 ps, mostly on
-# new nets, which these margins cover once the repair is read from the
-# routed wires.
+# The new nets are known to repair from placement only, and every wire is
+# routed again (below), which moved the front end's slack by up to 20 ps,
+# mostly on new nets; slew and setup keep 10 ps. The hold buffers are near
+# their share of the cell area (9.92% on the top of the earlier base flow,
+# against under 10%), so hold keeps 5 ps.
 set eco_slew_margin 10
 set eco_setup_margin 10
-set eco_hold_margin 10
+set eco_hold_margin 5
 
-# ROUTING
-# A0 freezes nothing. The round repairs long chain links and scan port nets
-# that cross the whole top, so nearly every kept wire would lie near a net to
-# route, and held as obstructions such wires took the front end's
-# incremental route to 26 GB on a smaller level. Every wire is
-# therefore routed again on the guides that it has, as the top's detailed
-# route did (42 minutes and 23 GB on 12 threads on the fifth top).
-set eco_reroute_all 1
+# HOLD AT THE LOADS THAT REPAIR LEAVES
+# Repair leaves some endpoints under its margin with no buffer added
+# (RSZ-0064), on nets from input ports among them; each gets BUFx2 cells in
+# front of its pin, counted at 8 ps each (the cell gives about 10 ps at FF
+# with its short wire).
+set eco_hold_buffer BUFx2_ASAP7_75t_R
+set eco_hold_step 8
 
 # PARASITICS OF CHANGED NETS
 # Without an estimate source the resizer takes each net that it adds or
 # splits as a bare pin load (EST-0027), so repair sees those paths too fast:
-# the front end's second round repaired setup to +15 ps and read -17.1 ps
+# the front end's first round repaired setup to +11 ps and read -24.3 ps
 # once its new nets were routed. With placement as the source it estimates
 # exactly those nets from their pins, and every other net keeps the
 # extraction.
 est::set_parasitics_src placement
+
+# ROUTING
+# A0 freezes nothing. Repair in an incremental global-routing session
+# stopped with GRT-0703 (no route segment at a pin position) on the top's
+# databases whose wires had all been routed again, and on the front end's,
+# so the round routes the whole top globally again once its cells are
+# placed, and every wire in detail (the base flow's detailed route took 79
+# minutes and 22 GB on 8 threads).
+set eco_reroute_all 1
+set eco_global_route 1

@@ -18,11 +18,9 @@ set eco_buffered_ports scan_out*
 set eco_port_buffer BUFx2_ASAP7_75t_L
 
 # SLOW DRIVERS
-# Judged against the B0 constraints, the routed A0 top has 560 pins over
-# 110 ps at SS, and 5 endpoints short of hold at FF, by 1.9 ps at most, all
-# from scan_in ports to the partitions' scan_in pins; setup is +12.5 ps
-# (sign-off's slack and electrical groups, A0 database and views). As on the
-# partitions' rounds, the drivers of nets over 100 ps change to SLVT first,
+# Judged against the B0 constraints, the routed A0 top of the earlier base
+# flow had 560 pins over 110 ps at SS (sign-off's electrical group). As on
+# the partitions' rounds, the drivers of nets over 100 ps change to SLVT first,
 # which routes nothing again, the drivers of nets still over are sized up
 # where that mends them, and repair buffers only what is left.
 set eco_slew_vt 1
@@ -31,23 +29,17 @@ set eco_slew_limit 110
 set eco_slew_size 1
 set eco_slew_size_width 3.0
 
-# HOLD AT THE ENDPOINTS THAT SIGN-OFF READS SHORT
-# Repair adds no buffer in front of a partition's scan_in pin (RSZ-0064),
-# and the stage's own timing takes the input ports' budgets from the clock
-# at the port, where sign-off takes them from the clock at the registers,
-# so it does not see every miss that sign-off reads at an input. Each of the
-# five endpoints that sign-off reads short of hold on the A0 top with the B0
-# constraints therefore gets one buffer of about 8 ps at FF next to its pin,
-# where its setup slack is at least 100 ps. Hold buffers were 9.92% of the
-# top's cell area at A0, against the 10% that the specification allows, so
-# repair keeps only 1 ps of hold margin elsewhere; flat timing of the B0
-# top judges the rest.
+# HOLD AT THE LOADS THAT REPAIR LEAVES
+# Repair adds no buffer in front of some endpoints (RSZ-0064), a partition's
+# scan_in pin among them. Each endpoint under 1 ps of hold slack after repair
+# gets buffers of about 8 ps at FF next to its pin, where its setup slack is
+# at least 100 ps. Hold buffers were 9.92% of the top's cell area at A0 on
+# the earlier base flow, against the 10% that the specification allows, so
+# repair keeps only 1 ps of hold margin; flat timing of the B0 top judges the
+# rest (the third round).
 set eco_hold_buffer BUFx2_ASAP7_75t_R
 set eco_hold_step 8
 set eco_hold_pin_margin 1
-set eco_hold_pin_buffers 1
-set eco_hold_pins [list {u_slice0/scan_in[5]} {u_slice2/scan_in[4]} {u_slice2/scan_in[6]} \
-  {u_input.beat_number[0]$_SDFFE_PP0P_/D} {u_sequencer.done_in[1]$_SDFF_PP0_/D}]
 
 # REPAIR MARGINS
 # Untouched wires are not routed again, so no slew margin is kept. Setup keeps 5 ps for the routed

@@ -1,7 +1,17 @@
 # THIRD B0 ROUND OF THE TOP
-# It reads the second round's routed database (b0_2) and writes b0. The B0
-# constraints come from LEVEL_SDC, which the make target points at
-# sdc/civet_drp.func.b0.sdc; the partitions are read through their B0 views.
+# It reads the second round's routed database (b0_2) and writes b0. A
+# partition's timing view gives each output one clock-to-output arc, its
+# latest, so the round's own timing and sign-off with the views read hold on
+# paths from a partition's outputs too well: after the second round on the
+# earlier A0 top they read about +22 ps at five lane inputs behind u_slice0
+# that flat timing read at up to -0.65 ps (runs/civet_drp_b0_2.rst). The
+# make target therefore runs the flat-timing check on the second round's
+# database with every partition's B0 netlist and SPEF inside, in both modes
+# at SS and FF, and gives this round the endpoints that it read under 5 ps
+# of hold (ECO_HOLD_PIN_FILE). Each pin of the top among them that flat
+# timing read under 1 ps gets buffers for the slack that flat timing read,
+# where its setup slack is at least 100 ps. The round runs no repair and
+# routes only the new buffers' nets.
 
 # FROZEN CLOCK TREES
 source $::env(FLOW_LIB)/eco_freeze.tcl
@@ -18,24 +28,13 @@ set eco_leaf_slew 70
 set eco_buffered_ports scan_out*
 set eco_port_buffer BUFx2_ASAP7_75t_L
 
-# WHAT THE SECOND ROUND LEFT
-# Sign-off of the second round passed its slack, electrical and routing
-# groups, with the partitions read through their B0 views. Flat timing of
-# the B0 top, with every partition's netlist and parasitics inside, read
-# hold at FF 0.65 ps short at most on five of the top's lane input flops,
-# g_lane[0].u_lane.in_data[14], [20], [9], [25] and [29], each behind a
-# rec_data flop of u_slice0, and under 1 ps on three more
-# (runs/civet_drp_b0_2.rst). The views read those paths about 2 ps slower
-# than the flat netlist, so repair did not see them. This round's own edits
-# (eco_b0_3_edits.tcl) put one hold buffer in front of each of the eight
-# pins; repair runs with the second round's margins, which the second round
-# left met.
-set eco_edit_script [file join [file dirname [info script]] eco_b0_3_edits.tcl]
-
-# REPAIR MARGINS
-set eco_slew_margin 0
-set eco_setup_margin 5
+# HOLD FROM FLAT TIMING
+set eco_repair 0
+set eco_hold_buffer BUFx2_ASAP7_75t_R
+set eco_hold_step 8
 set eco_hold_margin 1
+set eco_hold_pin_margin 1
+set eco_hold_pin_file $::env(ECO_HOLD_PIN_FILE)
 
 # ROUTING
 # As in the second round.

@@ -148,6 +148,14 @@ if { [info exists ::env(FLAT_TIMING_SESSION)] } {
 
   report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 1 > $out/${mode}_${corner}_setup.rpt
   report_checks -path_delay min -group_path_count 3 -fields {slew cap fanout} -digits 1 > $out/${mode}_${corner}_hold.rpt
+  # Every endpoint under 5 ps of hold slack, with its slack in ps, for the
+  # top's last B0 round (eco_hold_pin_file in the ECO stage), which buffers
+  # those of them that are pins of the top itself.
+  set stream [open $out/${mode}_${corner}_hold_endpoints.txt w]
+  foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max 5] {
+    puts $stream [format "%s %.2f" [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+  }
+  close $stream
   foreach {side name} {max setup min hold} {
     set worst [sta::time_sta_ui [sta::worst_slack_cmd $side]]
     set total [sta::time_sta_ui [sta::total_negative_slack_cmd $side]]
