@@ -556,6 +556,10 @@ if { !$mend && [info exists eco_setup_vt_margin] } {
         }
         set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
         set iterm [sta::sta_to_db_pin $pin]
+        # An output port on the path (scan_out[49] on the top) has no cell pin.
+        if { $iterm == "NULL" } {
+          continue
+        }
         if { [$iterm getNet] == "NULL" || [dict exists $setup_clock_nets [[$iterm getNet] getName]]
              || ![regexp {^(.*_ASAP7_75t_)(R|L)$} [[$inst getMaster] getName] -> stem] } {
           continue
@@ -849,6 +853,54 @@ if { [info exists eco_clock_slew] } {
 # its CLK pin for the net of the same tree level (the same name but for the
 # index) whose driver is the nearest to it. The tree builder left such
 # registers tens of microns from the rest of their leaf.
+# A level may instead give a distance (eco_clock_far_sinks, in um): every
+# register whose CLK pin on a clock leaf (clknet_leaf_*) lies farther than
+# that from the leaf's driver, where a leaf of the same tree level has a
+# nearer driver, moves as if it were named. On the front end such a register
+# stood 76 um from its leaf's driver, where no other register stood more than
+# 45 um from its own, and sign-off read 62.9 ps at its clock pin at TT,
+# against 60 ps.
+if { [info exists eco_clock_far_sinks] } {
+  set far_limit [ord::microns_to_dbu $eco_clock_far_sinks]
+  set leaf_drivers {}
+  foreach net [$block getNets] {
+    if { [$net getSigType] == "CLOCK" && [string match clknet_leaf_* [$net getName]] } {
+      foreach iterm [$net getITerms] {
+        if { [$iterm isOutputSignal] } {
+          lappend leaf_drivers $net $iterm
+        }
+      }
+    }
+  }
+  set far_sinks {}
+  foreach { net driver } $leaf_drivers {
+    lassign [$driver getAvgXY] - driver_x driver_y
+    set family [regsub {_[0-9]+_} [$net getName] {_*_}]
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] || [[$iterm getMTerm] getName] != "CLK" } {
+        continue
+      }
+      lassign [$iterm getAvgXY] - x y
+      set distance [expr { abs($driver_x - $x) + abs($driver_y - $y) }]
+      if { $distance <= $far_limit } {
+        continue
+      }
+      set nearer 0
+      foreach { other other_driver } $leaf_drivers {
+        if { $other != $net && [string match $family [$other getName]] } {
+          lassign [$other_driver getAvgXY] - other_x other_y
+          set nearer [expr { $nearer || abs($other_x - $x) + abs($other_y - $y) < $distance }]
+        }
+      }
+      if { $nearer } {
+        lappend far_sinks [[$iterm getInst] getName]
+        utl::info FLW 1018 [format "%s: clock pin %.1f um from the driver of %s." [[$iterm getInst] getName] \
+          [ord::dbu_to_microns $distance] [$net getName]]
+      }
+    }
+  }
+  set eco_clock_moves [concat [expr { [info exists eco_clock_moves] ? $eco_clock_moves : {} }] $far_sinks]
+}
 if { [info exists eco_clock_moves] } {
   foreach name $eco_clock_moves {
     set inst [$block findInst $name]
@@ -891,6 +943,25 @@ if { [info exists eco_clock_moves] } {
 # between the driver of its input net and the centre of its own sinks, so
 # that the net into it, whose far end is too slow, and the net out of it
 # share the distance. Legalization below places it.
+# A level may instead give a slew (eco_clock_pull_slew, in ps): every clock
+# buffer whose input reads more than that at the slow corner is pulled as if
+# it were named. The front end's first round splits long clock nets with a
+# buffer at the centre of the sinks that it takes over, and one such input
+# read 83.3 ps at SS, against the 80 ps of the clock-slew check.
+if { [info exists eco_clock_pull_slew] } {
+  set pulled_by_slew {}
+  foreach net [sta::find_all_clk_nets] {
+    foreach pin [get_pins -quiet -of_objects [get_nets [$net getName]] -filter "direction == input"] {
+      set cell [get_cells -of_objects $pin]
+      if { [regexp {^(BUF|INV)} [get_property $cell ref_name]]
+           && [get_property $pin slew_max] > $eco_clock_pull_slew } {
+        lappend pulled_by_slew [get_full_name $cell]
+        utl::info FLW 1019 [format "%s: clock input at %.1f ps." [get_full_name $pin] [get_property $pin slew_max]]
+      }
+    }
+  }
+  set eco_clock_pull [concat [expr { [info exists eco_clock_pull] ? $eco_clock_pull : {} }] $pulled_by_slew]
+}
 if { [info exists eco_clock_pull] } {
   foreach name $eco_clock_pull {
     set inst [$block findInst $name]
