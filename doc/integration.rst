@@ -369,13 +369,13 @@ Each corner is written in a session of its own. With several corners loaded, ``w
 
 Both modes take uncertainties of 27 ps for setup and 5 ps for hold (10 ps in B0), a limit of 160 ps on data transitions (110 ps in B0) and 80 ps on clock paths, a BUFx4_ASAP7_75t_R driving every input and 4 fF on every output. Each reset port has a bound of 909 ps without clock latency to its synchronizer and no hold check. In the functional mode the paths into the partitions' ``scan_in`` pins are false, because with ``scan_en`` at 0 no flop reads them, and shift mode times them. Each partition keeps 300 ps of the period on its own side of a boundary, so every partition boundary port has 582 ps outside in both modes and the top's wire between two partition flops gets 282 ps. The partitions' scan ports have 5,000 ps outside in shift mode.
 
-The SDC files source the sign-off command's ``sdc.tcl`` from its installation (``/opt/signoff/sdc.tcl``) for ``at_mean_arrival``, which measures the mean register arrival on the loaded layout. A reader without that file must replace the reference of the port delays.
+The SDC files source the sign-off command's ``sdc.tcl`` from its installation (``/opt/signoff/sdc.tcl``) for ``at_mean_arrival``, which measures the mean register arrival on the loaded layout. A reader without that file must replace the reference of the port delays. Read the parasitics before the SDC: ``at_mean_arrival`` keeps the register that it picks as the reference, and picked without the routed wires, on the front end, it took one whose clock arrived 44 ps after the one picked with them (``runs/drp_switch_eco_6.rst``).
 
 What exists today:
 
 - ``make handoff REVISION=a0`` was run on the current A0 databases of every level: the slice's ``a0`` (``runs/make_signoff_2.rst``), the front end's fourth closing round (``runs/drp_switch_eco_5.rst``) and the top's fourth closing round (``runs/civet_drp_eco_3.rst``). They were made by their make targets outside ``make signoff``.
 - The partitions' B0 databases give SIGNOFF PASS against their B0 configurations, and the top's passes every group of its B0 configuration but ``ir`` (``runs/drp_slice_b0_3.rst``, ``runs/drp_switch_b0_4.rst``, ``runs/civet_drp_b0_2.rst``). ``make handoff REVISION=b0`` wrote the B0 views of every level from them. They were made by their make targets outside ``make signoff``.
-- ``make signoff`` does not rebuild these databases yet: on a clean checkout its front end's second closing round stopped on GRT-0703 (``runs/make_signoff_3.rst``), and the top's base flow has changed since its A0 database was made.
+- ``make signoff`` does not rebuild these databases. On a clean checkout of ``18a126e`` its front end's second closing round stopped on GRT-0703 (``runs/make_signoff_3.rst``). The partitions' closing rounds have since been made again on the current ECO stage (``runs/drp_slice_eco_2.rst``, ``runs/drp_switch_eco_6.rst``), and the top's rounds were written for its current base flow but do not close it yet (``runs/civet_drp_eco_4.rst``); no ``make signoff`` has run with them.
 
 B0
 --

@@ -70,3 +70,9 @@ civet_drp,civet_drp_b0_2,three B0 rounds and B0 sign-off (every group but ir; SI
 drp_slice,civet_drp_b0_2,B0 sign-off again with the B0 checks' patch (SIGNOFF PASS),7.1,0.0,0.6,0,0,-,2026-12-27,18a126e
 drp_switch,civet_drp_b0_2,B0 sign-off again with the B0 checks' patch (SIGNOFF PASS),7.1,0.0,0.9,0,0,-,2026-12-27,18a126e
 all,make_signoff_3,make signoff THREADS=12 on a clean checkout (resuming steps; front end's second closing round stopped on GRT-0703),-,-,-,-,-,-,2026-12-27,18a126e
+drp_slice,drp_slice_eco_2,closing round on the current ECO stage; A0 sign-off (SIGNOFF PASS),12.4,0.0,3.9,0,0,-,2026-12-27,15d3193
+drp_slice,drp_slice_eco_2,first B0 round on that A0 database (second not run),-8.9,-,-0.3,-,58,-,2026-12-27,15d3193
+drp_switch,drp_switch_eco_6,two closing rounds for make; A0 sign-off (SIGNOFF PASS),3.5,0.0,5.9,0,0,-,2026-12-27,48a950d
+civet_drp,civet_drp_eco_4,routed base of the current base flow (analysis session),-17.4,-,-4.8,-,-,-,2026-12-27,70a85f5
+civet_drp,civet_drp_eco_4,first closing round (whole-level route),-13.0,-,-0.9,0,-,-,2026-12-27,15d3193
+civet_drp,civet_drp_eco_4,second closing round (incremental; best of three runs),-12.9,-,3.0,-,1,-,2026-12-27,37d8d82

@@ -40,7 +40,7 @@ Figures that rest on the SRAMs' typical-only views (timing to and from the macro
 
 ## Status
 
-The design is not signed off. The slice and the front end give SIGNOFF PASS for A0 and for B0. The top passes every check of its sign-off but the static IR drop for A0 and for B0; that check stays pending with a 'tool:' reason, so both its verdicts are SIGNOFF PARTIAL. These databases were made by their make targets outside `make signoff`. No `make signoff` from a clean checkout has finished: a run on commit `18a126e`, the first whose steps resume, stopped short at the front end's closing rounds (`runs/make_signoff_3.rst`). The RTL was frozen at commit `dd0daaf`, and from then on an RTL change needs a reason from a report, a review or a failing test. One such change followed: the front end's branch for two matches of one queue in one cycle was proved unreachable and removed (design review R9). B0 changes the RTL's own checks, which no synthesis reads, by a patch in `eco/` (see the B0 items below). The outlines are in the plan's Floorplan section (slice 168.588 x 96.660 um, front end 258.174 x 56.160 um, top 427.680 x 285.120 um).
+The design is not signed off. The slice and the front end give SIGNOFF PASS for A0 and for B0. The top passes every check of its sign-off but the static IR drop for A0 and for B0; that check stays pending with a 'tool:' reason, so both its verdicts are SIGNOFF PARTIAL. These databases were made by earlier versions of their make targets outside `make signoff`; the current targets differ (below). No `make signoff` from a clean checkout has finished: a run on commit `18a126e`, the first whose steps resume, stopped short at the front end's closing rounds (`runs/make_signoff_3.rst`). The RTL was frozen at commit `dd0daaf`, and from then on an RTL change needs a reason from a report, a review or a failing test. One such change followed: the front end's branch for two matches of one queue in one cycle was proved unreachable and removed (design review R9). B0 changes the RTL's own checks, which no synthesis reads, by a patch in `eco/` (see the B0 items below). The outlines are in the plan's Floorplan section (slice 168.588 x 96.660 um, front end 258.174 x 56.160 um, top 427.680 x 285.120 um).
 
 What is closed:
 
@@ -53,10 +53,19 @@ What is closed:
 - B0 of the top: three rounds touch 293 instances (0.73%) and keep its clock and supply nets; the second moves a repair buffer of the first from under a clock leaf's wire and the third buffers eight lane inputs that flat timing read short; its B0 sign-off passes every group but `ir` (SIGNOFF PARTIAL, as at A0: setup +9.0 ps, hold +0.5 ps), and its own flat-timing (the slice in all four placements), clock-slew, targets and scan-shift checks pass (`runs/civet_drp_b0_2.rst`); `make handoff REVISION=b0` wrote the B0 views of every level from these databases;
 - `make signoff` resumes: each step that completes leaves a stamp keyed on the content of its inputs, and a later run takes the steps that passed under the same key from their stamps (`flow/signoff.mk`, tested in CI).
 
+What was made again this session, on the current make targets (not yet through `make signoff`):
+
+- the ECO stage reads the routed wires before its SDC, so that the ports' budgets count from the register that sign-off picks, and removes no buffer in setup repair inside the global router's session, where GRT-0703 had stopped the front end's second round (`runs/drp_switch_eco_6.rst`);
+- the slice's closing round on the base database of the third `make signoff`: SIGNOFF PASS, setup +12.4 ps (estimate), hold +3.9 ps (`runs/drp_slice_eco_2.rst`);
+- the front end's closing rounds, now two, each routing every wire again on its guides, with no named instance: the ECO stage moves the far clock sink, pulls the slow split buffers and puts a repeater on the long data wire that sign-off of a first run read over their limits. Its sign-off gives SIGNOFF PASS, setup +3.5 ps (estimate), hold +5.9 ps, and its own clock-slew (70.8 ps), targets, scan-shift and scan-input checks pass (`runs/drp_switch_eco_6.rst`);
+- the top of the current base flow, routed (setup -17.4 ps, hold -4.8 ps at FF as sign-off reads them), and its first closing round (setup -13.0 ps after its whole-level route); its second round does not close it: three runs read -12.9 ps, a stop on RSZ-0074, and -14.8 ps, since repair reads the nets that it splits across the top from placement, far shorter than their routes; the base and the first round also leave the east clock group's leaf buffer inputs at 81.4 and 83.0 ps at SS, over the clock-slew check's 80 ps (`runs/civet_drp_eco_4.rst`). These ran on the views of the earlier partitions;
+- the slice's first B0 round on its new A0 database read setup -8.9 ps, hold -0.3 ps at FF and 55 pins over 110 ps after its route; its second round was not run. The front end's and the top's B0 rounds have not run on new A0 databases. The top's B0 rounds now name no instance: the third takes its hold pins from the flat-timing check of the second.
+
 What is open, each with its figure in `signoff/pending` where sign-off judges it:
 
-- the top's static IR drop: sign-off still models each partition as one node. Its ir group on the fourth round, run apart, read 14.59% on VDD at 332 mW in its solver, and its post-processing had not ended when the run was stopped; the pending row keeps its 'tool:' reason, and the own check `scripts/signoff/ir_top.tcl`, which spreads each partition's power over its V6 joins, reads 0.63% on VDD and 0.75% on VSS on the fourth round (estimates). `make signoff` runs the top's sign-off without its `ir` group for that reason, and the own check in its place;
-- `make signoff` from a clean checkout. The run on `18a126e` rebuilt both partitions' base flows as before, and the slice's closing round and A0 sign-off passed; the front end's first closing round ended at -30.6 ps of setup and its second stopped on GRT-0703, so `make` does not rebuild the signed-off front end, and every step after it failed on missing databases (`runs/make_signoff_3.rst`). The front end's closing rounds have to be made again on the current ECO stage. The top's base flow is not the one that made the signed-off A0 top: it places the scan ports by the pin plan and puts repeaters on long hops in its clock stage, and at global route it reads -55.3 ps of setup (`runs/civet_drp_grt_4.rst`), which its four closing rounds have to take; these have run only on the older base. The top's B0 rounds two and three name instances and pins of the hand-made A0 top, and stop (FLW-1006, FLW-1011) on any other, so a rebuilt A0 top needs B0 rounds written for it;
+- the top's static IR drop: sign-off still models each partition as one node. Its ir group on the fourth round, run apart, read 14.59% on VDD at 332 mW in its solver, and its post-processing did not end, in an hour in one run and in four hours in another with signoff 1.6d on 2026-12-27; the pending row keeps its 'tool:' reason, and the own check `scripts/signoff/ir_top.tcl`, which spreads each partition's power over its V6 joins, reads 0.63% on VDD and 0.75% on VSS on the fourth round (estimates). `make signoff` runs the top's sign-off without its `ir` group for that reason, and the own check in its place;
+- the top's closure on its current base flow (above), and then the B0 rounds of every level on the new A0 databases;
+- `make signoff` from a clean checkout, which no run has finished (`runs/make_signoff_3.rst` stopped at the front end's rounds, which have since been made again);
 - release 1.0, which waits for that run.
 
 Known weaknesses:
@@ -65,20 +74,21 @@ Known weaknesses:
 - The check after a round (`flow/lib/eco_check.tcl`) names more markers than sign-off's routing check (67 against 18 on the slice's first B0 round): sign-off leaves out the false markers that a bare router check reports at its tiles' edges, and this check does not.
 - Sign-off's ir solver has nodes on an M7 strap only at its vias and drops a feed point that holds none without a word; the top's feed points therefore stand on the nearest V6 via, up to 2.7 um from the M8 crossing (`scripts/power_sources.py`).
 - Without the chain reorder the top needs 8,153 hold buffers after its fourth closing round (9.92% of its cell area, against the 10% target), which leaves little room for B0's larger hold uncertainty: the B0 top has 9.93%.
-- Repair in an incremental global-routing session stops with GRT-0703 (no route segment at a pin position) on the top's routed databases, with or without any change before it, and the cause was not found; the top's second and third rounds therefore route the whole top again, and its fourth changes only threshold voltages and adds four buffers before the session.
+- Repair in an incremental global-routing session stopped with GRT-0703 (no route segment at a pin position) on routed databases; on the front end it came in the pass of setup repair that removed its first buffer, and with buffer removal left out of such sessions the front end's second round and the top's second round ran without it (`runs/drp_switch_eco_6.rst`, `runs/civet_drp_eco_4.rst`). The cause inside the global router was not read, so the error is avoided, not explained.
 - The ECO stage's long-hop step buffers every hop over its limit, functional nets that met their limits too; on one path across the top that cost about 20 ps, which the later rounds took back.
-- The ECO stage's own timing takes input ports' budgets from the ideal clock, sign-off from the clock at the port registers, so a hold miss behind an input port shows only in sign-off; the top's fourth round names such pins and gives them a fixed number of buffers.
+- Until `9dadbf2` the ECO stage read its SDC before the routed wires, so the register that `at_mean_arrival` keeps as the ports' reference was picked on wireless timing: on the front end its clock came 44 ps after the one that sign-off picks, and every input's hold read 44 ps too well (`runs/drp_switch_eco_6.rst`). The signed-off databases of the table were made before that fix; the top's hand-made rounds named the input-port hold pins that sign-off read short for that reason.
 - The front end's B0 route, with about 30,000 held wires as obstructions, took 27.7 GB and was killed once for memory beside the top's sign-off. The router's first stubborn-tile pass took one B0 route to 44.5 GB alone on the machine and killed another at 49 GB, so the front end's B0 routes end after their 6th iteration; mending passes on the front end diverged (markers on routed nets 75, 47, 91, 252, with the pins over 110 ps rising from 156 to 262), so its B0 rounds have none, and each next round routes the marked nets again with its own. The top's incremental route grew past 22 GB on 4 threads and on 2, and took about 11 minutes an iteration on 2.
 - Each ECO round raises the slew of some nets that it does not touch, by a few ps, through the new wires beside them: the front end's B0 needed five rounds for the last nets.
 - The top's clock trunk takes the clock to about 640 ps at SS, and about 390 ps of each path between a partition and a top register lies below the hub, where OCV counts.
 - `scripts/signoff/scan_shift.sh` takes the newest routed netlist that it finds, so with no closing round it judges the routed database before it.
 - Mutants survive in every draw: at the top the top bits of 64-bit counters, the sticky row-wrap flag (2^24 beats in one chunk) and one bit of a hash row; in the slice a high row-index bit, an unread partition field of a window entry and one bit of a hash row; in the front end an input FIFO clock-gate pin, the crossbar code while its valid is low, an arbiter mask bit and two allocator signals stuck at 1.
 - The top's scan stitching script repeats part of the partitions' script.
-- A partition's timing view gives each output one clock-to-output arc, its latest, so the ECO stage's own timing and sign-off with the views read hold on paths from a partition's outputs too well: after the top's second B0 round they read about +22 ps at five lane inputs behind `u_slice0` that flat timing read at up to -0.65 ps. Flat timing is the judge there, and the top's third B0 round names those pins.
+- A partition's timing view gives each output one clock-to-output arc, its latest, so the ECO stage's own timing and sign-off with the views read hold on paths from a partition's outputs too well: after the top's second B0 round they read about +22 ps at five lane inputs behind `u_slice0` that flat timing read at up to -0.65 ps. Flat timing is the judge there: the top's third B0 round, as now written, takes its hold pins from the flat-timing check of the second, which on that database lists the same eight lane inputs that the hand-made round had buffered; the rounds as now written have not run on an A0 top.
 - The A0 RTL's own checks (`checks_armed` in the slice, its FIFO and window, and the front end's lanes) arm on any cycle of reset, and the reset synchronizer can give one to three such cycles from its own random start; the A0 databases pass the three random starts of their gate-level runs, but another draw can trip a check before the first full reset. B0 patches the checks (`eco/b0_checkers.patch`) and leaves the A0 RTL as it is.
-- The top's B0 rounds name instances and pins of the hand-made A0 top (the second moves the buffer `wire23752` from under a clock leaf's wire, the third buffers eight named lane inputs), and stop on another A0 top.
-- The top's second and third B0 edit scripts each carry their own copy of the hold-buffer step, and each round's settings file repeats most of the one before it.
-- The top's first B0 round's route reached 47.8 GB, the machine's whole memory, in the router's stubborn-tile pass; the make target's rounds now end their route before it.
+- Each of the top's B0 rounds' settings files repeats most of the one before it.
+- The top's first B0 round's route reached 47.8 GB, the machine's whole memory, in the router's stubborn-tile pass; the make target's rounds now end their route before it. The router's check after the top's incremental second closing round took 28.5 GB in its own session.
+- Repair estimates a net that it adds or splits from placement, which reads a net that crosses the top as its straight distance while its route goes round the partitions: on the top of the current base flow, five slew buffers alone took the worst setup slack from -14.3 to -1.0 ps in repair's own timing, and the first round's repair read +3.7 ps where its route read -13.0 ps. Estimating from the global routes instead stopped at once with RSZ-0074 (a net's global route reached 1 of its 22 pins). The top's second round keeps 25 ps of setup margin for it.
+- Routing the whole front end globally again in a round (`eco_global_route`) laid its clock leaves again badly: one leaf of 12 sinks reached 55 fF and 189.5 ps of slew, and setup read -102 ps; the front end's rounds keep the global router's guides. The top's first round routes globally again: its east clock group's leaf buffer inputs read up to 83.0 ps at SS after it, against 81.4 ps on the routed base and the 80 ps of the clock-slew check (an analysis session; `runs/civet_drp_eco_4.rst`).
 
 ## Using it
 
@@ -94,7 +104,7 @@ The tools the project needs are the installed `signoff` command (the sign-off), 
 | `make slice-views FLOW_VARIANT=a0` | the views of a partition for the top (LEF, Liberty and SPEF per corner, netlist) |
 | `make top-synth`, `make top-gds` | the top on the partitions' views, to its routed database and GDS |
 | `make handoff REVISION=a0` (or `b0`) | the hand-off views of every level for chip integration under `build/handoff/a0/` (or `b0/`): routed database and GDS, LEF, netlist, Liberty and SPEF per corner (one corner per session) and the SDC of both modes; both are steps of `make signoff` |
-| `make top-eco` | the top's two closing ECO rounds (`a0_1`, which repairs and routes the whole top again, then `a0`, which changes threshold voltages, buffers hold and routes only its new nets), a step of `make signoff` |
+| `make top-eco` | the top's two closing ECO rounds (`a0_1`, which repairs and routes the whole top again, then `a0`, which repairs again on those wires and routes only the nets that it changes), a step of `make signoff` |
 | `make model` | the reference model self-test and both Murphi models |
 | `make model-perf` | the performance model over chunk lengths |
 | `make model-bench` | the testbench's workload run and the performance model on its beats, which must agree within 0.02 codes per cycle |
