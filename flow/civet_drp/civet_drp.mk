@@ -56,10 +56,10 @@ top-gds:
 
 .PHONY: top-eco top-eco-b0
 # The top's closing rounds, on the views of the partitions' final rounds. The
-# first repairs setup, slew and hold and routes every wire again; the second
-# changes the cells of the paths that the first left short, and the drivers
-# of nets over the slew limit, to SLVT, buffers the hold endpoints that it
-# left short, and routes only the new buffers' nets.
+# first repairs setup, slew and hold and routes the whole top again; the
+# second repairs again on the first's routed wires, after changing the cells
+# of the paths that the first left short to SLVT, and routes only the nets
+# that it changes.
 top-eco:
 	$(call eco,civet_drp,a0_1,base,eco)
 	$(call eco,civet_drp,a0,a0_1,eco_2)
