@@ -53,7 +53,7 @@ What is closed:
 - B0 of the top: three rounds touch 293 instances (0.73%) and keep its clock and supply nets; the second moves a repair buffer of the first from under a clock leaf's wire and the third buffers eight lane inputs that flat timing read short; its B0 sign-off passes every group but `ir` (SIGNOFF PARTIAL, as at A0: setup +9.0 ps, hold +0.5 ps), and its own flat-timing (the slice in all four placements), clock-slew, targets and scan-shift checks pass (`runs/civet_drp_b0_2.rst`); `make handoff REVISION=b0` wrote the B0 views of every level from these databases;
 - `make signoff` resumes: each step that completes leaves a stamp keyed on the content of its inputs, and a later run takes the steps that passed under the same key from their stamps (`flow/signoff.mk`, tested in CI).
 
-What was made again this session, on the current make targets (not yet through `make signoff`):
+What was made again after commit `70a85f5`, with the current make targets (not yet through `make signoff`):
 
 - the ECO stage reads the routed wires before its SDC, so that the ports' budgets count from the register that sign-off picks, and removes no buffer in setup repair inside the global router's session, where GRT-0703 had stopped the front end's second round (`runs/drp_switch_eco_6.rst`);
 - the slice's closing round on the base database of the third `make signoff`: SIGNOFF PASS, setup +12.4 ps (estimate), hold +3.9 ps (`runs/drp_slice_eco_2.rst`);
