@@ -146,9 +146,10 @@ ci-place:
 # ==== models, top level and sign-off =========================================
 
 include model/model.mk
-include flow/drp_slice/drp_slice.mk
-include flow/drp_switch/drp_switch.mk
 include flow/civet_drp/civet_drp.mk
+include flow/drp_slice/eco.mk flow/drp_slice/eco_b0.mk
+include flow/drp_switch/eco.mk flow/drp_switch/eco_b0.mk
+include flow/civet_drp/eco.mk flow/civet_drp/eco_b0.mk
 -include flow/signoff.mk
 -include flow/eco.mk
 -include flow/handoff.mk

@@ -26,14 +26,15 @@ SIGNOFF_SUMMARY := $(CHECK_BUILD)/summary.txt
 # stamp is missing, runs. SIGNOFF_FRESH=1 runs every step.
 SIGNOFF_KEY = $(shell scripts/signoff_key.sh $(THREADS) '$(1)' $(2))
 # The level of a step, from its name; steps of the top and of the whole design have none. Build
-# steps have keys of their own kind: a level's base flow (build-LEVEL) that of kind base, and its
-# closing rounds (close-LEVEL) and B0 rounds (build-LEVEL-b0) that of kind build.
+# steps have keys of their own kind: a level's base flow (build-LEVEL) that of kind base, its
+# closing rounds (close-LEVEL) that of kind close, and its B0 rounds (build-LEVEL-b0) that of kind
+# build.
 signoff_level = $(firstword $(foreach level,drp_slice drp_switch,$(if $(findstring $(level),$(1)),$(level))))
 SIGNOFF_STAMPS := $(CHECK_BUILD)/stamps
 SIGNOFF_RAN := $(CHECK_BUILD)/ran
 define signoff_step
 @mkdir -p $(CHECK_LOGS) $(SIGNOFF_STAMPS) $(SIGNOFF_RAN)
-@key=$(call SIGNOFF_KEY,$(call signoff_level,$(1)),$(if $(filter build-%,$(filter-out %-b0,$(1))),base,$(if $(filter build-% close-%,$(1)),build,check))); stamp=$(SIGNOFF_STAMPS)/$(1); resume=$(if $(SIGNOFF_FRESH),no,yes); \
+@key=$(call SIGNOFF_KEY,$(call signoff_level,$(1)),$(if $(filter build-%,$(filter-out %-b0,$(1))),base,$(if $(filter close-%,$(1)),close,$(if $(filter build-%,$(1)),build,check)))); stamp=$(SIGNOFF_STAMPS)/$(1); resume=$(if $(SIGNOFF_FRESH),no,yes); \
 	test -n "$$key" || resume=no; \
 	for step in $^; do test ! -e $(SIGNOFF_RAN)/$$step || resume=no; done; \
 	test -f $$stamp && test "$$(sed -n 1p $$stamp)" = "$$key" && \
@@ -155,11 +156,11 @@ B0_ROUND_drp_slice := slice-eco-b0
 B0_ROUND_drp_switch := switch-eco-b0
 B0_ROUND_civet_drp := top-eco-b0
 
-# ECO rounds and the top's detailed route share one lock (flow/eco.mk). The slice's B0 round waits
-# for the front end's A0 rounds, so that it does not delay them, and runs while the top is placed;
-# the front end's B0 round waits for the top's build.
+# ECO rounds and the top's steps from global routing on share one lock (flow/eco.mk). The
+# partitions' B0 rounds wait for both partitions' A0 rounds, so that they do not delay them, and
+# run while the top builds, taking turns with it at the lock.
 signoff-build-drp_slice-b0: signoff-close-drp_slice signoff-close-drp_switch
-signoff-build-drp_switch-b0: signoff-close-drp_switch signoff-close-civet_drp
+signoff-build-drp_switch-b0: signoff-close-drp_slice signoff-close-drp_switch
 signoff-build-civet_drp-b0: signoff-close-civet_drp signoff-build-drp_slice-b0 signoff-build-drp_switch-b0
 
 signoff-build-drp_slice-b0 signoff-build-drp_switch-b0:

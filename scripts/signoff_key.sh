@@ -11,12 +11,17 @@
 # benches, tests, models, proofs, sign-off configurations and the own checks
 # but the count of touched instances and the flat-timing check, which the B0
 # rounds run.
-# A base flow's key (KIND base) also leaves out the closing and B0 rounds,
-# which only read the base database: the ECO stage and its check
-# (flow/lib/eco*.tcl), the rounds' settings and make files (flow/*/eco*.tcl,
-# flow/eco.mk and the partitions' own make files), the B0 patch (eco/) and
-# the count of touched instances.
-# Usage: scripts/signoff_key.sh THREADS [drp_slice|drp_switch|''] [base|build|check]
+# A level's closing rounds' key (KIND close) also leaves out its B0 rounds,
+# which only read the closed database: their settings and make files
+# (flow/*/eco_b0*), the B0 patch (eco/), the count of touched instances and
+# the flat-timing check.
+# A base flow's key (KIND base) also leaves out the closing rounds, which
+# only read the base database: the ECO stage and its check
+# (flow/lib/eco*.tcl) and every level's rounds' settings and make files
+# (flow/*/eco*, flow/eco.mk).
+# The keys of kinds close and base of the top leave out the step graph and
+# hand-off (flow/signoff.mk, flow/handoff.mk) as the partitions' keys do.
+# Usage: scripts/signoff_key.sh THREADS [drp_slice|drp_switch|''] [base|close|build|check]
 # Where no checkout can be read (no git, a tracked file missing), the key is
 # one that no stamp has, so that every step runs.
 set -o pipefail
@@ -28,14 +33,15 @@ excluded=(':!runs' ':!doc' ':!README.md')
 included=()
 case $kind in
   check) ;;
-  build)
+  build|close|base)
     excluded+=(':!tb' ':!tests' ':!model' ':!formal' ':!designs' ':!signoff' ':!.ci' ':!scripts/signoff'
       ':!scripts/ci.py' ':!scripts/signoff_resume_test.sh')
-    included+=(scripts/signoff/touched.py scripts/signoff/flat_timing.tcl scripts/signoff/common.tcl) ;;
-  base)
-    excluded+=(':!tb' ':!tests' ':!model' ':!formal' ':!designs' ':!signoff' ':!.ci' ':!scripts/signoff'
-      ':!scripts/ci.py' ':!scripts/signoff_resume_test.sh' ':!eco' ':!flow/eco.mk' ':!flow/lib/eco*.tcl'
-      ':!flow/*/eco*.tcl' ':!flow/drp_slice/drp_slice.mk' ':!flow/drp_switch/drp_switch.mk') ;;
+    case $kind in
+      build) included+=(scripts/signoff/touched.py scripts/signoff/flat_timing.tcl scripts/signoff/common.tcl) ;;
+      close) excluded+=(':!eco' ':!flow/*/eco_b0*' ':!flow/signoff.mk' ':!flow/handoff.mk') ;;
+      base) excluded+=(':!eco' ':!flow/eco.mk' ':!flow/lib/eco*.tcl' ':!flow/*/eco*' ':!flow/signoff.mk'
+        ':!flow/handoff.mk') ;;
+    esac ;;
   *) echo "signoff_key.sh: no kind $kind" >&2; exit 1 ;;
 esac
 case $level in

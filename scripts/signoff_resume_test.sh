@@ -48,7 +48,7 @@ case_run "SIGNOFF_FRESH runs both" "a b" SIGNOFF_KEY=k3 SIGNOFF_FRESH=1
 # copy without git gets a key that no stamp has.
 clone="$build/clone"
 git clone -q . "$clone" && cp scripts/signoff_key.sh "$clone/scripts/"
-key_of() { (cd "$clone" && scripts/signoff_key.sh $1); }
+key_of() { (cd "$clone" && scripts/signoff_key.sh $1 "${@:2}"); }
 first=$(key_of 4)
 touch "$clone/Makefile"
 [ "$(key_of 4)" = "$first" ] || { echo "FAIL key: a new date changed the key"; failures=$((failures + 1)); }
@@ -62,6 +62,27 @@ base_key=$(key_of "4 drp_slice base")
 echo "# changed" >> "$clone/flow/drp_slice/eco.tcl"
 [ "$(key_of "4 drp_slice base")" = "$base_key" ] || { echo "FAIL key: a closing round changed the slice's base key"; failures=$((failures + 1)); }
 [ "$(key_of "4 drp_slice build")" != "$build_key" ] || { echo "FAIL key: a closing round kept the slice's build key"; failures=$((failures + 1)); }
+close_key=$(key_of "4 drp_slice close")
+build_key=$(key_of "4 drp_slice build")
+echo "# changed" >> "$clone/flow/drp_slice/eco_b0_2.tcl"
+[ "$(key_of "4 drp_slice close")" = "$close_key" ] || { echo "FAIL key: a B0 round changed the slice's close key"; failures=$((failures + 1)); }
+[ "$(key_of "4 drp_slice build")" != "$build_key" ] || { echo "FAIL key: a B0 round kept the slice's build key"; failures=$((failures + 1)); }
+echo "# changed" >> "$clone/flow/drp_slice/eco.mk"
+[ "$(key_of "4 drp_slice close")" != "$close_key" ] || { echo "FAIL key: the slice's closing make file kept its close key"; failures=$((failures + 1)); }
+[ "$(key_of "4 drp_slice base")" = "$base_key" ] || { echo "FAIL key: the slice's closing make file changed its base key"; failures=$((failures + 1)); }
+top_base=$(key_of 4 '' base)
+top_close=$(key_of 4 '' close)
+top_check=$(key_of 4)
+echo "# changed" >> "$clone/flow/civet_drp/eco_b0.mk"
+[ "$(key_of 4 '' close)" = "$top_close" ] || { echo "FAIL key: the top's B0 rounds changed its close key"; failures=$((failures + 1)); }
+echo "# changed" >> "$clone/flow/civet_drp/eco.mk"
+[ "$(key_of 4 '' base)" = "$top_base" ] || { echo "FAIL key: the top's closing rounds changed its base key"; failures=$((failures + 1)); }
+[ "$(key_of 4 '' close)" != "$top_close" ] || { echo "FAIL key: the top's closing rounds kept its close key"; failures=$((failures + 1)); }
+echo "# changed" >> "$clone/flow/signoff.mk"
+[ "$(key_of 4 '' base)" = "$top_base" ] || { echo "FAIL key: the step graph changed the top's base key"; failures=$((failures + 1)); }
+[ "$(key_of 4)" != "$top_check" ] || { echo "FAIL key: the step graph kept the top's check key"; failures=$((failures + 1)); }
+echo "# changed" >> "$clone/flow/civet_drp/civet_drp.mk"
+[ "$(key_of 4 '' base)" != "$top_base" ] || { echo "FAIL key: the top's flow kept its base key"; failures=$((failures + 1)); }
 build_key=$(key_of "4 drp_slice build")
 echo "# changed" >> "$clone/flow/drp_slice/config.mk"
 [ "$(key_of "4 drp_slice base")" != "$base_key" ] || { echo "FAIL key: the slice's flow kept its base key"; failures=$((failures + 1)); }

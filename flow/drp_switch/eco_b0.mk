@@ -1,14 +1,7 @@
-# ==== closing rounds of drp_switch ===========================================
+# ==== B0 rounds of drp_switch ================================================
 # The macros eco and eco_b0 are those of flow/eco.mk.
 
-.PHONY: switch-eco switch-eco-b0
-# The front end takes two rounds, each of which routes every wire again, as
-# A0 allows. The first splits the long clock nets and repairs setup, slew and
-# hold; the second repairs them again on the routed wires of the first.
-switch-eco:
-	$(call eco,drp_switch,a0_1,base,eco)
-	$(call eco,drp_switch,a0,a0_1,eco_2)
-
+.PHONY: switch-eco-b0
 # B0: the first round left pins over 110 ps, hold short and markers on its
 # routed nets; the second to fifth repair them on the routed wires of the
 # round before and route again the nets that its check named. No round has a

@@ -100,7 +100,7 @@ The tools the project needs are the installed `signoff` command (the sign-off), 
 | `make slice-place`, `make switch-place` | a partition from RTL to a placed database under `build/` |
 | `make top-place` | the top on views of the partitions |
 | `make slice-gds`, `make switch-gds` | a partition to its routed database and GDS (variant `base`) |
-| `make slice-eco`, `make switch-eco` | the closing ECO rounds on the routed partition (one for the slice; two for the front end, `a0_1` then `a0`, each routing every wire again), each with the router's check in a session of its own and up to three mending passes, to the variant `a0` and its GDS; the rounds of each level stand in its own make file (`flow/drp_slice/drp_slice.mk`, `flow/drp_switch/drp_switch.mk`) |
+| `make slice-eco`, `make switch-eco` | the closing ECO rounds on the routed partition (one for the slice; two for the front end, `a0_1` then `a0`, each routing every wire again), each with the router's check in a session of its own and up to three mending passes, to the variant `a0` and its GDS; the A0 rounds of each level stand in its own `flow/LEVEL/eco.mk`, its B0 rounds in `flow/LEVEL/eco_b0.mk` |
 | `make slice-views FLOW_VARIANT=a0` | the views of a partition for the top (LEF, Liberty and SPEF per corner, netlist) |
 | `make top-synth`, `make top-gds` | the top on the partitions' views, to its routed database and GDS |
 | `make handoff REVISION=a0` (or `b0`) | the hand-off views of every level for chip integration under `build/handoff/a0/` (or `b0/`): routed database and GDS, LEF, netlist, Liberty and SPEF per corner (one corner per session) and the SDC of both modes; both are steps of `make signoff` |
@@ -111,6 +111,6 @@ The tools the project needs are the installed `signoff` command (the sign-off), 
 | `make formal` | the proof that no queue of the front end is matched twice in one cycle |
 | `make slice-eco-b0`, `make switch-eco-b0`, `make top-eco-b0` | the B0 rounds of a level on its A0 database (two for the slice, `b0_1` then `b0`; five for the front end, `b0_1` to `b0_4` then `b0`, without mending passes; three for the top, `b0_1`, `b0_2` then `b0`, the third buffering the hold endpoints that the flat-timing check reads short on the second), each with its check and the count of instances touched since A0 |
 | `make eco-rtl` | B0's patch of the RTL's own checks (`eco/b0_checkers.patch`) applied to a copy in `build/eco/rtl`, which the B0 sign-off configurations read (`designs/*_b0.json`); a step of `make signoff` before each B0 sign-off |
-| `make signoff` | every level from a clean checkout to GDS, the sign-off of each level and the project's own checks, as a graph of steps run three at a time (`THREADS` is the machine's share: each partition builds with half of it); each level builds in two steps, its base flow and then its closing rounds with its views. Each step that completes leaves a stamp under `build/checks/stamps` with the key of its inputs (`scripts/signoff_key.sh`: the content of the tracked files, `THREADS` and the tool versions; a partition's key leaves out the other levels' files), and a later `make signoff` takes a step that passed under the same key from its stamp, marked "(resumed)", unless a step that it depends on ran again; `SIGNOFF_FRESH=1` runs every step |
+| `make signoff` | every level from a clean checkout to GDS, the sign-off of each level and the project's own checks, as a graph of steps run three at a time (`THREADS` is the machine's share: each partition builds with half of it); each level builds in two steps, its base flow and then its closing rounds with its views. Each step that completes leaves a stamp under `build/checks/stamps` with the key of its inputs (`scripts/signoff_key.sh`: the content of the tracked files, `THREADS` and the tool versions; a partition's key leaves out the other levels' files, a base flow's key every closing and B0 round, and a level's closing rounds' key its B0 rounds), and a later `make signoff` takes a step that passed under the same key from its stamp, marked "(resumed)", unless a step that it depends on ran again; `SIGNOFF_FRESH=1` runs every step |
 
 The documents are in `doc/`: the plan with its floorplan and clocking (`doc/plan.rst`), the interface (`doc/interface.rst`) and the design review (`doc/design_review.rst`). Run records are in `runs/`.
