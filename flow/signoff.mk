@@ -156,11 +156,13 @@ B0_ROUND_drp_slice := slice-eco-b0
 B0_ROUND_drp_switch := switch-eco-b0
 B0_ROUND_civet_drp := top-eco-b0
 
-# ECO rounds and the top's steps from global routing on share one lock (flow/eco.mk). The
-# partitions' B0 rounds wait for both partitions' A0 rounds, so that they do not delay them, and
-# run while the top builds, taking turns with it at the lock.
+# ECO rounds and the top's steps from global routing on share one lock (flow/eco.mk), which
+# serializes most of make signoff's work, and the top's base flow lies on its longest chain. The
+# slice's B0 round waits for both partitions' A0 rounds, so that it does not delay them, and runs
+# while the top is placed; the front end's B0 round, the longest at five rounds, waits for the top's
+# base flow.
 signoff-build-drp_slice-b0: signoff-close-drp_slice signoff-close-drp_switch
-signoff-build-drp_switch-b0: signoff-close-drp_slice signoff-close-drp_switch
+signoff-build-drp_switch-b0: signoff-close-drp_slice signoff-close-drp_switch signoff-build-civet_drp
 signoff-build-civet_drp-b0: signoff-close-civet_drp signoff-build-drp_slice-b0 signoff-build-drp_switch-b0
 
 signoff-build-drp_slice-b0 signoff-build-drp_switch-b0:
