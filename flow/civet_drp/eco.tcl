@@ -9,6 +9,33 @@ set eco_leaf_slew 70
 set eco_buffered_ports scan_out*
 set eco_port_buffer BUFx2_ASAP7_75t_L
 
+# USEFUL SKEW
+# On the top's routed base and after its first round, the worst path runs
+# from s_axis_tvalid across the whole top through repeaters that repair has
+# placed already, while every path from its endpoint u_sequencer.state[0]
+# has over 300 ps to spare (runs/civet_drp_eco_5.rst). Registers whose setup
+# stays under -5 ps (after the threshold-voltage swaps of a round that makes
+# them) get a later clock from one or two BUFx4
+# cells in front of their clock pin, to 10 ps of slack, at 25 ps a cell (a
+# BUFx4 beside the register gave 25.5 to 28 ps at SS in an analysis session
+# on the first round's database); repair takes the rest.
+set eco_edit_script [file join [file dirname [info script]] eco_skew.tcl]
+set eco_skew_buffer BUFx4_ASAP7_75t_L
+set eco_skew_slack -5
+set eco_skew_target 10
+set eco_skew_step 25
+set eco_skew_max_buffers 2
+set eco_skew_out_margin 100
+set eco_skew_max_registers 8
+
+# SLOW CLOCK LEAVES
+# The east clock group's leaf buffers read up to 81.4 ps of input slew at SS
+# on the routed base and 83.0 ps after a first round without this step, over
+# the 80 ps of the clock-slew check: each clock buffer over 75 ps is pulled
+# toward its driver (the ECO stage), and its nets are routed again with the
+# changed ones.
+set eco_clock_pull_slew 75
+
 # REPAIR MARGINS
 # The new nets are known to repair from placement only, and every wire is
 # routed again (below), which moved the front end's slack by up to 20 ps,

@@ -8,8 +8,6 @@
 # this round repairs on the first round's routed wires and routes only the
 # nets that it changes, with every other wire kept. Setup repair removes no
 # buffer in such a session (the ECO stage, GRT-0703).
-# This round does not close the top (runs/civet_drp_eco_4.rst): its route
-# read -12.9 ps with these settings, the best of three runs.
 source [file join [file dirname [info script]] eco.tcl]
 
 # THRESHOLD VOLTAGES FIRST
