@@ -13,20 +13,36 @@ set eco_port_buffer BUFx2_ASAP7_75t_L
 # On the top's routed base and after its first round, the worst path runs
 # from s_axis_tvalid across the whole top through repeaters that repair has
 # placed already, while every path from its endpoint u_sequencer.state[0]
-# has over 300 ps to spare (runs/civet_drp_eco_5.rst). Registers whose setup
-# stays under -5 ps (after the threshold-voltage swaps of a round that makes
-# them) get a later clock from one or two BUFx4
-# cells in front of their clock pin, to 10 ps of slack, at 25 ps a cell (a
-# BUFx4 beside the register gave 25.5 to 28 ps at SS in an analysis session
-# on the first round's database); repair takes the rest.
+# has over 300 ps to spare (runs/civet_drp_eco_5.rst). Every register under
+# 0 ps of setup (after the threshold-voltage swaps of a round that makes
+# them) whose outputs keep 100 ps gets a later clock from one or two BUFx4
+# cells in front of its clock pin, counted at 25 ps a cell (a BUFx4 beside
+# the register gave 20.4 to 28.2 ps at SS), to 20 ps of slack. The 20 ps
+# cover what repair then loses on the data path: with 10 ps, the second
+# round's repair buffered the path's long first wire for its slew, which cost
+# it 10.8 ps, and its route read -1.3 ps at u_sequencer.state[0] and -0.5 ps
+# at a register of the input stage that the rule had left to repair. The
+# register's clock stays within 40 ps after the mean, 5.45 ps inside the
+# port skew that sign-off allows, each buffer counted at 30 ps for it, which
+# leaves u_sequencer.state[0], at the mean, one buffer.
 set eco_edit_script [file join [file dirname [info script]] eco_skew.tcl]
 set eco_skew_buffer BUFx4_ASAP7_75t_L
-set eco_skew_slack -5
-set eco_skew_target 10
+set eco_skew_slack 0
+set eco_skew_target 20
 set eco_skew_step 25
+set eco_skew_step_late 30
+set eco_skew_window 40
 set eco_skew_max_buffers 2
 set eco_skew_out_margin 100
 set eco_skew_max_registers 8
+
+# LONG DATA WIRES
+# The same path's first wire, 125 um from the west strip along the north
+# channel, reached its load at 194 ps of slew from a driver at 11 ps, and
+# repair split it with a BUFx16f of regular threshold voltage, which cost
+# the path 10.8 ps. Such a wire gets an SLVT BUFx12f halfway instead, before
+# repair (the ECO stage's long-data-wire step).
+set eco_wire_repeater BUFx12f_ASAP7_75t_SL
 
 # SLOW CLOCK LEAVES
 # The east clock group's leaf buffers read up to 81.4 ps of input slew at SS
