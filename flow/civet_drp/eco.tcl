@@ -14,7 +14,7 @@ set eco_port_buffer BUFx2_ASAP7_75t_L
 # from s_axis_tvalid across the whole top through repeaters that repair has
 # placed already, while every path from its endpoint u_sequencer.state[0]
 # has over 300 ps to spare (runs/civet_drp_eco_5.rst). Every register under
-# 0 ps of setup (after the threshold-voltage swaps of a round that makes
+# 5 ps of setup (after the threshold-voltage swaps of a round that makes
 # them) whose outputs keep 100 ps gets a later clock from one or two BUFx4
 # cells in front of its clock pin, counted at 25 ps a cell (a BUFx4 beside
 # the register gave 20.4 to 28.2 ps at SS), to 20 ps of slack. The 20 ps
@@ -24,17 +24,21 @@ set eco_port_buffer BUFx2_ASAP7_75t_L
 # at a register of the input stage that the rule had left to repair. The
 # register's clock stays within 40 ps after the mean, 5.45 ps inside the
 # port skew that sign-off allows, each buffer counted at 30 ps for it, which
-# leaves u_sequencer.state[0], at the mean, one buffer.
+# leaves u_sequencer.state[0], at the mean, one buffer. The input stage's
+# registers stand about 21 ps before the mean, and dozens of them end paths
+# from the stream inputs within 5 ps of zero: with only those under 0 ps
+# taken, each round left another of them short (-1.0, then -1.5 ps), so every
+# one under 5 ps is taken, up to 32 registers.
 set eco_edit_script [file join [file dirname [info script]] eco_skew.tcl]
 set eco_skew_buffer BUFx4_ASAP7_75t_L
-set eco_skew_slack 0
+set eco_skew_slack 5
 set eco_skew_target 20
 set eco_skew_step 25
 set eco_skew_step_late 30
 set eco_skew_window 40
 set eco_skew_max_buffers 2
 set eco_skew_out_margin 100
-set eco_skew_max_registers 8
+set eco_skew_max_registers 32
 
 # LONG DATA WIRES
 # The same path's first wire, 125 um from the west strip along the north

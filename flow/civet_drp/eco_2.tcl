@@ -1,5 +1,5 @@
 # SECOND CLOSING ROUND OF THE TOP
-# It reads the first round's routed database (a0_1) and writes a0. On the
+# It reads the first round's routed database (a0_1) and writes a0_2. On the
 # top of the current base flow, the first round's repair read setup +3.7 ps
 # and its route -13.0 ps (the round's own timing): the worst path runs from
 # s_axis_tvalid through two gates in the west strip and then five BUFx12f
