@@ -48,6 +48,15 @@ set eco_skew_max_registers 32
 # repair (the ECO stage's long-data-wire step).
 set eco_wire_repeater BUFx12f_ASAP7_75t_SL
 
+# LATE PORT REGISTERS
+# The base flow's tree clocks three registers of the record lanes up to
+# 54.7 ps after the mean, over the port skew that sign-off allows (the first
+# round's database read the same, runs/civet_drp_eco_5.rst); each port
+# register over 40 ps moves to the nearest clock net within 40 um that reads
+# within 30 ps of the mean (eco_skew.tcl).
+set eco_port_window 40
+set eco_port_reach 40
+
 # SLOW CLOCK LEAVES
 # The east clock group's leaf buffers read up to 81.4 ps of input slew at SS
 # on the routed base and 83.0 ps after a first round without this step, over

@@ -48,7 +48,131 @@ proc eco_skew_offset { pin } {
     utl::error FLW 1020 "[get_full_name $pin] has no latency at the slow corner."
   }
   set latency [sta::time_sta_ui [dict get $latencies $clock slow]]
-  return [list $clock [expr { $latency - [mean_clock_arrival $clock slow] }]]
+  # The mean spans every register of the clock, so it is measured once for each clock and edit:
+  # one register more or less moves it by a thousandth of its change.
+  if { ![dict exists $::eco_skew_means $clock] } {
+    dict set ::eco_skew_means $clock [mean_clock_arrival $clock slow]
+  }
+  return [list $clock [expr { $latency - [dict get $::eco_skew_means $clock] }]]
+}
+
+# LATE PORT REGISTERS TO AN EARLIER LEAF
+# The top's base flow clocks three registers of the record lanes 48.5 to
+# 54.7 ps after the mean (an analysis session on its routed base), over the
+# 45.45 ps of port skew: two input registers of lane 4 in the south channel
+# on the east group's leaf 76, which reaches them last, and one behind a
+# single-sink wire buffer of the tree. Each register that stands on a port
+# path and whose clock is over eco_port_window ps from its clock's mean
+# moves to the nearest clock net within eco_port_reach um whose driver, a
+# clock buffer that drives registers, reads within eco_port_window less
+# 10 ps of the mean; a register with none is named in a warning. Port paths
+# are those from the inputs, but scan_en, which the round's constraints leave
+# free and sign-off's modes hold, and those to the outputs. A register that
+# the useful-skew edit below has given a later clock, and that edit's own
+# clock nets, are left out; with eco_port_window at eco_skew_window the
+# moves take only what that edit would not have made.
+proc eco_port_skew_moves {} {
+  foreach name { eco_port_window eco_port_reach } {
+    if { ![uplevel 1 [list info exists $name]] } {
+      utl::error FLW 1024 "The port-skew moves need $name."
+    }
+    set $name [uplevel 1 [list set $name]]
+  }
+  sta::worst_slack_cmd max
+  set block [ord::get_db_block]
+  set inputs {}
+  foreach port [all_inputs -no_clocks] {
+    if { [get_full_name $port] != "scan_en" } {
+      lappend inputs $port
+    }
+  }
+  set registers [dict create]
+  foreach pin [concat [get_fanout -flat -endpoints_only -from $inputs] \
+                 [get_fanin -flat -startpoints_only -to [all_outputs]]] {
+    set db_pin [sta::sta_to_db_pin $pin]
+    if { $db_pin != "NULL" && [[[$db_pin getInst] getMaster] getType] == "CORE" } {
+      dict set registers [[$db_pin getInst] getName] 1
+    }
+  }
+  set late {}
+  dict for { name - } $registers {
+    set inst [$block findInst $name]
+    set clock_iterm [$inst findITerm CLK]
+    if { $clock_iterm == "NULL" || [$clock_iterm getNet] == "NULL"
+         || [string match ICG* [[$inst getMaster] getName]]
+         || [string match eco_skew_net_* [[$clock_iterm getNet] getName]] } {
+      continue
+    }
+    lassign [eco_skew_offset [get_pins $name/CLK]] clock offset
+    if { $offset > $eco_port_window } {
+      lappend late [list $name $clock $offset]
+    }
+  }
+  utl::info FLW 1025 "[llength $late] of [dict size $registers] port registers over $eco_port_window ps from\
+ their clock's mean."
+  if { [llength $late] == 0 } {
+    return
+  }
+  # Clock nets driven by a clock buffer that drives registers, with that buffer's place and the
+  # offset of its output from the mean
+  set leaves {}
+  foreach net [sta::find_all_clk_nets] {
+    set driver NULL
+    set drives_register 0
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver $iterm
+      } elseif { [[$iterm getMTerm] getName] == "CLK"
+                 && ![string match ICG* [[[$iterm getInst] getMaster] getName]] } {
+        set drives_register 1
+      }
+    }
+    if { $driver == "NULL" || !$drives_register || [string match eco_skew_* [[$driver getInst] getName]]
+         || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]] } {
+      continue
+    }
+    set driver_name [[$driver getInst] getName]/[[$driver getMTerm] getName]
+    lassign [eco_skew_offset [get_pins $driver_name]] clock offset
+    lassign [[$driver getInst] getLocation] x y
+    lappend leaves [list $net $clock $offset $x $y]
+  }
+  set reach [ord::microns_to_dbu $eco_port_reach]
+  set moved 0
+  foreach entry $late {
+    lassign $entry name clock offset
+    set inst [$block findInst $name]
+    set clock_iterm [$inst findITerm CLK]
+    lassign [$inst getLocation] x y
+    set best NULL
+    set best_distance 1e12
+    foreach leaf $leaves {
+      lassign $leaf net leaf_clock leaf_offset leaf_x leaf_y
+      set distance [expr { abs($leaf_x - $x) + abs($leaf_y - $y) }]
+      if { $leaf_clock != $clock || $distance >= $best_distance || $net == [$clock_iterm getNet]
+           || abs($leaf_offset) > $eco_port_window - 10 } {
+        continue
+      }
+      set best $leaf
+      set best_distance $distance
+    }
+    if { $best == "NULL" || $best_distance > $reach } {
+      utl::warn FLW 1026 [format "%s: clock %.1f ps from the mean of %s, and no clock net within %.1f um\
+ reads within %.1f ps of it (the nearest that does: %s)." $name $offset $clock $eco_port_reach \
+        [expr { $eco_port_window - 10 }] [expr { $best == "NULL" ? "none" : [format "%s at %.1f um" \
+        [[lindex $best 0] getName] [ord::dbu_to_microns $best_distance]] }]]
+      continue
+    }
+    lassign $best net - leaf_offset
+    set old_net [[$clock_iterm getNet] getName]
+    $clock_iterm disconnect
+    $clock_iterm connect $net
+    lassign [eco_skew_offset [get_pins $name/CLK]] clock new_offset
+    utl::info FLW 1027 [format "%s: clock moved from %s (%.1f ps from the mean) to %s (%.1f ps at its driver,\
+ %.1f um away), now %.1f ps." $name $old_net $offset [$net getName] $leaf_offset \
+      [ord::dbu_to_microns $best_distance] $new_offset]
+    incr moved
+  }
+  utl::info FLW 1027 "$moved port registers moved to an earlier clock net."
 }
 
 proc eco_skew_edit {} {
@@ -137,4 +261,7 @@ proc eco_skew_edit {} {
   }
   utl::info FLW 1022 "$changed registers got a later clock."
 }
+set ::eco_skew_means [dict create]
+eco_port_skew_moves
+set ::eco_skew_means [dict create]
 eco_skew_edit

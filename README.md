@@ -8,26 +8,26 @@ The picture is the top after its fourth closing round (`runs/civet_drp_eco_3.rst
 
 ## Targets and results
 
-Figures that rest on the SRAMs' typical-only views (timing to and from the macros, power, IR drop) are estimates. Each figure names the run that made it. The slice's figures come from the second `make signoff` on a clean checkout of commit `2dfb6d5`, fast-forwarded to `6576dfe` while the partitions built (`runs/make_signoff_2.rst`). The front end's come from its four closing rounds on the routed database of that run, made by its make targets outside `make signoff` at commits `e87ae11` to `b01a047`, and its sign-off at `b01a047` with its recorded figures of the next commit (`runs/drp_switch_eco_5.rst`). The top's come from its four closing rounds on the fifth routed top, made by its make targets outside `make signoff` with the scripts of `b227757` to `4a8e4f4`, and from its sign-off with the scripts of `4a8e4f4` (`runs/civet_drp_eco_2.rst`, `runs/civet_drp_eco_3.rst`). The slice's B0 figures come from its two B0 rounds and B0 sign-off with the scripts of `79f59d4` (`runs/drp_slice_b0_3.rst`), the front end's from its five B0 rounds and B0 sign-off with the scripts of `87d41c2` (`runs/drp_switch_b0_4.rst`), each made by its make target outside `make signoff`, and both were signed off again with B0's patch of the RTL's checks at `18a126e`. The top's B0 figures come from its three B0 rounds, made by the commands of `make top-eco-b0` outside `make signoff` with the settings of `74ef493` (first round), `2046e6c` and `27061e8`, and from its B0 sign-off and own checks with the scripts of `253a840`, the targets check of `03ffd9c` (`runs/civet_drp_b0_2.rst`). No `make signoff` from a clean checkout has finished (`runs/make_signoff_3.rst`).
+Figures that rest on the SRAMs' typical-only views (timing to and from the macros, power, IR drop) are estimates. Each figure names the run that made it. The partitions' first figures in each row come from the fourth `make signoff`, on a clean checkout of commit `ca1b169` with an empty HOME, in which both partitions were built, closed and signed off with the current make targets (SIGNOFF PASS) and their own checks passed (`runs/make_signoff_4.rst`); that run ended with its machine before the top was routed. The top's rows and the B0 rows rest on the earlier partitions, whose own figures follow in the same rows. Those earlier slice figures come from the second `make signoff` on a clean checkout of commit `2dfb6d5`, fast-forwarded to `6576dfe` while the partitions built (`runs/make_signoff_2.rst`). The front end's come from its four closing rounds on the routed database of that run, made by its make targets outside `make signoff` at commits `e87ae11` to `b01a047`, and its sign-off at `b01a047` with its recorded figures of the next commit (`runs/drp_switch_eco_5.rst`). The top's come from its four closing rounds on the fifth routed top, made by its make targets outside `make signoff` with the scripts of `b227757` to `4a8e4f4`, and from its sign-off with the scripts of `4a8e4f4` (`runs/civet_drp_eco_2.rst`, `runs/civet_drp_eco_3.rst`). The slice's B0 figures come from its two B0 rounds and B0 sign-off with the scripts of `79f59d4` (`runs/drp_slice_b0_3.rst`), the front end's from its five B0 rounds and B0 sign-off with the scripts of `87d41c2` (`runs/drp_switch_b0_4.rst`), each made by its make target outside `make signoff`, and both were signed off again with B0's patch of the RTL's checks at `18a126e`. The top's B0 figures come from its three B0 rounds, made by the commands of `make top-eco-b0` outside `make signoff` with the settings of `74ef493` (first round), `2046e6c` and `27061e8`, and from its B0 sign-off and own checks with the scripts of `253a840`, the targets check of `03ffd9c` (`runs/civet_drp_b0_2.rst`). No `make signoff` from a clean checkout has finished (`runs/make_signoff_3.rst`).
 
 | target | limit | measured | run |
 |---|---|---|---|
 | sustained throughput, 2,048-beat chunks | at least 7.0 codes per cycle | 7.153 | bench `workload`, every sign-off |
 | latency without contention | at most 15 cycles | 13 | bench `latency` |
 | performance model, planned | 7.2 codes per cycle | 7.143, mean of six seeds; 7.153 on the bench's own stream, equal to the bench | `runs/perf_model.rst` |
-| slice setup, SS, 909 ps | slack at least 0 | +12.1 ps (estimate) | `make_signoff_2` |
-| slice hold, FF | slack at least 0 | +5.4 ps | `make_signoff_2` |
-| front-end setup, SS | slack at least 0 | +11.1 ps (estimate) | `drp_switch_eco_5`, SIGNOFF PASS |
-| front-end hold, FF | slack at least 0 | +5.3 ps | `drp_switch_eco_5` |
+| slice setup, SS, 909 ps | slack at least 0 | +12.4 ps (estimate); +12.1 ps for the slice inside the top's and the B0 rows | `make_signoff_4`, SIGNOFF PASS; `make_signoff_2` |
+| slice hold, FF | slack at least 0 | +3.9 ps; +5.4 ps for the slice inside the top's and the B0 rows | `make_signoff_4`; `make_signoff_2` |
+| front-end setup, SS | slack at least 0 | +3.5 ps (estimate); +11.1 ps for the front end inside the top's and the B0 rows | `make_signoff_4`, SIGNOFF PASS; `drp_switch_eco_5` |
+| front-end hold, FF | slack at least 0 | +5.9 ps; +5.3 ps for the front end inside the top's and the B0 rows | `make_signoff_4`; `drp_switch_eco_5` |
 | top setup, SS | slack at least 0 | +12.5 ps (estimate), both modes; flat timing with every partition inside +4.4 ps | `civet_drp_eco_3`; own flat-timing check |
 | top hold | slack at least 0 | +10.9 ps at SS, +3.1 ps at FF, both modes; flat +4.1 ps at FF | `civet_drp_eco_3`; own flat-timing check |
 | top port skew | at most 45 ps | passes (clocks group) | `civet_drp_eco_3` |
 | max transition, data | 160 ps | none over at any level | `make_signoff_2`; `drp_switch_eco_5`; `civet_drp_eco_3` |
-| max transition, clock | 80 ps | slice 63.9 ps; front end 64.6 ps; top 74.5 ps after its fourth closing round; every pin at SS, TT and FF in both modes | own clock-slew check |
-| SLVT share | at most 35% per level | 21.3% slice, 17.9% front end, 4.3% top | own targets check |
-| hold buffers | under 10% of cell area | 3.21% slice, 5.62% front end, 9.92% top (8,153 buffers after its fourth closing round) | own targets check |
+| max transition, clock | 80 ps | slice 67.5 ps and front end 70.8 ps (`make_signoff_4`); top 74.5 ps after its fourth closing round; every pin at SS, TT and FF in both modes | own clock-slew check |
+| SLVT share | at most 35% per level | 21.3% slice, 17.1% front end (`make_signoff_4`), 4.3% top | own targets check |
+| hold buffers | under 10% of cell area | 3.21% slice, 5.33% front end (`make_signoff_4`), 9.92% top (8,153 buffers after its fourth closing round) | own targets check |
 | static IR drop | 1.5% per level | slice 0.43%, front end 0.94%, B0 slice 0.43% (estimates); top 0.63% VDD, 0.75% VSS by the own check (estimates), sign-off's ir pending: see Status | sign-off `ir`; own `ir_top` check |
-| utilization | slice 52%, front end 46% | 52.3% slice, 45.4% front end | own targets check |
+| utilization | slice 52%, front end 46% | 52.3% slice, 45.3% front end (`make_signoff_4`) | own targets check |
 | top outline | 3:2 | 427.680 x 285.120 um, 1.500 | outline check in CI |
 | plain channels | at most 12 um, wires only | 10.8 to 11.99 um; only repeaters, taps, fill and 76 boundary registers in them | own targets check, `civet_drp_eco_3` |
 | scan chains | at most 300 flops | 180 slice, 189 front end, 255 top; 23,741 of 23,741 top flops on unbroken chains | own targets check |
@@ -40,7 +40,7 @@ Figures that rest on the SRAMs' typical-only views (timing to and from the macro
 
 ## Status
 
-The design is not signed off. The slice and the front end give SIGNOFF PASS for A0 and for B0. The top passes every check of its sign-off but the static IR drop for A0 and for B0; that check stays pending with a 'tool:' reason, so both its verdicts are SIGNOFF PARTIAL. These databases were made by earlier versions of their make targets outside `make signoff`; the current targets differ (below). No `make signoff` from a clean checkout has finished: a run on commit `18a126e`, the first whose steps resume, stopped short at the front end's closing rounds (`runs/make_signoff_3.rst`). The RTL was frozen at commit `dd0daaf`, and from then on an RTL change needs a reason from a report, a review or a failing test. One such change followed: the front end's branch for two matches of one queue in one cycle was proved unreachable and removed (design review R9). B0 changes the RTL's own checks, which no synthesis reads, by a patch in `eco/` (see the B0 items below). The outlines are in the plan's Floorplan section (slice 168.588 x 96.660 um, front end 258.174 x 56.160 um, top 427.680 x 285.120 um).
+The design is not signed off. The slice and the front end give SIGNOFF PASS for A0 from the fourth `make signoff` on a clean checkout (`runs/make_signoff_4.rst`), and the earlier ones for A0 and for B0. The top passes every check of its sign-off but the static IR drop for A0 and for B0; that check stays pending with a 'tool:' reason, so both its verdicts are SIGNOFF PARTIAL. These databases were made by earlier versions of their make targets outside `make signoff`; the current targets differ (below). No `make signoff` from a clean checkout has finished: a run on commit `18a126e`, the first whose steps resume, stopped short at the front end's closing rounds (`runs/make_signoff_3.rst`). The RTL was frozen at commit `dd0daaf`, and from then on an RTL change needs a reason from a report, a review or a failing test. One such change followed: the front end's branch for two matches of one queue in one cycle was proved unreachable and removed (design review R9). B0 changes the RTL's own checks, which no synthesis reads, by a patch in `eco/` (see the B0 items below). The outlines are in the plan's Floorplan section (slice 168.588 x 96.660 um, front end 258.174 x 56.160 um, top 427.680 x 285.120 um).
 
 What is closed:
 
@@ -59,13 +59,16 @@ What was made again after commit `70a85f5`, with the current make targets (not y
 - the slice's closing round on the base database of the third `make signoff`: SIGNOFF PASS, setup +12.4 ps (estimate), hold +3.9 ps (`runs/drp_slice_eco_2.rst`);
 - the front end's closing rounds, now two, each routing every wire again on its guides, with no named instance: the ECO stage moves the far clock sink, pulls the slow split buffers and puts a repeater on the long data wire that sign-off of a first run read over their limits. Its sign-off gives SIGNOFF PASS, setup +3.5 ps (estimate), hold +5.9 ps, and its own clock-slew (70.8 ps), targets, scan-shift and scan-input checks pass (`runs/drp_switch_eco_6.rst`);
 - the top of the current base flow, routed (setup -17.4 ps, hold -4.8 ps at FF as sign-off reads them), and its first closing round (setup -13.0 ps after its whole-level route); its second round does not close it: three runs read -12.9 ps, a stop on RSZ-0074, and -14.8 ps, since repair reads the nets that it splits across the top from placement, far shorter than their routes; the base and the first round also leave the east clock group's leaf buffer inputs at 81.4 and 83.0 ps at SS, over the clock-slew check's 80 ps (`runs/civet_drp_eco_4.rst`). These ran on the views of the earlier partitions;
-- the slice's first B0 round on its new A0 database read setup -8.9 ps, hold -0.3 ps at FF and 55 pins over 110 ps after its route; its second round was not run. The front end's and the top's B0 rounds have not run on new A0 databases. The top's B0 rounds now name no instance: the third takes its hold pins from the flat-timing check of the second.
+- the slice's first B0 round on its new A0 database read setup -8.9 ps, hold -0.3 ps at FF and 55 pins over 110 ps after its route; its second round was not run. The front end's and the top's B0 rounds have not run on new A0 databases. The top's B0 rounds now name no instance: the third takes its hold pins from the flat-timing check of the second;
+- the top's closing rounds now give the registers at the ends of their worst setup paths a later clock (useful skew, `flow/civet_drp/eco_skew.tcl`): one or two BUFx4 cells at the clock pin of each register under 5 ps whose outputs have 100 ps to spare, up to 32 registers, with its clock kept within 40 ps of its clock's mean, inside the 45.45 ps of port skew that sign-off allows; they also pull clock buffers over 75 ps of input slew toward their driver and put an SLVT repeater halfway along a long wire from a fast driver before repair. On the first round's database of the current base flow, the second round read setup -12.9 ps without these steps and -1.0 ps with them after its route; a third round with the same settings read -0.8 ps, since another register of the input stage came short each time, and a third round that takes every register under 5 ps (11 of them) read setup +5.8 ps, hold +3.0 ps and no slew pin over after its route, and +5.77 ps in an analysis session that reads the SPEF and then the SDC as sign-off does, with no clock input over 74 ps at SS. That round's route left 11 routing violations, and its router check and mending passes were not run (`runs/civet_drp_eco_5.rst`, on the views of the earlier partitions). `make top-eco` now runs three rounds;
+- the top's closing rounds also move each register on a port path whose clock comes over 40 ps after its clock's mean to the nearest clock leaf within 40 um that reads within 30 ps of the mean (`eco_port_skew_moves` in `flow/civet_drp/eco_skew.tcl`): sign-off read port skew 53.9 ps (limit 45.45 ps) at `g_lane[4].u_lane.in_data[23]` on the third round above, and three of 1,428 port registers over the limit were already so on the routed base. In an analysis session on that base the moves took `m_rec_data[38]`'s register from 48.5 to 7.6 ps and found no such leaf within 40 um of the two input registers of lane 4 in the south channel (54.0 and 54.7 ps); no round with the moves has been routed;
+- make: each level's A0 and B0 rounds stand in make files of their own (`flow/LEVEL/eco.mk`, `flow/LEVEL/eco_b0.mk`); a level's closing rounds have a key that leaves out its B0 rounds, and the top's base flow and closing rounds keys leave out the step graph, so that work on B0 or on the graph rebuilds nothing that it reads; the top takes the route lock only from its global route on, and the front end's B0 rounds wait for the top's base flow;
 
 What is open, each with its figure in `signoff/pending` where sign-off judges it:
 
 - the top's static IR drop: sign-off still models each partition as one node. Its ir group on the fourth round, run apart, read 14.59% on VDD at 332 mW in its solver, and its post-processing did not end, in an hour in one run and in four hours in another with signoff 1.6d on 2026-12-27; the pending row keeps its 'tool:' reason, and the own check `scripts/signoff/ir_top.tcl`, which spreads each partition's power over its V6 joins, reads 0.63% on VDD and 0.75% on VSS on the fourth round (estimates). `make signoff` runs the top's sign-off without its `ir` group for that reason, and the own check in its place;
-- the top's closure on its current base flow (above), and then the B0 rounds of every level on the new A0 databases;
-- `make signoff` from a clean checkout, which no run has finished (`runs/make_signoff_3.rst` stopped at the front end's rounds, which have since been made again);
+- the top's closure on its current base flow: with the useful-skew edit its third round read setup +5.8 ps on the views of the earlier partitions (above), but the rounds have not run on the top that `make signoff` builds on the new partitions, and no sign-off ran on a top of the current base flow; then the B0 rounds of every level on the new A0 databases;
+- `make signoff` from a clean checkout, which no run has finished: the fourth (`runs/make_signoff_4.rst`) built, closed and signed off both partitions with their own checks passing, and its steps that passed left stamps that a later run on the same content takes over; its B0 steps were stopped by hand to leave the route lock to the top's base flow, which was in its detailed route when the machine that ran it was shut down, and its folder was lost with it;
 - release 1.0, which waits for that run.
 
 Known weaknesses:
@@ -88,6 +91,7 @@ Known weaknesses:
 - Each of the top's B0 rounds' settings files repeats most of the one before it.
 - The top's first B0 round's route reached 47.8 GB, the machine's whole memory, in the router's stubborn-tile pass; the make target's rounds now end their route before it. The router's check after the top's incremental second closing round took 28.5 GB in its own session.
 - Repair estimates a net that it adds or splits from placement, which reads a net that crosses the top as its straight distance while its route goes round the partitions: on the top of the current base flow, five slew buffers alone took the worst setup slack from -14.3 to -1.0 ps in repair's own timing, and the first round's repair read +3.7 ps where its route read -13.0 ps. Estimating from the global routes instead stopped at once with RSZ-0074 (a net's global route reached 1 of its 22 pins). The top's second round keeps 25 ps of setup margin for it.
+- The useful-skew edit is bounded by the port skew: a register on a port path can take only as much later clock as keeps it within 40 ps of its clock's mean, and the base flow's tree leaves some port registers over the limit on its own. The port-skew moves reach only leaves within 40 um, and the two south-channel input registers of lane 4 had none on the earlier base.
 - Routing the whole front end globally again in a round (`eco_global_route`) laid its clock leaves again badly: one leaf of 12 sinks reached 55 fF and 189.5 ps of slew, and setup read -102 ps; the front end's rounds keep the global router's guides. The top's first round routes globally again: its east clock group's leaf buffer inputs read up to 83.0 ps at SS after it, against 81.4 ps on the routed base and the 80 ps of the clock-slew check (an analysis session; `runs/civet_drp_eco_4.rst`).
 
 ## Using it
@@ -104,7 +108,7 @@ The tools the project needs are the installed `signoff` command (the sign-off), 
 | `make slice-views FLOW_VARIANT=a0` | the views of a partition for the top (LEF, Liberty and SPEF per corner, netlist) |
 | `make top-synth`, `make top-gds` | the top on the partitions' views, to its routed database and GDS |
 | `make handoff REVISION=a0` (or `b0`) | the hand-off views of every level for chip integration under `build/handoff/a0/` (or `b0/`): routed database and GDS, LEF, netlist, Liberty and SPEF per corner (one corner per session) and the SDC of both modes; both are steps of `make signoff` |
-| `make top-eco` | the top's two closing ECO rounds (`a0_1`, which repairs and routes the whole top again, then `a0`, which repairs again on those wires and routes only the nets that it changes), a step of `make signoff` |
+| `make top-eco` | the top's three closing ECO rounds (`a0_1`, which repairs and routes the whole top again, then `a0_2` and `a0`, which repair again on the wires of the round before and route only the nets that they change; each gives the registers of the slowest paths a later clock within the port skew), a step of `make signoff` |
 | `make model` | the reference model self-test and both Murphi models |
 | `make model-perf` | the performance model over chunk lengths |
 | `make model-bench` | the testbench's workload run and the performance model on its beats, which must agree within 0.02 codes per cycle |
