@@ -152,3 +152,37 @@ stand about 21 ps before the mean, and dozens of them end paths from the
 stream inputs within 5 ps of zero, so a rule that takes only those under
 0 ps leaves another one short in each round. The rounds now take every
 register under 5 ps, up to 32.
+
+Third round with every register under 5 ps (``a0v9``)
+-----------------------------------------------------
+
+``flow/civet_drp/eco_3.tcl`` with the rule as committed at ``14d9d54``
+(slack 5 ps, up to 32 registers), on ``a0v7``: 11 registers got a later
+clock. After its route the round read setup +5.8 ps (slow), hold +3.0 ps
+(fast) and no slew pin over, with 11 routing violations; its router check
+and mending passes were not run. An analysis session on its extraction
+(SPEF, then the SDC) read setup +5.77 ps.
+
+Sign-off on that database, ``signoff run --only clocks,slack,electrical -D
+variant=a0v9`` with a folder of its own: slack PASS (setup +4.95 ps, hold
++2.52 ps), electrical PASS, and clocks FAIL on port skew::
+
+    port_skew  func  SS  core_clk  53.9 ps  (limit 45.45 ps)  g_lane[4].u_lane.in_data[23]
+
+Three of its 1,428 port registers were over the limit. The same three read
+48.5 to 54.7 ps from the mean in an analysis session on the routed base
+(``m_rec_data[38]``'s register at 48.5 ps, behind a single-sink wire buffer
+of the tree, and two input registers of lane 4 at 54.0 and 54.7 ps in the
+south channel on leaf 76 of the east group, which reaches them last), so
+the base flow's tree made them, not the skew edit or the pull.
+
+Late port registers
+-------------------
+
+The rounds now move every register on a port path that stands over 40 ps
+from its clock's mean to the nearest clock leaf within 40 um whose driver
+reads within 30 ps of the mean (``eco_port_skew_moves``). In an analysis
+session on the routed base the moves took ``m_rec_data[38]``'s register
+from 48.5 to 7.6 ps and found no such leaf within 40 um of the two lane-4
+input registers; no round with the moves has been routed, and the rounds
+have not run on the top that ``make signoff`` builds on the new partitions.

@@ -76,3 +76,10 @@ drp_switch,drp_switch_eco_6,two closing rounds for make; A0 sign-off (SIGNOFF PA
 civet_drp,civet_drp_eco_4,routed base of the current base flow (analysis session),-17.4,-,-4.8,-,-,-,2026-12-27,70a85f5
 civet_drp,civet_drp_eco_4,first closing round (whole-level route),-13.0,-,-0.9,0,-,-,2026-12-27,15d3193
 civet_drp,civet_drp_eco_4,second closing round (incremental; best of three runs),-12.9,-,3.0,-,1,-,2026-12-27,37d8d82
+drp_slice,make_signoff_4,closing round in make signoff (SIGNOFF PASS),12.4,-,3.9,0,0,-,2026-12-27,ca1b169
+drp_switch,make_signoff_4,two closing rounds in make signoff (SIGNOFF PASS),3.5,-,5.9,0,0,-,2026-12-27,ca1b169
+civet_drp,make_signoff_4,base flow global route (run ended with its machine in detailed route),-73.4,-,-,0,-,-,2026-12-27,ca1b169
+civet_drp,civet_drp_eco_5,second round with useful skew and clock pull (a0v5),-1.3,-,-,-,-,-,2026-12-27,9ddc28e
+civet_drp,civet_drp_eco_5,second round with skew window and wire repeater (a0v7),-1.0,-,3.0,-,2,-,2026-12-27,2ad485b
+civet_drp,civet_drp_eco_5,third round (a0v8),-0.8,-,3.0,-,0,-,2026-12-27,2ad485b
+civet_drp,civet_drp_eco_5,third round with every register under 5 ps (a0v9); sign-off clocks FAIL on port skew 53.9 ps,4.95,-,2.52,-,11,-,2026-12-27,14d9d54
