@@ -186,3 +186,14 @@ session on the routed base the moves took ``m_rec_data[38]``'s register
 from 48.5 to 7.6 ps and found no such leaf within 40 um of the two lane-4
 input registers; no round with the moves has been routed, and the rounds
 have not run on the top that ``make signoff`` builds on the new partitions.
+
+An analysis session on the slice's tree database of the fifth ``make
+signoff`` exercised the moves with a window of 9 ps (and 6 ps of tolerance
+in place of the rule's 10 ps less): it moved 24 input registers, two of them
+onto a leaf behind a FIFO entry's clock gate, which would have stopped their
+clock. A register now moves only between nets that one clock port reaches
+through buffers alone (``eco_clock_root``); run again, the session moved
+the same 24 registers, none onto a gated net::
+
+    [INFO FLW-1025] 24 of 299 port registers over 9 ps from their clock's mean.
+    [INFO FLW-1027] in_code\[11\]$_DFF_P_: clock moved from clknet_leaf_63_core_clk_regs (9.3 ps from the mean) to clknet_leaf_61_core_clk_regs (3.1 ps at its driver, 16.1 um away), now 3.1 ps.

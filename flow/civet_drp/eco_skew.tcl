@@ -65,12 +65,50 @@ proc eco_skew_offset { pin } {
 # path and whose clock is over eco_port_window ps from its clock's mean
 # moves to the nearest clock net within eco_port_reach um whose driver, a
 # clock buffer that drives registers, reads within eco_port_window less
-# 10 ps of the mean; a register with none is named in a warning. Port paths
+# 10 ps of the mean, and which hangs on the same port's ungated tree
+# (eco_clock_root); a register with none, or behind a clock gate, is named in
+# a warning. Port paths
 # are those from the inputs, but scan_en, which the round's constraints leave
 # free and sign-off's modes hold, and those to the outputs. A register that
 # the useful-skew edit below has given a later clock, and that edit's own
 # clock nets, are left out; with eco_port_window at eco_skew_window the
 # moves take only what that edit would not have made.
+# The clock port from which a clock net is reached through buffers alone, or
+# an empty string where its drivers take in a clock gate, an inverter or any
+# other cell: a register may move only between nets of one port's ungated
+# tree, since a gated net would stop its clock and an inverted one shift it by
+# half a period. (An analysis session on the slice's tree database, with a
+# rule that took any buffer-driven net, moved input registers onto a leaf
+# behind a FIFO entry's clock gate.)
+proc eco_clock_root { net } {
+  for { set depth 0 } { $depth < 64 } { incr depth } {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver $iterm
+      }
+    }
+    if { $driver == "NULL" } {
+      foreach bterm [$net getBTerms] {
+        if { [$bterm getIoType] == "INPUT" } {
+          return [$bterm getName]
+        }
+      }
+      return ""
+    }
+    set inst [$driver getInst]
+    if { ![regexp {^BUF} [[$inst getMaster] getName]] } {
+      return ""
+    }
+    set input [$inst findITerm A]
+    if { $input == "NULL" || [$input getNet] == "NULL" } {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
 proc eco_port_skew_moves {} {
   foreach name { eco_port_window eco_port_reach } {
     if { ![uplevel 1 [list info exists $name]] } {
@@ -105,7 +143,13 @@ proc eco_port_skew_moves {} {
     }
     lassign [eco_skew_offset [get_pins $name/CLK]] clock offset
     if { $offset > $eco_port_window } {
-      lappend late [list $name $clock $offset]
+      set root [eco_clock_root [$clock_iterm getNet]]
+      if { $root == "" } {
+        utl::warn FLW 1028 [format "%s: clock %.1f ps from the mean of %s, behind a clock gate or an inverter,\
+ left where it is." $name $offset $clock]
+        continue
+      }
+      lappend late [list $name $clock $offset $root]
     }
   }
   utl::info FLW 1025 "[llength $late] of [dict size $registers] port registers over $eco_port_window ps from\
@@ -132,23 +176,28 @@ proc eco_port_skew_moves {} {
       continue
     }
     set driver_name [[$driver getInst] getName]/[[$driver getMTerm] getName]
+    set root [eco_clock_root $net]
+    if { $root == "" } {
+      continue
+    }
     lassign [eco_skew_offset [get_pins $driver_name]] clock offset
     lassign [[$driver getInst] getLocation] x y
-    lappend leaves [list $net $clock $offset $x $y]
+    lappend leaves [list $net $clock $offset $x $y $root]
   }
   set reach [ord::microns_to_dbu $eco_port_reach]
   set moved 0
   foreach entry $late {
-    lassign $entry name clock offset
+    lassign $entry name clock offset root
     set inst [$block findInst $name]
     set clock_iterm [$inst findITerm CLK]
     lassign [$inst getLocation] x y
     set best NULL
     set best_distance 1e12
     foreach leaf $leaves {
-      lassign $leaf net leaf_clock leaf_offset leaf_x leaf_y
+      lassign $leaf net leaf_clock leaf_offset leaf_x leaf_y leaf_root
       set distance [expr { abs($leaf_x - $x) + abs($leaf_y - $y) }]
-      if { $leaf_clock != $clock || $distance >= $best_distance || $net == [$clock_iterm getNet]
+      if { $leaf_clock != $clock || $leaf_root != $root || $distance >= $best_distance
+           || $net == [$clock_iterm getNet]
            || abs($leaf_offset) > $eco_port_window - 10 } {
         continue
       }
