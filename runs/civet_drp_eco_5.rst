@@ -189,7 +189,7 @@ have not run on the top that ``make signoff`` builds on the new partitions.
 
 An analysis session on the slice's tree database of the fifth ``make
 signoff`` exercised the moves with a window of 9 ps (and 6 ps of tolerance
-in place of the rule's 10 ps less): it moved 24 input registers, two of them
+in place of the rule's 10 ps less): it moved 24 input registers, among them at least two (the lines read)
 onto a leaf behind a FIFO entry's clock gate, which would have stopped their
 clock. A register now moves only between nets that one clock port reaches
 through buffers alone (``eco_clock_root``); run again, the session moved
