@@ -197,3 +197,33 @@ the same 24 registers, none onto a gated net::
 
     [INFO FLW-1025] 24 of 299 port registers over 9 ps from their clock's mean.
     [INFO FLW-1027] in_code\[11\]$_DFF_P_: clock moved from clknet_leaf_63_core_clk_regs (9.3 ps from the mean) to clknet_leaf_61_core_clk_regs (3.1 ps at its driver, 16.1 um away), now 3.1 ps.
+
+A register with no earlier leaf within reach
+--------------------------------------------
+
+On the tree database of the fifth ``make signoff``'s top, the east clock
+group reaches its westmost sinks, in the south channel at x 112 to 148 um,
+through a chain of five buffers from (301, 119), and its leaf there, a
+BUFx24 with 14 sinks, took 36 ps from input to output (an analysis session,
+placement estimates)::
+
+    clknet_leaf_77_clock_group_east_net_regs  BUFx24_ASAP7_75t_L  at (136.6,104.5) in 640.7 out 676.4 sinks 14 bbox x 112.6-147.8
+    MEAN 630.2 (core_clk, slow)
+
+The nearest leaf of the same tree that reads within 30 ps of the mean stood
+82 um away. Such a register is now driven, with its leaf's input net, by an
+SLVT BUFx4f of its own beside it. In the first form, the register's clock
+pin moved to the leaf's input net by odb and insert_buffer then stopped on
+that net with EST-0104 (inconsistent parasitics state), which it does on any
+net whose pins odb changed after the timer ran; the buffer is now inserted
+on the leaf's own net first and then takes its input from one level up, the
+moves follow, and the useful-skew edit leaves the registers on nets so
+changed. The same session then::
+
+    [INFO FLW-1030] u_cfg_reset.meta_n$_DFF_P_: clock 71.3 ps from the mean of cfg_clk, 86.6 before, driven from net14662 by eco_port_clock_019699.
+    [WARNING FLW-1031] u_cfg_reset.meta_n$_DFF_P_: clock 71.3 ps from the mean of cfg_clk, still over 40.0 ps.
+    [INFO FLW-1030] g_lane\[4\].u_lane.in_data\[19\]$_DFF_P_: clock 12.3 ps from the mean of core_clk, 47.5 before, driven from net14652 by eco_port_clock_119700.
+
+The figures after a change leave out the wire that the leaf's input net
+gains, which that session did not estimate again; the routed round is the
+judge.

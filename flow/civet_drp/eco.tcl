@@ -52,10 +52,13 @@ set eco_wire_repeater BUFx12f_ASAP7_75t_SL
 # The base flow's tree clocks three registers of the record lanes up to
 # 54.7 ps after the mean, over the port skew that sign-off allows (the first
 # round's database read the same, runs/civet_drp_eco_5.rst); each port
-# register over 40 ps moves to the nearest clock net within 40 um that reads
-# within 30 ps of the mean (eco_skew.tcl).
+# register over 40 ps moves to the nearest clock net of its own ungated tree
+# within 40 um that reads within 30 ps of the mean (eco_skew.tcl).
+# A register with no such leaf near it is driven, with its leaf's input, by a
+# buffer of its own beside it (an SLVT BUFx4f, for two or three sinks).
 set eco_port_window 40
 set eco_port_reach 40
+set eco_port_clock_buffer BUFx4f_ASAP7_75t_SL
 
 # SLOW CLOCK LEAVES
 # The east clock group's leaf buffers read up to 81.4 ps of input slew at SS

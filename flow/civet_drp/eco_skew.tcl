@@ -110,7 +110,7 @@ proc eco_clock_root { net } {
 }
 
 proc eco_port_skew_moves {} {
-  foreach name { eco_port_window eco_port_reach } {
+  foreach name { eco_port_window eco_port_reach eco_port_clock_buffer } {
     if { ![uplevel 1 [list info exists $name]] } {
       utl::error FLW 1024 "The port-skew moves need $name."
     }
@@ -185,7 +185,8 @@ proc eco_port_skew_moves {} {
     lappend leaves [list $net $clock $offset $x $y $root]
   }
   set reach [ord::microns_to_dbu $eco_port_reach]
-  set moved 0
+  set moves {}
+  set redrive [dict create]
   foreach entry $late {
     lassign $entry name clock offset root
     set inst [$block findInst $name]
@@ -205,23 +206,117 @@ proc eco_port_skew_moves {} {
       set best_distance $distance
     }
     if { $best == "NULL" || $best_distance > $reach } {
-      utl::warn FLW 1026 [format "%s: clock %.1f ps from the mean of %s, and no clock net within %.1f um\
- reads within %.1f ps of it (the nearest that does: %s)." $name $offset $clock $eco_port_reach \
-        [expr { $eco_port_window - 10 }] [expr { $best == "NULL" ? "none" : [format "%s at %.1f um" \
-        [[lindex $best 0] getName] [ord::dbu_to_microns $best_distance]] }]]
+      utl::info FLW 1026 [format "%s: clock %.1f ps from the mean of %s, and no clock net within %.1f um\
+ reads within %.1f ps of it (the nearest that does: %s); to be driven again." $name $offset $clock \
+        $eco_port_reach [expr { $eco_port_window - 10 }] [expr { $best == "NULL" ? "none" : \
+        [format "%s at %.1f um" [[lindex $best 0] getName] [ord::dbu_to_microns $best_distance]] }]]
+      dict lappend redrive [[$clock_iterm getNet] getName] [list $name $offset]
       continue
     }
+    lappend moves [list $name $offset $best $best_distance]
+  }
+
+  # DRIVEN AGAIN FROM ONE LEVEL UP
+  # The registers with no such leaf near them hang, with their leaf's own
+  # input, on a small buffer of their own beside them (eco_port_clock_buffer). On
+  # the base flow's tree database the east group's westmost leaf, a BUFx24
+  # with 14 sinks across 35 um of the south channel, took 36 ps from its
+  # input to its output, while a buffer with two or three sinks close by
+  # takes about half of that. The leaf's input net is one level up the same
+  # ungated tree, and a leaf that drives no more sinks than the registers to
+  # move is left, since its own buffer is then no slower than the new one.
+  set count 0
+  set regrafts {}
+  dict for { leaf_name entries } $redrive {
+    set leaf_net [$block findNet $leaf_name]
+    set driver NULL
+    set sinks 0
+    foreach iterm [$leaf_net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver $iterm
+      } else {
+        incr sinks
+      }
+    }
+    set input [expr { $driver == "NULL" ? "NULL" : [[$driver getInst] findITerm A] }]
+    if { $input == "NULL" || [$input getNet] == "NULL" || $sinks <= [llength $entries]
+         || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]] } {
+      utl::warn FLW 1029 "[join [lmap entry $entries { lindex $entry 0 }] {, }]: their clock net $leaf_name\
+ has no buffer to go round; left where they are."
+      continue
+    }
+    set pins {}
+    set sum_x 0
+    set sum_y 0
+    foreach entry $entries {
+      set inst [$block findInst [lindex $entry 0]]
+      lappend pins [get_pins [lindex $entry 0]/CLK]
+      lassign [$inst getLocation] x y
+      set sum_x [expr { $sum_x + $x }]
+      set sum_y [expr { $sum_y + $y }]
+    }
+    set x [expr { $sum_x / [llength $entries] }]
+    set y [expr { $sum_y / [llength $entries] }]
+    insert_buffer -buffer_cell $eco_port_clock_buffer -net [get_nets -of_objects [lindex $pins 0]] \
+      -load_pins $pins -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name eco_port_clock_$count -net_name eco_port_clock_net_$count
+    set new_driver NULL
+    foreach iterm [[[[$block findInst [lindex $entries 0 0]] findITerm CLK] getNet] getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set new_driver $iterm
+      }
+    }
+    lappend regrafts [list [[$new_driver getInst] getName] [$input getNet] $entries]
+    incr count
+  }
+
+  # NETS CHANGED BY ODB
+  # Once the timer has run, insert_buffer stops with EST-0104 (inconsistent
+  # parasitics state) on a net whose pins odb has changed (an analysis
+  # session on the base flow's tree database), so every buffer is inserted
+  # first, each new buffer then takes its input from one level up, and the
+  # moves follow. The useful-skew edit leaves the registers on nets changed so
+  # (::eco_port_touched).
+  set ::eco_port_touched [dict create]
+  foreach regraft $regrafts {
+    lassign $regraft buffer_name parent entries
+    set input [[$block findInst $buffer_name] findITerm A]
+    dict set ::eco_port_touched [[$input getNet] getName] 1
+    dict set ::eco_port_touched [$parent getName] 1
+    $input disconnect
+    $input connect $parent
+  }
+  set moved 0
+  foreach move $moves {
+    lassign $move name offset best distance
     lassign $best net - leaf_offset
+    set clock_iterm [[$block findInst $name] findITerm CLK]
     set old_net [[$clock_iterm getNet] getName]
+    dict set ::eco_port_touched $old_net 1
+    dict set ::eco_port_touched [$net getName] 1
     $clock_iterm disconnect
     $clock_iterm connect $net
     lassign [eco_skew_offset [get_pins $name/CLK]] clock new_offset
     utl::info FLW 1027 [format "%s: clock moved from %s (%.1f ps from the mean) to %s (%.1f ps at its driver,\
  %.1f um away), now %.1f ps." $name $old_net $offset [$net getName] $leaf_offset \
-      [ord::dbu_to_microns $best_distance] $new_offset]
+      [ord::dbu_to_microns $distance] $new_offset]
     incr moved
   }
   utl::info FLW 1027 "$moved port registers moved to an earlier clock net."
+  foreach regraft $regrafts {
+    lassign $regraft buffer_name parent entries
+    foreach entry $entries {
+      lassign $entry name offset
+      lassign [eco_skew_offset [get_pins $name/CLK]] clock new_offset
+      utl::info FLW 1030 [format "%s: clock %.1f ps from the mean of %s, %.1f before, driven from %s by %s." \
+        $name $new_offset $clock $offset [$parent getName] $buffer_name]
+      if { $new_offset > $eco_port_window } {
+        utl::warn FLW 1031 [format "%s: clock %.1f ps from the mean of %s, still over %.1f ps." $name \
+          $new_offset $clock $eco_port_window]
+      }
+    }
+  }
+  utl::info FLW 1030 "$count clock buffers added for late port registers."
 }
 
 proc eco_skew_edit {} {
@@ -254,6 +349,11 @@ proc eco_skew_edit {} {
     set clock_iterm [$inst findITerm CLK]
     if { $clock_iterm == "NULL" || [$clock_iterm getNet] == "NULL"
          || ![dict exists $clock_nets [[$clock_iterm getNet] getName]] } {
+      continue
+    }
+    if { [info exists ::eco_port_touched] && [dict exists $::eco_port_touched [[$clock_iterm getNet] getName]] } {
+      utl::info FLW 1021 [format "%s: %.1f ps, but its clock net was changed by the port-skew moves; left." \
+        [$inst getName] [get_property $path slack]]
       continue
     }
     dict set registers [$inst getName] [list [get_property $path slack] $clock_iterm]

@@ -61,7 +61,7 @@ What was made again after commit `70a85f5`, with the current make targets (not y
 - the top of the current base flow, routed (setup -17.4 ps, hold -4.8 ps at FF as sign-off reads them), and its first closing round (setup -13.0 ps after its whole-level route); its second round does not close it: three runs read -12.9 ps, a stop on RSZ-0074, and -14.8 ps, since repair reads the nets that it splits across the top from placement, far shorter than their routes; the base and the first round also leave the east clock group's leaf buffer inputs at 81.4 and 83.0 ps at SS, over the clock-slew check's 80 ps (`runs/civet_drp_eco_4.rst`). These ran on the views of the earlier partitions;
 - the slice's first B0 round on its new A0 database read setup -8.9 ps, hold -0.3 ps at FF and 55 pins over 110 ps after its route; its second round was not run. The front end's and the top's B0 rounds have not run on new A0 databases. The top's B0 rounds now name no instance: the third takes its hold pins from the flat-timing check of the second;
 - the top's closing rounds now give the registers at the ends of their worst setup paths a later clock (useful skew, `flow/civet_drp/eco_skew.tcl`): one or two BUFx4 cells at the clock pin of each register under 5 ps whose outputs have 100 ps to spare, up to 32 registers, with its clock kept within 40 ps of its clock's mean, inside the 45.45 ps of port skew that sign-off allows; they also pull clock buffers over 75 ps of input slew toward their driver and put an SLVT repeater halfway along a long wire from a fast driver before repair. On the first round's database of the current base flow, the second round read setup -12.9 ps without these steps and -1.0 ps with them after its route; a third round with the same settings read -0.8 ps, since another register of the input stage came short each time, and a third round that takes every register under 5 ps (11 of them) read setup +5.8 ps, hold +3.0 ps and no slew pin over after its route, and +5.77 ps in an analysis session that reads the SPEF and then the SDC as sign-off does, with no clock input over 74 ps at SS. That round's route left 11 routing violations, and its router check and mending passes were not run (`runs/civet_drp_eco_5.rst`, on the views of the earlier partitions). `make top-eco` now runs three rounds;
-- the top's closing rounds also move each register on a port path whose clock comes over 40 ps after its clock's mean to the nearest clock leaf of the same ungated tree within 40 um that reads within 30 ps of the mean (`eco_port_skew_moves` in `flow/civet_drp/eco_skew.tcl`): sign-off read port skew 53.9 ps (limit 45.45 ps) at `g_lane[4].u_lane.in_data[23]` on the third round above, and three of 1,428 port registers over the limit were already so on the routed base. In an analysis session on that base the moves took `m_rec_data[38]`'s register from 48.5 to 7.6 ps and found no such leaf within 40 um of the two input registers of lane 4 in the south channel (54.0 and 54.7 ps); no round with the moves has been routed;
+- the top's closing rounds also move each register on a port path whose clock comes over 40 ps after its clock's mean to the nearest clock leaf of the same ungated tree within 40 um that reads within 30 ps of the mean (`eco_port_skew_moves` in `flow/civet_drp/eco_skew.tcl`): sign-off read port skew 53.9 ps (limit 45.45 ps) at `g_lane[4].u_lane.in_data[23]` on the third round above, and three of 1,428 port registers over the limit were already so on the routed base. In an analysis session on that base the moves took `m_rec_data[38]`'s register from 48.5 to 7.6 ps and found no such leaf within 40 um of the two input registers of lane 4 in the south channel (54.0 and 54.7 ps). A register with no such leaf is now driven, with its leaf's input, by an SLVT BUFx4f of its own beside it: on the tree database of the fifth `make signoff`'s top, lane 4's `in_data[19]` register went from 47.5 to 12.3 ps in that session's timing, before its new wires were estimated (`runs/civet_drp_eco_5.rst`); no round with the moves has been routed;
 - make: each level's A0 and B0 rounds stand in make files of their own (`flow/LEVEL/eco.mk`, `flow/LEVEL/eco_b0.mk`); a level's closing rounds have a key that leaves out its B0 rounds, and the top's base flow and closing rounds keys leave out the step graph, so that work on B0 or on the graph rebuilds nothing that it reads; the top takes the route lock only from its global route on, and the front end's B0 rounds wait for the top's base flow;
 
 What is open, each with its figure in `signoff/pending` where sign-off judges it:
