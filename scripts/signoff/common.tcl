@@ -149,10 +149,9 @@ proc final_layout { level { revision a0 } } {
   if { $revision eq "a0" } {
     set signoff [project_path build/signoff/$level]
     # The closing ECO writes the variant a0 beside the flow's own result.
+    # Every level has closing rounds, so the base flow's result is never A0:
+    # with the rounds missing, the check finds no database and fails.
     set flow [project_path build/$level/results/asap7/$level/a0]
-    if { ![file exists $flow/6_final.odb] } {
-      set flow [project_path build/$level/results/asap7/$level/base]
-    }
   } else {
     # A later revision has only its own round's variant, and sign-off exports
     # it to build/signoff/LEVEL_REVISION.

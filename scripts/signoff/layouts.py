@@ -12,9 +12,9 @@ def final_layout(level, revision="a0"):
     if revision == "a0":
         signoff = ROOT / "build" / "signoff" / level / "layout"
         # The closing ECO writes the variant a0 beside the flow's own result.
+        # Every level has closing rounds, so the base flow's result is never
+        # A0: with the rounds missing, the check finds no database and fails.
         flow = results / "a0"
-        if not (flow / "6_final.odb").exists():
-            flow = results / "base"
     else:
         # A later revision has only its own round's variant, and sign-off
         # exports it to build/signoff/LEVEL_REVISION.

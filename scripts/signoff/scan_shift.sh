@@ -29,12 +29,12 @@ out=${SCAN_SHIFT_BUILD:-build/checks/scan_shift}/$folder
 threads=${THREADS:-3}
 
 # The newest final netlist of a level: the one that signoff exported, else the
-# flow's own. A later revision has only its own round's variant, and sign-off
+# closing rounds' own (never the base flow's, which is not A0). A later revision has only its own round's variant, and sign-off
 # exports it to build/signoff/LEVEL_REVISION.
 final_netlist() {
   local found
   if [ "$revision" = a0 ]; then
-    found=$(ls -t "build/signoff/$1/layout/final.v" "build/$1/results/asap7/$1/a0/6_final.v" "build/$1/results/asap7/$1/base/6_final.v" 2>/dev/null | head -n 1)
+    found=$(ls -t "build/signoff/$1/layout/final.v" "build/$1/results/asap7/$1/a0/6_final.v" 2>/dev/null | head -n 1)
     echo "${found:-build/signoff/$1/layout/final.v}"
   else
     found=$(ls -t "build/signoff/$1_$revision/layout/final.v" "build/$1/results/asap7/$1/$revision/6_final.v" 2>/dev/null | head -n 1)

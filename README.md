@@ -83,7 +83,7 @@ Known weaknesses:
 - The front end's B0 route, with about 30,000 held wires as obstructions, took 27.7 GB and was killed once for memory beside the top's sign-off. The router's first stubborn-tile pass took one B0 route to 44.5 GB alone on the machine and killed another at 49 GB, so the front end's B0 routes end after their 6th iteration; mending passes on the front end diverged (markers on routed nets 75, 47, 91, 252, with the pins over 110 ps rising from 156 to 262), so its B0 rounds have none, and each next round routes the marked nets again with its own. The top's incremental route grew past 22 GB on 4 threads and on 2, and took about 11 minutes an iteration on 2.
 - Each ECO round raises the slew of some nets that it does not touch, by a few ps, through the new wires beside them: the front end's B0 needed five rounds for the last nets.
 - The top's clock trunk takes the clock to about 640 ps at SS, and about 390 ps of each path between a partition and a top register lies below the hub, where OCV counts.
-- `scripts/signoff/scan_shift.sh` takes the newest routed netlist that it finds, so with no closing round it judges the routed database before it.
+- Until `scripts/signoff/common.tcl`, `layouts.py` and `scan_shift.sh` stopped taking the base flow's database where a level's closing rounds had written none, the top's clock-slew and targets checks passed in the fifth `make signoff` on the routed base after its closing rounds were stopped (`runs/make_signoff_5.rst`); run again so, all three checks fail on the missing database.
 - Mutants survive in every draw: at the top the top bits of 64-bit counters, the sticky row-wrap flag (2^24 beats in one chunk) and one bit of a hash row; in the slice a high row-index bit, an unread partition field of a window entry and one bit of a hash row; in the front end an input FIFO clock-gate pin, the crossbar code while its valid is low, an arbiter mask bit and two allocator signals stuck at 1.
 - The top's scan stitching script repeats part of the partitions' script.
 - A partition's timing view gives each output one clock-to-output arc, its latest, so the ECO stage's own timing and sign-off with the views read hold on paths from a partition's outputs too well: after the top's second B0 round they read about +22 ps at five lane inputs behind `u_slice0` that flat timing read at up to -0.65 ps. Flat timing is the judge there: the top's third B0 round, as now written, takes its hold pins from the flat-timing check of the second, which on that database lists the same eight lane inputs that the hand-made round had buffered; the rounds as now written have not run on an A0 top.
