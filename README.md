@@ -8,7 +8,7 @@ The picture is the top after its fourth closing round (`runs/civet_drp_eco_3.rst
 
 ## Targets and results
 
-Figures that rest on the SRAMs' typical-only views (timing to and from the macros, power, IR drop) are estimates. Each figure names the run that made it. The partitions' first figures in each row come from the fourth `make signoff`, on a clean checkout of commit `ca1b169` with an empty HOME, in which both partitions were built, closed and signed off with the current make targets (SIGNOFF PASS) and their own checks passed (`runs/make_signoff_4.rst`); that run ended with its machine before the top was routed. The top's rows and the B0 rows rest on the earlier partitions, whose own figures follow in the same rows. Those earlier slice figures come from the second `make signoff` on a clean checkout of commit `2dfb6d5`, fast-forwarded to `6576dfe` while the partitions built (`runs/make_signoff_2.rst`). The front end's come from its four closing rounds on the routed database of that run, made by its make targets outside `make signoff` at commits `e87ae11` to `b01a047`, and its sign-off at `b01a047` with its recorded figures of the next commit (`runs/drp_switch_eco_5.rst`). The top's come from its four closing rounds on the fifth routed top, made by its make targets outside `make signoff` with the scripts of `b227757` to `4a8e4f4`, and from its sign-off with the scripts of `4a8e4f4` (`runs/civet_drp_eco_2.rst`, `runs/civet_drp_eco_3.rst`). The slice's B0 figures come from its two B0 rounds and B0 sign-off with the scripts of `79f59d4` (`runs/drp_slice_b0_3.rst`), the front end's from its five B0 rounds and B0 sign-off with the scripts of `87d41c2` (`runs/drp_switch_b0_4.rst`), each made by its make target outside `make signoff`, and both were signed off again with B0's patch of the RTL's checks at `18a126e`. The top's B0 figures come from its three B0 rounds, made by the commands of `make top-eco-b0` outside `make signoff` with the settings of `74ef493` (first round), `2046e6c` and `27061e8`, and from its B0 sign-off and own checks with the scripts of `253a840`, the targets check of `03ffd9c` (`runs/civet_drp_b0_2.rst`). No `make signoff` from a clean checkout has finished (`runs/make_signoff_3.rst`).
+Figures that rest on the SRAMs' typical-only views (timing to and from the macros, power, IR drop) are estimates. Each figure names the run that made it. The partitions' first figures in each row come from the fourth `make signoff`, on a clean checkout of commit `ca1b169` with an empty HOME, in which both partitions were built, closed and signed off with the current make targets (SIGNOFF PASS) and their own checks passed (`runs/make_signoff_4.rst`); the fifth, on a clean checkout of `98e6513` on a machine with empty build folders, gave the same partitions' keys and the same figures (`runs/make_signoff_5.rst`). Neither run closed the top. The top's rows and the B0 rows rest on the earlier partitions, whose own figures follow in the same rows. Those earlier slice figures come from the second `make signoff` on a clean checkout of commit `2dfb6d5`, fast-forwarded to `6576dfe` while the partitions built (`runs/make_signoff_2.rst`). The front end's come from its four closing rounds on the routed database of that run, made by its make targets outside `make signoff` at commits `e87ae11` to `b01a047`, and its sign-off at `b01a047` with its recorded figures of the next commit (`runs/drp_switch_eco_5.rst`). The top's come from its four closing rounds on the fifth routed top, made by its make targets outside `make signoff` with the scripts of `b227757` to `4a8e4f4`, and from its sign-off with the scripts of `4a8e4f4` (`runs/civet_drp_eco_2.rst`, `runs/civet_drp_eco_3.rst`). The slice's B0 figures come from its two B0 rounds and B0 sign-off with the scripts of `79f59d4` (`runs/drp_slice_b0_3.rst`), the front end's from its five B0 rounds and B0 sign-off with the scripts of `87d41c2` (`runs/drp_switch_b0_4.rst`), each made by its make target outside `make signoff`, and both were signed off again with B0's patch of the RTL's checks at `18a126e`. The top's B0 figures come from its three B0 rounds, made by the commands of `make top-eco-b0` outside `make signoff` with the settings of `74ef493` (first round), `2046e6c` and `27061e8`, and from its B0 sign-off and own checks with the scripts of `253a840`, the targets check of `03ffd9c` (`runs/civet_drp_b0_2.rst`). No `make signoff` from a clean checkout has finished (`runs/make_signoff_3.rst`).
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -40,7 +40,7 @@ Figures that rest on the SRAMs' typical-only views (timing to and from the macro
 
 ## Status
 
-The design is not signed off. The slice and the front end give SIGNOFF PASS for A0 from the fourth `make signoff` on a clean checkout (`runs/make_signoff_4.rst`), and the earlier ones for A0 and for B0. The top passes every check of its sign-off but the static IR drop for A0 and for B0; that check stays pending with a 'tool:' reason, so both its verdicts are SIGNOFF PARTIAL. These databases were made by earlier versions of their make targets outside `make signoff`; the current targets differ (below). No `make signoff` from a clean checkout has finished: a run on commit `18a126e`, the first whose steps resume, stopped short at the front end's closing rounds (`runs/make_signoff_3.rst`). The RTL was frozen at commit `dd0daaf`, and from then on an RTL change needs a reason from a report, a review or a failing test. One such change followed: the front end's branch for two matches of one queue in one cycle was proved unreachable and removed (design review R9). B0 changes the RTL's own checks, which no synthesis reads, by a patch in `eco/` (see the B0 items below). The outlines are in the plan's Floorplan section (slice 168.588 x 96.660 um, front end 258.174 x 56.160 um, top 427.680 x 285.120 um).
+The design is not signed off. The slice and the front end give SIGNOFF PASS for A0 from the fourth and fifth `make signoff` on a clean checkout (`runs/make_signoff_4.rst`, `runs/make_signoff_5.rst`), and the earlier ones for A0 and for B0. The top passes every check of its sign-off but the static IR drop for A0 and for B0; that check stays pending with a 'tool:' reason, so both its verdicts are SIGNOFF PARTIAL. These databases were made by earlier versions of their make targets outside `make signoff`; the current targets differ (below). No `make signoff` from a clean checkout has finished: a run on commit `18a126e`, the first whose steps resume, stopped short at the front end's closing rounds (`runs/make_signoff_3.rst`). The RTL was frozen at commit `dd0daaf`, and from then on an RTL change needs a reason from a report, a review or a failing test. One such change followed: the front end's branch for two matches of one queue in one cycle was proved unreachable and removed (design review R9). B0 changes the RTL's own checks, which no synthesis reads, by a patch in `eco/` (see the B0 items below). The outlines are in the plan's Floorplan section (slice 168.588 x 96.660 um, front end 258.174 x 56.160 um, top 427.680 x 285.120 um).
 
 What is closed:
 
@@ -67,8 +67,8 @@ What was made again after commit `70a85f5`, with the current make targets (not y
 What is open, each with its figure in `signoff/pending` where sign-off judges it:
 
 - the top's static IR drop: sign-off still models each partition as one node. Its ir group on the fourth round, run apart, read 14.59% on VDD at 332 mW in its solver, and its post-processing did not end, in an hour in one run and in four hours in another with signoff 1.6d on 2026-12-27; the pending row keeps its 'tool:' reason, and the own check `scripts/signoff/ir_top.tcl`, which spreads each partition's power over its V6 joins, reads 0.63% on VDD and 0.75% on VSS on the fourth round (estimates). `make signoff` runs the top's sign-off without its `ir` group for that reason, and the own check in its place;
-- the top's closure on its current base flow: with the useful-skew edit its third round read setup +5.8 ps on the views of the earlier partitions (above), but the rounds have not run on the top that `make signoff` builds on the new partitions, and no sign-off ran on a top of the current base flow; then the B0 rounds of every level on the new A0 databases;
-- `make signoff` from a clean checkout, which no run has finished: the fourth (`runs/make_signoff_4.rst`) built, closed and signed off both partitions with their own checks passing, and its steps that passed left stamps that a later run on the same content takes over; its B0 steps were stopped by hand to leave the route lock to the top's base flow, which was in its detailed route when the machine that ran it was shut down, and its folder was lost with it;
+- the top's closure on its current base flow. On the views of the earlier partitions its third round read setup +5.8 ps with the useful-skew edit (above). On the new partitions, in the fifth `make signoff`, the routed base read -26.1 ps at `u_sequencer.state[2]` from `s_axis_tlast`, a path from the stream pins on the west edge across the whole top to the sequencer in the east region, with every other endpoint within 2.3 ps of zero; the first round read -36.1 ps and the second -32.1 ps after their routes, and the rounds were stopped as not converging (`runs/make_signoff_5.rst`). The cause is the sequencer's state standing in the east region while it captures from the stream inputs; a placement region that puts those 23 registers beside the stream pins stopped global placement with GPL-0304 in three tries and was not taken (`runs/civet_drp_place_5.rst`). Then the B0 rounds of every level on the new A0 databases;
+- `make signoff` from a clean checkout, which no run has finished: the fourth (`runs/make_signoff_4.rst`) and the fifth (`runs/make_signoff_5.rst`) built, closed and signed off both partitions with their own checks passing; the fourth ended with its machine in the top's detailed route, and the fifth routed the top and stopped its closing rounds as above;
 - release 1.0, which waits for that run.
 
 Known weaknesses:
@@ -92,6 +92,9 @@ Known weaknesses:
 - The top's first B0 round's route reached 47.8 GB, the machine's whole memory, in the router's stubborn-tile pass; the make target's rounds now end their route before it. The router's check after the top's incremental second closing round took 28.5 GB in its own session.
 - Repair estimates a net that it adds or splits from placement, which reads a net that crosses the top as its straight distance while its route goes round the partitions: on the top of the current base flow, five slew buffers alone took the worst setup slack from -14.3 to -1.0 ps in repair's own timing, and the first round's repair read +3.7 ps where its route read -13.0 ps. Estimating from the global routes instead stopped at once with RSZ-0074 (a net's global route reached 1 of its 22 pins). The top's second round keeps 25 ps of setup margin for it.
 - The useful-skew edit is bounded by the port skew: a register on a port path can take only as much later clock as keeps it within 40 ps of its clock's mean, and the base flow's tree leaves some port registers over the limit on its own. The port-skew moves reach only leaves within 40 um, and the two south-channel input registers of lane 4 had none on the earlier base.
+- In the top's first closing round (whole-level route) setup repair's first move removed the repeater that the long-data-wire step had just put halfway along the 161 um last wire to `u_sequencer.state[2]`, taking the worst slack from -6.4 to -40.4 ps in repair's own timing, and kept it (`runs/make_signoff_5.rst`); only the rounds that route incrementally leave buffers in place.
+- The useful-skew edit gave 32 input-stage registers a later clock in the same round; hold repair then found 416 endpoints, and setup repair strung rebuffers on the tkeep nets that those registers share with the ones that kept their clock, which read down to -35.7 ps after the route. Skewing registers that capture from ports costs hold on shared input nets; the edit does not weigh that.
+- The port-skew step's window (40 ps) is set for `core_clk` and also applies to `cfg_clk`, whose limit is 5% of its 1,818 ps period; it took the `cfg_clk` reset synchronizer's first stage (64.4 ps) without need.
 - Routing the whole front end globally again in a round (`eco_global_route`) laid its clock leaves again badly: one leaf of 12 sinks reached 55 fF and 189.5 ps of slew, and setup read -102 ps; the front end's rounds keep the global router's guides. The top's first round routes globally again: its east clock group's leaf buffer inputs read up to 83.0 ps at SS after it, against 81.4 ps on the routed base and the 80 ps of the clock-slew check (an analysis session; `runs/civet_drp_eco_4.rst`).
 
 ## Using it
