@@ -1,5 +1,5 @@
-civet_drp, a placement region for the sequencer's state (not taken)
-===================================================================
+civet_drp, the sequencer's state beside the stream pins (not taken)
+==================================================================
 
 Cause
 -----
@@ -38,8 +38,44 @@ the fifth run's partition views, 8 threads:
 
 The global placer diverges on any region here, and its advice (a smaller
 initial density penalty) would change the placement of the whole top, so
-the region was not taken and the flow is unchanged. What is left to try:
-moving the 23 registers with their gates from the stream inputs to the
-west strip after global placement, by script, before legalization; or a
-register stage on the sequencer's inputs, an RTL change whose latency and
-chunk-end behaviour the benches would have to show.
+the region was not taken.
+
+Moves after global placement
+----------------------------
+
+A script sourced after global placement, before the scan chains are
+stitched, moved the registers and gates to the west strip by
+``setLocation``, centred on the stream pins, for legalization and the
+repairs that follow to place:
+
+- the 23 registers and the whole cone of their inputs up to six levels (243
+  gates east of the strip): placement's worst slack went from -307.3 ps (the
+  fifth run's base) to -1,158.8 ps, and its total from -124,858 to
+  -406,131 ps, since those gates also feed the east region (the worst path
+  ran from ``state[1]`` to the register block's read data through a chain of
+  BUFx3 wire buffers). Stopped at the tree stage.
+- the three ``state`` registers alone, with the six gates east of the strip
+  that lie on paths from the stream inputs to them (the RTL shows why:
+  ``last_taken`` is ``accept & s_axis_tlast``, while ``beat_taken`` and
+  ``lanes_taken`` are registered in the input stage). Placement read
+  -499.5 ps (total -128,216), the tree stage -520.2 ps (the base -508.0), and
+  global route -102.1 ps after its repair, no overflow, against the base's
+  -73.4 ps. An analysis session on both global-route databases (placement
+  estimates, endpoints under -20 ps)::
+
+      base:  GRP    1    -71.3 s_axis_tlast -> u_sequencer.state[*]$_DFF_P_/D
+      moved: GRP    3    -61.0 u_input.lanes_taken[*]$_SDFF_PP0_/QN -> u_sequencer.state[*]$_DFF_P_/D
+      moved: GRP    1    -20.3 u_sequencer.state[*]$_DFF_P_/QN -> u_regs.s_axil_rdata[*]$_SDFFE_PP0P_/D
+
+  The path from the stream pins is gone, but the state's step also reads the
+  count of outstanding codes as updated in the same cycle from
+  ``lanes_taken``, through the count's adder beside its registers in the
+  east, so that path now crosses the top twice.
+
+Neither move was taken, and the flow is unchanged. The state and the
+outstanding count's update logic would have to move together, with the
+count's registers, and the paths from them to the east region (the epoch,
+the register block's read data) would then be the long ones, between
+registers. Another way is an RTL change that registers ``last_taken`` in
+the input stage like ``beat_taken``; its effect on the chunk end and the
+latency would need the benches.

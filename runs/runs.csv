@@ -84,6 +84,8 @@ civet_drp,civet_drp_eco_5,second round with skew window and wire repeater (a0v7)
 civet_drp,civet_drp_eco_5,third round (a0v8),-0.8,-,3.0,-,0,-,2026-12-27,2ad485b
 civet_drp,civet_drp_eco_5,third round with every register under 5 ps (a0v9); sign-off clocks FAIL on port skew 53.9 ps,4.95,-,2.52,-,11,-,2026-12-27,14d9d54
 civet_drp,civet_drp_place_5,placement region for the sequencer's state (GPL-0304 in three tries; not taken),-,-,-,-,-,-,2026-12-27,uncommitted
+civet_drp,civet_drp_place_5,sequencer state and its input cone moved west after global placement (placement),-1158.8,-406131,-,-,-,-,2026-12-27,uncommitted
+civet_drp,civet_drp_place_5,sequencer state and six gates moved west after global placement (global route),-102.1,-,-,0,-,-,2026-12-27,uncommitted
 civet_drp,make_signoff_5,base flow after route (final report),-25.8,-27.7,-,0,-,-,2026-12-27,98e6513
 civet_drp,make_signoff_5,first closing round a0_1 (whole-level route),-36.1,-,1.5,-,0,-,2026-12-27,272523c
 civet_drp,make_signoff_5,second closing round a0_2 (stopped in its router check),-32.1,-,0.6,-,28,-,2026-12-27,272523c

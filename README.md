@@ -67,7 +67,7 @@ What was made again after commit `70a85f5`, with the current make targets (not y
 What is open, each with its figure in `signoff/pending` where sign-off judges it:
 
 - the top's static IR drop: sign-off still models each partition as one node. Its ir group on the fourth round, run apart, read 14.59% on VDD at 332 mW in its solver, and its post-processing did not end, in an hour in one run and in four hours in another with signoff 1.6d on 2026-12-27; the pending row keeps its 'tool:' reason, and the own check `scripts/signoff/ir_top.tcl`, which spreads each partition's power over its V6 joins, reads 0.63% on VDD and 0.75% on VSS on the fourth round (estimates). `make signoff` runs the top's sign-off without its `ir` group for that reason, and the own check in its place;
-- the top's closure on its current base flow. On the views of the earlier partitions its third round read setup +5.8 ps with the useful-skew edit (above). On the new partitions, in the fifth `make signoff`, the routed base read -26.1 ps at `u_sequencer.state[2]` from `s_axis_tlast`, a path from the stream pins on the west edge across the whole top to the sequencer in the east region, with every other endpoint within 2.3 ps of zero; the first round read -36.1 ps and the second -32.1 ps after their routes, and the rounds were stopped as not converging (`runs/make_signoff_5.rst`). The cause is the sequencer's state standing in the east region while it captures from the stream inputs; a placement region that puts those 23 registers beside the stream pins stopped global placement with GPL-0304 in three tries and was not taken (`runs/civet_drp_place_5.rst`). Then the B0 rounds of every level on the new A0 databases;
+- the top's closure on its current base flow. On the views of the earlier partitions its third round read setup +5.8 ps with the useful-skew edit (above). On the new partitions, in the fifth `make signoff`, the routed base read -26.1 ps at `u_sequencer.state[2]` from `s_axis_tlast`, a path from the stream pins on the west edge across the whole top to the sequencer in the east region, with every other endpoint within 2.3 ps of zero; the first round read -36.1 ps and the second -32.1 ps after their routes, and the rounds were stopped as not converging (`runs/make_signoff_5.rst`). The cause is the sequencer's state standing in the east region while it captures from the stream inputs; a placement region that puts those 23 registers beside the stream pins stopped global placement with GPL-0304 in three tries, and moving the state registers west after global placement traded the path for one from `lanes_taken` through the outstanding count's adder in the east (global route -102.1 ps against the base's -73.4 ps); neither was taken (`runs/civet_drp_place_5.rst`). Then the B0 rounds of every level on the new A0 databases;
 - `make signoff` from a clean checkout, which no run has finished: the fourth (`runs/make_signoff_4.rst`) and the fifth (`runs/make_signoff_5.rst`) built, closed and signed off both partitions with their own checks passing; the fourth ended with its machine in the top's detailed route, and the fifth routed the top and stopped its closing rounds as above;
 - release 1.0, which waits for that run.
 
