@@ -92,3 +92,26 @@ bench and coverage passed), since it would have failed on the missing
 closing database (``files.odb``). The top's clock-slew and targets checks
 passed on the base flow's database, which the checks then took where the
 closing rounds had written none; they no longer do.
+
+The B0 steps
+------------
+
+Both partitions' B0 steps ran beside the top from 18:47 (the slice's) and
+19:57 (the front end's), held as above from 20:40 to 21:22. When this record
+was written (22:40) neither had ended::
+
+    drp_slice  b0_1 after the ECO:        setup WNS -8.9 ps (slow), hold WNS -0.3 ps (fast), 55 slew pins over
+    drp_slice  b0_1 after 3 mending passes: setup WNS -10.1 ps (slow), hold WNS -0.4 ps (fast), 49 slew pins over
+    drp_switch b0_1 after the ECO:        setup WNS 22.5 ps (slow), hold WNS 1.0 ps (fast), 138 slew pins over
+    drp_switch b0_2 after the ECO:        setup WNS 20.3 ps (slow), hold WNS 3.0 ps (fast), 124 slew pins over
+
+(slew pins over the B0 limit of 110 ps). The slice's second B0 round, which
+repairs setup and slew on the first round's routed wires, had not started,
+waiting for the route lock; the front end's third round was running. The
+run's steps end with its machine's session, so neither step leaves a stamp.
+
+The top's sign-off, flat timing, hand-off and own IR check failed at once
+for the missing closing database. Sign-off's ir group, tried again on the
+top's routed base (``signoff run signoff/civet_drp.toml --only ir -D
+variant=base`` with a folder of its own, signoff 1.6d, 2 threads, from
+21:50), had given no verdict by 22:40.
