@@ -114,4 +114,6 @@ The top's sign-off, flat timing, hand-off and own IR check failed at once
 for the missing closing database. Sign-off's ir group, tried again on the
 top's routed base (``signoff run signoff/civet_drp.toml --only ir -D
 variant=base`` with a folder of its own, signoff 1.6d, 2 threads, from
-21:50), had given no verdict by 22:40.
+21:50): its solver read 14.59% on VDD at 331 mW by 21:53, as on the fourth
+closing round, and its post-processing then held one core without a
+verdict until the run was stopped at about 22:50 (``signoff/pending``).
