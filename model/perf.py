@@ -99,6 +99,7 @@ class Model:
         self.beat_number = 0
         self.chunk_in = 0
         self.lanes_taken = 0
+        self.last_taken = False
 
         # SEQUENCER
         self.state = CLEAR
@@ -222,7 +223,8 @@ class Model:
         hold_next = beat if load_hold else (self.hold if not send_hold else None)
         sent = self.hold if send_hold else (beat if send_input else None)
         credits_next = self.beat_credits + int(self.credit_return) - int(sent is not None)
-        ready_next = accepting and not (accept and last) and (hold_next is None or credits_next != 0)
+        ready_next = (accepting and not (accept and last) and not self.last_taken
+                      and (hold_next is None or credits_next != 0))
 
         # RECORD LANES
         delivered = 0
@@ -454,7 +456,7 @@ class Model:
             self.done_seen = 0 if all_done else self.done_seen | self.done_in
         if self.state == CLEAR and all_done:
             self.state = RUN
-        elif self.state == RUN and accept and last:
+        elif self.state == RUN and self.last_taken:
             self.state = DRAIN
         elif chunk_end:
             self.state = CLEAR
@@ -471,6 +473,7 @@ class Model:
         self.beat_out = sent
         self.tready = ready_next
         self.lanes_taken = kept if accept else 0
+        self.last_taken = accept and last
         if accept:
             self.source += 1
             self.beat_number = 0 if last else self.beat_number + 1

@@ -16,7 +16,7 @@ module drp_top_input
   // sequencer and registers
   input  logic                      accepting,        // between chunk barriers
   input  logic                      enable,           // CONTROL.ENABLE
-  output logic                      last_taken,       // TLAST beat accepted in this cycle
+  output logic                      last_taken,       // the TLAST beat was accepted in the last cycle
   output logic                      beat_taken,       // a beat was accepted in the last cycle
   output logic [LANES-1:0]          lanes_taken,      // its kept lanes
   input  logic [1:0]                error_clear,      // write-one-to-clear request, one cfg_clk cycle long
@@ -36,6 +36,7 @@ module drp_top_input
   logic [LANES-1:0]         lane_mixed;
   logic                     accept;
   logic                     accept_send;
+  logic                     last_accept;
   logic [BEAT_W-1:0]        beat_number;
 
   logic [CREDIT_W-1:0]      credits;
@@ -70,7 +71,7 @@ module drp_top_input
 
   assign accept = s_axis_tvalid & s_axis_tready;
   assign accept_send = accept & |lane_kept;
-  assign last_taken = accept & s_axis_tlast;
+  assign last_accept = accept & s_axis_tlast;
 
   // BEAT NUMBER
 
@@ -133,7 +134,12 @@ module drp_top_input
   // hold register is empty, or it will send on the next edge because a credit is
   // already counted.
 
-  assign ready_next = accepting & enable & ~last_taken & (~hold_valid_next | (credits_next != '0));
+  // last_taken reaches the sequencer a cycle after the TLAST handshake, so the
+  // sequencer still reads accepting in that cycle: ready stays low for it too.
+  // The registered last_taken keeps the stream pins out of the sequencer's
+  // state, which stands at the far side of the top.
+  assign ready_next = accepting & enable & ~last_accept & ~last_taken
+                      & (~hold_valid_next | (credits_next != '0));
 
   always_ff @(posedge core_clk) begin
     if (port_rst | logic_rst) begin
@@ -148,9 +154,11 @@ module drp_top_input
   always_ff @(posedge core_clk) begin
     if (logic_rst) begin
       beat_taken <= 1'b0;
+      last_taken <= 1'b0;
       lanes_taken <= '0;
     end else begin
       beat_taken <= accept;
+      last_taken <= last_accept;
       lanes_taken <= accept ? lane_kept : '0;
     end
   end

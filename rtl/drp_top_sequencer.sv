@@ -7,7 +7,7 @@ module drp_top_sequencer
   input  logic                      logic_rst,
 
   // input stage
-  input  logic                      last_taken,
+  input  logic                      last_taken,       // the TLAST beat was accepted in the last cycle
   input  logic                      beat_taken,
   input  logic [LANES-1:0]          lanes_taken,
   output logic                      accepting,
