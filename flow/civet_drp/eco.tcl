@@ -39,6 +39,10 @@ set eco_skew_window 40
 set eco_skew_max_buffers 2
 set eco_skew_out_margin 100
 set eco_skew_max_registers 32
+# A register keeps the hold slack that its buffers cost and 5 ps more, the
+# hold margin of this round's repair (below), so that the later clock needs
+# no hold buffer.
+set eco_skew_hold_margin 5
 
 # LONG DATA WIRES
 # The same path's first wire, 125 um from the west strip along the north
@@ -56,7 +60,11 @@ set eco_wire_repeater BUFx12f_ASAP7_75t_SL
 # within 40 um that reads within 30 ps of the mean (eco_skew.tcl).
 # A register with no such leaf near it is driven, with its leaf's input, by a
 # buffer of its own beside it (an SLVT BUFx4f, for two or three sinks).
-set eco_port_window 40
+# Each clock's window keeps 5.45 ps inside its port skew (5% of the period):
+# 40 ps for core_clk and 85 ps for cfg_clk, whose reset synchronizer's first
+# stage, at 64.4 ps, the fifth make signoff's first round moved while one
+# window served both.
+set eco_port_window {core_clk 40 cfg_clk 85}
 set eco_port_reach 40
 set eco_port_clock_buffer BUFx4f_ASAP7_75t_SL
 

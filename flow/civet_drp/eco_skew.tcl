@@ -16,8 +16,13 @@
 # the slow corner. The insert_buffer -load_pins way is the one that the tree
 # builder leaves to useful skew, since it ignores set_clock_latency on pins.
 # At most eco_skew_max_registers registers change; ports, partitions' pins
-# and clock gates are left out. Hold repair, which follows in the round,
-# takes the hold that the later clock costs at the register's own inputs.
+# and clock gates are left out. A register whose inputs keep less hold slack
+# than the added delay and eco_skew_hold_margin is left too: in the top's
+# first closing round of the fifth make signoff, 32 registers of the input
+# stage took a later clock, hold repair then found 416 endpoints, and setup
+# repair strung rebuffers on the stream nets that they share with the
+# registers that kept their clock, which read down to -35.7 ps after the
+# route.
 #
 # Sign-off holds every register on a port path within 5% of the period
 # (45.45 ps) of the mean clock arrival (clocks group, port skew), and the
@@ -109,6 +114,15 @@ proc eco_clock_root { net } {
   return ""
 }
 
+# The window of one clock, from eco_port_window, which gives one for each
+# clock by name, since sign-off's port skew is 5% of each clock's period.
+proc eco_port_window_of { windows clock } {
+  if { ![dict exists $windows $clock] } {
+    utl::error FLW 1024 "eco_port_window gives no window for $clock."
+  }
+  return [dict get $windows $clock]
+}
+
 proc eco_port_skew_moves {} {
   foreach name { eco_port_window eco_port_reach eco_port_clock_buffer } {
     if { ![uplevel 1 [list info exists $name]] } {
@@ -142,7 +156,7 @@ proc eco_port_skew_moves {} {
       continue
     }
     lassign [eco_skew_offset [get_pins $name/CLK]] clock offset
-    if { $offset > $eco_port_window } {
+    if { $offset > [eco_port_window_of $eco_port_window $clock] } {
       set root [eco_clock_root [$clock_iterm getNet]]
       if { $root == "" } {
         utl::warn FLW 1028 [format "%s: clock %.1f ps from the mean of %s, behind a clock gate or an inverter,\
@@ -152,8 +166,8 @@ proc eco_port_skew_moves {} {
       lappend late [list $name $clock $offset $root]
     }
   }
-  utl::info FLW 1025 "[llength $late] of [dict size $registers] port registers over $eco_port_window ps from\
- their clock's mean."
+  utl::info FLW 1025 "[llength $late] of [dict size $registers] port registers over their window\
+ ($eco_port_window ps) from their clock's mean."
   if { [llength $late] == 0 } {
     return
   }
@@ -199,7 +213,7 @@ proc eco_port_skew_moves {} {
       set distance [expr { abs($leaf_x - $x) + abs($leaf_y - $y) }]
       if { $leaf_clock != $clock || $leaf_root != $root || $distance >= $best_distance
            || $net == [$clock_iterm getNet]
-           || abs($leaf_offset) > $eco_port_window - 10 } {
+           || abs($leaf_offset) > [eco_port_window_of $eco_port_window $clock] - 10 } {
         continue
       }
       set best $leaf
@@ -208,7 +222,7 @@ proc eco_port_skew_moves {} {
     if { $best == "NULL" || $best_distance > $reach } {
       utl::info FLW 1026 [format "%s: clock %.1f ps from the mean of %s, and no clock net within %.1f um\
  reads within %.1f ps of it (the nearest that does: %s); to be driven again." $name $offset $clock \
-        $eco_port_reach [expr { $eco_port_window - 10 }] [expr { $best == "NULL" ? "none" : \
+        $eco_port_reach [expr { [eco_port_window_of $eco_port_window $clock] - 10 }] [expr { $best == "NULL" ? "none" : \
         [format "%s at %.1f um" [[lindex $best 0] getName] [ord::dbu_to_microns $best_distance]] }]]
       dict lappend redrive [[$clock_iterm getNet] getName] [list $name $offset]
       continue
@@ -310,9 +324,9 @@ proc eco_port_skew_moves {} {
       lassign [eco_skew_offset [get_pins $name/CLK]] clock new_offset
       utl::info FLW 1030 [format "%s: clock %.1f ps from the mean of %s, %.1f before, driven from %s by %s." \
         $name $new_offset $clock $offset [$parent getName] $buffer_name]
-      if { $new_offset > $eco_port_window } {
+      if { $new_offset > [eco_port_window_of $eco_port_window $clock] } {
         utl::warn FLW 1031 [format "%s: clock %.1f ps from the mean of %s, still over %.1f ps." $name \
-          $new_offset $clock $eco_port_window]
+          $new_offset $clock [eco_port_window_of $eco_port_window $clock]]
       }
     }
   }
@@ -321,7 +335,8 @@ proc eco_port_skew_moves {} {
 
 proc eco_skew_edit {} {
   foreach name { eco_skew_buffer eco_skew_slack eco_skew_target eco_skew_step eco_skew_step_late
-                 eco_skew_max_buffers eco_skew_out_margin eco_skew_max_registers eco_skew_window } {
+                 eco_skew_max_buffers eco_skew_out_margin eco_skew_hold_margin eco_skew_max_registers
+                 eco_skew_window } {
     if { ![uplevel 1 [list info exists $name]] } {
       utl::error FLW 1020 "The useful-skew edit needs $name."
     }
@@ -378,6 +393,19 @@ proc eco_skew_edit {} {
     }
     if { $out_slack - $buffers * $eco_skew_step < $eco_skew_out_margin } {
       utl::info FLW 1021 [format "%s: %.1f ps, but its outputs keep %.1f ps; left." $name $slack $out_slack]
+      continue
+    }
+    # A later clock costs the register's own hold checks what it gives its
+    # setup, so a register whose inputs lack that much hold slack (each buffer
+    # counted at its slow-corner step, more than it gives at the fast corner)
+    # is left, rather than have hold repair buffer its input nets.
+    set hold_slack 1e9
+    foreach path [find_timing_paths -path_delay min -group_path_count 1 \
+                    -to [get_pins -of_objects [get_cells $name] -filter "direction == input"]] {
+      set hold_slack [expr { min($hold_slack, [get_property $path slack]) }]
+    }
+    if { $hold_slack - $buffers * $eco_skew_step < $eco_skew_hold_margin } {
+      utl::info FLW 1021 [format "%s: %.1f ps, but its inputs keep %.1f ps of hold; left." $name $slack $hold_slack]
       continue
     }
     set clock_pin [get_pins $name/CLK]
