@@ -112,3 +112,6 @@ est::set_parasitics_src placement
 # minutes and 22 GB on 8 threads).
 set eco_reroute_all 1
 set eco_global_route 1
+# Setup repair removes no buffer, so that the repeaters of the steps above
+# stay (flow/lib/eco.tcl).
+set eco_keep_buffers 1

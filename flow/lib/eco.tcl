@@ -1082,9 +1082,14 @@ if { [info exists eco_hop_repeater] } {
 # at a pin position) in the pass that removed its first buffer, the one move
 # that joins two routed nets into one, and the same round with the whole
 # level routed globally again removed 76 buffers without an error.
+# A level may keep every buffer in a whole-level round too (eco_keep_buffers
+# 1): in the top's first round of the fifth make signoff, setup repair's
+# first move removed the repeater that the long-data-wire step had just put
+# on a 161 um wire, and kept it (-6.4 to -40.4 ps in repair's own timing).
+set keep_buffers [expr { !$global_all || ([info exists eco_keep_buffers] && $eco_keep_buffers) }]
 if { ![info exists eco_repair] || $eco_repair } {
   repair_design -slew_margin $eco_slew_margin -verbose
-  repair_timing -setup -setup_margin $eco_setup_margin -verbose {*}[expr { $global_all ? {} : {-skip_buffer_removal} }]
+  repair_timing -setup -setup_margin $eco_setup_margin -verbose {*}[expr { $keep_buffers ? {-skip_buffer_removal} : {} }]
   repair_timing -hold -hold_margin $eco_hold_margin -verbose
 }
 
