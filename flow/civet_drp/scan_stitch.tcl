@@ -1,6 +1,8 @@
 source [file join [file dirname [info script]] scan.tcl]
 
 source [file join [file dirname [info script]] outline.tcl]
+source [file join [file dirname [info script]] input_stage.tcl]
+
 set outline [top_outline]
 set west_limit [expr { [lindex [dict get $outline places u_slice0] 0] + [dict get $outline slice_width] / 2 }]
 top_scan_stitch 5.4 $::env(SCAN_CHAIN_LIMIT) $west_limit
