@@ -291,3 +291,7 @@ Faults that the top's closing runs showed in the RTL or the plan, each fixed at 
      - The sequencer's state captured ``s_axis_tlast`` in the cycle of its handshake (``last_taken = accept & s_axis_tlast``), so a path ran from the stream pins on the west edge, after the ports' input budget, across the whole top to the sequencer in the east region, under the AXI4-Lite pins. The fifth ``make signoff``'s routed top read -26.1 ps there with every other endpoint within 2.3 ps of zero, and its closing rounds made it worse (-36.1, -32.1 ps). A placement region for the state beside the stream pins stopped global placement (GPL-0304), and moving the state west after global placement traded the path for one from the outstanding count in the east (global route -102.1 against -73.4 ps).
      - The input stage registers ``last_taken`` beside the stream pins, as it registers ``beat_taken`` and ``lanes_taken``, and holds ``s_axis_tready`` low in the cycle after the TLAST handshake too, since the sequencer still reads ``accepting`` then; the performance model follows. The chunk's end is not later: the sequencer waits for its records for longer than the added cycle. The bench's workload gives 7.153 codes per cycle in 9,162 cycles and 13 cycles of latency, as before, and the model agrees (``make model-bench``).
      - sign-off's bench of the top; ``make model-bench``; the top's setup at global route and after its route
+   * - C2
+     - With ``last_taken`` registered, global placement put three of the eight ``lanes_taken`` registers of the input stage beside the sequencer, their only load, 300 to 380 um from the stream pins that feed them, and global route read -113.3 ps at ``lanes_taken[0]`` after the ports' input budget (the sixth ``make signoff``).
+     - After global placement, every register of the input stage that captures from the stream pins and stands east of the west strip goes back into the strip, and the buffers that placement strung on its data input are removed (``flow/civet_drp/input_stage.tcl``). On the same placement those paths went from -95 to -107 ps to +209 to +255 ps, and placement's timing repair ended at -24.2 ps against -53.1 ps.
+     - the top's setup at global route and after its route (``runs/make_signoff_6.rst``)

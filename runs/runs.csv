@@ -91,3 +91,11 @@ civet_drp,make_signoff_5,first closing round a0_1 (whole-level route),-36.1,-,1.
 civet_drp,make_signoff_5,second closing round a0_2 (stopped in its router check),-32.1,-,0.6,-,28,-,2026-12-27,272523c
 drp_slice,make_signoff_5,closing round in make signoff (SIGNOFF PASS),12.4,-,3.9,0,0,-,2026-12-27,98e6513
 drp_switch,make_signoff_5,two closing rounds in make signoff (SIGNOFF PASS),3.5,-,5.9,0,0,-,2026-12-27,98e6513
+drp_slice,make_signoff_6,closing round in make signoff (SIGNOFF PASS),12.4,-,3.9,0,0,-,2026-12-28,3ac64bc
+drp_switch,make_signoff_6,two closing rounds in make signoff (SIGNOFF PASS),3.5,-,5.9,0,0,-,2026-12-28,3ac64bc
+civet_drp,make_signoff_6,base flow placement (timing repair),-53.1,-,-,-,-,-,2026-12-28,b65ad39
+civet_drp,make_signoff_6,base flow global route (repair; stopped in detailed route),-113.3,-,-,-,-,-,2026-12-28,b65ad39
+civet_drp,make_signoff_6_top,base flow placement (timing repair) with the input-stage moves,-24.2,-,-,-,-,-,2026-12-28,3f81e4a
+civet_drp,make_signoff_6_top,base flow global route (repair),-74.6,-74.6,-,0,-,-,2026-12-28,3f81e4a
+drp_slice,make_signoff_6,B0 round b0_1 after its route and three mending passes,-10.1,-,-0.4,-,-,-,2026-12-28,3ac64bc
+drp_slice,make_signoff_6,B0 round b0 after its route,6.7,-,1.2,-,0,-,2026-12-28,3ac64bc

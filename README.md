@@ -8,7 +8,7 @@ The picture is the top after its fourth closing round (`runs/civet_drp_eco_3.rst
 
 ## Targets and results
 
-Figures that rest on the SRAMs' typical-only views (timing to and from the macros, power, IR drop) are estimates. Each figure names the run that made it. The partitions' first figures in each row come from the fourth `make signoff`, on a clean checkout of commit `ca1b169` with an empty HOME, in which both partitions were built, closed and signed off with the current make targets (SIGNOFF PASS) and their own checks passed (`runs/make_signoff_4.rst`); the fifth, on a clean checkout of `98e6513` on a machine with empty build folders, gave the same partitions' keys and the same figures (`runs/make_signoff_5.rst`). Neither run closed the top. The top's rows and the B0 rows rest on the earlier partitions, whose own figures follow in the same rows. Those earlier slice figures come from the second `make signoff` on a clean checkout of commit `2dfb6d5`, fast-forwarded to `6576dfe` while the partitions built (`runs/make_signoff_2.rst`). The front end's come from its four closing rounds on the routed database of that run, made by its make targets outside `make signoff` at commits `e87ae11` to `b01a047`, and its sign-off at `b01a047` with its recorded figures of the next commit (`runs/drp_switch_eco_5.rst`). The top's come from its four closing rounds on the fifth routed top, made by its make targets outside `make signoff` with the scripts of `b227757` to `4a8e4f4`, and from its sign-off with the scripts of `4a8e4f4` (`runs/civet_drp_eco_2.rst`, `runs/civet_drp_eco_3.rst`). The slice's B0 figures come from its two B0 rounds and B0 sign-off with the scripts of `79f59d4` (`runs/drp_slice_b0_3.rst`), the front end's from its five B0 rounds and B0 sign-off with the scripts of `87d41c2` (`runs/drp_switch_b0_4.rst`), each made by its make target outside `make signoff`, and both were signed off again with B0's patch of the RTL's checks at `18a126e`. The top's B0 figures come from its three B0 rounds, made by the commands of `make top-eco-b0` outside `make signoff` with the settings of `74ef493` (first round), `2046e6c` and `27061e8`, and from its B0 sign-off and own checks with the scripts of `253a840`, the targets check of `03ffd9c` (`runs/civet_drp_b0_2.rst`). No `make signoff` from a clean checkout has finished (`runs/make_signoff_3.rst`).
+Figures that rest on the SRAMs' typical-only views (timing to and from the macros, power, IR drop) are estimates. Each figure names the run that made it. The partitions' first figures in each row come from the fourth `make signoff`, on a clean checkout of commit `ca1b169` with an empty HOME, in which both partitions were built, closed and signed off with the current make targets (SIGNOFF PASS) and their own checks passed (`runs/make_signoff_4.rst`); the fifth, on a clean checkout of `98e6513` on a machine with empty build folders, gave the same partitions' keys and the same figures (`runs/make_signoff_5.rst`), and the sixth, on a clean checkout of `3ac64bc` on a new machine, the same figures again (`runs/make_signoff_6.rst`). Neither run closed the top. The top's rows and the B0 rows rest on the earlier partitions, whose own figures follow in the same rows. Those earlier slice figures come from the second `make signoff` on a clean checkout of commit `2dfb6d5`, fast-forwarded to `6576dfe` while the partitions built (`runs/make_signoff_2.rst`). The front end's come from its four closing rounds on the routed database of that run, made by its make targets outside `make signoff` at commits `e87ae11` to `b01a047`, and its sign-off at `b01a047` with its recorded figures of the next commit (`runs/drp_switch_eco_5.rst`). The top's come from its four closing rounds on the fifth routed top, made by its make targets outside `make signoff` with the scripts of `b227757` to `4a8e4f4`, and from its sign-off with the scripts of `4a8e4f4` (`runs/civet_drp_eco_2.rst`, `runs/civet_drp_eco_3.rst`). The slice's B0 figures come from its two B0 rounds and B0 sign-off with the scripts of `79f59d4` (`runs/drp_slice_b0_3.rst`), the front end's from its five B0 rounds and B0 sign-off with the scripts of `87d41c2` (`runs/drp_switch_b0_4.rst`), each made by its make target outside `make signoff`, and both were signed off again with B0's patch of the RTL's checks at `18a126e`. The top's B0 figures come from its three B0 rounds, made by the commands of `make top-eco-b0` outside `make signoff` with the settings of `74ef493` (first round), `2046e6c` and `27061e8`, and from its B0 sign-off and own checks with the scripts of `253a840`, the targets check of `03ffd9c` (`runs/civet_drp_b0_2.rst`). No `make signoff` from a clean checkout has finished (`runs/make_signoff_3.rst`).
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -59,7 +59,7 @@ What was made again after commit `70a85f5`, with the current make targets (not y
 - the slice's closing round on the base database of the third `make signoff`: SIGNOFF PASS, setup +12.4 ps (estimate), hold +3.9 ps (`runs/drp_slice_eco_2.rst`);
 - the front end's closing rounds, now two, each routing every wire again on its guides, with no named instance: the ECO stage moves the far clock sink, pulls the slow split buffers and puts a repeater on the long data wire that sign-off of a first run read over their limits. Its sign-off gives SIGNOFF PASS, setup +3.5 ps (estimate), hold +5.9 ps, and its own clock-slew (70.8 ps), targets, scan-shift and scan-input checks pass (`runs/drp_switch_eco_6.rst`);
 - the top of the current base flow, routed (setup -17.4 ps, hold -4.8 ps at FF as sign-off reads them), and its first closing round (setup -13.0 ps after its whole-level route); its second round does not close it: three runs read -12.9 ps, a stop on RSZ-0074, and -14.8 ps, since repair reads the nets that it splits across the top from placement, far shorter than their routes; the base and the first round also leave the east clock group's leaf buffer inputs at 81.4 and 83.0 ps at SS, over the clock-slew check's 80 ps (`runs/civet_drp_eco_4.rst`). These ran on the views of the earlier partitions;
-- the slice's first B0 round on its new A0 database read setup -8.9 ps, hold -0.3 ps at FF and 55 pins over 110 ps after its route; its second round was not run. The front end's and the top's B0 rounds have not run on new A0 databases. The top's B0 rounds now name no instance: the third takes its hold pins from the flat-timing check of the second;
+- the slice's B0 rounds on its new A0 database: the first read setup -8.9 ps, hold -0.3 ps at FF and 55 pins over 110 ps after its route (both in the fifth and sixth `make signoff`), and -10.1 ps with 49 pins over after its mending passes, on an SRAM write-data path through two hold buffers and two wire buffers, all of regular threshold voltage; the second, which first swaps the drivers of slow nets to SLVT and repairs on the routed wires, read setup +6.7 ps, hold +1.2 ps at FF and no pin over 110 ps after its route (`runs/make_signoff_6.rst`). Its router check, views and B0 sign-off waited for the route lock behind the top's route and had not run when this status was written. The front end's B0 rounds have not run on the new A0 databases. The top's B0 rounds have not run on a new A0 database. The top's B0 rounds now name no instance: the third takes its hold pins from the flat-timing check of the second;
 - the top's closing rounds now give the registers at the ends of their worst setup paths a later clock (useful skew, `flow/civet_drp/eco_skew.tcl`): one or two BUFx4 cells at the clock pin of each register under 5 ps whose outputs have 100 ps to spare, up to 32 registers, with its clock kept within 40 ps of its clock's mean, inside the 45.45 ps of port skew that sign-off allows; they also pull clock buffers over 75 ps of input slew toward their driver and put an SLVT repeater halfway along a long wire from a fast driver before repair. On the first round's database of the current base flow, the second round read setup -12.9 ps without these steps and -1.0 ps with them after its route; a third round with the same settings read -0.8 ps, since another register of the input stage came short each time, and a third round that takes every register under 5 ps (11 of them) read setup +5.8 ps, hold +3.0 ps and no slew pin over after its route, and +5.77 ps in an analysis session that reads the SPEF and then the SDC as sign-off does, with no clock input over 74 ps at SS. That round's route left 11 routing violations, and its router check and mending passes were not run (`runs/civet_drp_eco_5.rst`, on the views of the earlier partitions). `make top-eco` now runs three rounds;
 - the top's closing rounds also move each register on a port path whose clock comes over 40 ps after its clock's mean to the nearest clock leaf of the same ungated tree within 40 um that reads within 30 ps of the mean (`eco_port_skew_moves` in `flow/civet_drp/eco_skew.tcl`): sign-off read port skew 53.9 ps (limit 45.45 ps) at `g_lane[4].u_lane.in_data[23]` on the third round above, and three of 1,428 port registers over the limit were already so on the routed base. In an analysis session on that base the moves took `m_rec_data[38]`'s register from 48.5 to 7.6 ps and found no such leaf within 40 um of the two input registers of lane 4 in the south channel (54.0 and 54.7 ps). A register with no such leaf is now driven, with its leaf's input, by an SLVT BUFx4f of its own beside it: on the tree database of the fifth `make signoff`'s top, lane 4's `in_data[19]` register went from 47.5 to 12.3 ps in that session's timing, before its new wires were estimated (`runs/civet_drp_eco_5.rst`); no round with the moves has been routed;
 - make: each level's A0 and B0 rounds stand in make files of their own (`flow/LEVEL/eco.mk`, `flow/LEVEL/eco_b0.mk`); a level's closing rounds have a key that leaves out its B0 rounds, and the top's base flow and closing rounds keys leave out the step graph, so that work on B0 or on the graph rebuilds nothing that it reads; the top takes the route lock only from its global route on, and the front end's B0 rounds wait for the top's base flow;
@@ -67,8 +67,8 @@ What was made again after commit `70a85f5`, with the current make targets (not y
 What is open, each with its figure in `signoff/pending` where sign-off judges it:
 
 - the top's static IR drop: sign-off still models each partition as one node. Its ir group on the fourth round, run apart, read 14.59% on VDD at 332 mW in its solver, and its post-processing did not end, in an hour in one run and in four hours in another with signoff 1.6d on 2026-12-27; the pending row keeps its 'tool:' reason, and the own check `scripts/signoff/ir_top.tcl`, which spreads each partition's power over its V6 joins, reads 0.63% on VDD and 0.75% on VSS on the fourth round (estimates). `make signoff` runs the top's sign-off without its `ir` group for that reason, and the own check in its place;
-- the top's closure on its current base flow. On the views of the earlier partitions its third round read setup +5.8 ps with the useful-skew edit (above). On the new partitions, in the fifth `make signoff`, the routed base read -26.1 ps at `u_sequencer.state[2]` from `s_axis_tlast`, a path from the stream pins on the west edge across the whole top to the sequencer in the east region, with every other endpoint within 2.3 ps of zero; the first round read -36.1 ps and the second -32.1 ps after their routes, and the rounds were stopped as not converging (`runs/make_signoff_5.rst`). The cause is the sequencer's state standing in the east region while it captures from the stream inputs; a placement region that puts those 23 registers beside the stream pins stopped global placement with GPL-0304 in three tries, and moving the state registers west after global placement traded the path for one from `lanes_taken` through the outstanding count's adder in the east (global route -102.1 ps against the base's -73.4 ps); neither was taken (`runs/civet_drp_place_5.rst`). Then the B0 rounds of every level on the new A0 databases;
-- `make signoff` from a clean checkout, which no run has finished: the fourth (`runs/make_signoff_4.rst`) and the fifth (`runs/make_signoff_5.rst`) built, closed and signed off both partitions with their own checks passing; the fourth ended with its machine in the top's detailed route, and the fifth routed the top and stopped its closing rounds as above;
+- the top's closure. On the views of the earlier partitions its third round read setup +5.8 ps with the useful-skew edit (above). On the new partitions, in the fifth `make signoff`, the routed base read -26.1 ps at `u_sequencer.state[2]` from `s_axis_tlast`, a path from the stream pins on the west edge across the whole top to the sequencer in the east region, and its rounds were stopped as not converging (`runs/make_signoff_5.rst`); a placement region and moves after global placement did not take that path away (`runs/civet_drp_place_5.rst`). The input stage now registers `last_taken` beside the stream pins (design review C1), and every input-stage register that captures from the stream pins stays in the west strip after global placement (C2). In the sixth `make signoff` the first of these alone left three `lanes_taken` registers beside the sequencer (global route -113.3 ps); with both, the top's base flow, run by its make targets at `3f81e4a` beside that run, read -24.2 ps after placement and -74.6 ps after global route's repair, at one endpoint: `s_axis_tready` from `CONTROL.ENABLE` (`u_regs.enable`), a transfer from `cfg_clk` to `core_clk` across the top whose `cfg_clk` path arrives 120 ps after the `core_clk` one (669.1 against 549.6 ps at SS), against the plan's padding of `cfg_clk` to the `core_clk` registers, and whose 500 um route is buffered at about 1.4 ps/um. Its detailed route had not ended when this status was written (`runs/make_signoff_6.rst`). The fix at the cause is the padding of `cfg_clk`'s root; it was not made. Then the B0 rounds of every level on the new A0 databases;
+- `make signoff` from a clean checkout, which no run has finished: the fourth (`runs/make_signoff_4.rst`), the fifth (`runs/make_signoff_5.rst`) and the sixth (`runs/make_signoff_6.rst`) built, closed and signed off both partitions with their own checks passing; the fourth ended with its machine in the top's detailed route, the fifth routed the top and stopped its closing rounds as above, and the sixth stopped the top's base flow at its global route (C2 above) and the front end's B0 step, so that the route lock stayed free for the slice's B0 rounds and the top;
 - release 1.0, which waits for that run.
 
 Known weaknesses:
@@ -84,7 +84,7 @@ Known weaknesses:
 - Each ECO round raises the slew of some nets that it does not touch, by a few ps, through the new wires beside them: the front end's B0 needed five rounds for the last nets.
 - The top's clock trunk takes the clock to about 640 ps at SS, and about 390 ps of each path between a partition and a top register lies below the hub, where OCV counts.
 - Until `scripts/signoff/common.tcl`, `layouts.py` and `scan_shift.sh` stopped taking the base flow's database where a level's closing rounds had written none, the top's clock-slew and targets checks passed in the fifth `make signoff` on the routed base after its closing rounds were stopped (`runs/make_signoff_5.rst`); run again so, all three checks fail on the missing database.
-- Mutants survive in every draw: at the top the top bits of 64-bit counters, the sticky row-wrap flag (2^24 beats in one chunk) and one bit of a hash row; in the slice a high row-index bit, an unread partition field of a window entry and one bit of a hash row; in the front end an input FIFO clock-gate pin, the crossbar code while its valid is low, an arbiter mask bit and two allocator signals stuck at 1.
+- Mutants survive in every draw: at the top the top bits of 64-bit counters, the sticky row-wrap flag (2^24 beats in one chunk) and one bit of a hash row, and among the control mutants (sign-off's draw on the RTL of `78b795a`, 17 of 20 caught) the read strobe in the logic of two 64-bit counters' high words (stuck at 1 and inverted, which a bench would see only once a low word carries into the high one between two reads) and an inverted `!room_two` in `u_slice1`'s bank choice; in the slice a high row-index bit, an unread partition field of a window entry and one bit of a hash row; in the front end an input FIFO clock-gate pin, the crossbar code while its valid is low, an arbiter mask bit and two allocator signals stuck at 1.
 - The top's scan stitching script repeats part of the partitions' script.
 - A partition's timing view gives each output one clock-to-output arc, its latest, so the ECO stage's own timing and sign-off with the views read hold on paths from a partition's outputs too well: after the top's second B0 round they read about +22 ps at five lane inputs behind `u_slice0` that flat timing read at up to -0.65 ps. Flat timing is the judge there: the top's third B0 round, as now written, takes its hold pins from the flat-timing check of the second, which on that database lists the same eight lane inputs that the hand-made round had buffered; the rounds as now written have not run on an A0 top.
 - The A0 RTL's own checks (`checks_armed` in the slice, its FIFO and window, and the front end's lanes) arm on any cycle of reset, and the reset synchronizer can give one to three such cycles from its own random start; the A0 databases pass the three random starts of their gate-level runs, but another draw can trip a check before the first full reset. B0 patches the checks (`eco/b0_checkers.patch`) and leaves the A0 RTL as it is.
