@@ -117,6 +117,33 @@ M2's; which layers this net takes was not read). Paths
 from the sequencer's state to the same register read +149.3 ps. Neither
 cause was fixed in this session.
 
+The detailed route ended at 04:21 with no violation, and the flow's final
+report (``6_finish.rpt``, one extraction for every corner) read::
+
+    wns max -20.87     tns max -105.44
+    setup violation count 21     (worst: s_axis_tvalid -> u_input.beat_number[20], slow corner)
+    hold violation count 139     (worst -23.07 ps: scan_in[4] -> u_regs.chunks_hi[8])
+    max slew: 5 pins over 160 ps (_38854_/E 404.3 ps, _39251_/A 404.1 ps, _39240_/A 403.8 ps,
+              hop_repeater_350/A 169.6 ps, hop_repeater_169/A 164.5 ps)
+
+So the routed base stands 5 ps better than the fifth run's (-25.78 ps),
+without the path from the stream pins to the sequencer, and the path from
+``CONTROL.ENABLE`` is no longer its worst. Its closing rounds (``make
+top-eco``) had just started when the session ended, and no sign-off, own
+check or B0 round ran on the top. The three pins at 404 ps were not read.
+
+What this run leaves
+--------------------
+
+- Both partitions: SIGNOFF PASS and own checks passing, with the figures of
+  the fourth and fifth runs.
+- The slice's B0 rounds: the second round's routed database, its router
+  check, views and B0 sign-off not run.
+- The front end's B0 rounds: not run on this A0 database.
+- The top: a routed base at ``3f81e4a`` (-20.87 ps), outside ``make
+  signoff``; no closing round, sign-off or own check.
+
+
 The slice's B0 rounds
 ---------------------
 

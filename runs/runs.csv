@@ -99,3 +99,4 @@ civet_drp,make_signoff_6_top,base flow placement (timing repair) with the input-
 civet_drp,make_signoff_6_top,base flow global route (repair),-74.6,-74.6,-,0,-,-,2026-12-28,3f81e4a
 drp_slice,make_signoff_6,B0 round b0_1 after its route and three mending passes,-10.1,-,-0.4,-,-,-,2026-12-28,3ac64bc
 drp_slice,make_signoff_6,B0 round b0 after its route,6.7,-,1.2,-,0,-,2026-12-28,3ac64bc
+civet_drp,make_signoff_6_top,base flow after route (final report),-20.9,-105.4,-23.1,0,0,-,2026-12-28,3f81e4a

@@ -67,7 +67,7 @@ What was made again after commit `70a85f5`, with the current make targets (not y
 What is open, each with its figure in `signoff/pending` where sign-off judges it:
 
 - the top's static IR drop: sign-off still models each partition as one node. Its ir group on the fourth round, run apart, read 14.59% on VDD at 332 mW in its solver, and its post-processing did not end, in an hour in one run and in four hours in another with signoff 1.6d on 2026-12-27; the pending row keeps its 'tool:' reason, and the own check `scripts/signoff/ir_top.tcl`, which spreads each partition's power over its V6 joins, reads 0.63% on VDD and 0.75% on VSS on the fourth round (estimates). `make signoff` runs the top's sign-off without its `ir` group for that reason, and the own check in its place;
-- the top's closure. On the views of the earlier partitions its third round read setup +5.8 ps with the useful-skew edit (above). On the new partitions, in the fifth `make signoff`, the routed base read -26.1 ps at `u_sequencer.state[2]` from `s_axis_tlast`, a path from the stream pins on the west edge across the whole top to the sequencer in the east region, and its rounds were stopped as not converging (`runs/make_signoff_5.rst`); a placement region and moves after global placement did not take that path away (`runs/civet_drp_place_5.rst`). The input stage now registers `last_taken` beside the stream pins (design review C1), and every input-stage register that captures from the stream pins stays in the west strip after global placement (C2). In the sixth `make signoff` the first of these alone left three `lanes_taken` registers beside the sequencer (global route -113.3 ps); with both, the top's base flow, run by its make targets at `3f81e4a` beside that run, read -24.2 ps after placement and -74.6 ps after global route's repair, at one endpoint: `s_axis_tready` from `CONTROL.ENABLE` (`u_regs.enable`), a transfer from `cfg_clk` to `core_clk` across the top whose `cfg_clk` path arrives 120 ps after the `core_clk` one (669.1 against 549.6 ps at SS), against the plan's padding of `cfg_clk` to the `core_clk` registers, and whose 500 um route is buffered at about 1.4 ps/um. Its detailed route had not ended when this status was written (`runs/make_signoff_6.rst`). The fix at the cause is the padding of `cfg_clk`'s root; it was not made. Then the B0 rounds of every level on the new A0 databases;
+- the top's closure. On the views of the earlier partitions its third round read setup +5.8 ps with the useful-skew edit (above). On the new partitions, in the fifth `make signoff`, the routed base read -26.1 ps at `u_sequencer.state[2]` from `s_axis_tlast`, a path from the stream pins on the west edge across the whole top to the sequencer in the east region, and its rounds were stopped as not converging (`runs/make_signoff_5.rst`); a placement region and moves after global placement did not take that path away (`runs/civet_drp_place_5.rst`). The input stage now registers `last_taken` beside the stream pins (design review C1), and every input-stage register that captures from the stream pins stays in the west strip after global placement (C2). In the sixth `make signoff` the first of these alone left three `lanes_taken` registers beside the sequencer (global route -113.3 ps); with both, the top's base flow, run by its make targets at `3f81e4a` beside that run, read -24.2 ps after placement and -74.6 ps after global route's repair, at one endpoint: `s_axis_tready` from `CONTROL.ENABLE` (`u_regs.enable`), a transfer from `cfg_clk` to `core_clk` across the top whose `cfg_clk` path arrives 120 ps after the `core_clk` one (669.1 against 549.6 ps at SS), against the plan's padding of `cfg_clk` to the `core_clk` registers, and whose 500 um route is buffered at about 1.4 ps/um. Its detailed route left no violation, and the flow's final report read setup -20.87 ps (TNS -105.4 ps, 21 endpoints, the worst from `s_axis_tvalid` to the input stage's beat number), 139 hold endpoints (to -23.1 ps, shift paths among them, which the closing rounds repair), and five pins over 160 ps, three of them at 404 ps (`runs/make_signoff_6.rst`). Its closing rounds had just started when this status was written, and no sign-off has run on it. The fix at the cause is the padding of `cfg_clk`'s root; it was not made. Then the B0 rounds of every level on the new A0 databases;
 - `make signoff` from a clean checkout, which no run has finished: the fourth (`runs/make_signoff_4.rst`), the fifth (`runs/make_signoff_5.rst`) and the sixth (`runs/make_signoff_6.rst`) built, closed and signed off both partitions with their own checks passing; the fourth ended with its machine in the top's detailed route, the fifth routed the top and stopped its closing rounds as above, and the sixth stopped the top's base flow at its global route (C2 above) and the front end's B0 step, so that the route lock stayed free for the slice's B0 rounds and the top;
 - release 1.0, which waits for that run.
 
