@@ -168,3 +168,8 @@ it repairs on the routed wires, read::
 
 Its router check then waited for the route lock, which the top's base
 flow held from its global route on.
+
+``runs/civet_drp_base_6.png`` is that routed base, drawn by
+``scripts/layout_picture.py``: the input stage in the west strip, the
+channels with their repeaters, and the top's own logic in the east region
+and east of the front end.
