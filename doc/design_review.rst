@@ -137,7 +137,7 @@ A second reading of the plan added DR10 to DR12. Their status is given after the
    * - DR25
      - ``cfg_clk`` and ``core_clk`` share no clock path inside the block, so OCV on paths between them is about 51 ps, not 39.
      - low
-     - The plan gives 51 ps for these paths, which are timed on the 1,818 ps period of ``cfg_clk``.
+     - The plan gives 51 ps for these paths, which are timed on one ``core_clk`` cycle (909 ps).
      - the top's setup and hold at sign-off
    * - DR26
      - The plan gave strips of 5.4 um on the north and south edges, but the partitions' corners on the 2.16 um grid make them 7.0 and 6.5 um.
@@ -154,7 +154,7 @@ Status of DR10 to DR12
 ----------------------
 
 - DR10 was fixed as proposed. The chunk sequencer counts records at the ``m_rec`` handshakes, and ``m_rec_chunk_done`` is a new port of the top. The bench checks chunk membership by the pulse alone.
-- DR11 was fixed as proposed. The reset synchronizer now clears the handshake outputs at the fourth edge after a reset falls and the logic at the fifth. The bench found ``m_rec_chunk_done`` still following the later logic reset, and it now follows the port reset with the other handshake outputs.
+- DR11 was fixed as proposed. The reset synchronizer now clears the handshake outputs one edge before the logic, at the edges that the interface note gives under Resets. The bench found ``m_rec_chunk_done`` still following the later logic reset, and it now follows the port reset with the other handshake outputs.
 - DR12 was fixed as proposed. ``model/drp_workload.py`` and the bench's ``workload`` run draw the bank of every occurrence, and the interface note states the adversarial figure.
 
 Results of the covering tests

@@ -373,8 +373,9 @@ The SDC files source the sign-off command's ``sdc.tcl`` from its installation (`
 
 What exists today:
 
-- ``make handoff REVISION=a0`` was run on the current A0 databases of every level: the slice's ``a0`` (``runs/make_signoff_2.rst``), the front end's fourth closing round (``runs/drp_switch_eco_5.rst``) and the top's fourth closing round (``runs/civet_drp_eco_3.rst``). They were made by their make targets outside ``make signoff``.
-- The partitions' B0 databases give SIGNOFF PASS against their B0 configurations, and the top's passes every group of its B0 configuration but ``ir`` (``runs/drp_slice_b0_3.rst``, ``runs/drp_switch_b0_4.rst``, ``runs/civet_drp_b0_2.rst``). ``make handoff REVISION=b0`` wrote the B0 views of every level from them. They were made by their make targets outside ``make signoff``.
+- ``make handoff REVISION=a0`` was run at ``9903cf6`` on the A0 databases of every level: the slice's ``a0`` (``runs/make_signoff_2.rst``), the front end's fourth closing round (``runs/drp_switch_eco_5.rst``) and the top's fourth closing round (``runs/civet_drp_eco_3.rst``). They were made by their make targets outside ``make signoff``.
+- Every delivered database, A0 and B0, implements the RTL of ``5da87c6`` (B0's patch of the RTL's own checks aside, which no synthesis reads). The RTL has changed once since: from ``78b795a`` the top's input stage registers ``last_taken``, so that ``s_axis_tready`` stays low one more cycle after a TLAST handshake; no delivered database has that change.
+- The partitions' B0 databases give SIGNOFF PASS against their B0 configurations, and the top's passes every group of its B0 configuration but ``ir`` (``runs/drp_slice_b0_3.rst``, ``runs/drp_switch_b0_4.rst``, ``runs/civet_drp_b0_2.rst``). ``make handoff REVISION=b0`` wrote the B0 views of every level from them at ``b0dc6c6``. They were made by their make targets outside ``make signoff``.
 - ``make signoff`` does not rebuild these databases. On a clean checkout of ``18a126e`` its front end's second closing round stopped on GRT-0703 (``runs/make_signoff_3.rst``). The partitions' closing rounds have since been made again on the current ECO stage (``runs/drp_slice_eco_2.rst``, ``runs/drp_switch_eco_6.rst``), and the top's rounds were written for its current base flow but do not close it yet (``runs/civet_drp_eco_4.rst``); no ``make signoff`` has run with them.
 
 B0

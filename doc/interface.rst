@@ -103,7 +103,7 @@ Stream input
 
 A beat carries eight codes. Lane ``i`` is kept when its four TKEEP bits are set and dropped when they are clear. A lane whose four bits are mixed is dropped and sets ``ERROR.TKEEP_MIXED``. A beat with no kept lane is still accepted and still counts as a beat.
 
-The beat number is the count of beats accepted in the chunk, from zero. Each kept code gets the row index ``8 x beat number + lane``, 27 bits. The beat number has 24 bits. A chunk longer than 2^24 beats wraps it to zero and sets ``ERROR.ROW_WRAP``.
+The beat number is the count of beats accepted in the chunk, from zero. Each kept code gets the row index ``8 x beat number + lane``, 27 bits. The beat number has 24 bits. A chunk longer than 2^24 beats wraps it to zero and sets ``ERROR.ROW_WRAP`` when its 2^24th beat is accepted without TLAST.
 
 TLAST ends the chunk with that beat. After a TLAST beat ``s_axis_tready`` stays low until the chunk has ended (see Chunks). ``s_axis_tready`` is also low while ``CONTROL.ENABLE`` is 0, during a reset, and after a reset until the table clear has finished.
 
@@ -195,14 +195,14 @@ Records
    * - 79
      - overflow
 
-Every kept code gives exactly one record. Within a chunk, each partition hands out local codes from zero, one per distinct code, with no gaps. The first record of a code in the chunk has the new-entry flag. Later records of the same code carry the same local code and no flag.
+Every kept code gives exactly one record. Within a chunk, each partition hands out local codes from zero, one per distinct code, with no gaps. The first record of a code in the chunk has the new-entry flag. An overflow record never carries the new-entry flag. Later records of the same code carry the same local code and no flag.
 
 Each bank holds a four-way table of 256 sets. A code takes a way of its set when it is first seen in the chunk. When all four ways of its set already hold other codes of the chunk, the code gets the overflow flag and local code zero, and uses no local code. Every later record of that code in the chunk is an overflow record too, because ways are never freed within a chunk. A slice therefore holds at most 2,048 codes per chunk and the block 8,192.
 
 Order
 -----
 
-A lane carries the records of its bank in the order in which the bank processed them. On every lane the new-entry record of a code comes before its repeats. Records of codes from one input lane leave in row order on their record lane. Records of codes from different input lanes may leave in any order, and lanes are not ordered against each other.
+A lane carries the records of its bank in the order in which the bank processed them. On every lane the new-entry record of a code comes before its repeats. Records of codes from one input lane leave in row order on their record lane. Records of codes from different input lanes may leave in any order, and lanes are not ordered against each other. A stopped record lane stops the stream once its codes fill the front end's queues, and every lane then waits for it. A receiver must not hold one lane's ``m_rec_ready`` until another lane delivers.
 
 The order of local codes within a partition is free. It follows the order in which the two banks of the slice process the codes, which the front end's allocator sets, and need not follow row order. Within one record lane, the new-entry records of one partition carry increasing local codes.
 
@@ -227,15 +227,19 @@ Where requests meet
      - the bank waits; no record is lost or reordered
    * - TLAST while codes of the chunk are in flight
      - the chunk ends only after all its records are accepted
-   * - a counter is read while it counts
-     - a read of the low word returns a value of one cycle and holds its high word for the next read of the high word
-   * - an AXI4-Lite read and write of one register complete in one cycle
-     - the read returns the value before the write
+   * - a counter, STATUS or ERROR is read while it changes
+     - the read returns the value sampled on the ``cfg_clk`` edge after its address handshake, for a counter both halves from that edge
+   * - an AXI4-Lite read and write of one register
+     - a read whose address handshake is on the same ``cfg_clk`` edge as the write's last address or data handshake, or earlier, returns the value before the write; a later one returns the new value
+   * - an error event meets a W1C of ERROR
+     - the write clears the events of beats accepted up to one ``core_clk`` cycle after its last address or data handshake; later events set the flag again
+   * - CLEAR_STATS meets events that the counters count
+     - the counters drop the events up to one ``core_clk`` cycle after the write's last address or data handshake and count every event from four cycles after it; events in between may or may not be counted
 
 Chunks
 ------
 
-After the TLAST beat the block counts the kept codes accepted in the chunk against the records accepted on ``m_rec``. When they are equal it pulses ``m_rec_chunk_done`` for one cycle and starts the next chunk. Local codes, table entries and the new-entry flags restart in the new chunk. A chunk with no kept code ends at once.
+After the TLAST beat the block counts the kept codes accepted in the chunk against the records accepted on ``m_rec``. When they are equal it pulses ``m_rec_chunk_done`` for one cycle and starts the next chunk. The pulse comes at most 4 cycles after the later of the TLAST beat and the acceptance of the chunk's last record, and ``s_axis_tready`` rises at most 5 cycles after the pulse when the epoch does not wrap and ``CONTROL.ENABLE`` is 1. Local codes, table entries and the new-entry flags restart in the new chunk. A chunk with no kept code ends at once.
 
 So every record of a chunk is accepted before ``m_rec_chunk_done``, and the pulse comes before any record of the next chunk. A receiver can assign records to chunks by that pulse alone.
 
@@ -249,7 +253,7 @@ With all ``m_rec_ready`` high and ``s_axis_tvalid`` high, the block sustains at 
 - Chunks of 2,048 beats, all eight lanes kept.
 - For each code, a global bank is drawn uniformly from 0 to 7. With probability 1/16 the code is new: a random 32-bit code not yet used in the chunk, whose hash names that bank. Otherwise it repeats a code already seen in the chunk on that bank, chosen uniformly, or is new when the bank has none yet.
 
-Every occurrence draws its bank uniformly. Input in which a few hot codes load one bank is bounded by that bank instead. For example, 1,024 distinct codes each repeated 16 times in a 2,048-beat chunk give about 6.7 codes per cycle. Shorter chunks give less, because each chunk end costs a barrier of about 25 cycles. The figures for shorter chunks are in the performance model's record.
+Every occurrence draws its bank uniformly. Input in which a few hot codes load one bank is bounded by that bank instead. For example, 1,024 distinct codes each repeated 16 times in a 2,048-beat chunk give about 6.7 codes per cycle. Shorter chunks give less, because each chunk end costs a barrier of about 25 cycles, from the TLAST beat of a one-beat chunk entering an idle block to the next beat. The figures for shorter chunks are in the performance model's record.
 
 Latency from the edge that accepts a beat to the edge where its record is first valid on ``m_rec`` is at most 15 cycles when the block is idle and all ``m_rec_ready`` are high.
 
@@ -273,7 +277,7 @@ The register block sits on ``cfg_clk``. It takes one write and one read at a tim
    * - ``0x004``
      - CONTROL
      - RW
-     - bit 0 ENABLE, reset 1: 0 holds ``s_axis_tready`` low from the next cycle. Bit 1 CLEAR_STATS: writing 1 clears the five counters, and it reads 0
+     - bit 0 ENABLE, reset 1: 0 holds ``s_axis_tready`` low from the ``cfg_clk`` edge at which the write's response is first valid. Bit 1 CLEAR_STATS: writing 1 clears the five counters, and it reads 0
    * - ``0x008``
      - STATUS
      - RO
@@ -303,7 +307,7 @@ The register block sits on ``cfg_clk``. It takes one write and one read at a tim
      - RO
      - chunks ended
 
-The counters have 64 bits, count in the ``core_clk`` domain and wrap. A read of a low word returns the low half and stores the high half of the same value in a holding register shared by all counters. A read of a high word returns the holding register. Reads of any other address return zero with SLVERR, and writes to them are ignored with SLVERR. Writes to read-only registers are ignored with OKAY. WSTRB byte enables apply to CONTROL and ERROR. The error flags are sticky and are cleared by writing 1 or by a core reset.
+The counters have 64 bits, count in the ``core_clk`` domain and wrap. A read of a low word returns the low half and stores the high half for that counter's high word. A read of a high word returns the half stored by the latest read of the same counter's low word, or zero if there was none since the last cfg reset. Addresses with bits 1:0 not zero are other addresses. Reads of any other address return zero with SLVERR, and writes to them are ignored with SLVERR. Writes to read-only registers are ignored with OKAY. Bits not listed read 0, and writes to them are ignored. WSTRB byte enables apply to CONTROL and ERROR. The error flags are sticky and are cleared by writing 1 or by a core reset.
 
 Resets
 ------
@@ -319,12 +323,12 @@ Each reset is synchronized to its own clock for assertion and release. Its synch
      - effect
    * - ``core_rst_n``
      - 8 ``core_clk`` cycles
-     - Handshake outputs cleared at the fourth rising ``core_clk`` edge after the fall (they read low at the fifth and later), the logic behind them reset at the fifth. Records and codes in flight are lost, counters, error flags and the epoch go to zero. After release the tables are cleared (about 260 cycles) before ``s_axis_tready`` rises. CONTROL keeps its value.
+     - Handshake outputs cleared at the fourth rising ``core_clk`` edge after the fall (the fifth for a fall close to an edge; they read low from the next edge on), the logic behind them reset at the fifth (the sixth). Records and codes in flight are lost, counters, error flags and the epoch go to zero. After release the tables are cleared (about 260 cycles) before ``s_axis_tready`` rises. CONTROL keeps its value.
    * - ``cfg_rst_n``
      - 8 ``cfg_clk`` cycles
-     - AXI4-Lite outputs cleared at the fourth rising ``cfg_clk`` edge after the fall (they read low at the fifth and later), interface state and CONTROL (ENABLE back to 1) reset at the fifth. An outstanding transaction gets no response. The stream path runs on.
+     - AXI4-Lite outputs cleared at the fourth rising ``cfg_clk`` edge after the fall (the fifth for a fall close to an edge; they read low from the next edge on), interface state and CONTROL (ENABLE back to 1) reset at the fifth (the sixth). An outstanding transaction gets no response. The stream path runs on.
 
-Transfers that complete before the handshake outputs go low are taken normally and then lost with the rest of the state. A register read while only the core domain is in reset returns the counters' reset value, zero. The first transfer after a reset may come in the first cycle that its ready is high.
+A write whose response the reset cuts off may or may not have acted. A register read while only the core domain is in reset returns the counters' reset value, zero. The first transfer after a reset may come in the first cycle that its ready is high.
 
 Scan
 ----

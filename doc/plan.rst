@@ -93,7 +93,7 @@ Front end
 
 Each input lane has a ``fakeregfile_64x64`` whose 64 entries form one shared pool. A free list and one linked list per destination bank keep the queues in it. Each queue keeps a spare tail slot, so an enqueue is a single write. A pool entry holds the code (32 bits), the beat number (24 bits) and the next pointer (6 bits). The lane bits of the row index come from the crossbar input that wins. A beat leaves the input FIFO when every kept lane has a free entry.
 
-An 8 x 8 round-robin allocator with two request-grant-accept iterations, one per cycle, gives each bank at most one lane and each lane at most one bank per cycle. It grants a bank only against a credit from that bank's input FIFO in the slice. Its pointers move only on accepted grants, so no queue starves. While one queue of a lane is held full by a stopped record lane, the record of a code that the lane queues for any other bank is returned within 32 cycles of its beat (the bench measures at most 17).
+An 8 x 8 round-robin allocator with two request-grant-accept iterations, one per cycle, gives each bank at most one lane and each lane at most one bank per cycle. It grants a bank only against a credit from that bank's input FIFO in the slice. Its pointers move only on accepted grants, so no queue starves. While one queue of a lane is held full by a stopped record lane, the record of a code that is already in the lane's pool for another bank, with the other banks free of other traffic, is returned within 32 cycles of its beat (the bench's ``stalls`` run, seed 3, measures at most 15). The pool is shared by all banks, so once the stopped lane's codes fill it the lane takes no more beats, and the other banks' codes behind them wait for the stopped lane.
 
 Slice
 -----
@@ -216,7 +216,7 @@ The ceiling set by the single-port table SRAMs is 8 / (1 + 1/16) = 7.53 codes pe
 
 The performance model (``model/perf.py``, figures in ``runs/perf_model.rst``) is a cycle model of the RTL as built, with every control register, credit, barrier and clear. Its beat credit comes back through the top's hold register in four edges, which the four-entry input FIFO covers. A slice bank issues a lookup only with a window slot for it and for every lookup of either bank not yet allocated, the last free slot goes to the two banks in turn, and a bank writes a window entry only in a cycle in which it issues no lookup. On the testbench's own workload stream the model gives 7.153 codes per cycle in 9,162 cycles, the testbench's figure (``make model-bench``). On the generator's stream it gives 7.143 on average over six seeds, from 7.089 to 7.195. The block therefore reaches less than the 7.2 codes per cycle that we planned, and meets the required 7.0 with 0.09 to spare on the lowest seed. Against the bound of about 7.21 that the busiest bank and the barriers set, the banks lose about 3% of their cycles holding a code back for a full window.
 
-Chunks shorter than 2,048 beats give less: 7.05 at 1,024 beats, 6.75 at 512 and 6.36 at 256 in the model. A chunk of 1,024 distinct codes each repeated 16 times gives about 6.7, because every occurrence of a code goes to one bank, and that input is outside the specified workload.
+Chunks shorter than 2,048 beats give less: 7.05 at 1,024 beats, 6.75 at 512 and 6.36 at 256 in the model on generator seed 1, and up to about 1.5% less on seeds 2 to 6 (down to 6.94, 6.65 and 6.26). A chunk of 1,024 distinct codes each repeated 16 times gives about 6.7, because every occurrence of a code goes to one bank, and that input is outside the specified workload.
 
 Clocks
 ------
@@ -281,7 +281,7 @@ The budget at SS, on placement estimates of BUFx24 repeaters every 45 um (about 
      -
      - 237 ps
 
-Every other partition pin and every flop group is delayed at its tap to meet the farthest slices' registers at about 510 ps, within 20 ps. The port delays of the specification count from the mean clock arrival at the registers of each clock, which the SDC reads from the built tree (as a virtual clock with the block's insertion delay would give), and port skew is the spread of the port registers around that mean. So the 510 ps of insertion does not enter the port budgets, and the port registers of the top (the input stage and the output retiming) stand within the 45 ps of port skew when they are balanced with the rest. Between a partition register and a top register, about 390 ps of each clock path lie below the hub, so the 5% OCV of sign-off costs about 39 ps of each such path at SS. ``cfg_clk``'s tree is built by the tree builder from its port over the register block, inside the east region, and padded at its root until its flops meet the ``core_clk`` flops, because the two clocks are timed as synchronous. Its clock paths share nothing with ``core_clk`` inside the block, so OCV costs about 51 ps (5% of 2 x 510 ps) on a path between the two domains, which are timed on ``cfg_clk``'s 1,818 ps period. The skew between the two ports outside the block is the chip's, and the specification gives their rising edges as aligned. Every pin of every tree must see at most 80 ps of slew at each corner.
+Every other partition pin and every flop group is delayed at its tap to meet the farthest slices' registers at about 510 ps, within 20 ps. The port delays of the specification count from the mean clock arrival at the registers of each clock, which the SDC reads from the built tree (as a virtual clock with the block's insertion delay would give), and port skew is the spread of the port registers around that mean. So the 510 ps of insertion does not enter the port budgets, and the port registers of the top (the input stage and the output retiming) stand within the 45 ps of port skew when they are balanced with the rest. Between a partition register and a top register, about 390 ps of each clock path lie below the hub, so the 5% OCV of sign-off costs about 39 ps of each such path at SS. ``cfg_clk``'s tree is built by the tree builder from its port over the register block, inside the east region, and padded at its root until its flops meet the ``core_clk`` flops, because the two clocks are timed as synchronous. Its clock paths share nothing with ``core_clk`` inside the block, so OCV costs about 51 ps (5% of 2 x 510 ps) on a path between the two domains, which is timed on one ``core_clk`` cycle (909 ps), since ``cfg_clk`` is generated from ``core_clk`` by two and no multicycle path is set. The skew between the two ports outside the block is the chip's, and the specification gives their rising edges as aligned. Every pin of every tree must see at most 80 ps of slew at each corner.
 
 On the fourth routed top the trunk measured about 1 ps per um rather than 0.65, and the registers are clocked at about 625 ps after the port (``runs/civet_drp_place_4.rst``), so OCV costs about 45 ps on a path between a partition and a top register.
 
@@ -290,7 +290,7 @@ The tree is balanced first on placement estimates. The tree stage then routes th
 Resets
 ------
 
-Each reset port passes through a synchronizer of its own clock that synchronizes assertion as well as release. Its third flop clears the handshake output registers of the domain, and its fourth resets the logic behind them one cycle later. So the handshake outputs are low from the fourth rising edge after the reset port falls, and the logic is reset from the fifth. Every functional flop has a synchronous reset or none, so that every flop but the synchronizers can become an ASAP7 scan flop (``SDFH*``, which has no asynchronous reset). The partitions receive the core reset as a registered signal from the top and register it again on entry.
+Each reset port passes through a synchronizer of its own clock that synchronizes assertion as well as release. Its third flop clears the handshake output registers of the domain, and its fourth resets the logic behind them one cycle later. So the handshake outputs are cleared one edge before the logic is reset, at the edges that the interface note gives under Resets. Every functional flop has a synchronous reset or none, so that every flop but the synchronizers can become an ASAP7 scan flop (``SDFH*``, which has no asynchronous reset). The partitions receive the core reset as a registered signal from the top and register it again on entry.
 
 We chose synchronous assertion because an asynchronous one changes the handshake outputs at any point of the cycle, inside the receiver's setup window, and the functional flops need a clock edge to reset anyway.
 

@@ -74,6 +74,42 @@ The model with the RTL's rules gives less than the 7.2 codes per cycle that the 
      - 4
      - 6.672
 
+The shorter chunks on the other generator seeds (``python3 model/perf.py --chunks C --beats B --seed S``, not part of make, run at commit ``8cec0e5``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - chunks
+     - seed 2
+     - seed 3
+     - seed 4
+     - seed 5
+     - seed 6
+     - lowest against seed 1
+   * - 8 of 1,024 beats
+     - 7.000
+     - 6.939
+     - 6.974
+     - 6.970
+     - 6.956
+     - -1.5%
+   * - 16 of 512 beats
+     - 6.754
+     - 6.649
+     - 6.735
+     - 6.751
+     - 6.693
+     - -1.5%
+   * - 32 of 256 beats
+     - 6.350
+     - 6.261
+     - 6.351
+     - 6.326
+     - 6.306
+     - -1.5%
+
+So the shorter-chunk figures of seed 1 are among the highest draws, and other draws give up to about 1.5% less.
+
 The least latency from an accepted beat to the load of ``m_rec`` is 13 cycles in every run, as in the bench's ``latency`` run. Under the sustained workload codes wait up to about 330 cycles in the lane pools. The window held at most 10 of its 12 entries.
 
 Findings
@@ -81,7 +117,7 @@ Findings
 
 **Where the cycles go.** Every new entry costs its bank one SRAM write cycle. On the bench's stream the busiest bank of each chunk has 2,242 to 2,261 lookups and writes to do, 9,014 cycles over the four chunks, and with barriers of about 20 cycles that bounds the rate near 7.21. The RTL takes 9,162 cycles. Its eight banks spend 89.4% of their cycles issuing lookups, 3.0% writing window entries while they have no code, 3.1% with a code held back by a full window, and 4.5% idle with neither code nor entry, mostly in the barriers and in the banks that finish a chunk early.
 
-**Short chunks.** The barrier and the imbalance between banks weigh more in short chunks. The rate falls under 7.0 between 1,024 and 512 beats.
+**Short chunks.** The barrier and the imbalance between banks weigh more in short chunks. The rate falls to about 7.0 at 1,024 beats (6.94 to 7.05 over the six seeds) and under it at 512.
 
 **Epoch wrap.** The clear of all 256 sets when the epoch wraps costs 256 cycles (9,365 against 9,109 on the same stream). Once in 256 chunks of 2,048 beats that is about 0.04%.
 

@@ -30,6 +30,7 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and chains are stitched after global placement"
 
+# In shift mode the scan ports take half of the 10 ns period.
 [[timing.port]]
 name = "scan_*"
 modes = ["shift"]
@@ -48,7 +49,7 @@ output_ns = [0.0, 0.582]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
-# In shift mode the scan ports take half of the 10 ns period.
+# In shift mode every other port keeps its functional budget.
 [[timing.port]]
 name = "*"
 modes = ["shift"]

@@ -100,11 +100,13 @@ if { [info exists ::env(FLAT_TIMING_SESSION)] } {
   apply_mode $check [mode_sdc civet_drp $mode $revision]
 
   # SCAN INPUT EXCEPTION
-  # The functional constraints cut every path to the partitions' scan_in pins,
-  # because with scan_en at 0 no flop reads SI. Those pins are hierarchical
-  # here and no endpoint of the flat graph, so the cut is made at the SI pin
-  # that each of them reaches through buffers. scan_inputs.py proves on each
-  # partition's netlist that there is exactly one and no other load.
+  # The functional constraints cut setup on every path to the partitions'
+  # scan_in pins, because with scan_en at 0 no flop reads SI, and keep hold.
+  # Those pins are hierarchical here and no endpoint of the flat graph, so the
+  # cut is made at the SI pin that each of them reaches through buffers. This
+  # check cuts setup and hold there and leaves hold on those pins to its
+  # shift-mode runs. scan_inputs.py proves on each partition's netlist that
+  # there is exactly one and no other load.
   if { $mode eq "func" } {
     set scan_pins {}
     foreach port [get_pins {u_slice*/scan_in* u_switch/scan_in*}] {

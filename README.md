@@ -40,7 +40,7 @@ Figures that rest on the SRAMs' typical-only views (timing to and from the macro
 
 ## Status
 
-The design is not signed off. The slice and the front end give SIGNOFF PASS for A0 from the fourth and fifth `make signoff` on a clean checkout (`runs/make_signoff_4.rst`, `runs/make_signoff_5.rst`), and the earlier ones for A0 and for B0. The top passes every check of its sign-off but the static IR drop for A0 and for B0; that check stays pending with a 'tool:' reason, so both its verdicts are SIGNOFF PARTIAL. These databases were made by earlier versions of their make targets outside `make signoff`; the current targets differ (below). No `make signoff` from a clean checkout has finished: a run on commit `18a126e`, the first whose steps resume, stopped short at the front end's closing rounds (`runs/make_signoff_3.rst`). The RTL was frozen at commit `dd0daaf`, and from then on an RTL change needs a reason from a report, a review or a failing test. One such change followed: the front end's branch for two matches of one queue in one cycle was proved unreachable and removed (design review R9). B0 changes the RTL's own checks, which no synthesis reads, by a patch in `eco/` (see the B0 items below). The outlines are in the plan's Floorplan section (slice 168.588 x 96.660 um, front end 258.174 x 56.160 um, top 427.680 x 285.120 um).
+The design is not signed off. The slice and the front end give SIGNOFF PASS for A0 from the fourth and fifth `make signoff` on a clean checkout (`runs/make_signoff_4.rst`, `runs/make_signoff_5.rst`), and the earlier ones for A0 and for B0. The top passes every check of its sign-off but the static IR drop for A0 and for B0; that check stays pending with a 'tool:' reason, so both its verdicts are SIGNOFF PARTIAL. These databases were made by earlier versions of their make targets outside `make signoff`; the current targets differ (below). No `make signoff` from a clean checkout has finished: a run on commit `18a126e`, the first whose steps resume, stopped short at the front end's closing rounds (`runs/make_signoff_3.rst`). The RTL was frozen at commit `dd0daaf`, and from then on an RTL change needs a reason from a report, a review or a failing test. Two such changes followed: at `5da87c6` the front end's branch for two matches of one queue in one cycle was proved unreachable and removed (design review R9), and at `78b795a` the input stage registers `last_taken`, so that `s_axis_tready` stays low one more cycle after a TLAST handshake (design review C1). Every database of the table and every hand-off view (A0 written at `9903cf6`, B0 at `b0dc6c6`) implements the RTL of `5da87c6`, without the second change; only the top's base flow run at `3f81e4a` (below) has it. B0 changes the RTL's own checks, which no synthesis reads, by a patch in `eco/` (see the B0 items below). The outlines are in the plan's Floorplan section (slice 168.588 x 96.660 um, front end 258.174 x 56.160 um, top 427.680 x 285.120 um).
 
 What is closed:
 
